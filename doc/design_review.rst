@@ -1,0 +1,200 @@
+Sweetpea-SCE design review
+==========================
+
+The plan was reviewed before any design work by readers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show (rows P1 to P10).
+A second review did the same for the specification and the interface
+description (rows S1 to S6). Every fix below is now part of those two
+documents. The last column names the run that must show the fault gone.
+The bench runs are ``test=NAME`` runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - Clock gates opened only by an issued operation stay shut through a
+       reset, since the sequencer resets to idle. The bank pointers and the
+       self-test state, reset synchronously behind those gates, come out
+       unknown, and so do ``tile_ready``, ``mbist_done`` and
+       ``mbist_fail``. The first tile then hangs with nothing issued, and
+       self-test and scan shift get no clock.
+     - high
+     - Each gate opens on its own group's pending work, ORed with the
+       synchronized reset, and with the self-test for the groups that hold
+       macros. ``scan_en`` is every gate's test enable.
+     - four-state reset simulation, ``test=workload`` (first tile after
+       idle, drain with ``result_last``), ``test=mbist``, scan shift
+       simulation
+   * - P2
+     - A gate whose enable is tied to 1 passes no clock edge in the timer,
+       so about 900 registers on it go untimed and unrepaired (a shift-mode
+       hold miss of about 12 ps at the fast corner, for example), and
+       synthesis can remove the gate.
+     - medium
+     - That gate's enable is a real net left free in the constraints (now
+       the inverse of ``scan_en``, see S1). No enable is tied to a
+       constant.
+     - placement timing record (no unconstrained endpoint, shift hold at
+       the fast corner)
+   * - P3
+     - A ring reset of three cycles in the middle of a packet for another
+       block drops the bytes in flight, because the ring never stalls. The
+       next node then reads a header as data, and this node can leave reset
+       in mid-packet and take a data byte for a header, which makes a false
+       register write.
+     - high
+     - The forwarding registers have no reset. Only the decoder and the
+       ring half of the crossing are reset, packets are separated by an
+       idle cycle, and the decoder waits for a packet start after its
+       reset.
+     - ``test=ring_reset``
+   * - P4
+     - A ring write raised during a long core reset is performed after the
+       core leaves reset, while the ring answers with an error. With a
+       short reset between ring edges the same write completes normally.
+       The outcome depends on timing.
+     - medium
+     - A ring-side flag set asynchronously by ``rst_n`` makes every access
+       open or arriving during the reset answer ``ERROR``, and such an
+       access is never performed. The core leaves reset waiting for the
+       request to be low.
+     - ``test=ring_regs``, ``test=core_reset``
+   * - P5
+     - ``rst_n`` falls just before a clock edge while ``tile_valid`` is
+       high. The registered ready is still 1 at that edge, so the source
+       retires the beat while the input logic clears on the same edge, and
+       the beat is lost.
+     - high
+     - ``tile_ready`` and ``result_valid`` are ANDed with ``rst_n`` after
+       their flops.
+     - ``test=core_reset``
+   * - P6
+     - With a single coefficient copy, each new SAD current block is loaded
+       over the ring in about 680 core cycles, during which the engine
+       waits. A search of 33 positions then costs about 22.6 cycles a
+       candidate against the required 2.0.
+     - medium
+     - The coefficient register has an active and a shadow copy. The
+       shadow copy is filled from the tile stream or the ring and swapped
+       in at a tile start.
+     - ``test=workload`` (current block changed during the search),
+       ``test=widths``
+   * - P7
+     - Demosaic can only form signed gradient sums. On a vertical edge of
+       one polarity it picks the wrong direction (a green value of 250
+       where 400 is right), and only the other polarity comes out right.
+     - high
+     - Stage 6 can replace a segment value by its magnitude before the
+       two-phase combine, so each gradient is a sum of magnitudes.
+     - ``test=demosaic`` (edges of both polarities in both directions)
+   * - P8
+     - After an up step, window rows 0 to 6 hold tile rows 1 to 7, but the
+       next left step loads tile row r into row r. An 8 x 4 output that
+       covers the new column mixes two tile rows.
+     - high
+     - The column reader counts the up steps k since the tile started and
+       loads window row r from tile row min(r + k, 7).
+     - ``test=filter`` (up steps in mid-tile)
+   * - P9
+     - One-row segments give 128 bits of results a step, and a single-port
+       64-bit result bank takes 64 a cycle. Such steps could issue only
+       every second cycle, half the required lane rate, whatever the
+       schedule of the two banks.
+     - high
+     - One-row steps bypass the banks and go to the output skid as one
+       beat. The datapath stalls through its gate enables when the skid is
+       full.
+     - ``test=segments`` (``row_cycles_per_step`` at most 1.0),
+       ``test=stalls``
+   * - P10
+     - The plan's budgets were low. The stage budget assumed a small flop
+       (780 ps, about 740 with SDFHx1), SDFHx1 was counted at 0.32 um2
+       instead of 0.365 (a 23,400 um2 core instead of about 24,800), 1.6 um
+       M8 and M9 straps give 1.1 to 1.4% drop against a 0.9% share, and a
+       28% SLVT share leaks about 1.5 mW, about 7 points of the 15% idle
+       limit.
+     - medium
+     - The budgets are recomputed in the specification, M8 and M9 straps
+       are 2 um and 4 um, and SLVT is used only on paths that need it, with
+       slack recovered to RVT after routing.
+     - placement timing record, IR run (not yet run), idle-power script
+       (not yet written)
+   * - S1
+     - An always-open gate whose enable is the inverse of ``test_mode``
+       is shut in scan capture (``test_mode`` = 1, ``scan_en`` = 0), so
+       the control flops on it capture nothing and their faults go
+       untested.
+     - high
+     - Its enable is the inverse of ``scan_en`` and its test enable
+       ``scan_en``, so it is open in every mode, capture included.
+     - capture simulation through every chain (planned with the scan
+       stage, not built yet)
+   * - S2
+     - SAD tiles of 64 columns sent back to back, each after its own eight
+       coefficient beats. The next tile's beats can overwrite the shadow
+       copy before it has been swapped in, or be swapped in while an
+       earlier tile still runs, and a tile is searched with the wrong
+       block.
+     - high
+     - The shadow copy has a full flag, set by the eighth beat and cleared
+       by the swap, and further beats wait at the input while it is set.
+       The new-coefficients flag travels with the first column of the tile
+       that the beats preceded, and the swap happens only when that column
+       is taken.
+     - ``test=widths``
+   * - S3
+     - A tile whose width is not a multiple of four leaves its last
+       columns in a half-packed word. They would reach the banks only when
+       the next tile arrives, so the last tile of a frame never finishes,
+       and counting free space in columns lets the writer overwrite a word
+       that the column reader has not read.
+     - high
+     - Each tile starts on a new word, the partial word is written at
+       ``tile_last``, and a column is taken only while a free word
+       remains, counting the word being packed.
+     - ``test=widths``
+   * - S4
+     - The best SAD candidate had no way out but a register, which the
+       next tile overwrites long before a ring read can fetch it. Sent as a
+       beat, it could leave behind results of the next tile.
+     - high
+     - The best candidate leaves as a record beat after the tile's
+       results and is copied to ``BEST_COST`` and ``BEST_POS``. The result
+       ping-pong holds the next tile's end until the record has gone.
+     - ``test=workload``, ``test=widths``
+   * - S5
+     - A core reset shorter than a ring cycle can fall between two
+       ``ring_clk`` edges and never be seen by the ring side, and a reset
+       that starts just after a read's data are captured reaches the flag
+       only later. Both give ``OK`` for an access that the reset cut.
+     - medium
+     - The core-reset flag passes through three ``ring_clk`` flops, the
+       first set asynchronously so that a pulse is held until seen, and
+       ``OK`` is given only if the flag is clear three ring cycles after
+       the read data are captured.
+     - ``test=ring_regs`` (reset pulses at several offsets, one shorter
+       than a ring cycle)
+   * - S6
+     - A one-row tile that starts as soon as the result banks are empty can
+       put its bypass beats into the output skid ahead of the previous
+       tile's last bank beat, which is still in the two-cycle read.
+     - high
+     - A one-row tile starts only when both result banks are empty and
+       their last beat is in the output skid.
+     - ``test=stalls``
+
+The reviews also checked, and found sound, the seven stages from window
+register to result register, the one-cycle best-candidate update, the 24-bit
+cost (a SAD of 64 differences needs 18 bits), the line-bank read and write
+rates of an 8 x 4 kernel, the pin counts of the north and south edges, and
+the slack of the port and macro paths.
+
+The capture simulation, the IR run and the idle-power script are not built
+yet.

@@ -1,0 +1,451 @@
+Sweetpea-SCE interface
+======================
+
+This page defines what is seen at the ports of ``sweetpea`` and in its
+registers, closely enough to verify the block from it. The engine's
+arithmetic and scheduling are defined in the specification (sections
+"Operations" and "Sequencing"); this page repeats only what a user must
+program or observe.
+
+Ports
+-----
+
+Every input is registered inside the block before any logic acts on it,
+and every output comes from a flop, except ``tile_ready`` and
+``result_valid``, which are forced low by ``rst_n`` after their flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer
+   * - ``tile_data``
+     - in
+     - 128
+     - ``clk``
+     - one tile column per beat; slot r (bits 16r+15 to 16r) is tile row r,
+       with the sample in bits 16r+11 to 16r and the top four bits zero
+   * - ``tile_valid``
+     - in
+     - 1
+     - ``clk``
+     - beat valid
+   * - ``tile_last``
+     - in
+     - 1
+     - ``clk``
+     - last column of a tile
+   * - ``tile_coef``
+     - in
+     - 1
+     - ``clk``
+     - coefficient beat (see "Coefficient beats")
+   * - ``tile_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes the beat in a cycle where ``tile_valid`` and
+       ``tile_ready`` are both high
+   * - ``result_data``
+     - out
+     - 128
+     - ``clk``
+     - eight 16-bit results, result k in bits 16k+15 to 16k
+   * - ``result_valid``
+     - out
+     - 1
+     - ``clk``
+     - beat valid
+   * - ``result_last``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a tile's results
+   * - ``result_ready``
+     - in
+     - 1
+     - ``clk``
+     - the sink takes the beat in a cycle where ``result_valid`` and
+       ``result_ready`` are both high
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_node_id``
+     - in
+     - 8
+     - static
+     - this node's ring address, tied at the SoC level
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - ring byte from the previous node
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring byte valid
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - ring byte to the next node
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring byte valid
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - bypasses the reset synchronizers; 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable; opens every clock gate
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk`` / ``ring_clk``
+     - chain inputs; chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk`` / ``ring_clk``
+     - chain outputs; driven low in the RTL, connected when chains are
+       stitched
+   * - ``mbist_en``
+     - in
+     - 1
+     - static
+     - runs the memory self-test while high
+   * - ``mbist_done``
+     - out
+     - 1
+     - ``clk``
+     - self-test finished; stays high until ``mbist_en`` falls
+   * - ``mbist_fail``
+     - out
+     - 1
+     - ``clk``
+     - some macro failed; valid while ``mbist_done`` is high
+
+Tile stream
+-----------
+
+A tile is eight rows high and 1 to 1,024 columns wide. Its columns arrive in
+order, one per beat, and ``tile_last`` marks the last one. A tile can be
+preceded by exactly eight coefficient beats. Beats with ``tile_coef`` high
+carry no samples. A beat with both ``tile_coef`` and ``tile_last`` high is
+not allowed.
+
+Coefficient beats
+~~~~~~~~~~~~~~~~~
+
+Coefficient beat c (c = 0 to 7, counted from the first ``tile_coef`` beat
+after the previous tile's last column) carries column c of the 8 x 8
+coefficient matrix. The low byte of slot r (bits 16r+7 to 16r) is
+coefficient ``coef[r][c]``. The eight beats go to the shadow copy. The
+eighth beat marks the shadow copy full, and the copies are swapped when the
+tile that follows the beats starts, so that tile and every later tile use
+the new coefficients until the next swap. While the shadow copy is full a
+coefficient beat waits at the input, and ``tile_ready`` falls once the input
+buffer is full. Beats are never reordered.
+
+Flow control and buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The line banks hold 256 words of four columns. Each tile starts on a new
+word, and a partial last word is written at ``tile_last``. The block takes a
+column only while a free word remains, counting the word being packed, so a
+column is never written over one that the window has not consumed. At most
+four tiles can be held in the buffer. ``tile_ready`` is a registered signal
+and can stay high in a cycle where the input has just filled; the two-entry
+input buffer takes that beat.
+
+Result stream
+-------------
+
+Results are 16-bit signed values (the clamp of the specification's
+"Round, saturate and clamp"). They leave in the order in which the engine
+produces them: by window position, and within a position by segment, top
+segment first. Eight results form a beat, result k in bits 16k+15 to 16k.
+The last beat of a tile is padded with zero results, and carries
+``result_last`` unless a best-candidate record follows.
+
+* Operations with 2-, 4- and 8-row segments fill the result banks (four
+  results a word, 1,024 results a bank). A bank is drained to the stream
+  when it is full or when the tile's last result is in it, two words a beat.
+  A tile's results can span both banks.
+* Operations with 1-row segments give eight results a step, which go to the
+  stream as one beat per step without passing the banks. Such a tile starts
+  only when both banks are empty and their last beat has been sent, so
+  results never leave out of order.
+* A tile whose width is smaller than the operation's span produces no
+  result, no beat and no record.
+
+With best-candidate tracking on (``OP.best``), one record beat follows the
+tile's results and carries ``result_last``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0
+     - best cost, the 24-bit saturated value before the clamp
+   * - 41:32
+     - best position (window position p of the specification, counted from
+       0 for the tile)
+   * - 127
+     - 1, marks a record
+   * - others
+     - 0
+
+The best candidate is the position with the smallest cost. On a tie the
+earlier position is kept. The record is also copied to ``BEST_COST`` and
+``BEST_POS``.
+
+Ring
+----
+
+The ring carries bytes in packets of at least two bytes, and packets are
+separated by at least one cycle with ``ring_in_valid`` low. Every byte is
+forwarded to ``ring_out_data`` one ``ring_clk`` cycle later, with
+``ring_out_valid`` following ``ring_in_valid``. The forwarding registers have
+no reset, so a reset of the ring domain drops no byte. The only bytes that
+change are the five answer bytes of a ``POLL`` addressed to this node.
+
+.. list-table:: Packet formats (byte 0 first)
+   :header-rows: 1
+
+   * - command
+     - bytes
+     - meaning
+   * - ``WRITE``
+     - node, 0x01, address, data[7:0], data[15:8], data[23:16],
+       data[31:24]
+     - write a register
+   * - ``READ``
+     - node, 0x02, address
+     - read a register; the data are fetched with a later ``POLL``
+   * - ``POLL``
+     - node, 0x03, then five bytes of any value
+     - the node replaces the five bytes by status, data[7:0] to
+       data[31:24] of the last completed read (zero after a write or an
+       error)
+
+A packet is addressed to this node when byte 0 equals ``ring_node_id``.
+Bytes after the ones listed are forwarded unchanged and ignored. A packet
+that ends early starts nothing. A ``WRITE`` or ``READ`` arriving while an
+access is still ``BUSY`` is ignored and leaves the status as it is.
+
+.. list-table:: Status byte
+   :header-rows: 1
+
+   * - value
+     - name
+     - meaning
+   * - 0x00
+     - ``IDLE``
+     - no access since the ring reset
+   * - 0x01
+     - ``BUSY``
+     - the last access is crossing to the core
+   * - 0x02
+     - ``OK``
+     - the last access was performed
+   * - 0x03
+     - ``ERROR``
+     - the core was in reset during the access, which was not performed
+
+After a reset of the ring domain the node waits for a cycle with
+``ring_in_valid`` low before it decodes a packet, so a packet cut by the
+reset is never decoded from its middle. The decoder leaves reset two
+``ring_clk`` edges after ``ring_rst_n`` rises, so a packet must start at the
+third edge or later to be decoded.
+
+Registers
+---------
+
+Registers are 32 bits wide and addressed by an 8-bit word address. Unused
+bits read 0. Writes to read-only or unused addresses are performed as no-ops
+and answer ``OK``. All registers are reset by the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x53500100
+     - block identifier
+   * - 0x01
+     - ``OP``
+     - RW
+     - 0x01000000
+     - [1:0] map operation (0 multiply, 1 absolute difference, 2
+       subtract, 3 compare); [5:4] reduce operation (0 sum, 1 minimum, 2
+       AND, 3 reserved, read as sum); [9:8] segment (0: 1 row, 1: 2 rows, 2:
+       4 rows, 3: 8 rows); [13:12] kind (0 single, 1 pair, 2 steer, 3
+       reserved, read as single); [16] best; [23:20] shift; [28:24] span
+       (1 to 20; 0 reads as 1, values over 20 as 20)
+   * - 0x02
+     - ``CLAMP``
+     - RW
+     - 0x7FFF8000
+     - [15:0] lower bound, [31:16] upper bound, both signed
+   * - 0x03
+     - ``UPSTEP``
+     - RW
+     - 0
+     - [9:0] column, [18:16] count; after tile column ``column`` is
+       loaded, ``count`` up steps are made (0: none)
+   * - 0x08 to 0x0C
+     - ``SLOT0`` to ``SLOT4``
+     - RW
+     - 0
+     - [4:0] offset, [5] stride of two, [6] coefficient half, [7]
+       magnitude, [12:8] reference offset, [23:16] row mask, [31:24]
+       alternative row mask (``SLOT4`` in steer operations)
+   * - 0x10 to 0x1F
+     - ``COEF``
+     - WO
+     -
+     - shadow coefficients: address 0x10 + 2r + h holds ``coef[r][4h+i]``
+       in byte i; ignored while the shadow copy is full
+   * - 0x20
+     - ``COEF_COMMIT``
+     - WO
+     -
+     - marks the shadow copy full; the copies swap at the start of the next
+       tile; ignored while it is already full
+   * - 0x21
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] shadow full, [1] engine busy (a tile is buffered or in
+       flight), [2] ``mbist_done``, [3] ``mbist_fail``, [4] a ring
+       coefficient write was ignored (cleared by reading ``STATUS``)
+   * - 0x22
+     - ``MBIST_FAIL``
+     - RO
+     - 0
+     - [7:0] line bank r failed, [9:8] result bank b failed
+   * - 0x23
+     - ``BEST_COST``
+     - RO
+     - 0
+     - [23:0] cost of the last record
+   * - 0x24
+     - ``BEST_POS``
+     - RO
+     - 0
+     - [9:0] position of the last record
+   * - 0x25
+     - ``TILES``
+     - RO
+     - 0
+     - [15:0] tiles completed since reset, wrapping
+
+``OP``, ``CLAMP``, ``UPSTEP`` and the ``SLOT`` registers are read by the
+engine while a tile runs, and every tile in flight uses the same values. A
+write to them takes effect at once, and the results of a tile in flight
+during such a write are undefined. Software changes them only while
+``STATUS.busy`` is low. Note that ``STATUS.busy`` stays high until the last
+result beat has been sent. The ``OP`` register reads 0x01000000 after reset,
+because a span of 0 reads as 1.
+
+A swap copies the shadow coefficients into the active copy and leaves the
+shadow copy as it was, so ring ``COEF`` writes after a swap change only the
+registers written.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ring write to ``OP``, ``CLAMP``, ``UPSTEP`` or ``SLOT`` while a tile
+       runs
+     - performed at once; results of the running tile undefined
+   * - ring ``COEF`` or ``COEF_COMMIT`` while the shadow copy is full, or
+       ring ``COEF`` in the cycle a coefficient beat is written
+     - the ring write is ignored, ``STATUS[4]`` is set, the answer is
+       ``OK``; the beat is written
+   * - coefficient beat while the shadow copy is full
+     - the beat waits at the input
+   * - line-bank read and write in the same cycle
+     - the write is performed, the read is made in the next free cycle;
+       no data are lost and the column order is kept
+   * - result-bank fill against drain
+     - a bank is filled or drained, never both; the engine stalls while
+       the bank that it must fill next still drains
+   * - one-row tile after a tile that used the banks
+     - waits until both banks are empty and sent
+   * - ring access open, or arriving, while ``rst_n`` is low or within
+       three ``ring_clk`` cycles of it
+     - answered ``ERROR``, never performed, registers keep their reset
+       values
+   * - ``tile_valid`` or ``result_ready`` while ``rst_n`` is low
+     - no transfer; ``tile_ready`` and ``result_valid`` are low
+   * - ring traffic while ``ring_rst_n`` is low
+     - every byte forwarded unchanged; no packet decoded
+   * - ``mbist_en`` high
+     - the self-test owns every macro; tiles must not be sent, and the
+       engine must be idle when it rises
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - ``rst_n`` alone
+     - engine, pipeline, line-bank and result-bank pointers, buffered
+       tiles and results, coefficient copies, registers, self-test state
+     - ring forwarding, ring node state (it answers ``ERROR`` to accesses
+       during the reset)
+   * - ``ring_rst_n`` alone
+     - ring decoder, status and the ring half of the crossing
+     - forwarding registers, all core state; the engine finishes its work
+       with the registers it has
+
+``rst_n`` reaches the logic two ``clk`` edges after it rises. From the first
+cycle after that, ``tile_ready`` can rise and the block takes tile beats.
+The ring side sees the end of a core reset three ``ring_clk`` edges after
+``rst_n`` rises, and an access that starts after that is performed. Data in
+the SRAMs are not cleared, but no pointer refers to them.

@@ -1,0 +1,935 @@
+Sweetpea-SCE specification
+==========================
+
+Sweetpea-SCE is the stencil convolution engine of the camera SoC's image
+pipe. It buffers eight-row image tiles in SRAM line banks, slides an 8 x 20
+sample window along them, and runs a map step in 32 lanes followed by a
+segmented reduction, a two-phase combine, rounding and clamping. Filters,
+demosaic interpolation and the SAD search of the video encoder's motion front
+end all run on this datapath. The block is flat, built on ASAP7 with ten
+fakeram_256x64 macros, and clocked at 1.06 GHz (943 ps). Ports and registers
+are defined in the interface description (*Sweetpea-SCE interface*), which
+this page does not repeat.
+
+The engine follows the map-and-reduce model of the Convolution Engine
+[CE]_. A stencil result is a reduction over rows of a reduction over columns
+of a map applied to image samples and coefficients, and a two-dimensional
+shift register feeds a wide map unit and a flexible reduce step. SAD search
+uses it the same way here: the current block stays in the coefficient
+register while the reference samples shift left through the window.
+
+Data flow
+---------
+
+Tile stream and line banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile arrives one column per beat, and slot r of the beat belongs to line
+bank r. Behind a two-entry input skid, the tile writer packs four
+consecutive columns into one 64-bit word for each bank and writes the eight
+banks together, once every four columns. Each bank has 256 words, so the
+eight banks form a circular column buffer of 1,024 columns.
+
+Every tile starts on a new word. When ``tile_last`` arrives with the word
+only partly packed, that partial word is written at once, and its unused
+slots are never read. The writer admits a column only while a free word
+remains, counting the word that it is packing as used, so no word is written
+before the column reader has read the columns it held. A four-entry tile
+queue keeps the first word, the width and the new-coefficients flag of each
+buffered tile. Coefficient beats go to the shadow coefficient copy, not to
+the banks.
+
+Column reader and window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column reader reads all eight banks at one address, one word every four
+columns, and each word lands in the read register of its bank's wrapper. It
+issues the next read ahead of time, because read data are valid two cycles
+after the read is issued, and hands the window one column of eight 12-bit
+samples a cycle. It applies the up-step row mapping of "Window" below, so a
+column loaded after an up step lines up with the rows already in the window.
+A line-bank read and a write never share a cycle: the write goes first and
+the read takes the next free cycle, which the read-ahead hides, since an 8 x
+4 kernel needs only one read and one write in four cycles.
+
+The window holds 8 x 20 samples in 1,920 flops. It shifts left or up and
+never rotates, so no path runs from row 7 back to row 0.
+
+Lanes, tree and combine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane 4r + i serves window row r. Each lane has a 20:1 operand select and a
+select over the eight coefficients of its row, and each row has one 20:1
+reference select for subtract and compare. The lanes multiply (Booth
+encoded, over two stages), take absolute differences, subtract or compare.
+The reduction tree reduces the four lanes of a row, then row pairs, halves
+and the whole window, so segments of 1, 2, 4 and 8 rows are tapped at
+successive stages. A segment can be replaced by its magnitude. The combine
+stage then joins the two phases of pair and steer operations, and the result
+is rounded, saturated and clamped.
+
+Results
+~~~~~~~
+
+Operations with segments of 2 to 8 rows write their results four to a
+64-bit word into one of two result banks. While one bank fills, the other
+drains into the output skid, two words a beat. A bank has 256 words, which is
+1,024 results. A step with one-row segments gives eight results, a whole
+beat, which goes straight into the output skid, because a single-port 64-bit
+bank cannot take 128 bits a cycle. When the skid has no room, the result
+path raises a stall (``dp_hold``, from registered state only), and the
+datapath's clock gates close until it clears. A stall never drops an SRAM
+read in flight. With best-candidate tracking on, the tile's record beat
+follows its results.
+
+Sequencer and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer takes columns from the column reader, makes the left and up
+steps, issues the slots of each window position, sets the phase of pair and
+steer operations, applies the steering decision and keeps the best
+candidate. It swaps the coefficient copies when a tile's first column comes
+with the new-coefficients flag, or when a ring commit is pending.
+
+Configuration and status registers sit in the core clock domain. The ring
+node runs on ``ring_clk``. It forwards every ring byte, decodes the packets
+addressed to this block, and turns each register access into a four-phase
+request and acknowledge across the crossing to the registers.
+
+Operations
+----------
+
+Window
+~~~~~~
+
+The window ``win[r][j]`` holds 8 rows (r = 0 to 7) by 20 columns (j = 0 to
+19) of 12-bit unsigned samples. It is zero after a core reset and is not
+cleared between tiles. Two steps change it:
+
+* A left step loads one column ``col[r]``: ``win[r][j] = win[r][j+1]`` for
+  j < 19, and ``win[r][19] = col[r]``.
+* An up step moves rows up and keeps the bottom row: ``win[r][j] =
+  win[r+1][j]`` for r < 7, and row 7 is unchanged.
+
+The column reader counts the up steps k made since the tile started,
+saturating at 7, and loads window row r from tile row ``min(r + k, 7)`` of
+the column. Columns loaded after an up step therefore line up with the rows
+already in the window.
+
+Lanes
+~~~~~
+
+Lane l = 4r + i (i = 0 to 3) serves window row r. An operation runs one to
+five slots (``SLOT0`` to ``SLOT4``). For slot s, lane l computes:
+
+* operand column ``a = offset + i`` (or ``offset + 2i`` with the stride of
+  two), and ``A = win[r][a]``, or 0 when a > 19;
+* reference column ``ref_offset``, and ``REF = win[r][ref_offset]``, or 0
+  when it is over 19;
+* coefficient ``C = coef[r][4h + i]``, h being the slot's coefficient half,
+  from the active copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - map operation
+     - lane value
+     - range
+   * - multiply
+     - A x C, C signed
+     - 21 bits signed
+   * - absolute difference
+     - abs(A - C), C unsigned
+     - 12 bits
+   * - subtract
+     - A - REF
+     - 13 bits signed
+   * - compare
+     - 1 if A > REF, else 0
+     - 1 bit
+
+A lane whose row is not in the slot's row mask gives the reduce operation's
+identity instead: 0 for sum, 2^25 - 1 for minimum, and all ones for AND.
+
+Reduction
+~~~~~~~~~
+
+Lane values are extended to 26 bits as signed numbers. Absolute
+differences and compare results are never negative, so they are extended
+with zeros. A segment of S rows (S = 1, 2, 4
+or 8) covers rows kS to kS + S - 1, so a slot gives 8/S segment values,
+numbered k = 0 from the top. Each is the sum, the signed minimum, or the
+bitwise AND of the 4S lane values of its rows. With the slot's magnitude bit
+set, a segment value v is replaced by abs(v).
+
+Combine
+~~~~~~~
+
+A single operation takes each segment value of slot 0 as it is. A pair
+operation combines slot 0 and slot 1 segment by segment with the reduce
+operation (sum, minimum or AND) on 27 bits. A steer operation forms G_A
+from slots 0 and 1 and G_B from slots 2 and 3 in the same way, and its
+results are those of slot 4 alone.
+
+Round, saturate and clamp
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each combined value c, with shift n from ``OP``:
+
+#. round: if n > 0, ``c = (c + 2^(n-1)) >> n``, an arithmetic shift;
+#. saturate: ``full = min(max(c, -2^23), 2^23 - 1)``;
+#. clamp: ``out = min(max(full, lo), hi)``, lo and hi from ``CLAMP``, so
+   ``out = hi`` if lo > hi. The result is the 16-bit value ``out``.
+
+Best candidate
+~~~~~~~~~~~~~~
+
+With ``OP.best`` set, the cost of window position p is ``full`` of its
+segment 0. The best candidate of a tile is the position of least cost, the
+earlier one on a tie. It is sent as a record after the tile's results.
+
+Steering
+~~~~~~~~
+
+In a steer operation the decision is taken from ``full`` of segment 0 of
+G_A and G_B: slot 4 uses ``SLOT4`` row mask if G_A < G_B and its
+alternative row mask otherwise. For demosaic, G_A and G_B are the
+horizontal and vertical gradient magnitudes, and the two masks pick the
+rows of the horizontal and the vertical interpolation kernels.
+
+Sequencing
+----------
+
+A tile of W columns is processed as follows. At the tile's first column the
+coefficient copies are swapped if coefficient beats preceded the tile, or
+if ``COEF_COMMIT`` was written since the last swap, and k is set to 0. Then,
+for each tile column t = 0 to W - 1:
+
+#. a left step loads column t;
+#. if t equals ``UPSTEP.column``, ``UPSTEP.count`` up steps are made;
+#. if t >= span - 1, window position p = t - span + 1 is issued: slot 0
+   (single), slots 0 and 1 (pair), or slots 0 to 3, the steering decision,
+   then slot 4 (steer).
+
+Each issued position gives 8/S results, segment 0 first, so a tile gives
+(W - span + 1) x 8/S results, or none when W < span.
+
+Every slot uses the window as it stands when the slot is issued. A single
+operation issues one position a cycle, a pair operation one every two
+cycles, and a steer operation one every 5 cycles plus the wait for the
+decision, which takes the result of slot 3 through the pipeline to the
+result register (about 8 cycles).
+
+Tile boundaries and result order
+--------------------------------
+
+These rules settle where a tile's coefficients, columns and results meet
+the next tile's. What they look like at the ports is in the interface
+description, sections "Tile stream" and "Result stream".
+
+Coefficient swap
+~~~~~~~~~~~~~~~~
+
+The shadow copy has a full flag. The eighth coefficient beat, or a write to
+``COEF_COMMIT``, sets it, and the swap clears it. While it is set, the next
+coefficient beat waits in the input skid and ``tile_ready`` falls once the
+skid is full. The beats belong to the tile that follows them: the tile
+writer sets the new-coefficients flag in that tile's queue entry, the flag
+travels to the sequencer with the tile's first column, and the swap is made
+when the sequencer takes that column. A tile that is already buffered
+therefore never runs with coefficients meant for a later tile.
+
+For example, with SAD tiles of 64 columns sent back to back, each after its
+own eight beats, tile n + 1's beats fill the shadow copy while tile n runs.
+Tile n + 2's beats wait at the input until tile n + 1 starts. That wait
+costs no engine cycles, because tile n + 1 runs for about 120 cycles while
+tile n + 2 needs only 72 beats to arrive.
+
+Line-bank buffer
+~~~~~~~~~~~~~~~~
+
+A word is free once the column reader has read it. A column that continues
+the word being packed is always taken. A column that would start a new word
+is taken only if a free word remains besides the one being packed, and the
+first column of a tile always starts a new word. For example, a tile of six
+columns uses two words, the second written at ``tile_last`` with two of its
+four slots unused, and the next tile starts in the word after it.
+
+Best-candidate record
+~~~~~~~~~~~~~~~~~~~~~
+
+Stage 8 compares each position's cost with the best so far and keeps the
+new one only if it is strictly smaller, so the earlier position wins a tie.
+The first position of a tile loads the best unconditionally. At the tile's
+end the record beat is queued behind the tile's last results, and it is
+copied to ``BEST_COST`` and ``BEST_POS`` when it leaves. The next tile's
+results may fill the free result bank meanwhile, but that bank is not
+drained, and the engine stalls at the next tile's end, until the record has
+gone. The record therefore always sits between the two tiles' results. Its
+fields are given in the interface description, section "Result stream".
+
+One-row tiles
+~~~~~~~~~~~~~
+
+A tile with one-row segments takes its first column only when both result
+banks are empty and their last beat has reached the output skid. A bank read
+takes two cycles to reach the skid, so without the second condition a bypass
+beat could enter the skid ahead of a bank beat still being read.
+
+Pipeline
+--------
+
+Stage 0 is the window register. A slot issued from the window reaches the
+result register seven cycles later, and the best-candidate update takes one
+more cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - registers
+   * - 0
+     - left and up steps
+     - window
+   * - 1
+     - operand selects (20:1), coefficient and reference selects
+     - lane operands
+   * - 2
+     - map, first half: Booth partial products and compression, or the
+       absolute difference, subtract and compare
+     - lane carry-save
+   * - 3
+     - map, second half: the product's final add
+     - lane results
+   * - 4
+     - row reduction (one-row segments tapped)
+     - row values
+   * - 5
+     - row pairs and halves (two- and four-row segments tapped)
+     - half values
+   * - 6
+     - whole window, segment magnitudes, combine of two phases
+     - combined values
+   * - 7
+     - round, saturate and clamp
+     - result register
+   * - 8
+     - best-candidate compare and select (24 bits), result packing or
+       bypass beat
+     - best candidate, bank word, bypass beat
+
+Throughput
+~~~~~~~~~~
+
+The window makes one step a cycle, which gives the following rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - rate
+     - figure
+   * - 8 x 4 kernel, single operation, eight-row segment
+     - one output a cycle
+     - ``kernel_cycles_per_output``, at most 1.0
+   * - 8 x 8 SAD, pair operation of two 32-lane phases
+     - one candidate every two cycles
+     - ``sad_cycles_per_candidate``, at most 2.0
+   * - one-row segments
+     - one step (eight results, one beat) a cycle
+     - ``row_cycles_per_step``, at most 1.0
+   * - steer (demosaic)
+     - one position in about 13 cycles
+     - none
+
+Steer operations are not interleaved. Each position issues slots 0 to 3,
+waits until slot 3's result is in the result register, and then issues slot
+4, which is 5 issue cycles plus about 8 cycles of wait. Interleaving
+independent pixels would need several window positions in flight at once,
+which one window cannot hold. We accept the lower rate because no
+throughput target applies to demosaic.
+
+Bank-mode results leave in bursts, one bank at a time, so the testbench
+measures sustained throughput from back-to-back tiles of two widths W1 and
+W2, with ``result_ready`` held high. The steady-state period of a tile is
+the number of cycles between successive ``result_last`` beats, and
+
+    cycles per result = (period(W2) - period(W1)) / (results(W2) - results(W1))
+
+The difference removes what each tile costs once, such as the pipeline
+fill, the last drain and the record beat. For SAD with a span of 8, W1 = 512
+and W2 = 1,024 give 505 and 1,017 candidates, so at the target rate the
+periods differ by 1,024 cycles. One-row steps are measured directly within
+a tile, as (cycle of the last beat - cycle of the first beat) / (beats - 1).
+
+Memories
+--------
+
+All ten macros are fakeram_256x64: 16.72 x 42.0 um, single port, 256 words
+of 64 bits, 139 signal pins on the left edge in M4, obstructions on M1 to M4
+and supply stripes on M4. Clock to read data is 218 ps, and setup and hold
+are 50 ps. The kit gives a typical view only, so sign-off times the macros
+with a 10% derate, and every figure that rests on that view is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - use
+     - word
+   * - 8
+     - line banks 0 to 7, bank r holding tile row r
+     - four 16-bit slots of consecutive columns
+   * - 2
+     - result banks 0 and 1, ping-pong
+     - four 16-bit results
+
+Every macro sits behind one wrapper, which holds its read register, its
+self-test multiplexer and its comparator. A read issued in cycle t is
+captured by the read register at the end of cycle t + 1 and is valid from
+cycle t + 2 until the next read's data arrive, so no logic follows the
+218 ps access in the same cycle. The kit's simulation model ORs a write into
+the old word and returns X while ``ce_in`` is low. The project therefore
+simulates with its own model of the macro (in ``tb/``), which stores the
+written word and holds its output between reads.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - timed
+   * - func
+     - 943 ps
+     - 10 ns
+     - 0
+     - 0
+     - 0
+     - own constraints
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+     - 0
+     - own constraints
+   * - capture
+     - 10 ns
+     - 10 ns
+     - 1
+     - 0
+     - 0
+     - by func and shift
+   * - mbist
+     - 943 ps
+     - 10 ns
+     - 0
+     - 0
+     - 1
+     - own constraints
+
+``ring_clk`` is asynchronous to ``clk`` in every mode. In shift and capture
+the tester drives both clock pins at 100 MHz. Capture has no constraints of
+its own. Its paths are the functional ones, clocked ten times slower through
+the same tree, so the func mode covers their setup and hold, and the only
+paths that ``test_mode`` opens (the reset synchronizers' bypass) are timed
+in shift.
+
+Resets
+~~~~~~
+
+Each domain has its own reset (``rst_n``, ``ring_rst_n``). It is asserted
+asynchronously into a synchronizer of two flops with asynchronous set and
+released two edges of its clock after the pin rises, so even a short pulse
+holds the domain in reset for at least two edges. All other flops take the
+synchronized reset synchronously, or have no reset (pipeline data), because
+ASAP7 has no scan flop with an asynchronous reset. The clock gates open
+while the reset is high, so those flops see the edges they need. With
+``test_mode`` high, the synchronizers are bypassed and the pins drive the
+resets directly.
+
+No port accepts a transfer while the logic behind it is in reset.
+``tile_ready`` and ``result_valid`` are ANDed with ``rst_n`` after their
+flops, so they fall the moment ``rst_n`` falls, before any clock edge. A
+register access during a core reset is answered ``ERROR`` and never
+performed. During a ring reset the decoder takes no packet, while the
+forwarding registers, which have no reset, keep passing bytes.
+
+A reset of the core domain alone clears what the interface description,
+section "Resets", lists, and the ring keeps forwarding. On the ring side a
+core-reset flag passes through three ``ring_clk`` flops. The first is set
+asynchronously while ``rst_n`` is low, so a pulse shorter than a ring cycle
+is held until the ring side has seen it, and the other two synchronize it.
+While the flag is set, every access to this block that is open or arrives
+is answered ``ERROR``. An access is answered ``OK`` only if the flag is
+still clear three ring cycles after the acknowledge was seen and the read
+data were captured, because a core reset that started before the capture
+can take that long to reach the flag. The
+core half of the crossing leaves reset waiting for the request to be low, so
+a request raised before or during the reset is never taken as new.
+
+A reset of the ring domain alone clears the decoder, the status and the ring
+half of the crossing. After it the decoder waits for a cycle with
+``ring_in_valid`` low before it decodes a packet. The ring half drops its
+request in its own reset and raises no new one until it sees the
+acknowledge low. An access whose request the core had already seen is
+completed in the core, and its status is lost, so whether such an access is
+performed is free. The engine finishes its work with the registers it has.
+
+Clock tree and gating
+---------------------
+
+The core clock enters at the north centre and is buffered to a root at the
+die centre. There, in one cluster, sit the clock gates (ICGx2, behind the
+project's clock-gate wrapper), and every core register hangs exactly one gate
+below the root, so that the branches can be balanced. Skew over all core
+sinks must stay within 80 ps. The SRAM clock pins are connected to the
+register tree after it is built, to avoid a separate macro tree that clocks
+the SRAMs far earlier than their flops.
+
+Each gate's enable is its own group's pending work, ORed with the
+synchronized reset, and with the self-test's active bit for the groups that
+hold macros. Its test enable is ``scan_en``, so every gate is open in scan
+shift. No enable is tied to a constant, because the timer passes no clock
+edge through such a gate and its registers would go untimed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - pending work
+   * - window
+     - window, up-step count
+     - a column load or a window step, and no stall
+   * - coefficients
+     - active and shadow copies, full flag
+     - a coefficient beat, a ring ``COEF`` or ``COEF_COMMIT`` write, or a
+       swap
+   * - row slice r (eight gates)
+     - lanes 4r to 4r + 3, their selects, row r's reduction
+     - a slot in stages 0 to 3, and no stall
+   * - upper tree and post
+     - stages 5 to 8, best candidate, steering decision
+     - a slot in stages 4 to 7, and no stall
+   * - column reader and line banks
+     - tile writer, packing word, tile queue, line-bank wrappers, column
+       reader
+     - an accepted beat or a word being packed, a read in flight or a
+       column held, or the self-test active
+   * - result path
+     - packing, result-bank wrappers, drain, record, output skid data
+     - a result in stage 8, a bank holding data to drain, a pending
+       record, or the self-test active
+   * - self-test
+     - March C- controller, broadcast registers
+     - self-test requested or running
+   * - always open
+     - port and skid control, sequencer state, configuration registers,
+       the register that samples ``mbist_en`` (about 900 flops)
+     - inverse of ``scan_en``
+
+A stall from the output skid clears the enables of the window, row slice and
+upper tree groups. The column reader's gate stays open for a read in flight,
+so a stall never drops an SRAM read. Map units that the current operation
+does not use keep their operand registers still, so that the multipliers do
+not switch during SAD.
+
+The always-open gate's enable is the inverse of ``scan_en``, not of
+``test_mode``. Its enable and test enable are then never both low, so it is
+open in every mode, scan capture (``test_mode`` = 1, ``scan_en`` = 0)
+included, and the control flops on it capture like every other flop. The
+sampling register of ``mbist_en`` is on this gate because the self-test
+group's gate opens only once that register is set.
+
+The ring domain is not gated. Its registers, about 200, run on ``ring_clk``
+directly.
+
+Scan
+----
+
+Flops are swapped for SDFHx1 scan flops after the floorplan and stitched by
+location after the first global placement. There are eight chains: chains 0
+to 6 on ``clk``, of about 1,300 flops each, and chain 7 on ``ring_clk``, of
+about 200. No chain crosses between the domains. The flops of the reset
+synchronizers, the bit synchronizers of the crossing and the core-reset flag
+stay out of the chains. SDFHx1 has only an inverted output, so each chain's
+polarity (the number of inversions from ``scan_in`` to ``scan_out``) is
+recorded for the shift simulation. At 100 MHz a full load takes about 13 us.
+
+Memory self-test
+----------------
+
+With ``mbist_en`` high, the controller runs March C- over all ten macros in
+parallel at core speed: write 0 up, read 0 and write 1 up, read 1 and write
+0 up, read 0 and write 1 down, read 1 and write 0 down, and read 0. That is
+ten operations a word, 2,560 cycles for 256 words. The address and data are
+broadcast from the controller and registered once at each wrapper, and the
+data are one bit repeated over all 64. Each wrapper compares its read
+register with the expected word and keeps a sticky fail bit. The ten fail
+bits are readable in ``MBIST_FAIL`` over the ring, and ``mbist_done`` and
+``mbist_fail`` report the whole run at the test edge.
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle whose core gives 53% starting utilization,
+counted as the synthesized netlist's cell area plus the macros over the core
+area. It is fixed at RTL freeze. The first estimate of the core is 182 x
+136.08 um ("Sizes and margins"), and the figures below are in core
+coordinates in um. Data flows from north to south.
+
+::
+
+                 north edge: tile slot r over bank r, clk and rst_n near the centre
+      y = 136 +------------------------------------------------------------------+
+              | B0 |ch| B1 B2 |ch| B3 B4 |ch| B5 B6 |ch| B7                      |
+       y = 94 +------------------------------------------------------------------+
+              | tile writer, read registers and column reader along the band     |
+              | row slice r under bank r: window row, four lanes, row reduction  |
+    west edge | ring      row pairs, halves, whole window at the centre    test, | east edge
+    ring pins | node      combine, round, clamp, best candidate            self- | test pins
+       y = 42 |                     +---------------------+            test  |
+              |   sequencer,        | R0 |ch| R1         | packing, output skid |
+              |   configuration     |                     |                      |
+        y = 0 +---------------------+---------------------+----------------------+
+                  south edge: result stream over the result banks
+
+The eight line banks stand in a band along the north core edge, y = 94.08 to
+136.08, in bank order from west to east. They form four mirrored pairs, the
+even bank mirrored (MY) and the odd one in R0, so that each pair's pins face
+a shared channel of 10.8 um. Bank 0 starts at x = 2.5, and the pairs stand
+back to back. The channels, and the 2.5 um strips at both ends of the band,
+are narrower than the 14 um that rows need to get tap cells, so they are
+blocked for cells and carry only routing.
+
+Under each bank sits its row slice: window row r, lanes 4r to 4r + 3, their
+selects and row r's reduction, so that the column input and the operand
+selects stay short. The tree converges towards the centre, where the
+combine, round, clamp and best-candidate logic sit above the result banks.
+The two result banks form a mirrored pair (R0 in MY, R1 in R0) against the
+south core edge in the middle, x = 68.88 to 113.12, with their own 10.8 um
+channel, next to the result pins. The ring node is at the west edge and the
+test and self-test control at the east edge. Macros use R0, MY, MX and R180
+only, never R90, since their pins are on M4, which is horizontal.
+
+The tile stream's pins are on the north edge, slot r's above bank r, with
+the control pins, ``clk`` and ``rst_n`` near the centre. The result stream's
+pins are on the south edge, centred over the result banks. The ring pins,
+with ``ring_clk``, ``ring_rst_n`` and ``ring_node_id``, are on the west
+edge, and the test and self-test pins on the east edge. North and south pins
+are on M5, west and east pins on M4. The integration notes
+(*Sweetpea-SCE integration*) list them by edge.
+
+Power grid and bumps
+--------------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid is laid out
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps
+   * - M1, M2
+     - horizontal
+     - rails along the cell rows
+   * - M5
+     - vertical
+     - 0.12 um straps, at a pitch chosen from the congestion map over the
+       window and lanes. Over the macros they join the macros' M4 supply
+       stripes.
+   * - M6
+     - horizontal
+     - 0.288 um straps
+   * - M7
+     - vertical
+     - 0.544 um straps
+   * - M8
+     - horizontal
+     - 2.0 um (the layer's widest), VDD and VSS alternating with 1 um gaps,
+       one strap of each rail in every 6 um
+   * - M9
+     - vertical
+     - 4.0 um, VDD and VSS alternating with 1 um gaps, one strap of each
+       rail in every 10 um
+
+The package's bumps stand at a 50 um pitch in a checkerboard, with the first
+VDD bump 25 um in from the die's lower-left corner. A bump pad is taken as
+20 um across, and its feed points are the points of that rail's M9 straps
+inside the pad, about two straps a pad. On a die of about 186 x 140 um
+(the core and a margin of about 2 um), twelve bumps land on the block, six
+for each rail, at x = 25, 75, 125, 175 and y = 25, 75, 125. The bump map is
+given in the integration notes (*Sweetpea-SCE integration*). Each rail's
+nearest bumps are 71 um apart. The points farthest from their rail are die
+corners: the lower-left corner for VSS, 79 um from its two nearest VSS
+bumps, and the lower-right corner for VDD, 66 um from its nearest.
+
+Static drop must be within 3% per rail at 1.25 times the peak-workload
+power, each SRAM counting 2.0 mW. Drop scales with current, so that is 2.4%
+at the workload's own power, which is the limit sign-off applies at the slow
+corner. Its split over the grid is derived in "Sizes and margins".
+
+Sizes and margins
+-----------------
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The estimate below counts a scan flop as SDFHx1 (0.365 um2) and any other
+cell as 0.08 um2, the average of a mixed netlist in this kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - cells
+     - area (um2)
+   * - window
+     - 1,920
+     - 6,000
+     - 1,027
+   * - coefficient copies, active and shadow
+     - 1,024
+     - 2,200
+     - 468
+   * - 32 lanes
+     - 2,900
+     - 17,000
+     - 2,187
+   * - reduction tree and magnitudes
+     - 500
+     - 7,000
+     - 703
+   * - combine, round and clamp
+     - 250
+     - 1,800
+     - 215
+   * - tile input and line-bank interface
+     - 1,050
+     - 3,500
+     - 579
+   * - result path and output skid
+     - 700
+     - 2,300
+     - 384
+   * - sequencer
+     - 200
+     - 1,200
+     - 153
+   * - configuration, ring node, crossing
+     - 350
+     - 1,500
+     - 220
+   * - self-test and test
+     - 200
+     - 1,500
+     - 177
+   * - total
+     - 9,094
+     - 44,000
+     - 6,113
+
+The clock tree, hold buffers and repair add about 15%, which gives about
+50,600 placed cells. The hold buffers alone are about 3,700: five on each of
+the 740 macro inputs (64 data, 8 address, write enable and chip enable on
+each of the ten), which need 50 ps of hold at every corner.
+
+Outline
+~~~~~~~
+
+The macros take 10 x 16.72 x 42.0 = 7,022 um2. With the cells' 6,113 um2,
+53% utilization asks for a core of (6,113 + 7,022) / 0.53 = 24,780 um2. A 4:3
+rectangle of that area is 181.8 x 136.3 um, which we take as 182 x 136.08 um
+(504 rows of 0.27 um), 24,767 um2 and 53.0%.
+After the macros and the blocked channels and strips (2,481 um2), about
+15,260 um2 remain for cells, which the synthesized cells fill to 40% and the
+placed ones to about 46%.
+
+These figures are estimates. The first synthesis replaces them, and the
+outline is fixed from its cell area at RTL freeze.
+
+Stage timing
+~~~~~~~~~~~~
+
+At the slow corner (SS, 0.63 V, 100 C) a register-to-register stage has the
+following time for logic and wire. The flop figures are SDFHx1 (RVT) from
+the kit's slow library at a 20 ps clock slew and a 3 fF load, and taking 5%
+of the whole period covers the derate of the data path and of the clock
+tree's unshared part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 943
+   * - setup uncertainty
+     - -28
+   * - 5% derate
+     - -47
+   * - clock to QN
+     - -93
+   * - setup
+     - -35
+   * - left for logic and wire
+     - 740
+
+The longest stage is expected to be round and clamp, at 650 to 700 ps. The
+tree's last level spans about 90 um from each half to the centre, which
+costs a few buffers of that budget.
+
+Paths at the macros and ports use the same terms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - calculation (ps)
+     - left for wire and logic
+   * - macro read data to the wrapper's read register
+     - 943 - 28 - 47 - 240 (218 with the 10% derate) - 35
+     - 593 ps
+   * - flop to macro input
+     - 943 - 28 - 47 - 93 - 55 (50 with the 10% derate)
+     - 720 ps
+   * - tile stream input to its flop
+     - 943 - 380 - 28 - 47 - 35
+     - 453 ps
+   * - flop to result stream output
+     - 943 - 470 - 28 - 47 - 93
+     - 305 ps
+   * - ring port, either direction
+     - 10,000 - 4,500 - 28 - 500 - 93
+     - about 4.9 ns
+
+Port budgets count from the mean clock arrival at the port registers, so the
+clock tree's insertion delay does not come out of them.
+
+IR drop
+~~~~~~~
+
+The 2.4% at the workload's own power is 15.1 mV at 0.63 V. We share it over
+the grid's levels as follows, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - mV
+     - set by
+   * - bump feed points through M9 and M8
+     - 0.9%
+     - 5.7
+     - strap width and pitch, pad feed points
+   * - M7 to M5
+     - 0.8%
+     - 5.0
+     - strap pitch over the window and lanes
+   * - vias down to the M2 and M1 rails
+     - 0.7%
+     - 4.4
+     - M5 strap pitch along the rails, via arrays
+   * - total
+     - 2.4%
+     - 15.1
+     - the specification's limit (3%, 18.9 mV, at 1.25 times the power)
+
+For the top level we modelled each rail's M8 and M9 straps as one resistive
+sheet with 1.2 ohm a square east-west and 1.0 north-south (0.4 ohm a square
+metal, covered 2 um in 6 and 4 um in 10), fed at the rail's M9 strap points
+inside its six pads and loaded evenly with 45 mW. This gives at worst 0.61%
+for VDD, at the lower-right die corner, and 0.75% for VSS, at the lower-left
+corner, against the 0.9% share. The average over the die is about 0.3%.
+This is an estimate: the IR run, with the workload's activity and the real
+feed points, replaces it and sets the M5 to M7 pitch.
+
+Power
+~~~~~
+
+The peak workload is continuous 8 x 8 SAD search on noise-textured frames
+with every lane and bank busy. A rough estimate at the slow corner follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - basis
+     - mW
+   * - SRAMs
+     - 10 x 2.0 mW, the specification's figure
+     - 20
+   * - clock tree and flop clocking
+     - 9,100 flops x about 0.9 fJ a cycle (clock pin of about 0.45 fF,
+       internal clock energy and the flop's share of the tree) x 1.06 GHz
+     - 8 to 9
+   * - logic and flop data
+     - about 25,000 cells of window, selects, lanes and tree switching in
+       about a quarter of the cycles at about 0.5 fJ a transition, more
+       with glitches
+     - 3 to 7
+   * - leakage
+     - mostly RVT and LVT cells (SDFHx1 leaks 3.6 nW in RVT and 151 nW
+       in SLVT at SS, 100 C)
+     - under 1
+   * - total
+     -
+     - 31 to 37
+
+We size the grid for 45 mW to leave margin over this estimate, which is
+about 71 mA per rail at 0.63 V. The workload run gives the real activity,
+and the power and IR figures from it replace these.
+
+Idle power, with the core clock running, the ring active and no tile in
+flight, comes from the always-open group (about 900 flops, 0.9 mW by the
+same rate), the clock trunk to the gate cluster (under 0.1 mW), the ring
+domain (about 0.02 mW) and leakage. That is 1.2 to 2.0 mW, or 7 to 18% of
+the 11 to 17 mW of standard-cell power at full load, against the 15% limit.
+The limit is therefore met only while leakage stays low, which is why SLVT
+is used only on paths that need it and slack is recovered to RVT after
+routing. If the idle-power measurement still misses, the configuration
+registers (about 300 flops) can move from the always-open gate to one opened
+by register writes.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module and sign-off level
+     - ``sweetpea``
+   * - modes
+     - ``func``, ``shift``, ``mbist`` (capture is covered by ``func`` and ``shift``)
+   * - clocks
+     - ``clk``, ``ring_clk``
+   * - resets
+     - ``rst_n``, ``ring_rst_n``
+   * - port prefixes
+     - ``tile_``, ``result_``, ``ring_``, ``scan_``, ``mbist_``, and
+       ``test_mode``
+   * - throughput figures
+     - ``sad_cycles_per_candidate``, ``kernel_cycles_per_output``,
+       ``row_cycles_per_step``
+
+References
+----------
+
+.. [CE] W. Qadeer, R. Hameed, O. Shacham, P. Venkatesan, C. Kozyrakis and
+   M. Horowitz, *Convolution Engine: Balancing Efficiency & Flexibility in
+   Specialized Computing*, Stanford University.
