@@ -1,0 +1,39 @@
+# Tool commands for the top-level Makefile
+# Every call of the synthesis tool, the router, the simulator and the equivalence
+# checker goes through the variables below.
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+# synthesis (gatesyn)
+SYNTH := gatesyn
+SYNTH_SDC ?= constraints/sweetpea_func.sdc
+SYNTHESIZE = $(SYNTH) tools/synth.tcl build/synth $(TOP) $(SYNTH_SDC) $(THREADS) $(RTL) \
+	> build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }; \
+	grep -h "FLOW-04[0-2]" build/synth/synth.log
+
+# place and route (laypnr, OpenROAD's command line)
+PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation (poppy, four states)
+# The kit's own models stand in for the cells that the RTL instantiates.
+SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
+SIM_LIBRARIES := -v $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIMULATE = python3 tools/sim.py --simulator "$(SIM) $(SIM_LIBRARIES)" --models "$(SIM_MODELS)"
+
+# lint (gatesyn's rules for hand-written RTL)
+# The kit's models are trusted, and the clock gate stays a box.
+LINT = $(SYNTH) lint --rules chip --top $(TOP) --clock clk --reset rst_n \
+	--ours $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	--ours $(ASAP7)/verilog/fakeram_256x64.v \
+	--gate ICGx2_ASAP7_75t_R $(RTL)
+
+# equivalence (eqcheck): scan_en held at 0 and the scan outputs left out, so that a
+# netlist with stitched chains compares in functional mode. A pass of the synthesized
+# netlist takes under a minute, so the budget is a guard against a search that never ends.
+EQUIV_BUDGET ?= 900
+EQUIV = python3 tools/eqcheck.py --name $(EQUIV_NAME) --netlist $(EQUIV_NETLIST) \
+	--stages build/synth/stages --top $(TOP) --clock clk --clock ring_clk \
+	--constant scan_en=0 --remove-port scan_out \
+	--drop-cell TAPCELL --drop-cell FILLER --drop-cell DECAP --threads $(THREADS) --budget $(EQUIV_BUDGET) $(RTL)
