@@ -1,0 +1,115 @@
+# Layout settings shared by every stage
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Paths
+# The constraints source their neighbours by paths from the project root.
+set flow_dir     [file dirname [file normalize [info script]]]
+set project_dir  [file dirname $flow_dir]
+cd $project_dir
+set platform_dir [env_or PLATFORM_DIR [file join [env_or FLOW_HOME /opt/orfs/flow] platforms asap7]]
+set netlist      [env_or SYNTH_NETLIST [file join $project_dir build synth sweetpea.v]]
+set sdc_file     [env_or SDC_FILE [file join $project_dir constraints sweetpea_func.sdc]]
+set results_dir  [env_or RESULTS_DIR [file join $project_dir build pnr]]
+file mkdir $results_dir
+
+set design sweetpea
+set_thread_count [env_or NUM_CORES 4]
+
+# Kit views
+set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_lef $platform_dir/lef/fakeram_256x64.lef
+set macro_lib $platform_dir/lib/NLDM/fakeram_256x64.lib
+set lib_dir   $platform_dir/lib/NLDM
+
+# Only the threshold flavours that synthesis used are loaded, so that repair
+# cannot bring in a leakier flavour on its own.
+set vt_tags {R}
+if {[file exists $netlist]} {
+    set handle [open $netlist]
+    set text [read $handle]
+    close $handle
+    foreach tag {L SL} {
+        if {[regexp "_ASAP7_75t_${tag}\[ \t\]" $text]} {
+            lappend vt_tags $tag
+        }
+    }
+    unset text
+}
+
+set vt_names {R RVT L LVT SL SLVT}
+set cell_lefs {}
+set slow_libs {}
+foreach tag $vt_tags {
+    set vt [dict get $vt_names $tag]
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    foreach group {AO_ OA_ SIMPLE_} {
+        lappend slow_libs $lib_dir/asap7sc7p5t_${group}${vt}_SS_nldm_211120.lib.gz
+    }
+    lappend slow_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $macro_lib
+
+# Cells that repair must not use. DFFHQx4 has no scan twin. Where synthesis
+# mapped to LVT, RVT stays limited to the cells that the netlist already has.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set base_flavour R
+if {"L" in $vt_tags} {
+    set base_flavour L
+    lappend dont_use *_ASAP7_75t_R
+}
+
+# The constraints leave the test inputs free for the flow (see the functional
+# constraints), so that every clock gate passes its clock in the timer.
+set ::sweetpea_flow 1
+
+# Floorplan
+set core_utilization [env_or CORE_UTILIZATION 53]
+set aspect_ratio     [expr {3.0 / 4.0}]
+set core_margin      2.16
+set site             asap7sc7p5t
+set row_height       0.270
+set site_width       0.054
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# Macros
+set macro_master   fakeram_256x64
+set line_pattern   [env_or LINE_BANK_PATTERN {*u_line_banks*}]
+set result_pattern [env_or RESULT_BANK_PATTERN {*u_result*}]
+set macro_channel  10.0
+set channel_min    6.0
+set macro_halo     2.0
+
+# Routing
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# Placement
+set place_density [env_or PLACE_DENSITY 0.65]
+
+proc load_design {stage} {
+    global slow_libs results_dir sdc_file platform_dir dont_use signal_layers clock_layers
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+    read_db [file join $results_dir $stage.odb]
+    read_sdc $sdc_file
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc save_stage {stage} {
+    global results_dir
+    write_db [file join $results_dir $stage.odb]
+    write_def [file join $results_dir $stage.def]
+}

@@ -1,0 +1,345 @@
+#!/usr/bin/env python3
+"""Holds a placed layout and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# DEF names of the orientations that keep the macro pins on horizontal M4
+ALLOWED_ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
+# macro pins are on the left edge in R0, so these orientations face them east
+PINS_EAST = {"FN", "S"}
+PINS_WEST = {"N", "FS"}
+
+FLOP_MASTER = re.compile(r"^(DFF|SDF)")
+SCAN_MASTER = re.compile(r"^SDF")
+ASYNC_MASTER = re.compile(r"^DFFASR")
+RESET_FLOP_NAMES = ["*reset_sync*", "*core_reset*"]
+
+
+class Failures:
+    def __init__(self):
+        self.messages = []
+
+    def check(self, condition, message):
+        if not condition:
+            self.messages.append(message)
+        return condition
+
+
+def read_settings(path):
+    """Top-level 'set name value' lines of the flow settings, with env_or resolved."""
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+            if not match:
+                continue
+            name, value = match.groups()
+            env = re.match(r"^\[env_or\s+(\w+)\s+(.+)\]$", value)
+            if env:
+                value = os.environ.get(env.group(1)) or env.group(2)
+            values[name] = value.strip("{}")
+    return values
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        master = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_statements(path, section):
+    """Statements of one DEF section, each as a list of words up to its ';'."""
+    statements = []
+    inside = False
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if not inside:
+                if stripped.startswith(section + " "):
+                    inside = True
+                continue
+            if stripped.startswith("END " + section):
+                break
+            for word in stripped.split():
+                if word == ";":
+                    statements.append(words)
+                    words = []
+                elif word.endswith(";") and word != ";":
+                    words.append(word[:-1])
+                    statements.append(words)
+                    words = []
+                else:
+                    words.append(word)
+    return statements
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "wire_layers": set()}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                design["dbu"] = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                numbers = [float(word) for word in re.findall(r"-?\d+", line)]
+                design["die"] = numbers[:4]
+            elif words[:1] == ["COMPONENTS"]:
+                break
+    dbu = design["dbu"]
+    design["die"] = [value / dbu for value in design["die"]]
+
+    for words in def_statements(path, "COMPONENTS"):
+        name, master = words[1], words[2]
+        component = {"master": master, "location": None, "orient": None, "halo": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                component["location"] = (float(words[index + 2]) / dbu, float(words[index + 3]) / dbu)
+                component["orient"] = words[index + 5]
+            elif word == "HALO":
+                component["halo"] = [float(value) / dbu for value in words[index + 1:index + 5]]
+        design["components"][name] = component
+
+    for words in def_statements(path, "PINS"):
+        pin = {"name": words[1], "use": "SIGNAL", "layer": None, "location": None}
+        for index, word in enumerate(words):
+            if word == "USE":
+                pin["use"] = words[index + 1]
+            elif word == "LAYER" and pin["layer"] is None:
+                pin["layer"] = words[index + 1]
+            elif word in ("PLACED", "FIXED", "COVER") and pin["location"] is None:
+                pin["location"] = (float(words[index + 2]) / dbu, float(words[index + 3]) / dbu)
+        design["pins"][pin["name"]] = pin
+
+    for words in def_statements(path, "BLOCKAGES"):
+        if words[1] != "PLACEMENT" or "RECT" not in words:
+            continue
+        at = words.index("RECT")
+        numbers = [float(word) / dbu for word in words[at + 1:] if re.match(r"^-?\d+$", word)]
+        design["blockages"].append(numbers[:4])
+
+    for words in def_statements(path, "NETS"):
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
+                design["wire_layers"].add(words[index + 1])
+    return design
+
+
+def layer_number(name):
+    match = re.match(r"^M(\d+)$", name or "")
+    return int(match.group(1)) if match else None
+
+
+def bank_index(name):
+    match = re.search(r"(?:\\?\[|_)(\d+)(?:\\?\]|\.|/|$)", name)
+    return int(match.group(1)) if match else None
+
+
+def covered(box, blockages):
+    lx, ly, ux, uy = box
+    area = max(ux - lx, 0.0) * max(uy - ly, 0.0)
+    if area == 0.0:
+        return 1.0
+    overlap = 0.0
+    for blx, bly, bux, buy in blockages:
+        width = min(ux, bux) - max(lx, blx)
+        height = min(uy, buy) - max(ly, bly)
+        if width > 0 and height > 0:
+            overlap += width * height
+    return min(overlap / area, 1.0)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--placed", default=os.path.join(PROJECT, "build/pnr/4_placed.def"))
+    parser.add_argument("--floorplan", default=os.path.join(PROJECT, "build/pnr/1_floorplan.def"))
+    parser.add_argument("--settings", default=os.path.join(PROJECT, "flow/settings.tcl"))
+    parser.add_argument("--platform", default=os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    arguments = parser.parse_args()
+
+    for path in (arguments.placed, arguments.floorplan, arguments.settings):
+        if not os.path.isfile(path):
+            print(f"check_floorplan: FAIL: {path} is missing")
+            return 1
+
+    settings = read_settings(arguments.settings)
+    lef_dir = os.path.join(arguments.platform, "lef")
+    sizes = read_lef_sizes([os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
+                            if re.match(r"^(asap7sc7p5t_28_(R|L|SL)_1x_220121a|fakeram_256x64)\.lef$", name)])
+    placed = read_def(arguments.placed)
+    failures = Failures()
+
+    margin = float(settings["core_margin"])
+    die_lx, die_ly, die_ux, die_uy = placed["die"]
+    core = (die_lx + margin, die_ly + margin, die_ux - margin, die_uy - margin)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    die_width, die_height = die_ux - die_lx, die_uy - die_ly
+
+    # Outline
+    ratio = die_width / die_height
+    failures.check(abs(ratio / (4.0 / 3.0) - 1.0) <= 0.01,
+                   f"die {die_width:.3f} x {die_height:.3f} um is {ratio:.4f}, not 4:3 within 1%")
+
+    # Starting utilization, from the synthesized netlist in its outline
+    floorplan = read_def(arguments.floorplan)
+    cell_area = 0.0
+    macro_area = 0.0
+    unknown = set()
+    for name, component in floorplan["components"].items():
+        master = component["master"]
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        width, height = sizes[master]
+        if master.startswith("fakeram"):
+            macro_area += width * height
+        elif not master.startswith("TAPCELL"):
+            cell_area += width * height
+    failures.check(not unknown, f"no LEF size for {sorted(unknown)[:5]}")
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    target = float(settings["core_utilization"])
+    failures.check(abs(utilization - target) <= 1.0,
+                   f"starting utilization {utilization:.2f}% is not {target:.0f}% within 1 point")
+
+    # Macros
+    macro_master = settings["macro_master"]
+    macro_width, macro_height = sizes[macro_master]
+    macros = {name: component for name, component in placed["components"].items()
+              if component["master"] == macro_master}
+    lines = sorted((name for name in macros if fnmatch.fnmatchcase(name, settings["line_pattern"])),
+                   key=lambda name: bank_index(name) if bank_index(name) is not None else -1)
+    results = sorted((name for name in macros if fnmatch.fnmatchcase(name, settings["result_pattern"])),
+                     key=lambda name: bank_index(name) if bank_index(name) is not None else -1)
+    failures.check(len(lines) == 8, f"{len(lines)} line banks found, 8 expected")
+    failures.check(len(results) == 2, f"{len(results)} result banks found, 2 expected")
+
+    def box(name):
+        x, y = macros[name]["location"]
+        return (x, y, x + macro_width, y + macro_height)
+
+    for name, component in macros.items():
+        if not failures.check(component["location"] is not None, f"macro {name} is not placed"):
+            continue
+        failures.check(component["orient"] in ALLOWED_ORIENTATIONS,
+                       f"macro {name} is in {component['orient']}, not one of R0, MY, MX, R180")
+        failures.check(component["halo"] is not None, f"macro {name} has no halo")
+        lx, ly, ux, uy = box(name)
+        failures.check(lx >= core[0] - 1e-6 and ux <= core[2] + 1e-6 and ly >= core[1] - 1e-6
+                       and uy <= core[3] + 1e-6, f"macro {name} leaves the core")
+
+    if len(lines) == 8 and all(macros[name]["location"] for name in lines):
+        failures.check([bank_index(name) for name in lines] == list(range(8)),
+                       "line bank indices are not 0 to 7")
+        for name in lines:
+            failures.check(core[3] - box(name)[3] <= 0.1,
+                           f"line bank {name} is not flush with the north core edge")
+        lefts = [box(name)[0] for name in lines]
+        failures.check(lefts == sorted(lefts), "line banks are not in bank order from west to east")
+        for pair in range(4):
+            west, east = lines[2 * pair], lines[2 * pair + 1]
+            failures.check(macros[west]["orient"] in PINS_EAST and macros[east]["orient"] in PINS_WEST,
+                           f"line banks {2 * pair} and {2 * pair + 1} do not face their channel")
+            channel = (box(west)[2], box(west)[1], box(east)[0], box(west)[3])
+            failures.check(6.0 <= channel[2] - channel[0] <= 14.0,
+                           f"channel of line pair {pair} is {channel[2] - channel[0]:.2f} um")
+            failures.check(covered(channel, placed["blockages"]) >= 0.95,
+                           f"channel of line pair {pair} has no placement blockage")
+
+    if len(results) == 2 and all(macros[name]["location"] for name in results):
+        west, east = results
+        for name in results:
+            failures.check(box(name)[1] - core[1] <= 0.1,
+                           f"result bank {name} is not against the south core edge")
+        failures.check(macros[west]["orient"] in PINS_EAST and macros[east]["orient"] in PINS_WEST,
+                       "result banks do not face their channel")
+        channel = (box(west)[2], box(west)[1], box(east)[0], box(west)[3])
+        failures.check(covered(channel, placed["blockages"]) >= 0.95,
+                       "channel of the result banks has no placement blockage")
+        centre = (box(west)[0] + box(east)[2]) / 2.0
+        failures.check(abs(centre - (core[0] + core[2]) / 2.0) <= 0.05 * (core[2] - core[0]),
+                       "result banks are not in the middle of the south edge")
+
+    # Pins
+    def side(location):
+        x, y = location
+        distances = {"north": die_uy - y, "south": y - die_ly, "west": x - die_lx, "east": die_ux - x}
+        return min(distances, key=distances.get)
+
+    rules = [("tile_*", "north"), ("clk", "north"), ("rst_n", "north"), ("result_*", "south"),
+             ("ring_*", "west"), ("test_mode", "east"), ("scan_*", "east"), ("mbist_*", "east")]
+    centre_x = (core[0] + core[2]) / 2.0
+    signal_pins = 0
+    for name, pin in placed["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        signal_pins += 1
+        if not failures.check(pin["location"] is not None, f"pin {name} is not placed"):
+            continue
+        wanted = next((edge for pattern, edge in rules if fnmatch.fnmatchcase(name, pattern)), None)
+        if not failures.check(wanted is not None, f"pin {name} has no side in the floorplan"):
+            continue
+        failures.check(side(pin["location"]) == wanted,
+                       f"pin {name} is on the {side(pin['location'])} edge, not {wanted}")
+        number = layer_number(pin["layer"])
+        failures.check(number is not None and number <= 7, f"pin {name} is on {pin['layer']}")
+        if name in ("clk", "rst_n"):
+            failures.check(abs(pin["location"][0] - centre_x) <= 5.0, f"pin {name} is not at the north centre")
+        bit = re.match(r"^tile_data\[(\d+)\]$", name)
+        if bit and len(lines) == 8 and all(macros[line]["location"] for line in lines):
+            lx, _, ux, _ = box(lines[int(bit.group(1)) // 16])
+            failures.check(lx - 0.1 <= pin["location"][0] <= ux + 0.1,
+                           f"pin {name} is not above line bank {int(bit.group(1)) // 16}")
+    failures.check(signal_pins > 0, "no signal pins in the layout")
+
+    # Routing layers
+    for key in ("signal_layers", "clock_layers"):
+        top = settings.get(key, "").split("-")[-1]
+        failures.check(layer_number(top) is not None and layer_number(top) <= 7,
+                       f"{key} reach {top or 'nothing'}, above M7")
+    high = sorted(layer for layer in placed["wire_layers"]
+                  if layer_number(layer) is not None and layer_number(layer) > 7)
+    failures.check(not high, f"signal wires on {high}")
+
+    # Scan flops
+    scan = 0
+    plain = []
+    for name, component in placed["components"].items():
+        master = component["master"]
+        if not FLOP_MASTER.match(master):
+            continue
+        if SCAN_MASTER.match(master):
+            scan += 1
+        elif not (ASYNC_MASTER.match(master)
+                  and any(fnmatch.fnmatchcase(name, pattern) for pattern in RESET_FLOP_NAMES)):
+            plain.append(f"{name} ({master})")
+    failures.check(scan > 0, "no scan flops in the layout")
+    failures.check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
+
+    print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core[2] - core[0]:.3f} x "
+          f"{core[3] - core[1]:.3f} um, starting utilization {utilization:.2f}%, {len(macros)} macros, "
+          f"{signal_pins} signal pins, {scan} scan flops")
+    if failures.messages:
+        for message in failures.messages:
+            print(f"check_floorplan: FAIL: {message}")
+        return 1
+    print("check_floorplan: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
