@@ -3,9 +3,10 @@ Sweetpea-SCE integration
 
 Sweetpea-SCE is delivered as one flat hard block, ``sweetpea``, on ASAP7,
 with ten fakeram_256x64 macros inside and a single VDD and VSS supply. The
-SoC places two of them, one in each camera pipe. The core outline is about
-182 x 136 um and the die about 186 x 140 um, both estimates until the
-outline is fixed at RTL freeze. What the ports mean and how the registers
+SoC places two of them, one in each camera pipe. From the first synthesis
+the die is 199.854 x 150.120 um with a core of 195.534 x 145.800 um, 2.16 um
+in from every die edge. The outline follows the netlist's area until it is
+fixed at RTL freeze. What the ports mean and how the registers
 behave is in the interface description (*Sweetpea-SCE interface*).
 
 Ports and pin sides
@@ -34,7 +35,7 @@ Ports and pin sides
      - ``result_data[127:0]``, ``result_valid``, ``result_last`` out,
        ``result_ready`` in
      - 131
-     - south, centred
+     - south, within 20 um of the result banks (x = 58 to 142)
      - M5
    * - ring
      - ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_clk``,
@@ -176,8 +177,8 @@ north to south, VDD and VSS alternating with one strap of each rail every
 
 The bumps stand at a 50 um pitch in a checkerboard, with the first VDD bump
 25 um in from the die's lower-left corner, which puts twelve on the block.
-The figures below are in die coordinates in um, for a die of about 186 x
-140 um. A bump pad is taken as 20 um across and feeds the straps of its own
+The figures below are in die coordinates in um, for the die of 199.854 x
+150.120 um. A bump pad is taken as 20 um across and feeds the straps of its own
 rail that lie under it.
 
 .. list-table::
@@ -204,9 +205,10 @@ rail that lie under it.
      - VDD
      - VSS
 
-If the die at RTL freeze comes out narrower than 185 um or lower than
-135 um, the pads of the last column or row no longer lie wholly on it, and
-the bump map and the drop figures are redone.
+The map holds while the die stays 185 to 215 um wide and 135 to 165 um
+high. Outside that range a pad of the last column or row leaves the die, or
+one of the next column or row lands on it, and the bump map and the drop
+figures are redone.
 
 Timing budgets at the ports
 ---------------------------

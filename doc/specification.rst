@@ -558,12 +558,12 @@ Scan
 
 Flops are swapped for SDFHx1 scan flops after the floorplan and stitched by
 location after the first global placement. There are eight chains: chains 0
-to 6 on ``clk``, of about 1,300 flops each, and chain 7 on ``ring_clk``, of
-about 200. No chain crosses between the domains. The flops of the reset
+to 6 on ``clk``, of about 1,560 flops each (run place-1 has 11,097 scan
+flops), and chain 7 on ``ring_clk``, of about 200. No chain crosses between the domains. The flops of the reset
 synchronizers, the bit synchronizers of the crossing and the core-reset flag
 stay out of the chains. SDFHx1 has only an inverted output, so each chain's
 polarity (the number of inversions from ``scan_in`` to ``scan_out``) is
-recorded for the shift simulation. At 100 MHz a full load takes about 13 us.
+recorded for the shift simulation. At 100 MHz a full load takes about 16 us.
 
 Memory self-test
 ----------------
@@ -581,99 +581,262 @@ bits are readable in ``MBIST_FAIL`` over the ring, and ``mbist_done`` and
 Floorplan
 ---------
 
-The outline is a 4:3 rectangle whose core gives 53% starting utilization,
-counted as the synthesized netlist's cell area plus the macros over the core
-area. It is fixed at RTL freeze. The first estimate of the core is 182 x
-136.08 um ("Sizes and margins"), and the figures below are in core
-coordinates in um. Data flows from north to south.
+The die is a 4:3 rectangle and the core sits 2.16 um inside it on every
+side. The core is sized for 53% starting utilization, counted as the
+synthesized netlist's cell area plus the macros over the core area. The
+floorplan script solves the outline from the netlist on every run, so it
+follows the RTL until RTL freeze, when it is fixed. From the first synthesis
+(run synth-1) it makes a die of 199.854 x 150.120 um with a core of 195.534 x
+145.800 um starting at (2.16, 2.16) ("Sizes and margins"). The figures below
+are from the first placement (run place-1), in die coordinates in um. Data
+flows from north to south.
 
 ::
 
-                 north edge: tile slot r over bank r, clk and rst_n near the centre
-      y = 136 +------------------------------------------------------------------+
-              | B0 |ch| B1 B2 |ch| B3 B4 |ch| B5 B6 |ch| B7                      |
-       y = 94 +------------------------------------------------------------------+
-              | tile writer, read registers and column reader along the band     |
-              | row slice r under bank r: window row, four lanes, row reduction  |
-    west edge | ring      row pairs, halves, whole window at the centre    test, | east edge
-    ring pins | node      combine, round, clamp, best candidate            self- | test pins
-       y = 42 |                     +---------------------+            test  |
-              |   sequencer,        | R0 |ch| R1         | packing, output skid |
-              |   configuration     |                     |                      |
-        y = 0 +---------------------+---------------------+----------------------+
-                  south edge: result stream over the result banks
+                   north edge: tile slot r over bank r, clk and rst_n at x = 97
+       y = 150.1 +--------------------------------------------------------------------------------+
+       y = 147.9 | +-----+    +-----+  +-----+    +-----+  +-----+    +-----+  +-----+    +-----+ |
+                 | | B0  |    | B1  |  | B2  |    | B3  |  | B4  |    | B5  |  | B6  |    | B7  | |
+                 | | MY  | ch | R0  |  | MY  | ch | R0  |  | MY  | ch | R0  |  | MY  | ch | R0  | |
+                 | |     |    |     |  |     |    |     |  |     |    |     |  |     |    |     | |
+       y = 105.9 | +-----+    +-----+  +-----+    +-----+  +-----+    +-----+  +-----+    +-----+ |
+                 |   tile writer, line-bank wrappers and self-test controller                     |
+                 |                                                                                |
+                 |                rows 0 to 2                 window              rows 5 and 7    |
+       west edge |                                        coefficient copies                      | east edge
+       ring pins | ring           sequencer                                                       | test pins
+    y = 55 to 61 | node           registers                                                       | y = 5 to 145
+                 |                tree                                                            |
+        y = 44.2 |                               +-----+    +-----+ rows 3, 4 and 6               |
+                 |      result path              | RB0 |    | RB1 | in the south-east             |
+                 |      round, clamp, best       | MY  | ch | R0  |                               |
+                 |                               |     |    |     |                               |
+         y = 2.2 |                               +-----+    +-----+                               |
+           y = 0 +--------------------------------------------------------------------------------+
+                   south edge: result stream at x = 58 to 76, west of the result banks
+                 x = 0                                   x = 100                             x = 200
 
-The eight line banks stand in a band along the north core edge, y = 94.08 to
-136.08, in bank order from west to east. They form four mirrored pairs, the
-even bank mirrored (MY) and the odd one in R0, so that each pair's pins face
-a shared channel of 10.8 um. Bank 0 starts at x = 2.5, and the pairs stand
-back to back. The channels, and the 2.5 um strips at both ends of the band,
-are narrower than the 14 um that rows need to get tap cells, so they are
-blocked for cells and carry only routing.
+The eight line banks stand in a band along the north core edge, y = 105.936
+to 147.936, in bank order from west to east. They form four mirrored pairs,
+the even bank mirrored (MY) and the odd one in R0, so that each pair's pins
+face a shared channel. Each pair is centred in its own quarter of the core
+width with a 10 um channel, which leaves about 5.4 um between pairs and
+2.7 um at both ends of the band. The band sits 0.024 um below the core edge,
+at a multiple of the M4 pitch (0.048 um), so that the macros' pin rows lie on
+M4 tracks. The two result banks form a mirrored pair against the south core
+edge, on either side of a 10 um channel at the core's centre line
+(x = 99.927). Every macro is snapped to the site grid, so the channels come
+out between 9.956 and 10.010 um.
 
-Under each bank sits its row slice: window row r, lanes 4r to 4r + 3, their
-selects and row r's reduction, so that the column input and the operand
-selects stay short. The tree converges towards the centre, where the
-combine, round, clamp and best-candidate logic sit above the result banks.
-The two result banks form a mirrored pair (R0 in MY, R1 in R0) against the
-south core edge in the middle, x = 68.88 to 113.12, with their own 10.8 um
-channel, next to the result pins. The ring node is at the west edge and the
-test and self-test control at the east edge. Macros use R0, MY, MX and R180
-only, never R90, since their pins are on M4, which is horizontal.
+.. list-table::
+   :header-rows: 1
 
-The tile stream's pins are on the north edge, slot r's above bank r, with
-the control pins, ``clk`` and ``rst_n`` near the centre. The result stream's
-pins are on the south edge, centred over the result banks. The ring pins,
-with ``ring_clk``, ``ring_rst_n`` and ``ring_node_id``, are on the west
-edge, and the test and self-test pins on the east edge. North and south pins
-are on M5, west and east pins on M4. The integration notes
-(*Sweetpea-SCE integration*) list them by edge.
+   * - macro
+     - orientation
+     - x
+     - y
+   * - line bank 0
+     - MY
+     - 4.860 to 21.580
+     - 105.936 to 147.936
+   * - line bank 1
+     - R0
+     - 31.590 to 48.310
+     - 105.936 to 147.936
+   * - line bank 2
+     - MY
+     - 53.730 to 70.450
+     - 105.936 to 147.936
+   * - line bank 3
+     - R0
+     - 80.460 to 97.180
+     - 105.936 to 147.936
+   * - line bank 4
+     - MY
+     - 102.600 to 119.320
+     - 105.936 to 147.936
+   * - line bank 5
+     - R0
+     - 129.330 to 146.050
+     - 105.936 to 147.936
+   * - line bank 6
+     - MY
+     - 151.524 to 168.244
+     - 105.936 to 147.936
+   * - line bank 7
+     - R0
+     - 178.200 to 194.920
+     - 105.936 to 147.936
+   * - result bank 0
+     - MY
+     - 78.192 to 94.912
+     - 2.160 to 44.160
+   * - result bank 1
+     - R0
+     - 104.922 to 121.642
+     - 2.160 to 44.160
+
+Every macro has a 2 um halo. The channels, the gaps between pairs and the
+strips at both ends of the band are blocked for cells from 2 um below the
+band up to the core edge, and so is the result channel up to 2 um above the
+result banks. They carry only routing, and since they are narrower than the
+14 um that a row needs to get tap cells, no rows are left in them. Macros use
+R0, MY, MX and R180 only, never R90, since their pins are on M4, which is
+horizontal. Placement stops if a macro is not fixed inside the core in one
+of these.
+
+The layout scripts set no placement regions for the logic, so global
+placement decides where it goes. In place-1 the tile writer and the
+line-bank wrappers form a band just under the line banks, and the window's
+registers sit east of the centre (x = 100 to 147, y = 49 to 90). The result
+path and post-processing lie west of the result banks, next to the result
+pins, with the tree, the sequencer and the configuration registers above
+them. The ring node sits at the west edge beside its pins. The row slices do
+not follow their banks: the registers of rows 0 to 2 are west of the centre,
+those of rows 5 and 7 in the east, and those of rows 3, 4 and 6 in the
+south-east beside the result banks. Keeping each row slice under its own
+bank would need placement regions.
+
+Pins are placed by interface as follows, at least 5 um from the die
+corners. North and south pins are on M5, west and east pins on M4. The
+integration notes (*Sweetpea-SCE integration*) list the ports of each
+interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - allowed span
+     - place-1
+   * - tile slot r, ``tile_data[16r+15:16r]``
+     - north
+     - x span of line bank r
+     - slot 0 at x = 5.1 to 21.5, slot 7 at x = 178.3 to 194.1
+   * - ``tile_valid``, ``tile_ready``, ``tile_last``, ``tile_coef``
+     - north
+     - whole edge
+     - x = 44.6 to 51.7
+   * - ``clk``, ``rst_n``
+     - north
+     - 3 um either side of the core centre, x = 96.93 to 102.93
+     - x = 97.4 and 97.3
+   * - result stream, 131 pins
+     - south
+     - 20 um beyond the result banks on either side, x = 58.19 to 141.64
+     - x = 58.3 to 76.1
+   * - ring, 28 pins
+     - west
+     - whole edge
+     - y = 55.6 to 60.9
+   * - test and self-test, 21 pins
+     - east
+     - whole edge
+     - y = 59.5 to 85.5, and ``scan_in`` at y = 5.1 to 144.8
+
+The result pins were packed at the west end of their span, next to the
+result path, rather than centred on the banks. The ``scan_in`` pins have no
+load until the chains are stitched, so they are spread along the east edge
+and will move.
 
 Power grid and bumps
 --------------------
 
-Signals use M1 to M7, and M8 and M9 carry power only. The grid is laid out
-as follows.
+Signals are routed on M2 to M7, and M8 and M9 carry power only. The grid is
+laid out as follows, with every strap running the length of the core. The
+positions are strap centres in die coordinates (n = 0, 1, 2 and so on).
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - direction
+     - width (um)
      - straps
+     - vias to the layer below
    * - M1, M2
      - horizontal
+     - 0.018
      - rails along the cell rows
+     - M1 to M2 along the rails
    * - M5
      - vertical
-     - 0.12 um straps, at a pitch chosen from the congestion map over the
-       window and lanes. Over the macros they join the macros' M4 supply
-       stripes.
+     - 0.120
+     - VDD at x = 2.46 + 5.4n, VSS 2.7 um east of each
+     - stacked down to the M2 rails
    * - M6
      - horizontal
-     - 0.288 um straps
+     - 0.288
+     - VDD at y = 2.673 + 5.4n, VSS 2.7 um north of each
+     - default cut arrays
    * - M7
      - vertical
-     - 0.544 um straps
+     - 0.544
+     - VDD at x = 3.16 + 10.8n, VSS 5.4 um east of each
+     - cuts at a 0.078 um pitch
    * - M8
      - horizontal
-     - 2.0 um (the layer's widest), VDD and VSS alternating with 1 um gaps,
-       one strap of each rail in every 6 um
+     - 2.0 (the layer's widest)
+     - VDD at y = 5 + 10n, VSS at y = 10n, with 3 um gaps
+     - default cut arrays
    * - M9
      - vertical
-     - 4.0 um, VDD and VSS alternating with 1 um gaps, one strap of each
-       rail in every 10 um
+     - 4.0
+     - VDD at x = 5 + 10n, VSS at x = 10n, with 1 um gaps
+     - cuts at a 0.114 um pitch
+
+The default cut arrays of V6 and V8 break the spacing rules of the kit's
+deck, so those two connections get explicit cut pitches. The M9 straps, 20
+of VDD and 19 of VSS, are the block's power pins. The macros join the grid
+where their M4 supply stripes meet the M5 straps, inside their 2 um halos.
+At line banks 2 and 5 one VSS strap (x = 53.76 and 129.36) overlaps the
+macro's west edge and gets no via to the stripes there (55 places each,
+reported by the grid step). The other straps over those macros connect, and
+both rails check as fully connected.
 
 The package's bumps stand at a 50 um pitch in a checkerboard, with the first
-VDD bump 25 um in from the die's lower-left corner. A bump pad is taken as
-20 um across, and its feed points are the points of that rail's M9 straps
-inside the pad, about two straps a pad. On a die of about 186 x 140 um
-(the core and a margin of about 2 um), twelve bumps land on the block, six
-for each rail, at x = 25, 75, 125, 175 and y = 25, 75, 125. The bump map is
-given in the integration notes (*Sweetpea-SCE integration*). Each rail's
-nearest bumps are 71 um apart. The points farthest from their rail are die
-corners: the lower-left corner for VSS, 79 um from its two nearest VSS
-bumps, and the lower-right corner for VDD, 66 um from its nearest.
+VDD bump at (25, 25) from the die's lower-left corner. A bump pad is taken as
+20 um across. The M8 and M9 straps are laid out from the bumps, with VDD on
+every x and y of 5 (mod 10) and VSS between. A VSS pad therefore covers two
+whole M9 straps of its rail, and a VDD pad one whole strap and half of each
+neighbour, and the points of those straps inside the pad are its feed
+points. On the die of 199.854 x 150.120 um twelve bumps land, all with their
+pads wholly on the die, six for each rail, at x = 25, 75, 125, 175 and
+y = 25, 75, 125. The next column (x = 225) and row (y = 175) lie off the
+die. The bump map is given in the integration notes (*Sweetpea-SCE
+integration*). Each rail's nearest bumps are 71 um apart.
+
+The points farthest from their rail are die corners, the two east corners
+for VDD and the two west corners for VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - die corner
+     - nearest VDD bump
+     - distance (um)
+     - nearest VSS bump
+     - distance (um)
+   * - lower left (0, 0)
+     - (25, 25)
+     - 35.4
+     - (25, 75) and (75, 25)
+     - 79.1
+   * - lower right (199.854, 0)
+     - (125, 25)
+     - 78.9
+     - (175, 25)
+     - 35.3
+   * - upper left (0, 150.120)
+     - (25, 125)
+     - 35.4
+     - (75, 125)
+     - 79.1
+   * - upper right (199.854, 150.120)
+     - (125, 125)
+     - 79.0
+     - (175, 125)
+     - 35.3
 
 Static drop must be within 3% per rail at 1.25 times the peak-workload
 power, each SRAM counting 2.0 mW. Drop scales with current, so that is 2.4%
@@ -746,19 +909,72 @@ The clock tree, hold buffers and repair add about 15%, which gives about
 the 740 macro inputs (64 data, 8 address, write enable and chip enable on
 each of the ten), which need 50 ps of hold at every corner.
 
+The first synthesis (run synth-1) and the first placement (run place-1)
+measured the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - synth-1
+     - place-1
+   * - cells
+     - 44,000
+     - 55,461
+     - 59,296, plus 2,159 taps and end caps
+   * - flops
+     - 9,094
+     - 11,102
+     - 11,102, of which 11,097 scan flops
+   * - clock gates
+     -
+     - 15
+     - 15
+   * - cell area (um2)
+     - 6,113
+     - 8,088.5
+     - 9,187
+   * - threshold flavours
+     -
+     - LVT 52,396, SLVT 3,050 (5.5%), RVT 15
+     -
+
+Placement adds 694 tie cells that hold the scan inputs until the chains are
+stitched, about 3,100 cells (287 um2) from the timing-driven repair inside
+global placement, and 18 buffers from design repair. The five flops left
+plain are those of the reset synchronizers and the ring's core-reset flag,
+which have no scan twin. The run records (*Trial synthesis and the number of
+lanes*, *First placement*) explain where the netlist exceeds the estimate.
+
 Outline
 ~~~~~~~
 
-The macros take 10 x 16.72 x 42.0 = 7,022 um2. With the cells' 6,113 um2,
-53% utilization asks for a core of (6,113 + 7,022) / 0.53 = 24,780 um2. A 4:3
-rectangle of that area is 181.8 x 136.3 um, which we take as 182 x 136.08 um
-(504 rows of 0.27 um), 24,767 um2 and 53.0%.
-After the macros and the blocked channels and strips (2,481 um2), about
-15,260 um2 remain for cells, which the synthesized cells fill to 40% and the
-placed ones to about 46%.
+The estimate took the macros at 10 x 16.72 x 42.0 = 7,022 um2 and the cells
+at 6,113 um2, so 53% utilization asked for a core of (6,113 + 7,022) / 0.53 =
+24,780 um2. A 4:3 rectangle of that area is 182 x 136.08 um (504 rows of
+0.27 um).
 
-These figures are estimates. The first synthesis replaces them, and the
-outline is fixed from its cell area at RTL freeze.
+The floorplan script instead makes the die 4:3 and the core a margin
+m = 2.16 um inside it, and solves for the die from the netlist's area. With
+a die of 4k x 3k, the core must satisfy (4k - 2m)(3k - 2m) = (cell area +
+macro area) / 0.53. For synth-1 that area is (8,088.5 + 7,022.4) / 0.53 =
+28,511.1 um2, which gives k = 50.004 and a die of 200.015 x 150.011 um. The
+core height is then rounded to whole rows, 540 rows of 0.27 um (145.800 um),
+and the width to whole sites of 0.054 um over that height, 3,621 sites
+(195.534 um). The die comes out at 199.854 x 150.120 um, a ratio of 1.3313,
+with 28,508.9 um2 of core and 53.00% starting utilization.
+
+The macro area here is the macros' outline, 7,022.4 um2. Synthesis reports
+6,879.7 um2 for them, which is the area of their timing view, and that
+figure is not used.
+
+The macros with their halos, the blocked band and the result channel take
+10,750 um2 of the rows, which leaves 1,218,056 sites (17,759 um2), and
+17,696 um2 of that is free of taps. The synthesized cells fill 45.7% of the
+free area and the placed cells 51.9%, against a target density of 0.65 for
+global placement. Placed cells and macros together take 16,272 um2, which is
+57% of the core.
 
 Stage timing
 ~~~~~~~~~~~~
@@ -849,13 +1065,15 @@ the grid's levels as follows, because their drops add.
      - the specification's limit (3%, 18.9 mV, at 1.25 times the power)
 
 For the top level we modelled each rail's M8 and M9 straps as one resistive
-sheet with 1.2 ohm a square east-west and 1.0 north-south (0.4 ohm a square
-metal, covered 2 um in 6 and 4 um in 10), fed at the rail's M9 strap points
-inside its six pads and loaded evenly with 45 mW. This gives at worst 0.61%
-for VDD, at the lower-right die corner, and 0.75% for VSS, at the lower-left
-corner, against the 0.9% share. The average over the die is about 0.3%.
-This is an estimate: the IR run, with the workload's activity and the real
-feed points, replaces it and sets the M5 to M7 pitch.
+sheet with 2.0 ohm a square east-west and 1.0 north-south (0.4 ohm a square
+metal, covered 2 um in 10 by M8 and 4 um in 10 by M9). It is fed at the
+rail's M9 strap points inside its six pads, loaded evenly over the core with
+45 mW, and solved by finite differences on a 0.25 um mesh. This gives at
+worst 0.74% for VDD, at the east die corners, and 0.82% for VSS, at the west
+corners, against the 0.9% share. The average over the core is about 0.31%
+for VDD and 0.38% for VSS. This is an estimate: the IR run, with the
+workload's activity and the real feed points, replaces it and shows whether
+the M5 to M7 pitches hold.
 
 Power
 ~~~~~
