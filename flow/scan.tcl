@@ -57,7 +57,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 
     if {$swapped % $tie_group == 0} {
         set tie [odb::dbInst_create $block $tie_master scan_tie_$tie_count]
-        set tie_net [odb::dbNet_create $block scan_tie_$tie_count]
+        set tie_net [odb::dbNet_create $block scan_tie_net_$tie_count]
         [$tie findITerm L] connect $tie_net
         lappend ties $tie $tie_net
         incr tie_count
