@@ -67,6 +67,10 @@ picture: $(PNR_DIR)/placed.png
 $(PNR_DIR)/placed.png: $(PNR_DIR)/4_placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
+# the README's copy, scaled down (ImageMagick)
+doc/placed.png: $(PNR_DIR)/placed.png
+	convert $< -resize 800x -colors 64 $@
+
 # floorplan and scan targets held against the placed layout and the settings
 check-floorplan: $(PNR_DIR)/4_placed.odb
 	python3 scripts/check_floorplan.py
