@@ -44,4 +44,13 @@ stage 4 and the final compare moved ahead of the row-pair sum of stage 5.
    * - design area
      - 16,272 um2 (57%)
 
+Sign-off's logic checks were run on this placed layout in place of the
+routed one (a configuration under ``build/`` that names the placed DEF):
+structure (7 of 7 items), crossings (10 of 10), equiv (6 of 6), rtl (6 of 6)
+and gatesim (22 of 22, every bench run on the synthesized and the placed
+netlist from three random starts and from all ones) passed. The first try of
+structure and crossings failed because a scan tie cell and its net had the
+same name, which the netlist reader refuses; the scan stage now names them
+apart.
+
 Not run: timing repair, clock tree, hold, routing and the fast corner.
