@@ -53,4 +53,12 @@ structure and crossings failed because a scan tie cell and its net had the
 same name, which the netlist reader refuses; the scan stage now names them
 apart.
 
+The placement stage's own check of constraint gaps was tried once on a bad
+input: with the result outputs' ``set_output_delay -max`` taken out of a copy
+of the constraints, the stage stopped after global placement with
+"constraint gaps after global placement" and a report of 130 output ports
+missing an output delay. Its macro check (fixed, inside the core, R0, MY, MX
+or R180) has not been seen to fail; the floorplan check fails on a line bank
+turned to R90 (``tests/cases/make_floorplan_r90.sh``).
+
 Not run: timing repair, clock tree, hold, routing and the fast corner.
