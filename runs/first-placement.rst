@@ -58,7 +58,9 @@ input: with the result outputs' ``set_output_delay -max`` taken out of a copy
 of the constraints, the stage stopped after global placement with
 "constraint gaps after global placement" and a report of 130 output ports
 missing an output delay. Its macro check (fixed, inside the core, R0, MY, MX
-or R180) has not been seen to fail; the floorplan check fails on a line bank
-turned to R90 (``tests/cases/make_floorplan_r90.sh``).
+or R180) stopped the stage with "macro u_result.g_bank[1].u_bank.u_macro is
+not fixed inside the core in R0, MY, MX or R180" when a copy of the scan-stage
+database had that result bank turned to R90. The floorplan check fails on a
+line bank turned to R90 (``tests/cases/make_floorplan_r90.sh``).
 
 Not run: timing repair, clock tree, hold, routing and the fast corner.
