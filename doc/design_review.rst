@@ -196,5 +196,6 @@ cost (a SAD of 64 differences needs 18 bits), the line-bank read and write
 rates of an 8 x 4 kernel, the pin counts of the north and south edges, and
 the slack of the port and macro paths.
 
-The capture simulation, the IR run and the idle-power script are not built
-yet.
+The four-state reset simulation, the scan shift and capture simulations,
+the fast-corner hold run, the IR run and the idle-power script are not built
+yet, so the rows that name them are not covered yet.
