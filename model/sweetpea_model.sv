@@ -345,13 +345,9 @@ package sweetpea_model;
       int result_count;
       int beat_count;
 
+      // the swap leaves the shadow copy as it was
       if (shadow_full) begin
-        for (int r = 0; r < ROWS; r++)
-          for (int c = 0; c < 8; c++) begin
-            int swap = coef_active[r][c];
-            coef_active[r][c] = coef_shadow[r][c];
-            coef_shadow[r][c] = swap;
-          end
+        coef_active = coef_shadow;
         shadow_full = 0;
       end
       coef_beat_count = 0;

@@ -73,6 +73,20 @@ package sweetpea_stimulus;
       return columns;
     endfunction
 
+    // Half the samples take one of three neighbouring values, so that two
+    // samples are often equal, and the rest are random.
+    function columns_t clustered_tile(int width);
+      columns_t columns;
+      int center = range(1, 4094);
+      for (int t = 0; t < width; t++) begin
+        int samples[8];
+        for (int r = 0; r < 8; r++)
+          samples[r] = chance(50) ? center + range(-1, 1) : int'(next() % 4096);
+        columns.push_back(pack_column(samples));
+      end
+      return columns;
+    endfunction
+
     // Noise on a smooth texture, with the current block placed at one
     // position so that the search has a clear best candidate. A second copy
     // makes a tie.

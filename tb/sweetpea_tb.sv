@@ -698,6 +698,36 @@ module sweetpea_tb;
     first = beat_cycles[0];
     last = beat_cycles[beats - 1];
     $display("FIGURE row_cycles_per_step %0.4f", real'(last - first) / real'(beats - 1));
+
+    sweep_lanes();
+  endtask
+
+  // Every lane reads every window column it can reach, as operand and as
+  // reference, with one-row segments so that each row's result shows. Slot 0
+  // steps by one column and slot 1 by two. Subtract checks the selects bit
+  // for bit. Compare runs on clustered samples, and slot 0's reference is the
+  // column of lane offset % 4, so that every lane meets A > REF, A = REF and
+  // A < REF. A last pass takes the minimum of close differences.
+  task automatic sweep_lanes();
+    columns_t columns;
+
+    set_register(ADDRESS_CLAMP, 32'h7FFF_8000);
+    set_register(ADDRESS_UPSTEP, 0);
+    for (int pass = 0; pass < 3; pass++) begin
+      int map = (pass == 1) ? MAP_COMPARE : MAP_SUBTRACT;
+      int reduce = (pass == 2) ? REDUCE_MIN : REDUCE_SUM;
+      set_register(ADDRESS_OP, op_value(map, reduce, 0, KIND_PAIR, 0, 0, 1));
+      for (int offset = 0; offset < 20; offset++) begin
+        int reference0 = (map == MAP_SUBTRACT) ? 19 - offset : offset + offset % 4;
+        int reference1 = (map == MAP_SUBTRACT) ? (3 * offset + 5) % 24 : offset + 2 * ((offset + 1) % 4);
+        logic [7:0] mask = (offset % 5 == 4) ? 8'(stim.next()) : 8'hFF;
+        set_register(ADDRESS_SLOT + 0, slot_value(offset, 0, 0, 0, reference0, 8'hFF, 8'h00));
+        set_register(ADDRESS_SLOT + 1, slot_value(offset, 1, 1, offset % 2, reference1, mask, 8'h00));
+        columns = (pass == 0) ? stim.random_tile(24) : stim.clustered_tile(24);
+        push_tile(columns);
+        wait_idle();
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -746,6 +776,22 @@ module sweetpea_tb;
       if (shape < 4)
         check_directions(columns, vertical_edge, edge_column);
     end
+
+    // Random slots with one-row segments. The sink takes few beats, so that
+    // stalls hold the pipeline while gradients and decisions are in flight.
+    stim.random_coefficients(1);
+    push_coefficient_beats();
+    set_register(ADDRESS_OP, op_value(MAP_MULTIPLY, REDUCE_SUM, 0, KIND_STEER, 0, 4, 5));
+    for (int s = 0; s < 5; s++)
+      set_register(ADDRESS_SLOT + s, slot_value(stim.range(0, 19), stim.next() % 2, stim.next() % 2, stim.next() % 2,
+                                                stim.range(0, 19), 8'(stim.next()) | 8'h01, 8'(stim.next())));
+    ready_percent = 4;
+    for (int i = 0; i < 3; i++) begin
+      columns = stim.random_tile(stim.range(20, 40));
+      push_tile(columns);
+    end
+    wait_idle();
+    ready_percent = 100;
   endtask
 
   // Each position whose gradients see the edge must interpolate along it.
@@ -823,6 +869,18 @@ module sweetpea_tb;
     end
     wait_idle();
 
+    // One-row tiles with records, back to back. Each record must leave
+    // ahead of the next tile's beats, and stalls in mid-tile must keep the
+    // positions in step.
+    set_register(ADDRESS_OP, op_value(MAP_ABSDIFF, REDUCE_SUM, 0, KIND_SINGLE, 1, 0, 3));
+    ready_percent = 30;
+    tile_valid_percent = 90;
+    for (int i = 0; i < 4; i++) begin
+      columns = stim.random_tile(stim.range(10, 80));
+      push_tile(columns);
+    end
+    wait_idle();
+
     // A one-row tile right after a bank-mode tile must wait for the banks.
     ready_block = 1;
     tile_valid_percent = 100;
@@ -896,7 +954,26 @@ module sweetpea_tb;
     ring_expect(ADDRESS_SLOT + 0, 0, "SLOT0 after core reset");
     ring_expect(ADDRESS_TILES, 1, "TILES after core reset");
 
-    // reprogram; the window holds zeros and the three columns above
+    // Ring coefficients without COEF_COMMIT stay in the shadow copy, so
+    // this tile multiplies by the cleared active copy.
+    stim.random_coefficients(1);
+    for (int r = 0; r < 8; r++)
+      ring_write(ADDRESS_COEF + 2 * r, stim.coefficient_word(r, 0));
+    set_register(ADDRESS_OP, op_value(MAP_MULTIPLY, REDUCE_SUM, 2, KIND_SINGLE, 0, 0, 4));
+    set_register(ADDRESS_SLOT + 0, slot_value(16, 0, 0, 0, 0, 8'hFF, 8'h00));
+    columns = stim.random_tile(12);
+    push_tile(columns);
+    wait_idle();
+
+    // After the commit, half 1 holds the zeros of the reset.
+    ring_write(ADDRESS_COMMIT, 0);
+    set_register(ADDRESS_OP, op_value(MAP_MULTIPLY, REDUCE_SUM, 0, KIND_PAIR, 0, 6, 4));
+    set_register(ADDRESS_SLOT + 1, slot_value(13, 1, 1, 0, 0, 8'hFF, 8'h00));
+    columns = stim.random_tile(12);
+    push_tile(columns);
+    wait_idle();
+
+    // reprogram
     set_register(ADDRESS_OP, op_value(MAP_MULTIPLY, REDUCE_SUM, 1, KIND_SINGLE, 0, 2, 3));
     set_register(ADDRESS_SLOT + 0, slot_value(9, 1, 1, 0, 0, 8'hFF, 8'h00));
     stim.random_coefficients(1);
@@ -907,6 +984,21 @@ module sweetpea_tb;
     push_tile(columns);
     wait_idle();
     ring_background = 0;
+
+    // With test_mode high the pin drives the reset directly.
+    test_mode = 1;
+    repeat (3) @(negedge clk);
+    rst_n = 0;
+    tile_queue.delete();
+    expect_queue.delete();
+    model.reset();
+    repeat (3) @(negedge clk);
+    rst_n = 1;
+    repeat (3) @(negedge clk);
+    test_mode = 0;
+    repeat (4) @(posedge ring_clk);
+    ring_expect(ADDRESS_TILES, 0, "TILES after a reset in test mode");
+    ring_expect(ADDRESS_SLOT + 1, 0, "SLOT1 after a reset in test mode");
   endtask
 
   // ------------------------------------------------------------------
@@ -1004,6 +1096,20 @@ module sweetpea_tb;
                          ADDRESS_TILES};
     real offsets[6] = '{-25.0, -9.0, 2.0, 14.0, 21.0, 12.5};
     real widths[6] = '{12.0, 14.0, 4.0, 15.0, 30.0, 3.0};
+    logic [7:0] unknown_commands[$] = '{8'h00, 8'h04, 8'h41, 8'h42, 8'h43, 8'h81, 8'h82, 8'h83, 8'hFF};
+    bit listed[int];
+
+    // every single-bit variant of the three codes that is not a code itself
+    foreach (unknown_commands[i])
+      listed[int'(unknown_commands[i])] = 1;
+    for (int code = CMD_WRITE; code <= CMD_POLL; code++)
+      for (int b = 0; b < 8; b++) begin
+        int variant = code ^ (1 << b);
+        if ((variant < CMD_WRITE || variant > CMD_POLL) && !listed.exists(variant)) begin
+          unknown_commands.push_back(8'(variant));
+          listed[variant] = 1;
+        end
+      end
 
     // first POLL after the ring reset
     ring_poll(status, data);
@@ -1060,12 +1166,38 @@ module sweetpea_tb;
     ring_expect(ADDRESS_TILES, 0, "TILES after write");
     ring_expect(8'h30, 0, "unused address after write");
 
+    // Unknown command codes, shaped as a WRITE, must start nothing. The POLL
+    // answer keeps the last read, so a stray READ or WRITE would change it.
+    ring_expect(ADDRESS_ID, ID_VALUE, "ID before unknown commands");
+    foreach (unknown_commands[i]) begin
+      logic [7:0] packet[$];
+      int address = (i % 2 == 0) ? ADDRESS_CLAMP : ADDRESS_UPSTEP;
+      packet = '{NODE, unknown_commands[i], 8'(address), 8'h11, 8'h22, 8'h33, 8'h44};
+      ring_push(packet, 1);
+      ring_poll(status, data);
+      if (status != STATUS_OK || data != ID_VALUE)
+        report_error($sformatf("command %h: POLL gave status %0d data %h, expected %0d and %h",
+                               unknown_commands[i], status, data, STATUS_OK, ID_VALUE));
+    end
+    ring_expect(ADDRESS_CLAMP, model.read_register(ADDRESS_CLAMP), "CLAMP after unknown commands");
+    ring_expect(ADDRESS_UPSTEP, model.read_register(ADDRESS_UPSTEP), "UPSTEP after unknown commands");
+
     // coefficients over the ring, then writes while the shadow is full
     stim.random_coefficients(1);
     for (int r = 0; r < 8; r++)
       for (int h = 0; h < 2; h++)
         ring_write(ADDRESS_COEF + 2 * r + h, stim.coefficient_word(r, h));
     check_status(0, "STATUS with a partial shadow");
+
+    // Without a commit the first tile keeps the cleared active copy.
+    ring_write(ADDRESS_OP, op_value(MAP_MULTIPLY, REDUCE_SUM, 2, KIND_SINGLE, 0, 0, 4));
+    ring_write(ADDRESS_CLAMP, 32'h7FFF_8000);
+    ring_write(ADDRESS_UPSTEP, 0);
+    ring_write(ADDRESS_SLOT + 0, slot_value(16, 0, 0, 0, 0, 8'hFF, 8'h00));
+    columns = stim.random_tile(12);
+    push_tile(columns);
+    wait_idle();
+
     ring_write(ADDRESS_COMMIT, 0);
     check_status(1, "STATUS after COEF_COMMIT");
     ring_write(ADDRESS_COEF + 5, 32'h7F7F_7F7F);
@@ -1075,10 +1207,11 @@ module sweetpea_tb;
     check_status(32'h11, "STATUS after a second COEF_COMMIT");
 
     // the tile swaps in the ring coefficients; beats for the next tile wait
-    ring_write(ADDRESS_OP, op_value(MAP_MULTIPLY, REDUCE_SUM, 2, KIND_SINGLE, 0, 5, 6));
+    ring_write(ADDRESS_OP, op_value(MAP_MULTIPLY, REDUCE_SUM, 0, KIND_PAIR, 0, 6, 6));
     ring_write(ADDRESS_CLAMP, 32'h7FFF_8000);
     ring_write(ADDRESS_UPSTEP, 0);
     ring_write(ADDRESS_SLOT + 0, slot_value(14, 0, 1, 0, 0, 8'hFF, 8'h00));
+    ring_write(ADDRESS_SLOT + 1, slot_value(9, 1, 0, 0, 0, 8'hFF, 8'h00));
     columns = stim.random_tile(50);
     push_tile(columns);
     stim.random_coefficients(1);
@@ -1087,7 +1220,15 @@ module sweetpea_tb;
     push_tile(columns);
     wait_idle();
     check_status(0, "STATUS after the swaps");
-    ring_expect(ADDRESS_TILES, 2, "TILES");
+    ring_expect(ADDRESS_TILES, 3, "TILES");
+
+    // The swap left the shadow copy as it was, so one ring word and a
+    // commit change only that word.
+    ring_write(ADDRESS_COEF + 3, stim.next());
+    ring_write(ADDRESS_COMMIT, 0);
+    columns = stim.random_tile(30);
+    push_tile(columns);
+    wait_idle();
 
     // core reset pulses against an open WRITE
     foreach (offsets[i]) begin
@@ -1134,6 +1275,8 @@ module sweetpea_tb;
     if (mbist_done !== 1'b1)
       report_error("mbist_done never rose");
     $display("self-test took %0d cycles", cycle - start);
+    if (cycle - start < 2560 || cycle - start > 2600)
+      report_error($sformatf("self-test took %0d cycles, expected 2,560 and the drain", cycle - start));
     if (mbist_fail !== fault)
       report_error($sformatf("mbist_fail %0d, expected %0d", mbist_fail, fault));
     ring_expect(ADDRESS_MBIST_FAIL, expected_bits, "MBIST_FAIL");
