@@ -55,6 +55,10 @@ package sweetpea_stimulus;
     endfunction
 
     // tiles
+    function int clip_sample(int value);
+      return (value < 0) ? 0 : (value > 4095) ? 4095 : value;
+    endfunction
+
     function column_t pack_column(int samples[8]);
       column_t column = '0;
       for (int r = 0; r < 8; r++)
@@ -89,8 +93,10 @@ package sweetpea_stimulus;
 
     // Noise on a smooth texture, with the current block placed at one
     // position so that the search has a clear best candidate. A second copy
-    // makes a tie.
-    function columns_t textured_tile(int width, int block_position, int second_position = -1);
+    // makes a tie. With block_noise above 0 the placed block is disturbed by
+    // up to that much a sample, so that its cost is no longer 0.
+    function columns_t textured_tile(int width, int block_position, int second_position = -1,
+                                     int block_noise = 0);
       columns_t columns;
       int phase = range(0, 1023);
       for (int t = 0; t < width; t++) begin
@@ -98,8 +104,11 @@ package sweetpea_stimulus;
         for (int r = 0; r < 8; r++) begin
           int texture = 1200 + ((((t + phase) * 37 + r * 91) % 512) ^ ((t * r) % 256));
           samples[r] = texture + int'(next() % 2048);
-          if (block_position >= 0 && t >= block_position && t < block_position + 8)
+          if (block_position >= 0 && t >= block_position && t < block_position + 8) begin
             samples[r] = coefficients[r][t - block_position];
+            if (block_noise > 0)
+              samples[r] = clip_sample(samples[r] + range(-block_noise, block_noise));
+          end
           if (second_position >= 0 && t >= second_position && t < second_position + 8)
             samples[r] = coefficients[r][t - second_position];
         end

@@ -443,6 +443,21 @@ module sweetpea_tb;
     end
   endfunction
 
+  // Result banks as seen from the stream. Each tile with 2- to 8-row
+  // segments fills words from the bank after the previous tile's last one,
+  // and closes a bank when it is full or when the tile ends.
+  int fill_bank = 0;
+  int record_bank = 0;
+
+  function automatic void follow_banks();
+    int words = (model.results.size() + 3) / 4;
+    int banks = (words + 255) / 256;
+    if (model.segment_rows() == 1 || words == 0)
+      return;
+    record_bank = (fill_bank + banks - 1) % 2;
+    fill_bank = (fill_bank + banks) % 2;
+  endfunction
+
   function automatic void push_tile(columns_t columns);
     foreach (columns[t]) begin
       tile_beat_t beat;
@@ -452,6 +467,7 @@ module sweetpea_tb;
       tile_queue.push_back(beat);
     end
     model.run_tile(columns);
+    follow_banks();
     while (model.produced.size() > 0)
       expect_queue.push_back(model.produced.pop_front());
   endfunction
@@ -501,6 +517,7 @@ module sweetpea_tb;
   // resets
   task automatic start_up();
     model.reset();
+    fill_bank = 0;
     stim = new(seed);
     traffic = new(seed + 1000);
     ring_rst_n = 0;
@@ -517,6 +534,7 @@ module sweetpea_tb;
     tile_queue.delete();
     expect_queue.delete();
     model.reset();
+    fill_bank = 0;
     #(width_ns);
     rst_n = 1;
   endtask
@@ -599,6 +617,79 @@ module sweetpea_tb;
     $display("FIGURE idle_start_ns %0.3f", idle_start);
     $display("FIGURE idle_end_ns %0.3f", idle_end);
     check_status(0, "STATUS after the idle stretch");
+
+    inexact_searches();
+  endtask
+
+  // Searches whose block is disturbed or missing, so that record costs take
+  // many values, and multiply searches, whose negative and saturated costs
+  // set the upper cost bits. Records leave from both result banks, and
+  // BEST_COST and BEST_POS are read after each tile that runs alone.
+  int unsigned cost_ones[2];
+  int unsigned cost_zeros[2];
+  int bank_records[2];
+
+  task automatic search_tile(columns_t columns, bit alone);
+    push_tile(columns);
+    bank_records[record_bank]++;
+    cost_ones[record_bank] |= model.best_cost_register;
+    cost_zeros[record_bank] |= ~model.best_cost_register & 32'hFF_FFFF;
+    if (alone) begin
+      wait_drained();
+      ring_expect(ADDRESS_BEST_COST, model.read_register(ADDRESS_BEST_COST), "BEST_COST");
+      ring_expect(ADDRESS_BEST_POS, model.read_register(ADDRESS_BEST_POS), "BEST_POS");
+    end
+  endtask
+
+  task automatic inexact_searches();
+    columns_t columns;
+    int noise[$] = '{1, 3, 6, 12, 25, 50, 100, 200, 400, 800, 1600, 3200};
+
+    cost_ones = '{0, 0};
+    cost_zeros = '{0, 0};
+    bank_records = '{0, 0};
+
+    // SAD with a noisy block, then with none
+    for (int i = 0; i < 16; i++) begin
+      int width = stim.range(9, 160);
+      int position = (i < noise.size()) ? stim.range(0, width - 8) : -1;
+      ready_percent = (i % 3 == 2) ? 45 : 100;
+      columns = stim.textured_tile(width, position, -1, (i < noise.size()) ? noise[i] : 0);
+      search_tile(columns, 1);
+    end
+
+    // four-row segments give two results a position, so these tiles span
+    // both banks, and the second pair runs back to back
+    set_register(ADDRESS_OP, op_value(MAP_ABSDIFF, REDUCE_SUM, 2, KIND_PAIR, 1, 0, 8));
+    for (int i = 0; i < 4; i++) begin
+      int width = stim.range(530, 1024);
+      ready_percent = (i % 2 == 1) ? 60 : 100;
+      columns = stim.textured_tile(width, stim.range(0, width - 8), -1, noise[2 * i + 3]);
+      search_tile(columns, i < 2);
+    end
+    wait_drained();
+    ring_expect(ADDRESS_BEST_COST, model.read_register(ADDRESS_BEST_COST), "BEST_COST after tiles back to back");
+    ring_expect(ADDRESS_BEST_POS, model.read_register(ADDRESS_BEST_POS), "BEST_POS after tiles back to back");
+
+    // multiply searches with signed coefficients, alone and back to back
+    set_register(ADDRESS_OP, op_value(MAP_MULTIPLY, REDUCE_SUM, 3, KIND_SINGLE, 1, 0, 8));
+    stim.random_coefficients(1);
+    push_coefficient_beats();
+    for (int i = 0; i < 12; i++) begin
+      if (i % 4 == 0)
+        set_register(ADDRESS_OP, op_value(MAP_MULTIPLY, REDUCE_SUM, 3, KIND_SINGLE, 1, 3 * (i / 4), 8));
+      ready_percent = (i % 2 == 0) ? 70 : 100;
+      columns = (i % 3 == 0) ? stim.random_tile(stim.range(8, 90)) : stim.textured_tile(stim.range(8, 90), -1);
+      search_tile(columns, i % 4 != 1);
+    end
+    ready_percent = 100;
+
+    $display("records from bank 0: %0d, bank 1: %0d; cost bits seen high %h %h, low %h %h", bank_records[0],
+             bank_records[1], cost_ones[0], cost_ones[1], cost_zeros[0], cost_zeros[1]);
+    for (int b = 0; b < 2; b++)
+      if (cost_ones[b] != 32'hFF_FFFF || cost_zeros[b] != 32'hFF_FFFF)
+        report_error($sformatf("records from bank %0d leave cost bits %h never high or %h never low", b,
+                               ~cost_ones[b] & 32'hFF_FFFF, ~cost_zeros[b] & 32'hFF_FFFF));
   endtask
 
   // ------------------------------------------------------------------
@@ -900,8 +991,41 @@ module sweetpea_tb;
     ready_block = 0;
     ready_percent = 60;
     wait_idle();
+
+    reader_stalls();
     if (beats_received == 0)
       report_error("no results");
+  endtask
+
+  // Output back-pressure in bursts stops the engine while the column reader
+  // holds two fetched words. Odd widths and spans put the stops at every
+  // column of a word and across tile boundaries, with the next tile's words
+  // already waiting. One-row tiles stall at once, pair tiles take a column
+  // every other cycle, and bank-mode tiles stall while the bank that they
+  // must fill next still drains.
+  task automatic reader_stalls();
+    columns_t columns;
+    int widths[$] = '{1, 2, 3, 5, 6, 7, 9, 11, 13, 17, 23, 31, 37, 45, 63, 101};
+    int operations[3] = '{op_value(MAP_MULTIPLY, REDUCE_SUM, 0, KIND_SINGLE, 0, 4, 3),
+                          op_value(MAP_SUBTRACT, REDUCE_SUM, 0, KIND_PAIR, 0, 0, 2),
+                          op_value(MAP_MULTIPLY, REDUCE_SUM, 3, KIND_SINGLE, 0, 6, 5)};
+
+    ready_percent = 100;
+    tile_valid_percent = 100;
+    idle_noise = 0;
+    foreach (operations[o]) begin
+      set_register(ADDRESS_OP, operations[o]);
+      for (int i = 0; i < widths.size(); i++) begin
+        columns = stim.random_tile((o == 2) ? 8 * widths[i] + 5 : widths[i]);
+        push_tile(columns);
+      end
+      while (tile_queue.size() > 0 || expect_queue.size() > 0) begin
+        ready_block = traffic.chance(60);
+        repeat (traffic.range(1, 13)) @(posedge clk);
+      end
+      ready_block = 0;
+      wait_idle();
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -934,6 +1058,7 @@ module sweetpea_tb;
     tile_queue.delete();
     expect_queue.delete();
     model.reset();
+    fill_bank = 0;
     tile_valid_percent = 100;
     repeat (3) @(negedge clk);
     short_columns = stim.random_tile(3);
@@ -992,13 +1117,66 @@ module sweetpea_tb;
     tile_queue.delete();
     expect_queue.delete();
     model.reset();
+    fill_bank = 0;
     repeat (3) @(negedge clk);
     rst_n = 1;
     repeat (3) @(negedge clk);
-    test_mode = 0;
     repeat (4) @(posedge ring_clk);
     ring_expect(ADDRESS_TILES, 0, "TILES after a reset in test mode");
     ring_expect(ADDRESS_SLOT + 1, 0, "SLOT1 after a reset in test mode");
+    scan_capture();
+    test_mode = 0;
+
+    // back in functional mode
+    columns = stim.random_tile(40);
+    push_tile(columns);
+    wait_idle();
+    ring_expect(ADDRESS_TILES, 3, "TILES after leaving test mode");
+  endtask
+
+  // Scan capture (test_mode high, scan_en low) must leave the block working
+  // as in functional mode. The configuration registers and the port control
+  // sit behind the always-open gate, which would stop here if its enable
+  // followed test_mode instead of scan_en.
+  task automatic scan_capture();
+    columns_t columns;
+    int unsigned patterns[2] = '{32'h3C96_A55A, 32'hC369_5AA5};
+
+    for (int i = 0; i < 2; i++) begin
+      ring_write(ADDRESS_CLAMP, patterns[i]);
+      ring_expect(ADDRESS_CLAMP, patterns[i], "CLAMP in scan capture");
+      ring_write(ADDRESS_UPSTEP, ~patterns[i]);
+      ring_expect(ADDRESS_UPSTEP, ~patterns[i] & UPSTEP_MASK, "UPSTEP in scan capture");
+      ring_write(ADDRESS_SLOT + 2, patterns[i]);
+      ring_expect(ADDRESS_SLOT + 2, patterns[i] & SLOT_MASK, "SLOT2 in scan capture");
+    end
+    ring_expect(ADDRESS_ID, ID_VALUE, "ID in scan capture");
+
+    // a filter tile and a search tile with its record
+    ring_write(ADDRESS_CLAMP, 32'h7FFF_8000);
+    ring_write(ADDRESS_UPSTEP, 32'h0002_0006);
+    set_register(ADDRESS_OP, op_value(MAP_MULTIPLY, REDUCE_SUM, 1, KIND_SINGLE, 0, 3, 4));
+    set_register(ADDRESS_SLOT + 0, slot_value(15, 0, 1, 0, 0, 8'hFF, 8'h00));
+    stim.random_coefficients(1);
+    push_coefficient_beats();
+    ready_percent = 60;
+    columns = stim.random_tile(37);
+    push_tile(columns);
+    wait_idle();
+    ring_write(ADDRESS_UPSTEP, 0);
+    set_register(ADDRESS_OP, op_value(MAP_ABSDIFF, REDUCE_SUM, 3, KIND_PAIR, 1, 0, 8));
+    set_register(ADDRESS_SLOT + 0, slot_value(12, 0, 0, 0, 0, 8'hFF, 8'h00));
+    set_register(ADDRESS_SLOT + 1, slot_value(16, 0, 1, 0, 0, 8'hFF, 8'h00));
+    stim.random_coefficients(0);
+    push_coefficient_beats();
+    columns = stim.textured_tile(45, 20, -1, 30);
+    push_tile(columns);
+    wait_idle();
+    ready_percent = 100;
+    ring_expect(ADDRESS_TILES, 2, "TILES in scan capture");
+    ring_expect(ADDRESS_BEST_COST, model.read_register(ADDRESS_BEST_COST), "BEST_COST in scan capture");
+    ring_expect(ADDRESS_BEST_POS, model.read_register(ADDRESS_BEST_POS), "BEST_POS in scan capture");
+    check_status(0, "STATUS in scan capture");
   endtask
 
   // ------------------------------------------------------------------
