@@ -134,8 +134,10 @@ The bench runs are ``test=NAME`` runs of the top-level testbench.
      - high
      - Its enable is the inverse of ``scan_en`` and its test enable
        ``scan_en``, so it is open in every mode, capture included.
-     - capture simulation through every chain (planned with the scan
-       stage, not built yet)
+     - ``test=core_reset`` (a stretch with ``test_mode`` = 1 and
+       ``scan_en`` = 0: ring accesses and two tiles, which fail when the
+       gate follows ``test_mode``); capture simulation through every chain
+       (planned with the scan stage, not built yet)
    * - S2
      - SAD tiles of 64 columns sent back to back, each after its own eight
        coefficient beats. The next tile's beats can overwrite the shadow

@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each run of the flow that decided something. Timing is at the
+One row for each run of the flow that decided something. The mutant draws
+are recorded in "Mutants". Timing is at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps of setup
 uncertainty; hold, overflow and DRC are given where the run reached the
 stage that measures them.
