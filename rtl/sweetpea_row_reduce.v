@@ -38,9 +38,22 @@ module sweetpea_row_reduce (
     wire signed [22:0] sum = {sum01[21], sum01} + {sum23[21], sum23};
 
     // Minimum
-    wire signed [20:0] min01 = (lane1 < lane0) ? lane1 : lane0;
-    wire signed [20:0] min23 = (lane3 < lane2) ? lane3 : lane2;
-    wire signed [20:0] minimum = (min23 < min01) ? min23 : min01;
+    // All six comparisons run side by side and pick one lane, rather than a
+    // compare and select feeding a second compare.
+    wire less10 = lane1 < lane0;
+    wire less20 = lane2 < lane0;
+    wire less30 = lane3 < lane0;
+    wire less21 = lane2 < lane1;
+    wire less31 = lane3 < lane1;
+    wire less32 = lane3 < lane2;
+
+    wire pick0 = !less10 & !less20 & !less30;
+    wire pick1 = less10 & !less21 & !less31;
+    wire pick2 = less20 & less21 & !less32;
+    wire pick3 = less30 & less31 & less32;
+
+    wire [20:0] minimum = ({21{pick0}} & lane0) | ({21{pick1}} & lane1)
+                        | ({21{pick2}} & lane2) | ({21{pick3}} & lane3);
 
     // AND
     wire [20:0] conjunction = lane0 & lane1 & lane2 & lane3;

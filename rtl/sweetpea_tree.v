@@ -29,6 +29,39 @@ module sweetpea_tree (
         end
     endfunction
 
+    // Reduction of four rows in one level. The minimum compares all pairs
+    // side by side, and the sum adds four operands at once, so a half takes
+    // no longer than a pair.
+    function [25:0] reduce26x4;
+        input [1:0]  op;
+        input [25:0] first_row;
+        input [25:0] second_row;
+        input [25:0] third_row;
+        input [25:0] fourth_row;
+        reg less10;
+        reg less20;
+        reg less30;
+        reg less21;
+        reg less31;
+        reg less32;
+        begin
+            less10 = $signed(second_row) < $signed(first_row);
+            less20 = $signed(third_row) < $signed(first_row);
+            less30 = $signed(fourth_row) < $signed(first_row);
+            less21 = $signed(third_row) < $signed(second_row);
+            less31 = $signed(fourth_row) < $signed(second_row);
+            less32 = $signed(fourth_row) < $signed(third_row);
+            case (op)
+                OP_MINIMUM: reduce26x4 = ({26{!less10 & !less20 & !less30}} & first_row)
+                                       | ({26{less10 & !less21 & !less31}} & second_row)
+                                       | ({26{less20 & less21 & !less32}} & third_row)
+                                       | ({26{less30 & less31 & less32}} & fourth_row);
+                OP_AND:     reduce26x4 = first_row & second_row & third_row & fourth_row;
+                default:    reduce26x4 = first_row + second_row + third_row + fourth_row;
+            endcase
+        end
+    endfunction
+
     // Row pairs and halves
     wire [25:0] row [0:7];
     wire [25:0] pair [0:3];
@@ -43,7 +76,7 @@ module sweetpea_tree (
             assign pair[k] = reduce26(reduce_op, row[2 * k], row[2 * k + 1]);
         end
         for (k = 0; k < 2; k = k + 1) begin : g_half
-            assign half[k] = reduce26(reduce_op, pair[2 * k], pair[2 * k + 1]);
+            assign half[k] = reduce26x4(reduce_op, row[4 * k], row[4 * k + 1], row[4 * k + 2], row[4 * k + 3]);
         end
     endgenerate
 
