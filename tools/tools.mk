@@ -37,3 +37,22 @@ EQUIV = python3 tools/eqcheck.py --name $(EQUIV_NAME) --netlist $(EQUIV_NETLIST)
 	--stages build/synth/stages --top $(TOP) --clock clk --clock ring_clk \
 	--constant scan_en=0 --remove-port scan_out \
 	--drop-cell TAPCELL --drop-cell FILLER --drop-cell DECAP --threads $(THREADS) --budget $(EQUIV_BUDGET) $(RTL)
+
+# gate-level and reset simulations (poppy, four states, from X)
+# The scripts fill in {files}, {top} and {seed}. Netlists run on the kit's cell
+# models with timing off. The netlists and the SRAM model set no timescale.
+SIM_CELL_MODELS := $(foreach file,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
+	SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101,-v $(ASAP7)/verilog/stdcell/asap7sc7p5t_$(file).v) \
+	-v $(ASAP7)/verilog/stdcell/empty.v
+SIM_RUN = --timescale 1ns/1ps -f {files} --top {top} --seed {seed}
+SIM_GATE = $(SIM) $(SIM_CELL_MODELS) -nospecify $(SIM_RUN)
+SIM_RTL = $(SIM) $(SIM_LIBRARIES) $(SIM_RUN)
+
+# Gate-level power (scripts/idle_power.py), whose script fills the braces. The netlist runs
+# without its specify blocks, so glitches are not simulated. A window run stops at the end of
+# the window and writes SAIF of the design's top-level nets over it, in ticks of 1 ps.
+SIM_POWER_RUN = $(SIM) -nospecify --timescale {timescale} {libraries} {sources} --top {top} --seed {seed} {plusargs}
+SIM_POWER_LIBRARY := -v {model}
+SIM_POWER_WINDOW := --activity {activity} --activity-scope {scope} --activity-from {begin_ps} -timeout {end_ps}
+IDLE_POWER = python3 scripts/idle_power.py --simulator "$(SIM_POWER_RUN)" --library "$(SIM_POWER_LIBRARY)" \
+	--window "$(SIM_POWER_WINDOW)" --router "$(PNR)"
