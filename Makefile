@@ -18,12 +18,12 @@ EQUIV_NAME ?= $(subst /,-,$(patsubst build/%,%,$(basename $(EQUIV_NETLIST))))
 
 include tools/tools.mk
 
-.PHONY: synth equiv equiv-placed lint sim floorplan pdn scan place picture check-floorplan bench early ci clean
+.PHONY: signoff idle-power synth equiv equiv-placed lint sim scan-sim reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff floorplan pdn scan global stitch place cts grt route final gds picture check-floorplan bench early ci clean
 
 # synthesis
 synth: build/synth/$(TOP).v
 
-build/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
+build/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl
 	@mkdir -p build/synth
 	$(SYNTHESIZE)
 	@cat build/synth/cells.txt
@@ -46,7 +46,13 @@ PNR_COMMON := flow/settings.tcl $(SDC)
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 scan: $(PNR_DIR)/3_scan.odb
+global: $(PNR_DIR)/4_1_global.odb
+stitch: $(PNR_DIR)/4_2_stitched.odb
 place: $(PNR_DIR)/4_placed.odb
+cts: $(PNR_DIR)/5_cts.odb
+grt: $(PNR_DIR)/5_1_grt.odb
+route: $(PNR_DIR)/5_2_route.odb
+final: $(PNR_DIR)/6_final.odb
 
 $(PNR_DIR)/1_floorplan.odb: build/synth/$(TOP).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(PNR_COMMON)
 	@mkdir -p $(PNR_DIR)
@@ -58,8 +64,38 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_COMMON)
 $(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pdn.odb flow/scan.tcl $(PNR_COMMON)
 	$(PNR) -log $(PNR_DIR)/3_scan.log flow/scan.tcl
 
-$(PNR_DIR)/4_placed.odb $(PNR_DIR)/4_placed.v &: $(PNR_DIR)/3_scan.odb flow/place.tcl $(PNR_COMMON)
-	$(PNR) -log $(PNR_DIR)/4_placed.log flow/place.tcl
+$(PNR_DIR)/4_1_global.odb: $(PNR_DIR)/3_scan.odb flow/place.tcl $(PNR_COMMON)
+	$(PNR) -log $(PNR_DIR)/4_1_global.log flow/place.tcl
+
+$(PNR_DIR)/4_2_stitched.odb $(PNR_DIR)/scan_chains.tsv &: $(PNR_DIR)/4_1_global.odb flow/stitch.tcl $(PNR_COMMON)
+	$(PNR) -log $(PNR_DIR)/4_2_stitched.log flow/stitch.tcl
+
+$(PNR_DIR)/4_placed.odb $(PNR_DIR)/4_placed.v &: $(PNR_DIR)/4_2_stitched.odb flow/detail.tcl $(PNR_COMMON)
+	$(PNR) -log $(PNR_DIR)/4_placed.log flow/detail.tcl
+
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_placed.odb flow/cts.tcl $(PNR_COMMON)
+	$(PNR) -log $(PNR_DIR)/5_cts.log flow/cts.tcl
+
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/5_cts.odb flow/route.tcl $(PNR_COMMON)
+	$(PNR) -log $(PNR_DIR)/5_1_grt.log flow/route.tcl
+
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl $(PNR_COMMON)
+	$(PNR) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(PNR_DIR)/5_2_route.odb flow/final.tcl $(PNR_COMMON)
+	$(PNR) -log $(PNR_DIR)/6_final.log flow/final.tcl
+
+# GDS: the routed DEF with the kit's cell layouts merged in (KLayout)
+ASAP7_VTS := L R SL
+GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(ASAP7_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,$(ASAP7_VTS),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(PNR_DIR)/6_final.gds
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='fakeram_.*'
 
 # placement picture (power straps hidden)
 picture: $(PNR_DIR)/placed.png
@@ -84,9 +120,118 @@ bench:
 early: $(PNR_DIR)/4_placed.odb
 	$(SIGNOFF) --early $(PNR_DIR)/4_placed.def
 
+# scan shift through every chain, and the block's outputs known after reset
+# These name no netlist as a prerequisite, so that they never start the flow;
+# a missing input fails the script instead.
+NETLIST ?= $(PNR_DIR)/4_placed.v
+CHAINS ?= $(PNR_DIR)/scan_chains.tsv
+SCAN_SIM_DIR ?= build/sim-scan/$(basename $(notdir $(NETLIST)))$(if \
+	$(filter-out $(PNR_DIR)/scan_chains.tsv,$(CHAINS)),-$(basename $(notdir $(CHAINS))))
+RESET_RTL_DIR ?= rtl
+RESET_NETLIST ?= build/synth/$(TOP).v
+
+# The interface leaves result_data undefined while result_valid is low, and its
+# skid register has no reset.
+RESET_UNDEFINED := --undefined-data result_data
+
+scan-sim:
+	python3 scripts/scan_shift.py --simulator '$(SIM_GATE)' --netlist $(NETLIST) --chains $(CHAINS) \
+		--models "$(SIM_MODELS)" --out $(SCAN_SIM_DIR)
+
+reset-sim:
+	python3 scripts/reset_x.py --simulator '$(SIM_RTL)' --rtl $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(RTL)) \
+		--models "$(SIM_MODELS)" --out build/sim-reset/$(notdir $(RESET_RTL_DIR)) $(RESET_UNDEFINED)
+
+reset-sim-gates:
+	python3 scripts/reset_x.py --simulator '$(SIM_GATE)' --netlist $(RESET_NETLIST) \
+		--models "$(SIM_MODELS)" --out build/sim-reset/$(subst /,-,$(patsubst build/%,%,$(basename $(RESET_NETLIST)))) \
+		$(RESET_UNDEFINED)
+
+# bump map and sign-off feed points from the grid's DEF
+BUMP_DEF ?= $(PNR_DIR)/2_pdn.def
+
+bumps:
+	python3 scripts/bump_map.py --def $(BUMP_DEF) --map doc/bump_map.csv --sources signoff/bumps.toml \
+		--picture doc/bump_map.png
+
+# targets that sign-off does not measure: core clock skew at both corners, each
+# in a session of its own, and the threshold flavours of the final netlist
+FINAL_DB ?= $(PNR_DIR)/6_final.odb
+FINAL_NETLIST ?= $(PNR_DIR)/6_final.v
+SKEW_DB ?= $(FINAL_DB)
+SKEW_SPEF_SS ?= $(wildcard $(basename $(SKEW_DB)).spef)
+SKEW_SPEF_FF ?= $(SKEW_SPEF_SS)
+
+define skew_corner
+DB_FILE=$(SKEW_DB) SPEF_FILE=$(SKEW_SPEF_$(1)) CORNER=$(1) SKEW_DIR=build/skew \
+	$(PNR) -log build/skew/clock_skew_$(1).log scripts/clock_skew.tcl || status=1;
+endef
+
+clock-skew:
+	@mkdir -p build/skew
+	@status=0; \
+	$(call skew_corner,SS) \
+	$(call skew_corner,FF) \
+	exit $$status
+
+VT_NETLIST ?= $(FINAL_NETLIST)
+
+vt-share:
+	@mkdir -p build/vt
+	@python3 scripts/vt_share.py $(VT_NETLIST) > build/vt/vt_share.txt; status=$$?; \
+	cat build/vt/vt_share.txt; exit $$status
+
+# hand-off views, one corner a session; the slow session also writes the LEF,
+# the netlists and the constraints by mode
+VIEWS_DB ?= $(FINAL_DB)
+VIEWS_PARASITICS ?= extract
+
+views: views-ss views-ff
+
+views-ss:
+	@mkdir -p build/views
+	DB_FILE=$(VIEWS_DB) CORNER=SS PARASITICS=$(VIEWS_PARASITICS) VIEWS_DIR=build/views \
+		$(PNR) -log build/views/views_SS.log flow/views.tcl
+
+views-ff: views-ss
+	DB_FILE=$(VIEWS_DB) CORNER=FF PARASITICS=$(VIEWS_PARASITICS) VIEWS_DIR=build/views \
+		$(PNR) -log build/views/views_FF.log flow/views.tcl
+
+# idle against peak standard-cell power, from the workload run on a netlist
+# Extracted parasitics are used where a SPEF lies beside the netlist, otherwise
+# the wires are estimated from the database of the same name.
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_SPEF ?= $(wildcard $(basename $(POWER_NETLIST)).spef)
+POWER_DATABASE ?= $(basename $(POWER_NETLIST)).odb
+IDLE_OUT ?= build/idle
+IDLE_ARGS ?=
+
+idle-power:
+	@mkdir -p $(IDLE_OUT)
+	$(IDLE_POWER) --netlist $(POWER_NETLIST) --out $(IDLE_OUT) \
+		$(if $(strip $(POWER_SPEF)),--spef $(POWER_SPEF),--database $(POWER_DATABASE)) $(IDLE_ARGS)
+
+# Full sign-off: every stage from the sources to the GDS, the sign-off command,
+# then the project's own checks on the final layout. Every check runs even
+# after a failure, and the target fails if any of them failed.
+OWN_CHECKS := check-floorplan vt-share clock-skew idle-power scan-sim reset-sim reset-sim-gates
+
+signoff: $(PNR_DIR)/6_final.gds
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
+	        || { status=1; echo "=== $$check failed"; }; \
+	done; \
+	echo "sign-off report: build/signoff/$(TOP)/report.json"; \
+	echo "own checks: build/skew, build/vt, build/idle, build/sim-scan, build/sim-reset"; \
+	echo "layout: $(PNR_DIR)/6_final.gds, $(PNR_DIR)/6_final.odb, $(PNR_DIR)/6_final.spef"; \
+	exit $$status
+
 # continuous integration: sources and bench, the flow through placement, the
 # placed netlist against the RTL, early sign-off and the floorplan targets
-CI_STEPS := bench synth place equiv-placed early check-floorplan
+CI_STEPS := bench synth place equiv-placed early check-floorplan scan-sim reset-sim
 
 ci:
 	@passed=0; failed=0; \

@@ -9,7 +9,9 @@ set block [ord::get_db_block]
 # swapped for the SDFH of the same drive and keeps its function. A chain
 # through them inverts at every stage, which the shift simulation accounts
 # for. Flops with a Q output or an asynchronous set or reset have no scan twin.
-set scan_exclude {*reset_sync.*}
+# The first stages of the synchronizers stay plain, so that no chain can
+# shift through a flop that samples another clock's signal.
+set scan_exclude {*reset_sync.* *meta_q*}
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Scan input tie-offs
@@ -78,11 +80,13 @@ foreach line $kept {
 }
 
 # Flops with an asynchronous set or reset (the reset synchronizers and the
-# ring's core-reset flag) have no scan twin and stay plain. Any other plain
-# flop means synthesis used a cell that this stage cannot swap.
+# ring's core-reset flag) have no scan twin and stay plain, as do the
+# synchronizers' first stages. Any other plain flop means synthesis used a
+# cell that this stage cannot swap.
 set unexpected {}
 foreach line $kept {
-    if {![string match DFFASRHQN* [lindex $line 1]]} {
+    set name [lindex $line 0]
+    if {![string match DFFASRHQN* [lindex $line 1]] && ![string match *meta_q* $name]} {
         lappend unexpected $line
     }
 }

@@ -19,7 +19,6 @@ set results_dir  [env_or RESULTS_DIR [file join $project_dir build pnr]]
 file mkdir $results_dir
 
 set design sweetpea
-set_thread_count [env_or NUM_CORES 4]
 
 # Kit views
 set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -45,16 +44,40 @@ if {[file exists $netlist]} {
 set vt_names {R RVT L LVT SL SLVT}
 set cell_lefs {}
 set slow_libs {}
+set fast_libs {}
 foreach tag $vt_tags {
     set vt [dict get $vt_names $tag]
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-    foreach group {AO_ OA_ SIMPLE_} {
-        lappend slow_libs $lib_dir/asap7sc7p5t_${group}${vt}_SS_nldm_211120.lib.gz
+    foreach corner {SS FF} {
+        set libs {}
+        foreach group {AO_ OA_ SIMPLE_} {
+            lappend libs $lib_dir/asap7sc7p5t_${group}${vt}_${corner}_nldm_211120.lib.gz
+        }
+        lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        if {$corner eq "SS"} {
+            lappend slow_libs {*}$libs
+        } else {
+            lappend fast_libs {*}$libs
+        }
     }
-    lappend slow_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
+
+# The SRAM has one view, which serves both corners.
 lappend slow_libs $macro_lib
+lappend fast_libs $macro_lib
+
+proc corner_libs {corner} {
+    switch -- $corner {
+        SS {
+            return $::slow_libs
+        }
+        FF {
+            return $::fast_libs
+        }
+    }
+    error "corner $corner is not SS or FF"
+}
 
 # Cells that repair must not use. DFFHQx4 has no scan twin. Where synthesis
 # mapped to LVT, RVT stays limited to the cells that the netlist already has.
@@ -96,16 +119,51 @@ set pin_ver_layer M5
 # Placement
 set place_density [env_or PLACE_DENSITY 0.65]
 
-proc load_design {stage} {
-    global slow_libs results_dir sdc_file platform_dir dont_use signal_layers clock_layers
-    foreach lib $slow_libs {
-        read_liberty $lib
+# A stage loads the slow corner alone, or both corners where it repairs hold.
+# Tool hooks
+# A few steps take options or commands that only this team's router has.
+# They live with the other tool commands (tools/hooks), and a stage runs
+# without them where a hook file is absent.
+set hook_dir [file join $project_dir tools hooks]
+proc hook {name} {
+    set path [file join $::hook_dir $name.tcl]
+    if {[file exists $path]} {
+        uplevel 1 [list source $path]
+    }
+}
+
+proc load_design {stage {corners slow}} {
+    global slow_libs fast_libs results_dir sdc_file platform_dir dont_use signal_layers clock_layers
+    if {$corners eq "slow"} {
+        foreach lib $slow_libs {
+            read_liberty $lib
+        }
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [set ${corner}_libs] {
+                read_liberty -corner $corner $lib
+            }
+        }
     }
     read_db [file join $results_dir $stage.odb]
     read_sdc $sdc_file
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use
     set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Setup and hold paths at both corners, and the summary line of a stage
+proc report_stage_timing {stage} {
+    set report [file join $::results_dir ${stage}_timing.rpt]
+    file delete $report
+    foreach corner {slow fast} {
+        report_checks -path_delay max -corner $corner -group_path_count 5 -digits 1 >> $report
+        report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 >> $report
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    puts [format "%s: setup wns %.1f ps tns %.1f ps, hold wns %.1f ps" $stage \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
 proc save_stage {stage} {

@@ -19,6 +19,15 @@ FLOP_MASTER = re.compile(r"^(DFF|SDF)")
 SCAN_MASTER = re.compile(r"^SDF")
 ASYNC_MASTER = re.compile(r"^DFFASR")
 RESET_FLOP_NAMES = ["*reset_sync*", "*core_reset*"]
+# first stages of the synchronizers, kept out of the chains
+SYNCHRONIZER_FIRST = "*meta_q*"
+# chains 0 to 6 shift on the core clock, chain 7 on the ring clock
+CHAIN_CLOCKS = ["clk"] * 7 + ["ring_clk"]
+
+# The specification's outline and starting utilization. They are fixed here rather
+# than read from the settings, which take an override from the environment.
+OUTLINE_RATIO = 4.0 / 3.0
+START_UTILIZATION = 53.0
 
 
 class Failures:
@@ -168,11 +177,12 @@ def main():
     parser.add_argument("--placed", default=os.path.join(PROJECT, "build/pnr/4_placed.def"))
     parser.add_argument("--floorplan", default=os.path.join(PROJECT, "build/pnr/1_floorplan.def"))
     parser.add_argument("--settings", default=os.path.join(PROJECT, "flow/settings.tcl"))
+    parser.add_argument("--chains", default=os.path.join(PROJECT, "build/pnr/scan_chains.tsv"))
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     arguments = parser.parse_args()
 
-    for path in (arguments.placed, arguments.floorplan, arguments.settings):
+    for path in (arguments.placed, arguments.floorplan, arguments.settings, arguments.chains):
         if not os.path.isfile(path):
             print(f"check_floorplan: FAIL: {path} is missing")
             return 1
@@ -192,7 +202,7 @@ def main():
 
     # Outline
     ratio = die_width / die_height
-    failures.check(abs(ratio / (4.0 / 3.0) - 1.0) <= 0.01,
+    failures.check(abs(ratio / OUTLINE_RATIO - 1.0) <= 0.01,
                    f"die {die_width:.3f} x {die_height:.3f} um is {ratio:.4f}, not 4:3 within 1%")
 
     # Starting utilization, from the synthesized netlist in its outline
@@ -212,9 +222,8 @@ def main():
             cell_area += width * height
     failures.check(not unknown, f"no LEF size for {sorted(unknown)[:5]}")
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    target = float(settings["core_utilization"])
-    failures.check(abs(utilization - target) <= 1.0,
-                   f"starting utilization {utilization:.2f}% is not {target:.0f}% within 1 point")
+    failures.check(abs(utilization - START_UTILIZATION) <= 1.0,
+                   f"starting utilization {utilization:.2f}% is not {START_UTILIZATION:.0f}% within 1 point")
 
     # Macros
     macro_master = settings["macro_master"]
@@ -316,23 +325,59 @@ def main():
     failures.check(not high, f"signal wires on {high}")
 
     # Scan flops
-    scan = 0
+    scan_flops = set()
     plain = []
     for name, component in placed["components"].items():
         master = component["master"]
+        name = name.replace("\\", "")
         if not FLOP_MASTER.match(master):
             continue
         if SCAN_MASTER.match(master):
-            scan += 1
-        elif not (ASYNC_MASTER.match(master)
-                  and any(fnmatch.fnmatchcase(name, pattern) for pattern in RESET_FLOP_NAMES)):
+            scan_flops.add(name)
+        elif ASYNC_MASTER.match(master) and any(fnmatch.fnmatchcase(name, pattern) for pattern in RESET_FLOP_NAMES):
+            continue
+        elif not fnmatch.fnmatchcase(name, SYNCHRONIZER_FIRST):
             plain.append(f"{name} ({master})")
+    scan = len(scan_flops)
     failures.check(scan > 0, "no scan flops in the layout")
     failures.check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
 
-    print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core[2] - core[0]:.3f} x "
-          f"{core[3] - core[1]:.3f} um, starting utilization {utilization:.2f}%, {len(macros)} macros, "
-          f"{signal_pins} signal pins, {scan} scan flops")
+    # Chains: eight, each on its own clock, every scan flop in exactly one of them
+    chains = {}
+    chained = {}
+    with open(arguments.chains) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or not fields[0].isdigit() or not fields[2].isdigit():
+                failures.check(False, f"{arguments.chains}:{number} does not parse")
+                continue
+            chain, clock, position, name = int(fields[0]), fields[1], int(fields[2]), fields[3].replace("\\", "")
+            entries = chains.setdefault(chain, {"clock": clock, "length": 0})
+            failures.check(entries["clock"] == clock, f"chain {chain} changes clock at position {position}")
+            failures.check(position == entries["length"], f"chain {chain} skips to position {position}")
+            entries["length"] += 1
+            failures.check(name not in chained, f"{name} is in chains {chained.get(name)} and {chain}")
+            chained[name] = chain
+            failures.check(not fnmatch.fnmatchcase(name, SYNCHRONIZER_FIRST),
+                           f"chain {chain} holds the synchronizer stage {name}")
+    failures.check(sorted(chains) == list(range(len(CHAIN_CLOCKS))),
+                   f"chains {sorted(chains)} found, 0 to {len(CHAIN_CLOCKS) - 1} expected")
+    for chain, entries in chains.items():
+        if chain < len(CHAIN_CLOCKS):
+            failures.check(entries["clock"] == CHAIN_CLOCKS[chain],
+                           f"chain {chain} shifts on {entries['clock']}, not {CHAIN_CLOCKS[chain]}")
+    unchained = scan_flops - set(chained)
+    failures.check(not unchained, f"{len(unchained)} scan flops are in no chain, such as {sorted(unchained)[:3]}")
+    unknown = set(chained) - scan_flops
+    failures.check(not unknown, f"{len(unknown)} chain entries are no scan flop, such as {sorted(unknown)[:3]}")
+    lengths = [chains[chain]["length"] for chain in sorted(chains)]
+
+    print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um (ratio {ratio:.4f}, 4:3 is "
+          f"{OUTLINE_RATIO:.4f}), core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
+          f"starting utilization {utilization:.2f}% (target {START_UTILIZATION:.0f}%), {len(macros)} macros, "
+          f"{signal_pins} signal pins, {scan} scan flops in chains of {lengths}")
     if failures.messages:
         for message in failures.messages:
             print(f"check_floorplan: FAIL: {message}")

@@ -1,0 +1,46 @@
+# Design repair, detailed placement and first timing at the slow corner
+source [file join [file dirname [info script]] settings.tcl]
+load_design 4_2_stitched
+
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Design repair
+estimate_parasitics -placement
+repair_design
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Slow-corner timing
+estimate_parasitics -placement
+set report [file join $results_dir 4_placed_timing.rpt]
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -digits 1 > $report
+report_checks -path_delay min -sort_by_slack -group_path_count 3 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [format "placed: wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_worst_slack -max
+report_tns
+report_design_area
+
+# Cell counts
+set cells 0
+set taps 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[string match TAPCELL* [$master getName]]} {
+        incr taps
+    } else {
+        incr cells
+    }
+}
+puts "placed: $cells cells, $taps taps, [expr {[clock seconds] - $start}] s"
+
+save_stage 4_placed
+write_verilog [file join $results_dir 4_placed.v]

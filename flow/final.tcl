@@ -1,0 +1,35 @@
+# Fill, final checks and the final database
+source [file join [file dirname [info script]] settings.tcl]
+set ::clock_tree_built 1
+load_design 5_2_route {slow fast}
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# Fill
+# Plain fillers close every gap in the rows, and the taps stay where the
+# floorplan put them. Decap cells are left out, because cells added after
+# routing must not meet the wires already on M1.
+set fill_cells {}
+foreach tag $vt_tags {
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Checks on the routed layout
+set opens [check_wiring]
+puts "final: $opens wiring faults"
+check_antennas
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Timing on extracted wires
+# The database is saved first, as extraction takes away the router's patches.
+save_stage 6_final
+write_verilog [file join $results_dir 6_final.v]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file join $results_dir 6_final.spef]
+report_stage_timing 6_final
+report_design_area
