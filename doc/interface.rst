@@ -64,7 +64,8 @@ and every output comes from a flop, except ``tile_ready`` and
      - out
      - 128
      - ``clk``
-     - eight 16-bit results, result k in bits 16k+15 to 16k
+     - eight 16-bit results, result k in bits 16k+15 to 16k; undefined
+       while ``result_valid`` is low, and unknown after reset
    * - ``result_valid``
      - out
      - 1
@@ -135,8 +136,9 @@ and every output comes from a flop, except ``tile_ready`` and
      - out
      - 8
      - ``clk`` / ``ring_clk``
-     - chain outputs; driven low in the RTL, connected when chains are
-       stitched
+     - chain outputs, ANDed with ``scan_en`` so that they stay low
+       outside shift; driven low in the RTL, connected when the chains
+       are stitched
    * - ``mbist_en``
      - in
      - 1

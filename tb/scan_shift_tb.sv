@@ -1,0 +1,134 @@
+// Scan shift of every chain of a stitched netlist, responses written for the script
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam int DEPTH = 1 << 16;
+
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+  wire tile_ready;
+  wire [127:0] result_data;
+  wire result_valid;
+  wire result_last;
+  wire [7:0] ring_out_data;
+  wire ring_out_valid;
+  wire mbist_done;
+  wire mbist_fail;
+
+  // shift mode: both resets held off, every functional input quiet
+  sweetpea dut (
+    .clk(clk),
+    .rst_n(1'b1),
+    .tile_data(128'b0),
+    .tile_valid(1'b0),
+    .tile_last(1'b0),
+    .tile_coef(1'b0),
+    .tile_ready(tile_ready),
+    .result_data(result_data),
+    .result_valid(result_valid),
+    .result_last(result_last),
+    .result_ready(1'b0),
+    .ring_clk(ring_clk),
+    .ring_rst_n(1'b1),
+    .ring_node_id(8'h2A),
+    .ring_in_data(8'h00),
+    .ring_in_valid(1'b0),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .test_mode(1'b1),
+    .scan_en(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_en(1'b0),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  // run options
+  string stimulus_file;
+  string clk_file;
+  string ring_file;
+  int cycles = 0;
+  real clk_period_ns = 10.0;
+  real ring_period_ns = 10.0;
+  real ring_phase_ns = 3.7;
+
+  logic [7:0] stimulus [0:DEPTH-1];
+  int clk_handle;
+  int ring_handle;
+  bit clk_done = 0;
+  bit ring_done = 0;
+
+  initial begin
+    if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("clk_response=%s", clk_file) ||
+        !$value$plusargs("ring_response=%s", ring_file) || !$value$plusargs("cycles=%d", cycles)) begin
+      $error("scan_shift_tb: +stimulus, +clk_response, +ring_response and +cycles are required");
+      $finish;
+    end
+    void'($value$plusargs("clk_period_ns=%f", clk_period_ns));
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
+    if (cycles < 1 || cycles > DEPTH) begin
+      $error("scan_shift_tb: +cycles=%0d outside 1 to %0d", cycles, DEPTH);
+      $finish;
+    end
+    $readmemb(stimulus_file, stimulus, 0, cycles - 1);
+    clk_handle = $fopen(clk_file, "w");
+    ring_handle = $fopen(ring_file, "w");
+    if (clk_handle == 0 || ring_handle == 0) begin
+      $error("scan_shift_tb: cannot write the response files");
+      $finish;
+    end
+  end
+
+  // clocks
+  initial begin
+    #(clk_period_ns);
+    forever #(clk_period_ns / 2) clk = ~clk;
+  end
+
+  initial begin
+    #(clk_period_ns + ring_phase_ns);
+    forever #(ring_period_ns / 2) ring_clk = ~ring_clk;
+  end
+
+  // Each domain presents bit n before rising edge n and records scan_out at the
+  // falling edge after it, so line n of a response is the output after edge n.
+  initial begin
+    #(clk_period_ns / 4);
+    scan_in[6:0] = stimulus[0][6:0];
+    for (int n = 0; n < cycles; n++) begin
+      @(negedge clk);
+      $fwrite(clk_handle, "%b\n", scan_out[6:0]);
+      if (n + 1 < cycles)
+        scan_in[6:0] = stimulus[n + 1][6:0];
+    end
+    clk_done = 1;
+  end
+
+  initial begin
+    #(clk_period_ns / 4);
+    scan_in[7] = stimulus[0][7];
+    for (int n = 0; n < cycles; n++) begin
+      @(negedge ring_clk);
+      $fwrite(ring_handle, "%b\n", scan_out[7]);
+      if (n + 1 < cycles)
+        scan_in[7] = stimulus[n + 1][7];
+    end
+    ring_done = 1;
+  end
+
+  initial begin
+    wait (clk_done && ring_done);
+    $fwrite(clk_handle, "end\n");
+    $fwrite(ring_handle, "end\n");
+    $fclose(clk_handle);
+    $fclose(ring_handle);
+    $display("scan_shift_tb: %0d cycles shifted", cycles);
+    $finish;
+  end
+
+endmodule
