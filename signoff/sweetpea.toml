@@ -1,4 +1,4 @@
-include = "signoff/sweetpea.limits.toml"
+include = ["signoff/sweetpea.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]

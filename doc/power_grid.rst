@@ -1,0 +1,268 @@
+Sweetpea-SCE power grid
+=======================
+
+Sweetpea-SCE has one supply, ``VDD``, and its ground, ``VSS``, shared by the
+standard cells and the ten fakeram_256x64 macros. The grid runs from the M1
+and M2 rails of the cell rows up to 4 um straps on M9, which are the block's
+power pins and lie under the package bumps. The figures below are from the
+grid stage of the first synthesis, on the die of 199.854 x 150.120 um with
+the core 2.16 um inside it. They were read from the grid script and checked
+against its DEF. Positions are strap centres in die coordinates, in um, with
+n = 0, 1, 2 and so on.
+
+Layers
+------
+
+Offsets in the grid script count from the core's lower-left corner (2.16,
+2.16) to the first VDD strap's centre. VSS follows half a pitch later on
+every layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - VDD
+     - VSS
+     - straps (VDD, VSS)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - row boundaries, every 0.54 from y = 2.43
+     - row boundaries, every 0.54 from y = 2.16
+     - rails of every row
+   * - M5
+     - vertical
+     - 0.120
+     - x = 2.46 + 5.4n
+     - x = 5.16 + 5.4n
+     - 37, 36
+   * - M6
+     - horizontal
+     - 0.288
+     - y = 2.673 + 5.4n
+     - y = 5.373 + 5.4n
+     - 27, 27
+   * - M7
+     - vertical
+     - 0.544
+     - x = 3.16 + 10.8n
+     - x = 8.56 + 10.8n
+     - 19, 18
+   * - M8
+     - horizontal
+     - 2.0
+     - y = 5 + 10n
+     - y = 10 + 10n
+     - 15, 14
+   * - M9
+     - vertical
+     - 4.0
+     - x = 5 + 10n
+     - x = 10 + 10n
+     - 20, 19
+
+The rails stop at y = 103.7, 2 um below the line-bank band, where the rows
+end, and break around the two result banks. M3 and M4 carry no straps. M8
+is at its widest (the kit allows 2.0 um), and the M8 and M9 steps are set
+from the bump pitch, as described under "Bumps and feed points".
+
+Vias
+----
+
+Every crossing of two straps of one rail gets a via array. The M2 rails meet
+M5 through a stack of V2, V3 and V4 with a small M3 patch at each crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - between
+     - cuts at a crossing
+     - cut pitch (um)
+     - crossings (VDD, VSS)
+   * - M1 and M2
+     - one row along the whole rail
+     - 0.036
+     - every rail
+   * - M2 and M5
+     - 3 (V2), 2 (V3), 2 (V4)
+     - default
+     - 6,227, 6,148
+   * - M5 and M6
+     - 2
+     - default
+     - 999, 972
+   * - M6 and M7
+     - 4 x 7
+     - 0.078
+     - 513, 486
+   * - M7 and M8
+     - 26 x 7
+     - 0.078 (default)
+     - 285, 252
+   * - M8 and M9
+     - 17 x 35
+     - 0.114
+     - 300, 266
+
+The V6 and V8 pitches are set by hand. With its default arrays the grid
+generator places V6 cuts 34 nm apart, and the kit's deck wants 45 nm, so
+the pitch is the 32 nm cut plus 46 nm. The default V8 arrays fail sign-off's
+check of the GDS wires, and a 0.114 um pitch passes it (the sign-off tool's
+notes, *signoff help closing*, "Power (every kit)"). The upper arrays add
+almost nothing to the drop. A V8 cut is 6.3 ohm in the kit's RC settings,
+so an array of 595 cuts is 0.011 ohm, and even a bump's whole 12 mA through
+one array would drop only 0.13 mV.
+
+Macros
+------
+
+Each macro brings its supply as 56 M4 stripes of each rail, 0.096 um wide,
+VDD and VSS alternating every 0.384 um across its full width. A macro grid
+connects these stripes to the M5 straps that cross the macro, inside the
+2 um halo, so each macro is fed from about three M5 pairs (about 170 vias a
+rail). At line banks 2 and 5 one VSS strap (x = 53.76 and 129.36) lies over
+the macro's west edge and gets no via to the stripes (55 places each,
+reported by the grid step). The rest connect, and the grid step finds both
+rails fully connected. The specification describes this in "Power grid and
+bumps" (*Sweetpea-SCE specification*).
+
+Bumps and feed points
+---------------------
+
+The bumps stand on a 50 um checkerboard with the first VDD bump at
+(25, 25), and a bump whose 20 um pad would leave the die is left out. Twelve
+land on this die, six of each rail. Bumps are named by row (A at y = 25) and
+column (1 at x = 25).
+
+.. list-table::
+   :header-rows: 1
+
+   * - y
+     - x = 25
+     - x = 75
+     - x = 125
+     - x = 175
+   * - 125
+     - C1 VDD
+     - C2 VSS
+     - C3 VDD
+     - C4 VSS
+   * - 75
+     - B1 VSS
+     - B2 VDD
+     - B3 VSS
+     - B4 VDD
+   * - 25
+     - A1 VDD
+     - A2 VSS
+     - A3 VDD
+     - A4 VSS
+
+.. image:: bump_map.png
+   :width: 480
+   :alt: die with the M9 straps, the twelve pads and their feed points
+
+Because the bumps sit at 25 (mod 50) and the VDD straps at 5 (mod 10), a VSS
+pad covers two whole VSS straps, and a VDD pad one whole VDD strap and half
+of each neighbour. For example, the pad of A1 spans x = 15 to 35 and covers
+the VDD strap at x = 25 and the halves of those at 15 and 35. A strap
+counts for a bump if at least half its width lies under the pad.
+
+The sign-off IR check feeds a rail at the points listed in its
+``power.sources``, and widens each point to a square of the strap's width
+(4 x 4 um on M9). We therefore put a point every 4 um along each strap under
+the pad, at y = -8, -4, 0, 4 and 8 um from the bump, which tiles the 20 um
+of the pad. On a whole strap the point is on the centre line. On a half
+strap it is at the middle of the covered half, 1 um inside the pad edge, so
+that it lies on both the wire and the pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - straps a pad
+     - points a pad
+     - points in all
+   * - VDD
+     - 3 (one whole, two halves)
+     - 15
+     - 90
+   * - VSS
+     - 2
+     - 10
+     - 60
+
+The bump map script (``scripts/bump_map.py``) reads the die and the M9
+straps from the layout's DEF and writes the bump map (``doc/bump_map.csv``),
+this picture and the feed points as a configuration fragment
+(``signoff/bumps.toml``), which the sign-off configuration includes beside
+the specification's limits. It stops with an error if a pad covers no strap
+of its own rail, or if the DEF has no die or no M9 straps. Note that
+sign-off widens a half strap's point to the whole strap width, so a VDD pad
+is modelled as feeding 12 um of strap against the 8 um it covers. This
+favours VDD slightly over VSS.
+
+Drop budget
+-----------
+
+The specification allows 3% of static drop per rail at 1.25 times the peak
+workload's power. Drop scales with current, so that is 2.4% at the
+workload's own power, the limit that sign-off applies at the slow corner.
+The kit's SS libraries state 0.63 V (100 C), which leaves 15.1 mV per rail.
+The specification shares this over the grid's levels (*Sweetpea-SCE
+specification*, "Sizes and margins", "IR drop"), with 0.9% (5.7 mV) for the
+bumps' feed through M9 and M8.
+
+Current
+~~~~~~~
+
+The specification estimates 31 to 37 mW at the slow corner and sizes the
+grid for 45 mW, which is 71 mA per rail. The sign-off power check, with the
+workload's activity, gives the real figure (see the run records).
+
+Sheet resistance
+~~~~~~~~~~~~~~~~
+
+The kit's RC settings give M8 and M9 no resistance. The kit's extraction
+rules give 8.4e-3 and 8.9e-3 per um for a minimum-width (0.04 um) wire, in
+the Liberty unit of resistance, which is kohm in this kit. That is 8.4 and
+8.9 ohm/um, or 0.34 and 0.36 ohm a square. Sign-off takes 0.01 kohm/um on
+both, 0.40 ohm a square, and the estimates below use that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ohm a square (extraction rules)
+     - ohm a square (sign-off)
+     - strap cover
+     - rail as a sheet
+   * - M8
+     - 0.34
+     - 0.40
+     - 2.0 um in 10
+     - 2.0 ohm a square east to west
+   * - M9
+     - 0.36
+     - 0.40
+     - 4.0 um in 10
+     - 1.0 ohm a square north to south
+
+Estimate of the M9 and M8 drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rail has six bumps on a die of 30,000 um2, so each bump feeds about
+5,000 um2. Taken as one sheet of sqrt(2.0 x 1.0) = 1.4 ohm a square, a
+uniformly loaded disk of that area (radius R = 40 um) fed from a disk of
+the pad's area (radius a = 11.3 um) drops
+
+    dV = (j Rs / 2) (R^2 ln(R / a) - (R^2 - a^2) / 2)
+
+to its rim. At 71 mA per rail, j is 11.9 mA over 5,000 um2, and dV is 2.2 mV
+(0.34%). That holds around the inner bumps. The die corners lie farther from
+their rail's bumps (79 um for VDD at the east corners and VSS at the west
+corners), so the worst points are there, at roughly twice this figure. These
+are estimates. The sign-off IR check, with the workload's power and the feed
+points above, replaces them.
