@@ -18,12 +18,27 @@ EQUIV_NAME ?= $(subst /,-,$(patsubst build/%,%,$(basename $(EQUIV_NETLIST))))
 
 include tools/tools.mk
 
-.PHONY: signoff idle-power synth equiv equiv-placed lint sim scan-sim reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff floorplan pdn scan global stitch place cts grt route final gds picture check-floorplan bench early ci clean
+# Stages rerun when the content of an input changes, not its date. Each input
+# stands behind a checksum file, which is rewritten only when the sum differs.
+# A new checksum file is dated 1970, so that results built before it stand.
+STAMPS := build/stamps
+sums = $(patsubst %,$(STAMPS)/%.sum,$(1))
+
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if test ! -f $@; then mv $@.new $@; touch -d @0 $@; \
+	elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: signoff idle-power synth equiv equiv-placed lint sim scan-sim reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff floorplan pdn scan global stitch place cts grt route eco final gds picture check-floorplan bench early ci clean
 
 # synthesis
 synth: build/synth/$(TOP).v
 
-build/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl
+build/synth/$(TOP).v: $(call sums,$(RTL) $(SDC) tools/synth.tcl)
 	@mkdir -p build/synth
 	$(SYNTHESIZE)
 	@cat build/synth/cells.txt
@@ -52,37 +67,41 @@ place: $(PNR_DIR)/4_placed.odb
 cts: $(PNR_DIR)/5_cts.odb
 grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
 final: $(PNR_DIR)/6_final.odb
 
-$(PNR_DIR)/1_floorplan.odb: build/synth/$(TOP).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(PNR_COMMON)
+$(PNR_DIR)/1_floorplan.odb: $(call sums,build/synth/$(TOP).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(PNR_COMMON))
 	@mkdir -p $(PNR_DIR)
 	$(PNR) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl
 
-$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_COMMON)
+$(PNR_DIR)/2_pdn.odb: $(call sums,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/2_pdn.log flow/pdn.tcl
 
-$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pdn.odb flow/scan.tcl $(PNR_COMMON)
+$(PNR_DIR)/3_scan.odb: $(call sums,$(PNR_DIR)/2_pdn.odb flow/scan.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/3_scan.log flow/scan.tcl
 
-$(PNR_DIR)/4_1_global.odb: $(PNR_DIR)/3_scan.odb flow/place.tcl $(PNR_COMMON)
+$(PNR_DIR)/4_1_global.odb: $(call sums,$(PNR_DIR)/3_scan.odb flow/place.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/4_1_global.log flow/place.tcl
 
-$(PNR_DIR)/4_2_stitched.odb $(PNR_DIR)/scan_chains.tsv &: $(PNR_DIR)/4_1_global.odb flow/stitch.tcl $(PNR_COMMON)
+$(PNR_DIR)/4_2_stitched.odb $(PNR_DIR)/scan_chains.tsv &: $(call sums,$(PNR_DIR)/4_1_global.odb flow/stitch.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/4_2_stitched.log flow/stitch.tcl
 
-$(PNR_DIR)/4_placed.odb $(PNR_DIR)/4_placed.v &: $(PNR_DIR)/4_2_stitched.odb flow/detail.tcl $(PNR_COMMON)
+$(PNR_DIR)/4_placed.odb $(PNR_DIR)/4_placed.v &: $(call sums,$(PNR_DIR)/4_2_stitched.odb flow/detail.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/4_placed.log flow/detail.tcl
 
-$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_placed.odb flow/cts.tcl $(PNR_COMMON)
+$(PNR_DIR)/5_cts.odb: $(call sums,$(PNR_DIR)/4_placed.odb flow/cts.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/5_cts.log flow/cts.tcl
 
-$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/5_cts.odb flow/route.tcl $(PNR_COMMON)
+$(PNR_DIR)/5_1_grt.odb: $(call sums,$(PNR_DIR)/5_cts.odb flow/route.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/5_1_grt.log flow/route.tcl
 
-$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl $(PNR_COMMON)
+$(PNR_DIR)/5_2_route.odb: $(call sums,$(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
 
-$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(PNR_DIR)/5_2_route.odb flow/final.tcl $(PNR_COMMON)
+$(PNR_DIR)/5_3_eco.odb: $(call sums,$(PNR_DIR)/5_2_route.odb flow/eco.tcl $(PNR_COMMON))
+	$(PNR) -log $(PNR_DIR)/5_3_eco.log flow/eco.tcl
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(call sums,$(PNR_DIR)/5_3_eco.odb flow/final.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/6_final.log flow/final.tcl
 
 # GDS: the routed DEF with the kit's cell layouts merged in (KLayout)
@@ -93,18 +112,18 @@ GDS_CELLS := $(foreach vt,$(ASAP7_VTS),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 gds: $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
+$(PNR_DIR)/6_final.gds: $(call sums,$(PNR_DIR)/6_final.def flow/gds.py)
+	klayout -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='fakeram_.*'
 
 # placement picture (power straps hidden)
 picture: $(PNR_DIR)/placed.png
 
-$(PNR_DIR)/placed.png: $(PNR_DIR)/4_placed.odb flow/picture.tcl
+$(PNR_DIR)/placed.png: $(call sums,$(PNR_DIR)/4_placed.odb flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
 # the README's copy, scaled down (ImageMagick)
-doc/placed.png: $(PNR_DIR)/placed.png
+doc/placed.png: $(call sums,$(PNR_DIR)/placed.png)
 	convert $< -resize 800x -colors 64 $@
 
 # floorplan and scan targets held against the placed layout and the settings

@@ -491,9 +491,16 @@ The core clock enters at the north centre and is buffered to a root at the
 die centre. There, in one cluster, sit the clock gates (ICGx2, behind the
 project's clock-gate wrapper), and every core register hangs exactly one gate
 below the root, so that the branches can be balanced. Skew over all core
-sinks must stay within 80 ps. The SRAM clock pins are connected to the
-register tree after it is built, to avoid a separate macro tree that clocks
-the SRAMs far earlier than their flops.
+sinks must stay within 80 ps.
+
+The clock-tree stage places the fifteen gates in a block of three rows at
+the die centre and fixes them there. The tree builder then buffers the clock
+from the port to the gates and builds one tree below each gate, with a bound
+of 50 ps on skew. The SRAM clock pins are sinks of their gate's tree like the
+registers, so each bank is clocked with its own flops rather than on a
+separate macro tree. Clock wires are estimated on M5, where the tree is
+routed, since the platform's average clock wire has about three times the
+resistance.
 
 Each gate's enable is its own group's pending work, ORed with the
 synchronized reset, and with the self-test's active bit for the groups that
@@ -556,14 +563,24 @@ directly.
 Scan
 ----
 
-Flops are swapped for SDFHx1 scan flops after the floorplan and stitched by
-location after the first global placement. There are eight chains: chains 0
-to 6 on ``clk``, of about 1,560 flops each (run place-1 has 11,097 scan
-flops), and chain 7 on ``ring_clk``, of about 200. No chain crosses between the domains. The flops of the reset
-synchronizers, the bit synchronizers of the crossing and the core-reset flag
-stay out of the chains. SDFHx1 has only an inverted output, so each chain's
-polarity (the number of inversions from ``scan_in`` to ``scan_out``) is
-recorded for the shift simulation. At 100 MHz a full load takes about 16 us.
+Flops are swapped for SDFH scan flops of the same drive after the floorplan
+and stitched by location after the first global placement. There are eight
+chains: chains 0 to 6 on ``clk``, of 1,552 or 1,553 flops (run flow-1 has
+11,094 scan flops), and chain 7 on ``ring_clk``, of 224. No chain crosses
+between the domains. Each domain's flops are cut into vertical stripes of
+equal count, one for each chain, and a stripe is walked in bands 8 um high,
+in alternating direction, so that every link stays short.
+
+The flops with an asynchronous set or reset (the reset synchronizers and the
+first flop of the core-reset flag) have no scan twin and stay plain. So do
+the first stages of the bit synchronizers, so that no chain shifts through a
+flop that samples the other clock. SDFH has only an inverted output, so a
+chain of odd length inverts. The stitch stage writes a chain table
+(``scan_chains.tsv``: chain, clock, position, instance), and the shift
+simulation takes each chain's polarity from its length. Each scan output
+passes an AND with ``scan_en``, so it stays low outside shift even where the
+last flop of its chain has no reset. At 100 MHz a full load takes about
+16 us.
 
 Memory self-test
 ----------------

@@ -54,11 +54,9 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
 report_clock_skew -digits 1
 
 # Constraints with the tree
-# Port budgets now count from the mean clock arrival at the registers.
-set ::clock_tree_built 1
-read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+update_constraints
 
 # Timing repair
 # Both corners are loaded, so hold and setup are each repaired at every
@@ -72,6 +70,7 @@ check_placement -verbose
 
 # Report
 estimate_parasitics -placement
+update_constraints
 report_stage_timing 5_cts
 report_clock_skew -digits 1
 puts "cts: [expr {[clock seconds] - $start}] s"

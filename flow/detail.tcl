@@ -5,6 +5,11 @@ load_design 4_2_stitched
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# Port buffers
+# Every signal port meets a buffer of its own next to the pin, so that the
+# port's load and the logic behind it do not depend on each other.
+buffer_ports -inputs -outputs
+
 # Design repair
 estimate_parasitics -placement
 repair_design

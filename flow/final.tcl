@@ -1,7 +1,7 @@
 # Fill, final checks and the final database
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-load_design 5_2_route {slow fast}
+load_design 5_3_eco {slow fast}
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -29,7 +29,8 @@ check_power_grid -net VSS
 # The database is saved first, as extraction takes away the router's patches.
 save_stage 6_final
 write_verilog [file join $results_dir 6_final.v]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires
 write_spef [file join $results_dir 6_final.spef]
+update_constraints
 report_stage_timing 6_final
 report_design_area

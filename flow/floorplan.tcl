@@ -38,7 +38,8 @@ puts [format "netlist: %d cells, %.1f um2 of cells, %.1f um2 of macros" \
 # Outline
 # The die is 4:3 and the core sits core_margin inside it. Solving
 # (4k - 2m)(3k - 2m) = area for k gives the die, and the core is then snapped
-# to whole rows and sites.
+# to whole rows and sites. Since RTL freeze the settings hold that outline,
+# and the solve only reports what the netlist would ask for.
 set core_target [expr {($cell_area + $macro_area) * 100.0 / $core_utilization}]
 set m $core_margin
 set k [expr {(14.0 * $m + sqrt(196.0 * $m * $m - 48.0 * (4.0 * $m * $m - $core_target))) / 24.0}]
@@ -46,6 +47,12 @@ set core_height [expr {round((3.0 * $k - 2.0 * $m) / $row_height) * $row_height}
 set core_width  [expr {round($core_target / $core_height / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2.0 * $m}]
 set die_height  [expr {$core_height + 2.0 * $m}]
+puts [format "outline from %.0f%%: %.3f x %.3f um" $core_utilization $die_width $die_height]
+if {![env_or FREE_OUTLINE 0]} {
+    lassign $frozen_die die_width die_height
+    set core_width  [expr {$die_width - 2.0 * $m}]
+    set core_height [expr {$die_height - 2.0 * $m}]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

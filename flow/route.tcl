@@ -15,6 +15,7 @@ global_route -congestion_iterations 100 -verbose \
     -congestion_report_file [file join $results_dir 5_1_congestion.rpt]
 
 estimate_parasitics -global_routing
+update_constraints
 puts [format "global route: setup wns %.1f ps tns %.1f ps, hold wns %.1f ps" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
@@ -32,6 +33,7 @@ repair_antennas
 check_antennas
 
 estimate_parasitics -global_routing
+update_constraints
 report_stage_timing 5_1_grt
 puts "global route: [expr {[clock seconds] - $start}] s"
 report_design_area

@@ -96,6 +96,10 @@ set ::sweetpea_flow 1
 set core_utilization [env_or CORE_UTILIZATION 53]
 set aspect_ratio     [expr {3.0 / 4.0}]
 set core_margin      2.16
+
+# Outline fixed at RTL freeze: the 4:3 die that gives the frozen netlist 53%
+# starting utilization. Set FREE_OUTLINE=1 to solve it from the netlist again.
+set frozen_die       {200.502 150.390}
 set site             asap7sc7p5t
 set row_height       0.270
 set site_width       0.054
@@ -151,6 +155,36 @@ proc load_design {stage {corners slow}} {
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use
     set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Port budgets count from the mean clock arrival at the registers, which the
+# constraints take when they are read. After the tree, and whenever the
+# parasitics change, they are read again so that the budgets follow. The old
+# port delays go first, because a delay against another reference pin would
+# stand beside the new one rather than replace it.
+proc update_constraints {} {
+    set ::clock_tree_built 1
+    foreach clock [all_clocks] {
+        unset_input_delay -clock $clock [all_inputs]
+        unset_output_delay -clock $clock [all_outputs]
+    }
+    read_sdc $::sdc_file
+    set_propagated_clock [all_clocks]
+}
+
+# Extraction
+# The technology LEF gives the cut layers no resistance, so extraction would
+# leave the vias out. They take the platform's via values (kohm) first.
+proc extract_wires {} {
+    set tech [ord::get_db_tech]
+    set handle [open $::platform_dir/setRC.tcl]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> cut value]} {
+            [$tech findLayer $cut] setResistance [expr {$value * 1000.0}]
+        }
+    }
+    close $handle
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 }
 
 # Setup and hold paths at both corners, and the summary line of a stage
