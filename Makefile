@@ -122,9 +122,17 @@ picture: $(PNR_DIR)/placed.png
 $(PNR_DIR)/placed.png: $(call sums,$(PNR_DIR)/4_placed.odb flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
-# the README's copy, scaled down (ImageMagick)
+# routed layout, supply straps hidden
+$(PNR_DIR)/routed.png: $(call sums,$(PNR_DIR)/6_final.def flow/picture.tcl)
+	DEF_FILE=$(PNR_DIR)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl
+
+# the README's copies, scaled down (ImageMagick)
 doc/placed.png: $(call sums,$(PNR_DIR)/placed.png)
-	convert $< -resize 800x -colors 64 $@
+	convert $(PNR_DIR)/placed.png -resize 800x -colors 64 $@
+
+doc/routed.png: $(call sums,$(PNR_DIR)/routed.png)
+	convert $(PNR_DIR)/routed.png -resize 800x -colors 64 $@
 
 # floorplan and scan targets held against the placed layout and the settings
 check-floorplan: $(PNR_DIR)/4_placed.odb

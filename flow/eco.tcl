@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set start [clock seconds]
 set rules_file $platform_dir/rcx_patterns.rules
 
-extract_wires
+extract_wires [file join $results_dir 5_3_eco_before.spef]
 update_constraints
 report_stage_timing 5_3_eco_before
 
@@ -60,7 +60,7 @@ check_antennas
 
 save_stage 5_3_eco
 
-extract_wires
+extract_wires [file join $results_dir 5_3_eco.spef]
 update_constraints
 report_stage_timing 5_3_eco
 puts "eco: [expr {[clock seconds] - $start}] s"

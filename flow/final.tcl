@@ -1,7 +1,7 @@
 # Fill, final checks and the final database
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-load_design 5_3_eco {slow fast}
+load_design 5_3_eco
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -25,12 +25,13 @@ check_antennas
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Timing on extracted wires
-# The database is saved first, as extraction takes away the router's patches.
+# Timing on extracted wires, at the slow corner alone
+# The fast corner is left to sign-off, which times each corner in a session
+# of its own. The database is saved first, as extraction takes away the
+# router's patches.
 save_stage 6_final
 write_verilog [file join $results_dir 6_final.v]
-extract_wires
-write_spef [file join $results_dir 6_final.spef]
+extract_wires [file join $results_dir 6_final.spef]
 update_constraints
-report_stage_timing 6_final
+report_stage_timing 6_final {}
 report_design_area

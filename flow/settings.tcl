@@ -175,7 +175,10 @@ proc update_constraints {} {
 # Extraction
 # The technology LEF gives the cut layers no resistance, so extraction would
 # leave the vias out. They take the platform's via values (kohm) first.
-proc extract_wires {} {
+# The SPEF is written and read back, since the timer annotated the
+# extraction in place with less load than its own SPEF gives (a clock tree
+# 150 ps long against 230 ps), and sign-off times from the SPEF.
+proc extract_wires {spef} {
     set tech [ord::get_db_tech]
     set handle [open $::platform_dir/setRC.tcl]
     foreach line [split [read $handle] "\n"] {
@@ -185,15 +188,21 @@ proc extract_wires {} {
     }
     close $handle
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 }
 
 # Setup and hold paths at both corners, and the summary line of a stage
-proc report_stage_timing {stage} {
+proc report_stage_timing {stage {corners {slow fast}}} {
     set report [file join $::results_dir ${stage}_timing.rpt]
     file delete $report
-    foreach corner {slow fast} {
+    foreach corner $corners {
         report_checks -path_delay max -corner $corner -group_path_count 5 -digits 1 >> $report
         report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 >> $report
+    }
+    if {$corners eq ""} {
+        report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
+        report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     puts [format "%s: setup wns %.1f ps tns %.1f ps, hold wns %.1f ps" $stage \
