@@ -33,7 +33,7 @@ $(STAMPS)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: signoff idle-power synth equiv equiv-placed lint sim scan-sim reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff floorplan pdn scan global stitch place cts grt route eco final gds picture check-floorplan bench early ci clean
+.PHONY: signoff idle-power synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff floorplan pdn scan global stitch place cts grt route eco final gds picture check-floorplan bench early ci clean
 
 # synthesis
 synth: build/synth/$(TOP).v
@@ -165,6 +165,14 @@ scan-sim:
 	python3 scripts/scan_shift.py --simulator '$(SIM_GATE)' --netlist $(NETLIST) --chains $(CHAINS) \
 		--models "$(SIM_MODELS)" --out $(SCAN_SIM_DIR)
 
+# Load, one capture edge with scan_en low and test_mode high, unload: every
+# clock gate must pass a capture edge, the always-open one in every pattern.
+SCAN_CAPTURE_DIR ?= build/sim-scan/capture-$(basename $(notdir $(NETLIST)))
+
+scan-capture:
+	python3 scripts/scan_shift.py --capture --simulator '$(SIM_GATE)' --netlist $(NETLIST) --chains $(CHAINS) \
+		--models "$(SIM_MODELS)" --out $(SCAN_CAPTURE_DIR)
+
 reset-sim:
 	python3 scripts/reset_x.py --simulator '$(SIM_RTL)' --rtl $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(RTL)) \
 		--models "$(SIM_MODELS)" --out build/sim-reset/$(notdir $(RESET_RTL_DIR)) $(RESET_UNDEFINED)
@@ -241,7 +249,7 @@ idle-power:
 # Full sign-off: every stage from the sources to the GDS, the sign-off command,
 # then the project's own checks on the final layout. Every check runs even
 # after a failure, and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan vt-share clock-skew idle-power scan-sim reset-sim reset-sim-gates
+OWN_CHECKS := check-floorplan vt-share clock-skew idle-power scan-sim scan-capture reset-sim reset-sim-gates
 
 signoff: $(PNR_DIR)/6_final.gds
 	@status=0; \
@@ -258,7 +266,7 @@ signoff: $(PNR_DIR)/6_final.gds
 
 # continuous integration: sources and bench, the flow through placement, the
 # placed netlist against the RTL, early sign-off and the floorplan targets
-CI_STEPS := bench synth place equiv-placed early check-floorplan scan-sim reset-sim
+CI_STEPS := bench synth place equiv-placed early check-floorplan scan-sim scan-capture reset-sim
 
 ci:
 	@passed=0; failed=0; \

@@ -124,8 +124,8 @@ The bench runs are ``test=NAME`` runs of the top-level testbench.
      - The budgets are recomputed in the specification, M8 and M9 straps
        are 2 um and 4 um, and SLVT is used only on paths that need it, with
        slack recovered to RVT after routing.
-     - placement timing record, IR run (not yet run), idle-power script
-       (not yet written)
+     - placement timing record, sign-off's IR check (run signoff-1), the
+       idle-power script (``make idle-power``)
    * - S1
      - An always-open gate whose enable is the inverse of ``test_mode``
        is shut in scan capture (``test_mode`` = 1, ``scan_en`` = 0), so
@@ -136,8 +136,10 @@ The bench runs are ``test=NAME`` runs of the top-level testbench.
        ``scan_en``, so it is open in every mode, capture included.
      - ``test=core_reset`` (a stretch with ``test_mode`` = 1 and
        ``scan_en`` = 0: ring accesses and two tiles, which fail when the
-       gate follows ``test_mode``); capture simulation through every chain
-       (planned with the scan stage, not built yet)
+       gate follows ``test_mode``); the scan capture simulation through
+       every chain (``make scan-capture``), in which every flop of the
+       always-open gate's group captures in each of 32 patterns and which
+       fails on a netlist whose always-open gate follows ``test_mode``
    * - S2
      - SAD tiles of 64 columns sent back to back, each after its own eight
        coefficient beats. The next tile's beats can overwrite the shadow
@@ -199,5 +201,5 @@ rates of an 8 x 4 kernel, the pin counts of the north and south edges, and
 the slack of the port and macro paths.
 
 The four-state reset simulation, the scan shift and capture simulations,
-the fast-corner hold run, the IR run and the idle-power script are not built
-yet, so the rows that name them are not covered yet.
+the idle-power script and sign-off's fast-corner hold and IR checks were run
+on the final layout of run flow-1 (see the run records).

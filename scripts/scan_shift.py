@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Shift a random pattern through every scan chain of a stitched netlist and check it."""
+"""Shift a random pattern through every scan chain of a stitched netlist and check it, or
+with --capture check that one capture edge in test mode reaches the flops of every clock gate."""
 
 import argparse
 import os
@@ -13,6 +14,17 @@ import time
 CLOCKS = {chain: "clk" for chain in range(7)}
 CLOCKS[7] = "ring_clk"
 OVERLAP = 64
+# A gate shut in capture leaves every flop of its own as loaded, so it shows
+# exactly 0 changed bits. The floor on the share of all captured bits that
+# change is half the 11% measured on the placed and routed netlists, and only
+# catches a capture that did not happen. A flop that takes a D independent of
+# its loaded value changes half the time and a holding flop never does, so a
+# share above half means the load or unload polarity is wrong.
+CAPTURE_SHARE = 0.05
+CAPTURE_CEILING = 0.5
+# The functional gates open on their own pending work, which a random load
+# sets in some patterns only. These two must capture in every pattern.
+ALWAYS_OPEN = ("u_gate_free", "ring_clk (no gate)")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--simulator", required=True,
@@ -24,11 +36,15 @@ parser.add_argument("--bench", default="tb/scan_shift_tb.sv")
 parser.add_argument("--out", default="build/sim-scan")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+parser.add_argument("--capture", action="store_true",
+                    help="load, capture with scan_en low and unload, in place of the shift check")
+parser.add_argument("--patterns", type=int, default=32, help="capture patterns with --capture")
 args = parser.parse_args()
+check = "scan-capture" if args.capture else "scan-sim"
 
 
 def fail(message):
-    sys.exit(f"scan-sim: {message}")
+    sys.exit(f"{check}: {message}")
 
 
 for path in [args.netlist, args.chains, args.bench] + args.models.split():
@@ -83,12 +99,47 @@ netlist_copy = os.path.join(args.out, "netlist.v")
 with open(netlist_copy, "w") as file:
     file.write(netlist)
 
+
+def clock_sources(text):
+    """Clock gate (or clock port) of every flop, traced back through buffers and inverters."""
+    drivers = {}
+    sinks = {}
+    for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        name = name.lstrip("\\")
+        if cell.startswith("ICG"):
+            drivers[pins.get("GCLK")] = ("gate", name)
+        elif re.match(r"(BUF|HB\d|INV|CKINV)", cell) and "Y" in pins and "A" in pins:
+            drivers[pins["Y"]] = ("net", pins["A"])
+        if cell.startswith("SDFH"):
+            sinks[name] = pins.get("CLK")
+    sources = {}
+    for flop, net in sinks.items():
+        steps = 0
+        while net in drivers and drivers[net][0] == "net" and steps <= len(drivers):
+            net = drivers[net][1]
+            steps += 1
+        if net in drivers:
+            sources[flop] = drivers[net][1].removesuffix(".u_icg")
+        elif net in CLOCKS.values():
+            sources[flop] = f"{net} (no gate)"
+        else:
+            fail(f"the clock of {flop} traces back to {net}, neither a clock gate nor a clock port")
+    return sources
+
+
 # Patterns
 # Every chain gets a random stream twice as long as the longest chain and a
 # margin, so that a chain up to that length shows its delay with at least
-# OVERLAP bits to compare.
+# OVERLAP bits to compare. A capture run loads for as many edges as the
+# longest chain and captures on the next, and each unload is the next load.
 longest = max(lengths.values())
-cycles = 2 * (longest + max(OVERLAP, longest // 4))
+if args.capture:
+    sources = clock_sources(netlist)
+    capture = longest
+    cycles = (args.patterns + 1) * (capture + 1) + capture
+else:
+    cycles = 2 * (longest + max(OVERLAP, longest // 4))
 generator = random.Random(args.seed)
 streams = {chain: [generator.randint(0, 1) for _ in range(cycles)] for chain in CLOCKS}
 stimulus = os.path.join(args.out, "stimulus.mem")
@@ -108,6 +159,8 @@ for path in responses.values():
 command = shlex.split(args.simulator.format(files=files, top="scan_shift_tb", seed=args.seed)) + [
     f"+stimulus={stimulus}", f"+cycles={cycles}",
     f"+clk_response={responses['clk']}", f"+ring_response={responses['ring_clk']}"]
+if args.capture:
+    command.append(f"+capture={capture}")
 with open(os.path.join(args.out, "run.cmd"), "w") as file:
     file.write(shlex.join(command) + "\n")
 log = os.path.join(args.out, "run.log")
@@ -145,6 +198,67 @@ def expected(stream, delay, invert):
     """Output after edges delay-1 to the end for a chain of delay stages."""
     return stream[invert][:len(stream[invert]) - delay + 1]
 
+
+# Capture checks
+# The first load starts from unknown flops, which write unknown words into the
+# macros, so pattern 0 only warms up and patterns 1 to N are checked.
+# Pattern i captures on edge C = K + i(K+1). Before it, position p of a chain
+# of length L holds the bit presented before edge C-1-p, inverted p times. Its
+# captured value leaves scan_out on line C+L-1-p, inverted by its own stage
+# and the L-1-p after it.
+if args.capture:
+    counts = {}
+    unknown = {}
+    for pattern in range(args.patterns):
+        edge = capture + (pattern + 1) * (capture + 1)
+        for chain in sorted(CLOCKS):
+            length = lengths[chain]
+            for position, flop in enumerate(chains[chain]):
+                loaded = streams[chain][edge - 1 - position] ^ (position % 2)
+                bit = outputs[chain][edge + length - 1 - position]
+                group = counts.setdefault(sources[flop], [[0, 0] for _ in range(args.patterns)])[pattern]
+                group[0] += 1
+                if bit in "01":
+                    group[1] += (int(bit) ^ ((length - position) % 2)) != loaded
+                else:
+                    unknown.setdefault((pattern, chain), []).append(flop)
+
+    print(f"{check}: {os.path.basename(args.netlist)}, {args.patterns} patterns, "
+          f"capture every {capture + 1} edges, {seconds:.0f} s")
+    print(f"{'clock gate':<32} {'flops':>6} {'changed':>8} {'share':>7} {'open in':>8}")
+    problems = []
+    for gate in sorted(counts):
+        flops = counts[gate][0][0]
+        changed = sum(group[1] for group in counts[gate])
+        opened = sum(1 for group in counts[gate] if group[1])
+        print(f"{gate:<32} {flops:>6} {changed:>8} {changed / flops / args.patterns:>7.1%} "
+              f"{opened:>4} of {args.patterns}")
+        if not opened:
+            problems.append(f"{gate}: none of its {flops} flops changed in any capture, so its clock was gated off")
+        elif gate in ALWAYS_OPEN and opened < args.patterns:
+            shut = [str(pattern + 1) for pattern, group in enumerate(counts[gate]) if not group[1]]
+            problems.append(f"{gate}: no flop changed in capture of pattern {', '.join(shut)}, "
+                            f"so this always-open clock was gated off")
+    flops = sum(group[0] for groups in counts.values() for group in groups)
+    changed = sum(group[1] for groups in counts.values() for group in groups)
+    share = changed / flops
+    print(f"{'all':<32} {flops // args.patterns:>6} {changed:>8} {share:>7.1%}")
+    shares = [sum(groups[pattern][1] for groups in counts.values()) /
+              sum(groups[pattern][0] for groups in counts.values()) for pattern in range(args.patterns)]
+    print(f"{'per pattern':<32} {'':>6} {'':>8} {min(shares):>7.1%} to {max(shares):.1%}")
+    if share < CAPTURE_SHARE:
+        problems.append(f"{share:.1%} of the captured bits changed, below {CAPTURE_SHARE:.0%}")
+    if share > CAPTURE_CEILING:
+        problems.append(f"{share:.1%} of the captured bits changed, above {CAPTURE_CEILING:.0%}, "
+                        f"so the polarity of load or unload is wrong")
+    for (pattern, chain), names in sorted(unknown.items()):
+        problems.append(f"pattern {pattern + 1}, chain {chain}: {len(names)} unloaded bits unknown, first {names[0]}")
+    for problem in problems:
+        print(f"FAIL  {problem}")
+    print(f"{check}: {'fail' if problems else 'pass'} (every gate captures in some pattern, "
+          f"{' and '.join(ALWAYS_OPEN)} in every one, {CAPTURE_SHARE:.0%} to {CAPTURE_CEILING:.0%} "
+          f"of all bits change)")
+    sys.exit(1 if problems else 0)
 
 # Checks
 # The output after edge k is the input of edge k-L+1, inverted L times. The

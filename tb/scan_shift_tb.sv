@@ -1,4 +1,4 @@
-// Scan shift of every chain of a stitched netlist, responses written for the script
+// Scan shift, or load, capture and unload, of every chain of a stitched netlist, responses written for the script
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -8,6 +8,7 @@ module scan_shift_tb;
   logic clk = 0;
   logic ring_clk = 0;
   logic [7:0] scan_in = '0;
+  logic scan_en = 1;
   wire [7:0] scan_out;
   wire tile_ready;
   wire [127:0] result_data;
@@ -18,7 +19,7 @@ module scan_shift_tb;
   wire mbist_done;
   wire mbist_fail;
 
-  // shift mode: both resets held off, every functional input quiet
+  // test mode with both resets held off and every functional input quiet
   sweetpea dut (
     .clk(clk),
     .rst_n(1'b1),
@@ -39,7 +40,7 @@ module scan_shift_tb;
     .ring_out_data(ring_out_data),
     .ring_out_valid(ring_out_valid),
     .test_mode(1'b1),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out),
     .mbist_en(1'b0),
@@ -52,6 +53,7 @@ module scan_shift_tb;
   string clk_file;
   string ring_file;
   int cycles = 0;
+  int capture = 0;
   real clk_period_ns = 10.0;
   real ring_period_ns = 10.0;
   real ring_phase_ns = 3.7;
@@ -71,8 +73,13 @@ module scan_shift_tb;
     void'($value$plusargs("clk_period_ns=%f", clk_period_ns));
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
+    void'($value$plusargs("capture=%d", capture));
     if (cycles < 1 || cycles > DEPTH) begin
       $error("scan_shift_tb: +cycles=%0d outside 1 to %0d", cycles, DEPTH);
+      $finish;
+    end
+    if (capture < 0 || capture >= cycles) begin
+      $error("scan_shift_tb: +capture=%0d outside 0 to %0d", capture, cycles - 1);
       $finish;
     end
     $readmemb(stimulus_file, stimulus, 0, cycles - 1);
@@ -95,6 +102,42 @@ module scan_shift_tb;
     forever #(ring_period_ns / 2) ring_clk = ~ring_clk;
   end
 
+  // Capture
+  // With +capture=K, every edge K, 2K+1, 3K+2 and so on captures, so that the
+  // unload of one pattern is the load of the next. For each, scan_en drops just
+  // after both domains have recorded the line before it and rises just after
+  // that edge of both clocks. The checks below refuse a clock phase for which
+  // that window misses an edge or takes in a record.
+  int clk_edges = 0;
+  int ring_edges = 0;
+  int clk_records = 0;
+  int ring_records = 0;
+
+  function automatic bit capture_edge(int edge_number);
+    return capture > 0 && (edge_number + 1) % (capture + 1) == 0;
+  endfunction
+
+  initial if (capture > 0) begin
+    for (int edge_number = capture; edge_number < cycles; edge_number += capture + 1) begin
+      wait (clk_records >= edge_number && ring_records >= edge_number);
+      #0.1 scan_en = 0;
+      wait (clk_edges > edge_number && ring_edges > edge_number);
+      #0.1 scan_en = 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (clk_edges < cycles && scan_en == capture_edge(clk_edges))
+      $error("scan_shift_tb: scan_en %b at clk edge %0d", scan_en, clk_edges);
+    clk_edges++;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_edges < cycles && scan_en == capture_edge(ring_edges))
+      $error("scan_shift_tb: scan_en %b at ring_clk edge %0d", scan_en, ring_edges);
+    ring_edges++;
+  end
+
   // Each domain presents bit n before rising edge n and records scan_out at the
   // falling edge after it, so line n of a response is the output after edge n.
   initial begin
@@ -102,7 +145,10 @@ module scan_shift_tb;
     scan_in[6:0] = stimulus[0][6:0];
     for (int n = 0; n < cycles; n++) begin
       @(negedge clk);
+      if (!scan_en)
+        $error("scan_shift_tb: scan_en low at the clk record after edge %0d", n);
       $fwrite(clk_handle, "%b\n", scan_out[6:0]);
+      clk_records++;
       if (n + 1 < cycles)
         scan_in[6:0] = stimulus[n + 1][6:0];
     end
@@ -114,7 +160,10 @@ module scan_shift_tb;
     scan_in[7] = stimulus[0][7];
     for (int n = 0; n < cycles; n++) begin
       @(negedge ring_clk);
+      if (!scan_en)
+        $error("scan_shift_tb: scan_en low at the ring_clk record after edge %0d", n);
       $fwrite(ring_handle, "%b\n", scan_out[7]);
+      ring_records++;
       if (n + 1 < cycles)
         scan_in[7] = stimulus[n + 1][7];
     end
@@ -132,3 +181,17 @@ module scan_shift_tb;
   end
 
 endmodule
+
+// Known SRAM contents
+// The macro model starts with unknown words and read data, which reach flops in
+// capture. Every instance starts from random words instead, so that an unknown
+// scan output points at the netlist.
+module scan_shift_sram_fill;
+  initial begin
+    for (int address = 0; address < 256; address++)
+      fakeram_256x64.mem[address] = {$urandom, $urandom};
+    fakeram_256x64.rd_out = {$urandom, $urandom};
+  end
+endmodule
+
+bind fakeram_256x64 scan_shift_sram_fill sram_fill ();
