@@ -29,16 +29,6 @@ what = "unread_input"
 names = ["tile_data[12]", "tile_data[13]", "tile_data[14]", "tile_data[15]", "tile_data[28]", "tile_data[29]", "tile_data[30]", "tile_data[31]", "tile_data[44]", "tile_data[45]", "tile_data[46]", "tile_data[47]", "tile_data[60]", "tile_data[61]", "tile_data[62]", "tile_data[63]", "tile_data[76]", "tile_data[77]", "tile_data[78]", "tile_data[79]", "tile_data[92]", "tile_data[93]", "tile_data[94]", "tile_data[95]", "tile_data[108]", "tile_data[109]", "tile_data[110]", "tile_data[111]", "tile_data[124]", "tile_data[125]", "tile_data[126]", "tile_data[127]"]
 reason = "the top four bits of each 16-bit tile slot carry no sample and are zero by the interface"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the chains are stitched after global placement; until then the scan inputs of the flops are tied"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL drives the scan outputs low; the chains are stitched after global placement"
-
 # scan flops and their enable come in after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
