@@ -3,10 +3,9 @@ Sweetpea-SCE integration
 
 Sweetpea-SCE is delivered as one flat hard block, ``sweetpea``, on ASAP7,
 with ten fakeram_256x64 macros inside and a single VDD and VSS supply. The
-SoC places two of them, one in each camera pipe. From the first synthesis
-the die is 199.854 x 150.120 um with a core of 195.534 x 145.800 um, 2.16 um
-in from every die edge. The outline follows the netlist's area until it is
-fixed at RTL freeze. What the ports mean and how the registers
+SoC places two of them, one in each camera pipe. The die is 200.502 x
+150.390 um with a core of 196.182 x 146.070 um, 2.16 um in from every die
+edge, fixed at RTL freeze. What the ports mean and how the registers
 behave is in the interface description (*Sweetpea-SCE interface*).
 
 Ports and pin sides
@@ -133,39 +132,50 @@ sequence over 256 words). ``mbist_fail`` is then valid, and
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+``make gds`` writes the GDS and ``make views`` the other views, all from the
+final routed database (``build/pnr/6_final.odb``). The views go to
+``build/views/``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - content
-     - state
    * - GDS
-     - full layout, with the kit's cells and the macros merged
-     - planned
+     - ``build/pnr/6_final.gds``
+     - full layout, the kit's cell layouts merged into the routed DEF by
+       KLayout; the SRAMs are the kit's abstract fakeram_256x64, which has
+       no drawn layout
+   * - routed database
+     - ``build/pnr/6_final.odb``, ``6_final.def``
+     - the layout after fill, for ECOs
    * - LEF
-     - abstract with the pins above, obstructions over the routing layers
-       and the power pins on M9
-     - planned
+     - ``sweetpea.lef``
+     - abstract with the signal pins on M4 and M5, obstructions over the
+       routing layers and the power pins on M9
    * - Liberty
+     - ``sweetpea_ss.lib``, ``sweetpea_ff.lib``
      - one file a corner: slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V,
-       0 C), each written in a session of its own
-     - planned
+       0 C), each written in a session of its own and without the port
+       driving cells, so that the fast view carries the fast clock-to-output
+       times
    * - netlist
-     - routed Verilog, with scan chains stitched
-     - planned
+     - ``sweetpea.v``, ``sweetpea_pg.v``
+     - routed Verilog with the scan chains stitched, without and with the
+       physical-only cells and supply pins
    * - SPEF
-     - parasitics extracted from the routed layout
-     - planned
+     - ``sweetpea_ss.spef``, ``sweetpea_ff.spef``
+     - parasitics extracted from the routed layout with the platform's
+       rules; the platform has one rules file, so both are the same
    * - SDC
-     - one file a mode (``func``, ``shift`` and ``mbist``), with the
-       clock and port constraints they share
-     - block constraints written, hand-off copy planned
+     - ``sweetpea_func.sdc``, ``sweetpea_shift.sdc``,
+       ``sweetpea_mbist.sdc``
+     - one file a mode, written by the timer from the block's constraints
+       with the port budgets resolved against the routed clock tree
 
-Only the constraints exist so far. The Makefile has no hand-off target yet,
-and the other views wait for a routed database. Figures taken from the views will rest partly on the macros'
-typical-only view, and are estimates to that extent.
+Timing in the Liberty views rests partly on the SRAM's typical-only view,
+and is an estimate to that extent.
 
 Power pins and bumps
 --------------------
@@ -177,8 +187,8 @@ north to south, VDD and VSS alternating with one strap of each rail every
 
 The bumps stand at a 50 um pitch in a checkerboard, with the first VDD bump
 25 um in from the die's lower-left corner, which puts twelve on the block.
-The figures below are in die coordinates in um, for the die of 199.854 x
-150.120 um. A bump pad is taken as 20 um across and feeds the straps of its own
+The figures below are in die coordinates in um, for the die of 200.502 x
+150.390 um. A bump pad is taken as 20 um across and feeds the straps of its own
 rail that lie under it.
 
 .. list-table::

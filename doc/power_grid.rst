@@ -7,7 +7,9 @@ and M2 rails of the cell rows up to 4 um straps on M9, which are the block's
 power pins and lie under the package bumps. The figures below are from the
 grid stage of the first synthesis, on the die of 199.854 x 150.120 um with
 the core 2.16 um inside it. They were read from the grid script and checked
-against its DEF. Positions are strap centres in die coordinates, in um, with
+against its DEF. The die fixed at RTL freeze (200.502 x 150.390 um) is one
+row taller and 12 sites wider, which leaves the M8 and M9 straps, the bumps
+and the feed points as they are. Positions are strap centres in die coordinates, in um, with
 n = 0, 1, 2 and so on.
 
 Layers

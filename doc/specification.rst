@@ -601,12 +601,12 @@ Floorplan
 The die is a 4:3 rectangle and the core sits 2.16 um inside it on every
 side. The core is sized for 53% starting utilization, counted as the
 synthesized netlist's cell area plus the macros over the core area. The
-floorplan script solves the outline from the netlist on every run, so it
-follows the RTL until RTL freeze, when it is fixed. From the first synthesis
-(run synth-1) it makes a die of 199.854 x 150.120 um with a core of 195.534 x
-145.800 um starting at (2.16, 2.16) ("Sizes and margins"). The figures below
-are from the first placement (run place-1), in die coordinates in um. Data
-flows from north to south.
+outline was solved from the netlist on every run until RTL freeze, and is
+now fixed in the layout settings: a die of 200.502 x 150.390 um with a core
+of 196.182 x 146.070 um starting at (2.16, 2.16), which gives the frozen
+netlist (run flow-1) 53.00% ("Sizes and margins"). The figures below are
+from the first placement (run place-1), in die coordinates in um, and moved
+by less than 0.7 um with the final outline. Data flows from north to south.
 
 ::
 
@@ -817,7 +817,7 @@ VDD bump at (25, 25) from the die's lower-left corner. A bump pad is taken as
 every x and y of 5 (mod 10) and VSS between. A VSS pad therefore covers two
 whole M9 straps of its rail, and a VDD pad one whole strap and half of each
 neighbour, and the points of those straps inside the pad are its feed
-points. On the die of 199.854 x 150.120 um twelve bumps land, all with their
+points. On the die of 200.502 x 150.390 um twelve bumps land, all with their
 pads wholly on the die, six for each rail, at x = 25, 75, 125, 175 and
 y = 25, 75, 125. The next column (x = 225) and row (y = 175) lie off the
 die. The bump map is given in the integration notes (*Sweetpea-SCE
@@ -839,21 +839,21 @@ for VDD and the two west corners for VSS.
      - 35.4
      - (25, 75) and (75, 25)
      - 79.1
-   * - lower right (199.854, 0)
+   * - lower right (200.502, 0)
      - (125, 25)
-     - 78.9
+     - 79.5
      - (175, 25)
-     - 35.3
-   * - upper left (0, 150.120)
+     - 35.7
+   * - upper left (0, 150.390)
      - (25, 125)
-     - 35.4
+     - 35.6
      - (75, 125)
-     - 79.1
-   * - upper right (199.854, 150.120)
+     - 79.2
+   * - upper right (200.502, 150.390)
      - (125, 125)
-     - 79.0
+     - 79.7
      - (175, 125)
-     - 35.3
+     - 36.0
 
 Static drop must be within 3% per rail at 1.25 times the peak-workload
 power, each SRAM counting 2.0 mW. Drop scales with current, so that is 2.4%
@@ -981,6 +981,11 @@ core height is then rounded to whole rows, 540 rows of 0.27 um (145.800 um),
 and the width to whole sites of 0.054 um over that height, 3,621 sites
 (195.534 um). The die comes out at 199.854 x 150.120 um, a ratio of 1.3313,
 with 28,508.9 um2 of core and 53.00% starting utilization.
+
+At RTL freeze the same solve on the netlist of run flow-1 ((8,165.6 +
+7,022.4) / 0.53 = 28,656.6 um2) gives 541 rows (146.070 um) and 3,633 sites
+(196.182 um), a die of 200.502 x 150.390 um (ratio 1.3332) with 53.00%
+starting utilization. That outline is now fixed in the layout settings.
 
 The macro area here is the macros' outline, 7,022.4 um2. Synthesis reports
 6,879.7 um2 for them, which is the area of their timing view, and that
