@@ -39,8 +39,9 @@ The bench runs are ``test=NAME`` runs of the top-level testbench.
        synthesis can remove the gate.
      - medium
      - That gate's enable is a real net left free in the constraints (now
-       the inverse of ``scan_en``, see S1). No enable is tied to a
-       constant.
+       the inverse of ``scan_en`` ORed with ``test_mode``, see S1). No
+       enable is tied to a constant, and none is held low by a mode's case
+       analysis.
      - placement timing record (no unconstrained endpoint, shift hold at
        the fast corner)
    * - P3
@@ -132,8 +133,9 @@ The bench runs are ``test=NAME`` runs of the top-level testbench.
        the control flops on it capture nothing and their faults go
        untested.
      - high
-     - Its enable is the inverse of ``scan_en`` and its test enable
-       ``scan_en``, so it is open in every mode, capture included.
+     - Its enable is the inverse of ``scan_en`` ORed with ``test_mode``,
+       and its test enable ``scan_en``, so it is open in every mode,
+       capture included.
      - ``test=core_reset`` (a stretch with ``test_mode`` = 1 and
        ``scan_en`` = 0: ring accesses and two tiles, which fail when the
        gate follows ``test_mode``); the scan capture simulation through

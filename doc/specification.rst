@@ -542,7 +542,7 @@ edge through such a gate and its registers would go untimed.
    * - always open
      - port and skid control, sequencer state, configuration registers,
        the register that samples ``mbist_en`` (about 900 flops)
-     - inverse of ``scan_en``
+     - inverse of ``scan_en``, or ``test_mode``
 
 A stall from the output skid clears the enables of the window, row slice and
 upper tree groups. The column reader's gate stays open for a read in flight,
@@ -550,10 +550,14 @@ so a stall never drops an SRAM read. Map units that the current operation
 does not use keep their operand registers still, so that the multipliers do
 not switch during SAD.
 
-The always-open gate's enable is the inverse of ``scan_en``, not of
-``test_mode``. Its enable and test enable are then never both low, so it is
-open in every mode, scan capture (``test_mode`` = 1, ``scan_en`` = 0)
-included, and the control flops on it capture like every other flop. The
+The always-open gate's enable is the inverse of ``scan_en`` ORed with
+``test_mode``, not the inverse of ``test_mode``. Its enable and test enable
+are then never both low, so it is open in every mode, scan capture
+(``test_mode`` = 1, ``scan_en`` = 0) included, and the control flops on it
+capture like every other flop. The ``test_mode`` term keeps the enable high
+in scan shift as well. With the enable held low by the shift mode's case
+analysis, the timer passed no edge through the gate even though its test
+enable was high, and the 871 flops on it went untimed in shift. The
 sampling register of ``mbist_en`` is on this gate because the self-test
 group's gate opens only once that register is set.
 

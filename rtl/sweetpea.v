@@ -45,10 +45,12 @@ module sweetpea #(
     );
 
     // Open in every mode. The enable is a real net rather than a constant, so
-    // the timer propagates the clock through the gate.
+    // the timer propagates the clock through the gate. test_mode keeps it
+    // high in shift too, where the timer would otherwise see an enable held
+    // low and pass no edge.
     sweetpea_clock_gate u_gate_free (
         .clk         (clk),
-        .enable      (~scan_en),
+        .enable      (~scan_en | test_mode),
         .test_enable (scan_en),
         .gated_clk   (clk_free)
     );
