@@ -10,6 +10,37 @@ set start [clock seconds]
 # port's load and the logic behind it do not depend on each other.
 buffer_ports -inputs -outputs
 
+# The command leaves out the asynchronous reset inputs, so every input that
+# still meets logic other than one buffer gets one here.
+set port_buffer BUFx3_ASAP7_75t_$base_flavour
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk ring_clk}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set first [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match BUF* [[$first getMaster] getName]]} {
+        continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+        -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+}
+
+# The nets between the ports and their buffers are kept from later repairs,
+# which would otherwise hang hold or load buffers on them beside the port
+# buffer.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getName] ni {clk ring_clk} && [llength [$net getITerms]] > 0} {
+        $net setDoNotTouch 1
+    }
+}
+
 # Design repair
 estimate_parasitics -placement
 repair_design
