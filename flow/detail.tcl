@@ -36,7 +36,7 @@ foreach bterm [$block getBTerms] {
 # buffer.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net ne "NULL" && [$bterm getName] ni {clk ring_clk} && [llength [$net getITerms]] > 0} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$bterm getName] ni {clk ring_clk} && [llength [$net getITerms]] > 0} {
         $net setDoNotTouch 1
     }
 }

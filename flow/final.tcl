@@ -18,6 +18,19 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Every supply pin, the fillers' included, must be on its net.
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr loose
+        }
+    }
+}
+if {$loose > 0} {
+    error "final: $loose supply pins are on no net"
+}
+
 # Checks on the routed layout
 set opens [check_wiring]
 puts "final: $opens wiring faults"
