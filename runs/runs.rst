@@ -2,10 +2,12 @@ Runs
 ====
 
 One row for each run of the flow that decided something. The mutant draws
-are recorded in "Mutants". Timing is at the
-slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps of setup
-uncertainty; hold, overflow and DRC are given where the run reached the
-stage that measures them.
+are recorded in "Mutants". Timing is at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates and 28 ps of setup uncertainty, and hold is the worse of the
+two corners; overflow and DRC are given where the run reached the stage
+that measures them. Figures of a sign-off run are sign-off's, the others the
+flow's own reports. ``signoff.csv`` holds the figures that sign-off
+recorded.
 
 .. list-table::
    :header-rows: 1
@@ -40,3 +42,73 @@ stage that measures them.
      - n/a
      - 59,296 cells and 2,159 taps, 16,272 um2 with macros (57%)
      - First placement
+   * - cts-1
+     - before 1e3f9db
+     - clock tree and repair
+     - -79.4
+     - -17,506
+     - -104.7
+     - n/a
+     - n/a
+     - 12,604 hold buffers
+     - Clock tree, hold and the sign-off aim
+   * - cts-2
+     - before 1e3f9db
+     - clock tree and repair
+     - -77.2
+     - -34,893
+     - -80.6
+     - n/a
+     - n/a
+     - 15,747 hold buffers
+     - Clock tree, hold and the sign-off aim
+   * - cts-3
+     - before 1e3f9db
+     - clock tree and repair
+     - -94.4
+     - -43,185
+     - 0.0
+     - n/a
+     - n/a
+     - 13,192 hold buffers, 17,607 um2 (62%)
+     - Clock tree, hold and the sign-off aim
+   * - flow-1
+     - ab9a2c8
+     - GDS
+     - +21.0 (final stage)
+     - 0
+     - +13.8 (SS)
+     - 1 track after the first global route, 0 after repair
+     - 0 (router)
+     - 16,754 um2 (58%)
+     - First full sign-off
+   * - signoff-1
+     - ab9a2c8
+     - whole sign-off of flow-1
+     - +25.4
+     - 0
+     - +7.2
+     - n/a
+     - DRC and LVS clean
+     - 9,668 um2 of cells, 76.6 mW
+     - First full sign-off
+   * - flow-2
+     - 2fe41dc
+     - GDS
+     - +36.1 (final stage)
+     - 0
+     - +7.6 (SS)
+     - 0
+     - 0 (router)
+     - 16,698 um2 (58%)
+     - First full sign-off
+   * - signoff-2
+     - 2fe41dc
+     - whole sign-off of flow-2
+     - +41.4
+     - 0
+     - +6.1
+     - n/a
+     - DRC and LVS clean
+     - 9,612 um2 of cells, 76.4 mW
+     - First full sign-off
