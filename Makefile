@@ -33,7 +33,7 @@ $(STAMPS)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: signoff idle-power synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff floorplan pdn scan global stitch place cts grt route eco final gds picture check-floorplan bench early ci clean
+.PHONY: signoff drop-map idle-power synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff floorplan pdn scan global stitch place cts grt route eco final gds picture check-floorplan bench early ci clean
 
 # synthesis
 synth: build/synth/$(TOP).v
@@ -231,6 +231,10 @@ views-ss:
 views-ff: views-ss
 	DB_FILE=$(VIEWS_DB) CORNER=FF PARASITICS=$(VIEWS_PARASITICS) VIEWS_DIR=build/views \
 		$(PNR) -log build/views/views_FF.log flow/views.tcl
+
+# map of the static drop from the last whole sign-off run's pin voltages
+drop-map:
+	python3 scripts/drop_map.py --ir build/signoff/$(TOP)/ir --out doc/drop_map.png
 
 # idle against peak standard-cell power, from the workload run on a netlist
 # Extracted parasitics are used where a SPEF lies beside the netlist, otherwise

@@ -268,3 +268,19 @@ their rail's bumps (79 um for VDD at the east corners and VSS at the west
 corners), so the worst points are there, at roughly twice this figure. These
 are estimates. The sign-off IR check, with the workload's power and the feed
 points above, replaces them.
+
+Measured drop
+~~~~~~~~~~~~~
+
+Sign-off's power check on the routed layout (run signoff-2) gives 76.4 mW
+at the workload's peak window, the SRAMs counted at 2.0 mW each as the
+specification asks. Its IR check, fed at the points above, finds a worst
+static drop of 9.6 mV (1.52%) on VDD and 11.6 mV (1.84%) on VSS, within the
+2.4% limit. On VSS the drop is highest along the top rows, below the
+line banks, and beside the east result bank. The map below is drawn by ``make drop-map`` from sign-off's
+per-pin voltages (``scripts/drop_map.py``); black areas hold no cell pins,
+such as the line-bank band along the north edge and the result banks.
+
+.. image:: drop_map.png
+   :width: 640
+   :alt: static drop of VDD and VSS over the die
