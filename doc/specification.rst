@@ -586,6 +586,11 @@ passes an AND with ``scan_en``, so it stays low outside shift even where the
 last flop of its chain has no reset. At 100 MHz a full load takes about
 16 us.
 
+``scan_en`` reaches the 11,094 scan flops and the clock gates through a
+buffer tree of its own, which design repair builds after stitching from the
+port buffer: in run flow-2 it ends in 365 nets of at most 64 scan-enable
+pins each.
+
 Memory self-test
 ----------------
 
