@@ -152,6 +152,22 @@ The project's own checks on the same layout (``make signoff``'s list):
      - FAIL
      - PASS
 
+Run signoff-3: make signoff from a clean clone
+----------------------------------------------
+
+``make signoff`` on a fresh clone of commit fdeb0cc, with an empty build
+folder and the default four threads, rebuilt every stage from the RTL to the
+GDS and ran the whole sign-off and the project's own checks in 39 minutes.
+The layout came out the same as flow-2's, which was built with ten threads
+(final stage: +36.1 ps setup and +7.6 ps hold at SS), and every figure
+stayed within sign-off's 2% of ``runs/signoff.csv``::
+
+    PASS  record       24 of 24 items passed
+    SIGNOFF PASS sweetpea: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    clock_skew: PASS: clk skew 30.6 ps at SS is within 80 ps
+    clock_skew: PASS: clk skew 19.9 ps at FF is within 80 ps
+    idle / peak standard-cell power: 9.5% (limit 15%): pass
+
 Not run or not judged
 ---------------------
 

@@ -112,3 +112,13 @@ recorded.
      - DRC and LVS clean
      - 9,612 um2 of cells, 76.4 mW
      - First full sign-off
+   * - signoff-3
+     - fdeb0cc
+     - ``make signoff`` from a clean clone
+     - +41.4
+     - 0
+     - +6.1
+     - 0
+     - DRC and LVS clean
+     - as flow-2; SIGNOFF PASS with the record
+     - First full sign-off
