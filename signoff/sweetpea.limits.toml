@@ -10,7 +10,8 @@ cells = 100000
 [limits]
 ir_drop_pct = 2.4
 
-# power at the slow corner, where the targets hold; each SRAM counts 2.0 mW
+# Power at the slow corner, where the targets hold. Each SRAM counts 2.0 mW, which sign-off adds
+# to the power that the macro's own library gives it, so the drop is taken at a higher power.
 [power]
 corner = "SS"
 macro_mw.fakeram_256x64 = 2.0
@@ -91,3 +92,19 @@ max = 1.0
 [[goal]]
 figure = "bench_row_cycles_per_step"
 max = 1.0
+
+# Fixed latencies, derived by the bench from cycle counts at the ports: a steer result from
+# window register to result register within 7 cycles, the best-candidate update in one.
+[[goal]]
+figure = "bench_steer_latency_cycles"
+max = 7.0
+
+[[goal]]
+figure = "bench_best_update_cycles"
+max = 1.0
+
+# outline fixed at RTL freeze: 200.502 x 150.390 um, 4:3 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 30150.0
+max = 30157.0
