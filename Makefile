@@ -33,7 +33,7 @@ $(STAMPS)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: signoff drop-map idle-power synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff floorplan pdn scan global stitch place cts grt route eco final gds picture check-floorplan bench early ci clean
+.PHONY: signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff floorplan pdn scan global stitch place cts grt route eco final gds picture check-floorplan bench early ci clean
 
 # synthesis
 synth: build/synth/$(TOP).v
@@ -236,6 +236,16 @@ views-ff: views-ss
 drop-map:
 	python3 scripts/drop_map.py --ir build/signoff/$(TOP)/ir --out doc/drop_map.png
 
+# sign-off's power figure in parts, beside the idle check's peak window
+POWER_REPORT ?= build/signoff/$(TOP)
+POWER_IDLE ?= build/idle/idle_power.json
+
+power-breakdown:
+	@mkdir -p build/power
+	python3 scripts/power_breakdown.py --report $(POWER_REPORT)/report.json \
+		--instances $(POWER_REPORT)/power/instances.tsv --limits signoff/$(TOP).limits.toml \
+		--idle $(POWER_IDLE) --out build/power/breakdown
+
 # idle against peak standard-cell power, from the workload run on a netlist
 # Extracted parasitics are used where a SPEF lies beside the netlist, otherwise
 # the wires are estimated from the database of the same name.
@@ -253,7 +263,7 @@ idle-power:
 # Full sign-off: every stage from the sources to the GDS, the sign-off command,
 # then the project's own checks on the final layout. Every check runs even
 # after a failure, and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan vt-share clock-skew idle-power scan-sim scan-capture reset-sim reset-sim-gates
+OWN_CHECKS := check-floorplan vt-share clock-skew idle-power power-breakdown scan-sim scan-capture reset-sim reset-sim-gates
 
 signoff: $(PNR_DIR)/6_final.gds
 	@status=0; \
@@ -264,7 +274,7 @@ signoff: $(PNR_DIR)/6_final.gds
 	        || { status=1; echo "=== $$check failed"; }; \
 	done; \
 	echo "sign-off report: build/signoff/$(TOP)/report.json"; \
-	echo "own checks: build/skew, build/vt, build/idle, build/sim-scan, build/sim-reset"; \
+	echo "own checks: build/skew, build/vt, build/idle, build/power, build/sim-scan, build/sim-reset"; \
 	echo "layout: $(PNR_DIR)/6_final.gds, $(PNR_DIR)/6_final.odb, $(PNR_DIR)/6_final.spef"; \
 	exit $$status
 
