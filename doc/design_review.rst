@@ -4,10 +4,12 @@ Sweetpea-SCE design review
 The plan was reviewed before any design work by readers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show (rows P1 to P10).
-A second review did the same for the specification and the interface
-description (rows S1 to S6). Every fix below is now part of those two
-documents. The last column names the run that must show the fault gone.
-The bench runs are ``test=NAME`` runs of the top-level testbench.
+A second review was made once the specification and the interface
+description were written. Its cases, too, came from reading the plan and the
+requirements (rows S1 to S6). Every fix below is now part of the
+specification or the interface description. The last column names the run
+that must show the fault gone. The bench runs are ``test=NAME`` runs of the
+top-level testbench.
 
 .. list-table::
    :header-rows: 1

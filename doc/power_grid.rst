@@ -273,13 +273,48 @@ Measured drop
 ~~~~~~~~~~~~~
 
 Sign-off's power check on the routed layout (run signoff-2) gives 76.4 mW
-at the workload's peak window, the SRAMs counted at 2.0 mW each as the
-specification asks. Its IR check, fed at the points above, finds a worst
-static drop of 9.6 mV (1.52%) on VDD and 11.6 mV (1.84%) on VSS, within the
-2.4% limit. On VSS the drop is highest along the top rows, below the
-line banks, and beside the east result bank. The map below is drawn by ``make drop-map`` from sign-off's
-per-pin voltages (``scripts/drop_map.py``); black areas hold no cell pins,
-such as the line-bank band along the north edge and the result banks.
+at the workload's peak window, and its IR check takes the drop at that
+power. Fed at the points above, the worst static drop is 9.6 mV (1.52%) on
+VDD and 11.6 mV (1.84%) on VSS, within the 2.4% limit.
+
+The 76.4 mW counts each SRAM twice over. Sign-off adds the specification's
+2.0 mW to each SRAM on top of the 2.96 mW that the fakeram library itself
+gives it (mostly clock-pin energy, with 129 uW of leakage). ``make
+power-breakdown`` splits the figure from sign-off's own instance table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - standard cells (clock network 4.46, sequential 13.31, combinational
+       8.96)
+     - 26.74
+   * - SRAMs, library power (ten macros)
+     - 29.64
+   * - SRAMs, added by sign-off (2.0 mW each)
+     - 20.00
+   * - sign-off's total, at which the drop was taken
+     - 76.38
+   * - the specification's count (cells plus 2.0 mW an SRAM)
+     - 46.74
+
+The drop was therefore taken at 1.63 times the specification's count of the
+workload's power, or 1.31 times the 1.25 x peak at which the specification
+sets its 3% limit. At the specification's own count the worst drop would be
+about 1.84 / 1.63 = 1.13% on VSS. The idle check's peak window (``make
+idle-power``, same layout, same SS corner and extracted parasitics) gives
+26.51 mW for the standard cells, 0.8% below sign-off's 26.74 mW, because the
+two runs take their activity from simulations of their own. The idle ratio
+(9.5%) divides the idle window's standard-cell power by the peak window's,
+both from that one script, corner and parasitics source, so the difference
+does not enter it.
+
+On VSS the drop is highest along the top rows, below the line banks, and
+beside the east result bank. The map below is drawn by ``make drop-map``
+from sign-off's per-pin voltages (``scripts/drop_map.py``). Black areas hold
+no cell pins, such as the line-bank band along the north edge and the
+result banks.
 
 .. image:: drop_map.png
    :width: 640

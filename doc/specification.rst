@@ -931,9 +931,11 @@ cell as 0.08 um2, the average of a mixed netlist in this kit.
      - 6,113
 
 The clock tree, hold buffers and repair add about 15%, which gives about
-50,600 placed cells. The hold buffers alone are about 3,700: five on each of
-the 740 macro inputs (64 data, 8 address, write enable and chip enable on
-each of the ten), which need 50 ps of hold at every corner.
+50,600 placed cells, close to the requirements' estimate of 50,000. The
+hold buffers alone are about 3,700: five on each of the 740 macro inputs (64
+data, 8 address, write enable and chip enable on each of the ten), which
+need 50 ps of hold at every corner. This remains the estimate. The planned
+size, which the frozen netlist measures, is given below.
 
 The first synthesis (run synth-1) and the first placement (run place-1)
 measured the following.
@@ -972,6 +974,26 @@ global placement, and 18 buffers from design repair. The five flops left
 plain are those of the reset synchronizers and the ring's core-reset flag,
 which have no scan twin. The run records (*Trial synthesis and the number of
 lanes*, *First placement*) explain where the netlist exceeds the estimate.
+
+Planned size
+~~~~~~~~~~~~
+
+The block is planned at the size of the frozen netlist (commit 548c1f2),
+not at the estimate. Synthesis gives 55,673 cells with 11,102 flops and
+8,172 um2 of cell area, and the routed layout of run flow-2 has 62,506
+placed logic cells and 9,612 um2 (sign-off's figures in run signoff-2), 25%
+above the estimate of 50,000. Two causes account for most of the excess,
+and neither is padding:
+
+* About 11,000 inverters. The kit's scan flop drives only an inverted
+  output, and synthesis keeps each register's polarity from the RTL.
+* 768 separate operand registers. Multiply and difference operands have
+  registers of their own, so that the multipliers stay still during SAD.
+
+The design is neither padded nor cut to meet the estimate. The
+specification's limits plan 100,000 cells, twice the estimate, and sign-off's
+size check allows 1.5 times that. It counts 55,485 synthesized cells,
+buffers and ties aside (run signoff-2).
 
 Outline
 ~~~~~~~
