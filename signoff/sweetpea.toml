@@ -23,6 +23,31 @@ sdc = ["constraints/sweetpea_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/sweetpea_mbist.sdc"]
 
+# committed views against the ones just built
+[[rebuilt]]
+committed = "views/sweetpea.lef"
+built = "build/views/sweetpea.lef"
+
+[[rebuilt]]
+committed = "views/sweetpea_ss.lib"
+built = "build/views/sweetpea_ss.lib"
+
+[[rebuilt]]
+committed = "views/sweetpea_ff.lib"
+built = "build/views/sweetpea_ff.lib"
+
+[[rebuilt]]
+committed = "views/sweetpea_func.sdc"
+built = "build/views/sweetpea_func.sdc"
+
+[[rebuilt]]
+committed = "views/sweetpea_shift.sdc"
+built = "build/views/sweetpea_shift.sdc"
+
+[[rebuilt]]
+committed = "views/sweetpea_mbist.sdc"
+built = "build/views/sweetpea_mbist.sdc"
+
 # structure
 [[allow]]
 what = "unread_input"
