@@ -6,10 +6,15 @@ with ten fakeram_256x64 macros inside and a single VDD and VSS supply. The
 SoC places two of them, one in each camera pipe. The die is 200.502 x
 150.390 um with a core of 196.182 x 146.070 um, 2.16 um in from every die
 edge, fixed at RTL freeze. What the ports mean and how the registers
-behave is in the interface description (*Sweetpea-SCE interface*).
+behave is in the interface description (*Sweetpea-SCE interface*). Layout
+figures below are from run flow-2 and sign-off figures from its whole
+sign-off, run signoff-2.
 
 Ports and pin sides
 -------------------
+
+Positions are pin centres in die coordinates, in um, as placed in run
+flow-2.
 
 .. list-table::
    :header-rows: 1
@@ -17,173 +22,62 @@ Ports and pin sides
    * - interface
      - ports
      - pins
-     - edge
+     - edge and position
      - layer
    * - tile stream
      - ``tile_data[127:0]``, ``tile_valid``, ``tile_last``, ``tile_coef``
        in, ``tile_ready`` out
      - 132
-     - north, slot r's 16 pins over line bank r, west to east
+     - north, slot r's 16 pins over line bank r, west to east (slot 0
+       at x = 5.1 to 21.6, slot 7 at x = 178.9 to 195.4), the four
+       control pins at x = 39.0 to 45.9
      - M5
    * - core clock and reset
      - ``clk``, ``rst_n`` in
      - 2
-     - north, near the centre
+     - north, x = 97.45 and 97.55, within 3 um of the core centre
      - M5
    * - result stream
      - ``result_data[127:0]``, ``result_valid``, ``result_last`` out,
        ``result_ready`` in
      - 131
-     - south, within 20 um of the result banks (x = 58 to 142)
+     - south, x = 58.6 to 74.7, just west of the result banks
      - M5
    * - ring
      - ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_clk``,
        ``ring_rst_n``, ``ring_node_id[7:0]`` in, ``ring_out_data[7:0]``,
        ``ring_out_valid`` out
      - 28
-     - west
+     - west, y = 53.3 to 58.2
      - M4
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``mbist_en`` in,
        ``scan_out[7:0]``, ``mbist_done``, ``mbist_fail`` out
      - 21
-     - east
+     - east, y = 55.5 to 93.1, with ``scan_in`` spread over y = 5.1 to
+       145.3
      - M4
+
+Every signal pin is a 0.024 x 0.084 um rectangle that starts at the die
+edge and reaches 0.084 um into the block. The layout scripts fix only the
+edge of each interface and its span (the specification, section
+"Floorplan"), and the router picks the positions inside the span on every
+layout. A new layout can therefore move pins, and the LEF of the hand-off
+package is the reference for their positions.
 
 The tile source should sit north of the block and the result sink south of
 it, because the data flow runs north to south and the result pins are far
 from the tile pins.
 
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - functional
-     - scan shift and capture
-     - source
-   * - ``clk``
-     - 943 ps (1.06 GHz), also in self-test
-     - 10 ns
-     - the image pipe's core clock, or the tester in scan
-   * - ``ring_clk``
-     - 10 ns
-     - 10 ns
-     - the SoC's configuration ring clock, asynchronous to ``clk``, or
-       the tester in scan
-
-The block generates and forwards no clock. Its port budgets count from the
-mean arrival of ``clk`` at its port registers, so the SoC's tree must
-balance the block's clock insertion delay, which the Liberty views give,
-against the registers at the far ends of the two streams.
-
-Resets and their order
-----------------------
-
-``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
-released inside the block through two flops of their own clock. Either can
-be asserted alone at any time, and no order between them is needed. The
-clocks must run for the release to take effect.
-
-At power-up we suggest holding both low until both clocks run, then
-releasing them in either order. Tile beats are taken from the first cycle
-after ``rst_n`` has reached the logic, two ``clk`` edges after it rises. A
-ring access to this block is answered
-``ERROR`` until three ``ring_clk`` edges after ``rst_n`` rises, so boot code
-should repeat an access that gets ``ERROR``. While ``rst_n`` is low,
-``tile_ready`` and ``result_valid`` are low and no transfer happens. While
-``ring_rst_n`` is low, ring bytes for other blocks still pass through.
-
-Ring node id
-------------
-
-``ring_node_id[7:0]`` is this node's ring address and must be tied to a
-constant at the SoC level. The two instances need different values, and no
-other node on the same ring may use either.
-
-Ties in functional use
-----------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - functional use
-   * - ``test_mode``
-     - low
-   * - ``scan_en``
-     - low
-   * - ``mbist_en``
-     - low, except for a self-test run
-   * - ``scan_in[7:0]``
-     - tied low, or driven by the SoC's test controller
-   * - ``scan_out[7:0]``, ``mbist_done``, ``mbist_fail``
-     - to the test controller, or left open
-
-Chains 0 to 6 of ``scan_in`` and ``scan_out`` shift on ``clk`` and chain 7
-on ``ring_clk``. For a self-test run, ``mbist_en`` is raised while the
-engine is idle and no tile is being sent, and held until ``mbist_done``
-rises, about 2,600 ``clk`` cycles later (the length of the March C-
-sequence over 256 words). ``mbist_fail`` is then valid, and
-``MBIST_FAIL`` names the failing macros.
-
-Hand-off views
---------------
-
-``make gds`` writes the GDS and ``make views`` the other views, all from the
-final routed database (``build/pnr/6_final.odb``). The views go to
-``build/views/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - content
-   * - GDS
-     - ``build/pnr/6_final.gds``
-     - full layout, the kit's cell layouts merged into the routed DEF by
-       KLayout; the SRAMs are the kit's abstract fakeram_256x64, which has
-       no drawn layout
-   * - routed database
-     - ``build/pnr/6_final.odb``, ``6_final.def``
-     - the layout after fill, for ECOs
-   * - LEF
-     - ``sweetpea.lef``
-     - abstract with the signal pins on M4 and M5, obstructions over the
-       routing layers and the power pins on M9
-   * - Liberty
-     - ``sweetpea_ss.lib``, ``sweetpea_ff.lib``
-     - one file a corner: slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V,
-       0 C), each written in a session of its own and without the port
-       driving cells, so that the fast view carries the fast clock-to-output
-       times
-   * - netlist
-     - ``sweetpea.v``, ``sweetpea_pg.v``
-     - routed Verilog with the scan chains stitched, without and with the
-       physical-only cells and supply pins
-   * - SPEF
-     - ``sweetpea_ss.spef``, ``sweetpea_ff.spef``
-     - parasitics extracted from the routed layout with the platform's
-       rules; the platform has one rules file, so both are the same
-   * - SDC
-     - ``sweetpea_func.sdc``, ``sweetpea_shift.sdc``,
-       ``sweetpea_mbist.sdc``
-     - one file a mode, written by the timer from the block's constraints
-       with the port budgets resolved against the routed clock tree
-
-Timing in the Liberty views rests partly on the SRAM's typical-only view,
-and is an estimate to that extent.
-
 Power pins and bumps
 --------------------
 
 The block has one supply, ``VDD``, and its ground, ``VSS``. The macros use
-the same pair. The power pins are the block's M9 straps: 4 um wide, running
-north to south, VDD and VSS alternating with one strap of each rail every
-10 um. M8 and M9 carry power only.
+the same pair. The power pins are the block's M9 straps, 4 um wide and
+running north to south from y = 2.151 to 148.239, with VDD centred at
+x = 5 + 10n and VSS at x = 10n (20 straps of VDD and 19 of VSS). The grid
+below them, from the M8 straps down to the cell rails, is described in
+*Sweetpea-SCE power grid*.
 
 The bumps stand at a 50 um pitch in a checkerboard, with the first VDD bump
 25 um in from the die's lower-left corner, which puts twelve on the block.
@@ -220,6 +114,76 @@ high. Outside that range a pad of the last column or row leaves the die, or
 one of the next column or row lands on it, and the bump map and the drop
 figures are redone.
 
+Above M9 the grid expects only these bumps, each pad connected to the
+straps of its own rail beneath it. Sign-off feeds each rail at points on
+those straps inside the pads, every 4 um along the strap, which gives 90
+points for VDD and 60 for VSS (the feed-point file of the package). No SoC
+grid over the block is needed.
+
+The block routes its signals on M2 to M7, and M8 and M9 carry power only
+(run signoff-2 has no signal wire on M8 or M9). The LEF obstructs every
+layer from M1 to M9 over the whole outline, the pins aside, because the
+block's parasitics and its sign-off assume that no wire of the SoC runs
+above it.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Sign-off's power figure is taken over the peak workload's window (continuous
+8 x 8 SAD search) at the slow corner. In run signoff-2 it splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - standard cells (clock network 4.5, sequential 13.3, combinational
+       9.0)
+     - 26.74
+   * - SRAMs, the power that their library gives
+     - 29.64
+   * - SRAMs, 2.0 mW each added by sign-off
+     - 20.00
+   * - total
+     - 76.38
+
+At that power the worst static drop was 9.56 mV (1.52%) on VDD, at line
+bank 7, and 11.6 mV (1.84%) on VSS, at line bank 0, against the
+specification's 2.4% (15.1 mV at 0.63 V). The drop is counted from ideal
+supplies at the feed points, so the package's own drop up to the bumps comes
+on top of it. With the core clock running, the ring active and no tile in
+flight, the standard cells draw 2.53 mW, 9.5% of their 26.51 mW at the peak
+window (run flow-2). The SRAMs are left out of that check, and their library
+gives them another 1.29 mW when idle.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift and capture
+     - source
+   * - ``clk``
+     - 943 ps (1.06 GHz), also in self-test
+     - 10 ns
+     - the image pipe's core clock, or the tester in scan
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - the SoC's configuration ring clock, asynchronous to ``clk``, or
+       the tester in scan
+
+The block generates and forwards no clock. Its port budgets count from the
+mean arrival of ``clk`` at its port registers, so the SoC's tree must
+balance the block's clock insertion delay, which the Liberty views give,
+against the registers at the far ends of the two streams. In run signoff-2
+that mean arrival is 222.7 ps at SS and 127.0 ps at FF over the 599 port
+registers of ``clk``, each of them within 7.4 ps of it. For ``ring_clk`` it
+is 85.8 ps and 48.1 ps over 186 port registers.
+
 Timing budgets at the ports
 ---------------------------
 
@@ -252,7 +216,369 @@ outside.
      - ``clk`` or ``ring_clk``
      - 40% of the clock, both directions
      - the rest
+   * - resets
+     - none
+     - no budget, asynchronous
+     - one period of the reset's own clock from the pin to every flop
+       that it asserts
 
 The inside figures are at the slow corner after the setup uncertainty of
 28 ps, the 5% derate and the flop's own delays. Their derivation is in the
-specification, section "Sizes and margins".
+specification, section "Sizes and margins". In scan shift the two streams
+get the test ports' 40% of the 10 ns clock.
+
+Resets and their order
+----------------------
+
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released inside the block through two flops of their own clock. Either can
+be asserted alone at any time, and no order between them is needed. The
+clocks must run for the release to take effect.
+
+At power-up we suggest holding both low until both clocks run, then
+releasing them in either order. Tile beats are taken from the first cycle
+after ``rst_n`` has reached the logic, two ``clk`` edges after it rises. A
+ring access to this block is answered ``ERROR`` until three ``ring_clk``
+edges after ``rst_n`` rises, so boot code should repeat an access that gets
+``ERROR``. The ring decoder leaves its own reset two ``ring_clk`` edges
+after ``ring_rst_n`` rises, so a packet must start at the third edge or
+later, and it decodes nothing until it has seen a cycle with
+``ring_in_valid`` low.
+
+While ``rst_n`` is low, ``tile_ready`` and ``result_valid`` are low and no
+transfer happens. Note that both fall as soon as ``rst_n`` falls, without a
+clock edge, so a stream partner that stays out of reset sees them fall
+asynchronously to ``clk``. While ``ring_rst_n`` is low, every ring byte
+still passes through. In scan, ``test_mode`` bypasses both synchronizers
+(see "Scan").
+
+Ring
+----
+
+The configuration ring is a chain of nodes on one ``ring_clk``. Connect
+``ring_in_data`` and ``ring_in_valid`` to the previous node's
+``ring_out_data`` and ``ring_out_valid``, and this block's outputs to the
+next node's inputs. Every byte leaves one ``ring_clk`` cycle after it
+arrived, whether it is addressed here or not, so each Sweetpea-SCE adds one
+cycle to the time a byte takes around the ring. The only bytes that the
+block changes are the five answer bytes of a ``POLL`` addressed to it. The
+ring never stalls, and the forwarding registers have no reset. The packets
+and the status byte are defined in the interface description, section
+"Ring".
+
+``ring_node_id[7:0]`` is this node's ring address and must be tied to a
+constant at the SoC level. A packet is addressed to the block when its
+first byte equals it. The two instances need different values, and no
+other node on the same ring may use either.
+
+Over the ring the block offers its identifier (``ID`` at 0x00, which reads
+0x53500100), the operation settings (``OP``, ``CLAMP``, ``UPSTEP`` and
+``SLOT0`` to ``SLOT4``), the coefficient registers, ``STATUS``, the
+self-test result (``MBIST_FAIL``), the last best-candidate record
+(``BEST_COST``, ``BEST_POS``) and a count of finished tiles (``TILES``).
+The full map is in the interface description, section "Registers".
+
+Result stream
+-------------
+
+A result beat is taken in a cycle where ``result_valid`` and
+``result_ready`` are both high. The sink may hold ``result_ready`` low for
+as long as it needs, and the engine stalls without losing results. A beat
+carries eight 16-bit signed results, result k in bits 16k+15 to 16k. They
+come in the order in which the engine makes them, by window position and,
+within a position, by segment from the top. A tile of W columns gives
+(W - span + 1) x 8/S results for segments of S rows. When W is less than
+the span it gives no result, no beat and no record. A tile's last beat is
+padded with zero results and carries ``result_last``.
+
+The timing of the beats depends on the segment height. With segments of 2,
+4 or 8 rows the results collect in the two result banks and leave in
+bursts, one bank at a time, when a bank is full (1,024 results, 128 beats)
+or holds the tile's last result. With one-row segments every window step
+gives one beat, which leaves at once.
+
+With best-candidate tracking on (``OP.best``), one record beat follows each
+tile's results and carries ``result_last`` in place of the tile's last
+result beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0
+     - best cost, the 24-bit saturated value before the clamp
+   * - 41:32
+     - best position, the window position counted from 0 for the tile
+   * - 127
+     - 1
+   * - others
+     - 0
+
+The best position is the one of least cost, the earlier one on a tie. As
+the record leaves, it is also copied to ``BEST_COST`` and ``BEST_POS``.
+Note that bit 127 of an ordinary beat is the sign of result 7, so a sink
+recognizes the record by ``result_last`` while ``OP.best`` is set, not by
+bit 127 alone. The details are in the interface description, section
+"Result stream".
+
+Ties in functional use
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional use
+   * - ``test_mode``
+     - low
+   * - ``scan_en``
+     - low
+   * - ``mbist_en``
+     - low, except for a self-test run
+   * - ``scan_in[7:0]``
+     - tied low, or driven by the SoC's test controller
+   * - ``scan_out[7:0]``, ``mbist_done``, ``mbist_fail``
+     - to the test controller, or left open
+   * - ``tile_data`` bits 16r+15 to 16r+12
+     - zero by the interface, and never read by the block
+
+Scan
+----
+
+Every flop but eight sits on one of eight scan chains, which are stitched by
+location after placement. Chains 0 to 6 shift on ``clk`` and chain 7 on
+``ring_clk``, and no chain crosses between the clocks. The tester drives
+both clock pins at 100 MHz in shift and in capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+   * - shift
+     - 1
+     - 1
+     - 0
+   * - capture
+     - 1
+     - 0
+     - 0
+
+With ``test_mode`` high the reset synchronizers are bypassed, and
+``rst_n`` and ``ring_rst_n`` drive the resets directly. The project's shift
+and capture simulations hold both high.
+
+.. list-table:: Chains of run flow-2
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - at ``scan_out``
+   * - 0
+     - ``clk``
+     - 1,552
+     - ``scan_in`` as shifted in
+   * - 1 to 6
+     - ``clk``
+     - 1,553 each
+     - ``scan_in`` inverted
+   * - 7
+     - ``ring_clk``
+     - 224
+     - ``scan_in`` as shifted in
+
+That is 11,094 scan flops. The eight left out are the five with an
+asynchronous set or reset (the two reset synchronizers and the first flop
+of the ring side's core-reset flag) and the first stages of the three bit
+synchronizers.
+
+The scan flops (SDFH) have only an inverting output, so every flop inverts
+the bit that it passes on. A bit applied at ``scan_in[n]`` reaches
+``scan_out[n]`` after as many shift edges as the chain has flops, inverted
+when that number is odd, as in the table. In a chain of L flops, the
+captured value of the flop at position p (0 next to ``scan_in``) leaves at
+``scan_out`` after L - 1 - p shift edges, inverted when L - p is odd. Each
+``scan_out`` passes an AND with ``scan_en``, so it is low whenever
+``scan_en`` is low, capture included, and the tester should compare it
+only while ``scan_en`` is high.
+
+The flops of each chain are ordered by their placement, so the order
+changes with any new layout, and test patterns must be made from the
+netlist of the same package. A full load takes 1,553 shift cycles, 15.5 us
+at 100 MHz.
+
+Memory self-test
+----------------
+
+The self-test runs March C- over all ten macros at once at the core clock,
+with ``test_mode`` and ``scan_en`` low as in functional use.
+
+#. Make sure the engine is idle (``STATUS.busy`` low), and send no tiles
+   until the test is over.
+#. Raise ``mbist_en`` and hold it high.
+#. ``mbist_done`` rises about 2,570 ``clk`` cycles later (2,570 in the
+   bench of run signoff-2, of which 2,560 are the ten operations on each of
+   the 256 words).
+#. ``mbist_fail`` is then valid and is high if any macro failed. Both
+   outputs hold until ``mbist_en`` falls. Over the ring, ``MBIST_FAIL``
+   names the failing macros (bit r for line bank r, bit 8 + b for result
+   bank b), and ``STATUS`` bits 2 and 3 follow ``mbist_done`` and
+   ``mbist_fail``.
+#. Lower ``mbist_en``. ``mbist_done`` falls, and the engine takes tiles
+   again. The bench sends a tile straight after a passing run, without a
+   reset.
+
+Timing the block
+----------------
+
+The Liberty views model the block in the functional mode only. They are
+written with ``test_mode``, ``scan_en`` and ``mbist_en`` held at 0 by the
+functional constraints, so those three inputs have no timing arcs and
+``scan_out`` is modelled as a constant 0. Scan shift and the self-test
+therefore cannot be timed from the Liberty views.
+
+The timer also leaves out every exception with ``-through`` or ``-to``
+when it writes the model, and warns that the model may then be too tight.
+The block's constraints (``constraints/``) hold these exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - covers
+     - in the Liberty views
+   * - ``set_max_delay`` of one ``clk`` period, ``-from`` ``ring_clk``
+       ``-to`` ``clk``
+     - request, address and write data from the ring node into the
+       registers
+     - left out
+   * - ``set_max_delay`` of one ``ring_clk`` period (10 ns), ``-from``
+       ``clk`` ``-to`` ``ring_clk``
+     - acknowledge and read data from the registers into the ring node
+     - left out
+   * - ``set_false_path -hold`` between ``clk`` and ``ring_clk``, both
+       directions
+     - hold on the same crossings, which pass two-flop synchronizers
+     - left out
+   * - ``set_max_delay`` of one period of the reset's own clock and
+       ``set_false_path -hold``, each ``-from`` ``rst_n`` and ``-from``
+       ``ring_rst_n``
+     - the assertion of the asynchronous resets
+     - kept
+
+For timing at the SoC's sign-off we recommend timing the block flat, as its
+own sign-off did. Read the kit's libraries of one corner with the
+fakeram_256x64 view, the block's netlist (``sweetpea.v``), the SPEF of the
+same corner and the block's SDC of one mode, and keep to one corner in each
+session. The package's SDC files name clock pins inside the block as the
+reference of the port budgets, so they serve the netlist and not the Liberty
+model. When the block is timed inside the SoC's own flat run, the four
+exceptions between the clocks, the two reset exceptions and the 10% derate
+on the SRAMs must be carried into the SoC's constraints, with the SoC's
+clocks for ``clk`` and ``ring_clk`` and the instance path in front of every
+pin. Sign-off's reports in the package give the figures that such a run
+should reproduce.
+
+SRAM macros
+-----------
+
+The ten macros are the kit's fakeram_256x64 (16.72 x 42.0 um, single port,
+256 words of 64 bits, 139 signal pins along one edge on M4). The kit gives
+an abstract LEF and no drawn layout, so the GDS holds an empty cell of that
+name at each of the ten places, and sign-off's DRC and LVS took the macros
+as black boxes with their LEF pins. The memory's real layout must be merged
+in before tape-out, and it must agree with that abstract.
+
+The macro's single Liberty view is typical (0.7 V, 25 C). The block's
+timing uses it at both corners with a derate of 10% each way, so every path
+that touches a macro is an estimate, in the Liberty views and in
+sign-off's reports alike. For power, sign-off adds the specification's
+2.0 mW per SRAM to what the macro's library gives, and takes the drop at
+that higher power (see "Power and drop").
+
+Hand-off package
+----------------
+
+``make handoff`` gathers the package in ``build/handoff/`` after ``make
+signoff`` and rebuilds nothing. The layout and the views come from the final
+routed database (``build/pnr/6_final.odb``), and the reports from the last
+whole sign-off run and the project's own checks on the same layout. The
+target stops if sign-off did not pass, if the GDS or DEF differs from the
+one that sign-off judged, or if a view or report is older than the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in the package
+     - content
+   * - ``layout/sweetpea.gds``
+     - full layout, the kit's cell layouts merged into the routed DEF by
+       KLayout, with an empty cell for each SRAM
+   * - ``layout/sweetpea.odb``, ``layout/sweetpea.def``
+     - the routed layout after fill, for ECOs
+   * - ``layout/sweetpea.lef``
+     - abstract with the signal pins on M4 and M5, the power pins on M9
+       and every layer obstructed over the outline
+   * - ``netlist/sweetpea.v``, ``netlist/sweetpea_pg.v``
+     - routed Verilog with the scan chains stitched, without and with the
+       physical-only cells and supply pins
+   * - ``netlist/sweetpea_ss.spef``, ``netlist/sweetpea_ff.spef``
+     - parasitics extracted from the routed layout with the platform's
+       rules. The platform has one rules file, so the two are alike. Each
+       corner's session extracts afresh, and they differ only in the order
+       of a few nodes and the last digits of a few hundred values.
+   * - ``timing/sweetpea_ss.lib``, ``timing/sweetpea_ff.lib``
+     - timing model of the functional mode, one file a corner: slow (SS,
+       0.63 V, 100 C) and fast (FF, 0.77 V, 0 C), each written in a
+       session of its own and without the port driving cells, so that the
+       fast view carries the fast clock-to-output times
+   * - ``timing/sweetpea_func.sdc``, ``timing/sweetpea_shift.sdc``,
+       ``timing/sweetpea_mbist.sdc``
+     - one file a mode, written by the timer from the block's constraints
+       with the port budgets resolved against the routed clock tree
+   * - ``timing/summary.txt``
+     - worst slack of every check by mode and corner, and the clock
+       arrival spread over all sinks and over the port registers
+   * - ``timing/reports/``
+     - sign-off's setup and hold reports at SS and FF in the func, shift
+       and mbist modes (for example ``func_ss_setup.rpt``)
+   * - ``timing/clock_skew_ss.log``, ``timing/clock_skew_ff.log``
+     - the core clock's skew by clock gate, with the derates
+   * - ``signoff/report.json``
+     - sign-off's whole report, with every check and figure
+   * - ``power/breakdown.txt``, ``power/breakdown.csv``
+     - the power at the peak window by part, as in "Power and drop"
+   * - ``power/instances.tsv``
+     - sign-off's power of every instance
+   * - ``power/drop_VDD.log``, ``power/drop_VSS.log``,
+       ``power/drop_VDD.voltage.csv``, ``power/drop_VSS.voltage.csv``
+     - the worst and average static drop of each rail, and the voltage at
+       the supply pin of every cell
+   * - ``power/drop_map.png``
+     - map of the drop of both rails over the die
+   * - ``grid/power_grid.rst``
+     - the grid description (*Sweetpea-SCE power grid*)
+   * - ``grid/bump_map.csv``, ``grid/bump_map.png``
+     - the twelve bumps with their rails, pads and straps
+   * - ``grid/bumps.toml``
+     - the feed points of every bump on the M9 straps, as sign-off reads
+       them
+   * - ``idle/``
+     - the idle-power report, idle against peak standard-cell power with
+       both windows
+   * - ``doc/integration.rst``, ``doc/interface.rst``
+     - these notes and the interface description
+   * - ``test/scan_chains.tsv``
+     - every scan flop with its chain and position, as stitched in this
+       layout
+   * - ``MANIFEST.txt``, ``manifest.json``
+     - every file of the package with its size, SHA-256 and the target
+       that made it, and the commit, the run and sign-off's verdict
+
+The small views (the LEF, the Liberty at SS and FF and the SDC of each
+mode) are also committed under ``views/``. ``make signoff`` builds the views
+afresh, and sign-off checks the committed copies against them.
