@@ -33,7 +33,7 @@ $(STAMPS)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco final gds picture check-floorplan bench early ci clean
+.PHONY: signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco final gds picture check-floorplan bench latency-faults early ci clean
 
 # synthesis
 synth: build/synth/$(TOP).v
@@ -142,6 +142,47 @@ check-floorplan: $(PNR_DIR)/4_placed.odb
 SIGNOFF := signoff run signoff/$(TOP).toml
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# Latency figures of the bench, run in the simulator on copies of the sources.
+# The sources as they stand must give figures within the goals, and one more
+# register on either path a figure over its goal with every result still right.
+# Slot 4 on an earlier position's decision, and weakened stimulus, must fail.
+LATENCY_DIR := build/latency
+LATENCY_GOAL = $(shell python3 -c 'import tomllib; goals = tomllib.load(open("signoff/$(TOP).limits.toml", "rb"))["goal"]; \
+	print(*[int(goal["max"]) for goal in goals if goal["figure"] == "bench_$(1)"])')
+
+define latency_figure
+echo "=== $(1): test=$(2), $(3) $(4) $(call LATENCY_GOAL,$(3))"; \
+$(SIMULATE) --copy $(LATENCY_DIR)/$(1) --only test=$(2); passed=$$?; \
+value=$$(sed -n 's/^FIGURE $(3) //p' $(LATENCY_DIR)/$(1)/sim/test=$(2)*/run.log); \
+echo "$(3) $${value:-missing}"; \
+test $$passed -eq 0 && test -n "$$value" && test "$$value" $(4) "$(call LATENCY_GOAL,$(3))" \
+	|| { echo "=== $(1) failed"; status=1; };
+endef
+
+define latency_refused
+echo "=== $(1): test=$(2) must fail with \"$(3)\""; \
+! $(SIMULATE) --copy $(LATENCY_DIR)/$(1) --only test=$(2) \
+	&& grep -q "$(3)" $(LATENCY_DIR)/$(1)/sim/test=$(2)*/run.log \
+	|| { echo "=== $(1) failed"; status=1; };
+endef
+
+latency-faults:
+	@rm -rf $(LATENCY_DIR)/clean && mkdir -p $(LATENCY_DIR)/clean
+	@for path in steer best stale stimulus; do \
+	    python3 tests/cases/make_latency_register.py $$path $(LATENCY_DIR)/$$path || exit 1; \
+	done
+	@status=0; \
+	$(call latency_figure,clean,demosaic,steer_latency_cycles,-le) \
+	$(call latency_figure,clean,workload,best_update_cycles,-le) \
+	$(call latency_figure,steer,demosaic,steer_latency_cycles,-gt) \
+	$(call latency_figure,best,workload,best_update_cycles,-gt) \
+	$(call latency_refused,stale,demosaic,result beat) \
+	$(call latency_refused,stimulus,demosaic,steering changes direction only) \
+	grep -q "is not a whole number of cycles" $(LATENCY_DIR)/stimulus/sim/test=demosaic*/run.log \
+	    || { echo "=== stimulus: the demosaic run did not refuse the result count"; status=1; }; \
+	$(call latency_refused,stimulus,workload,not the last position) \
+	exit $$status
 
 # sign-off: constraints and taps on the placed layout, every mode and corner
 early: $(PNR_DIR)/4_placed.odb
@@ -311,7 +352,7 @@ signoff: $(PNR_DIR)/6_final.gds views
 
 # continuous integration: sources and bench, the flow through placement, the
 # placed netlist against the RTL, early sign-off and the floorplan targets
-CI_STEPS := bench synth place equiv-placed early check-floorplan scan-sim scan-capture reset-sim
+CI_STEPS := bench latency-faults synth place equiv-placed early check-floorplan scan-sim scan-capture reset-sim
 
 ci:
 	@passed=0; failed=0; \
@@ -327,4 +368,4 @@ equiv-placed: $(PNR_DIR)/4_placed.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/4_placed.v
 
 clean:
-	rm -rf build/synth build/equiv build/sim build/pnr build/signoff build/ci
+	rm -rf build/synth build/equiv build/sim build/pnr build/signoff build/ci build/latency

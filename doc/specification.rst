@@ -215,10 +215,10 @@ Each issued position gives 8/S results, segment 0 first, so a tile gives
 (W - span + 1) x 8/S results, or none when W < span.
 
 Every slot uses the window as it stands when the slot is issued. A single
-operation issues one position a cycle, a pair operation one every two
-cycles, and a steer operation one every 5 cycles plus the wait for the
-decision, which takes the result of slot 3 through the pipeline to the
-result register (about 8 cycles).
+operation issues one position a cycle and a pair operation one every two
+cycles. A steer operation issues slot 4 only once the decision is known,
+which takes the result of slot 3 through the pipeline to the result
+register, so its positions are further apart (see "Throughput").
 
 Tile boundaries and result order
 --------------------------------
@@ -268,6 +268,27 @@ drained, and the engine stalls at the next tile's end, until the record has
 gone. The record therefore always sits between the two tiles' results. Its
 fields are given in the interface description, section "Result stream".
 
+The record is taken from the best register at the first edge after the
+update of the last position has finished, so its distance from the tile's
+last data beat shows the update's latency U at the ports. Take a tile with
+one-row segments and ``result_ready`` high, whose last position's result is
+in the result register in cycle c, and count edges from the end of c. The
+last bypass beat is loaded into stage 8 at edge 1 and enters the output
+skid at edge 2. The best register is loaded at edge U, and the record is
+taken from it at edge U + 1 and enters the skid at edge U + 2. Each beat
+leaves the skid in the cycle after it entered, so the record follows the
+last data beat by
+
+    G = (U + 2) - 2 = U
+
+cycles. The testbench ends the workload run with three such tiles (SAD,
+pair operation, span 8, best on) and reports the largest G as
+``best_update_cycles``. Each tile has its search block at the last
+position, which makes that position the strict best, so a record taken
+before the update had finished would name an earlier position and fail the
+comparison with the model. With bank-mode tiles the record waits for the
+bank's drain instead, and the gap says nothing about the update.
+
 One-row tiles
 ~~~~~~~~~~~~~
 
@@ -279,9 +300,15 @@ beat could enter the skid ahead of a bank beat still being read.
 Pipeline
 --------
 
-Stage 0 is the window register. A slot issued from the window reaches the
-result register seven cycles later, and the best-candidate update takes one
-more cycle.
+Stage 0 is the window register. A slot issued in cycle c reads the window
+as it stands in c, and its result is in the result register (stage 7) in
+cycle c + 7. This steer latency L of 7 cycles is what the steering decision
+waits for. The best-candidate update then takes one more cycle (U = 1): it
+compares the cost in the result register with the best so far and loads the
+best register at the end of that cycle. Neither latency is visible at the
+ports, so the testbench derives both from port cycle counts, L from the steer
+position period in "Throughput" and U from the record gap in "Best-candidate
+record".
 
 .. list-table::
    :header-rows: 1
@@ -340,15 +367,22 @@ The window makes one step a cycle, which gives the following rates.
      - one step (eight results, one beat) a cycle
      - ``row_cycles_per_step``, at most 1.0
    * - steer (demosaic)
-     - one position in about 13 cycles
-     - none
+     - one position in 12 cycles
+     - ``steer_latency_cycles``, at most 7, derived from the period
 
-Steer operations are not interleaved. Each position issues slots 0 to 3,
-waits until slot 3's result is in the result register, and then issues slot
-4, which is 5 issue cycles plus about 8 cycles of wait. Interleaving
-independent pixels would need several window positions in flight at once,
-which one window cannot hold. We accept the lower rate because no
-throughput target applies to demosaic.
+Steer operations are not interleaved. A position issues slots 0 to 3 in
+cycles c to c + 3, and slot 3's result is in the result register in cycle
+c + 3 + L. The decision register loads at the end of that cycle, slot 4
+issues in the next one together with the left step of the next column, and
+the next position's slot 0 follows one cycle later. With columns waiting and
+``result_ready`` high, the position period is therefore
+
+    P = 3 + L + 1 + 1 = L + 5
+
+that is, 5 issue cycles and L cycles of wait. Interleaving independent
+pixels would need several window positions in flight at once, which one
+window cannot hold. We accept the lower rate because no throughput target
+applies to demosaic.
 
 Bank-mode results leave in bursts, one bank at a time, so the testbench
 measures sustained throughput from back-to-back tiles of two widths W1 and
@@ -362,6 +396,23 @@ fill, the last drain and the record beat. For SAD with a span of 8, W1 = 512
 and W2 = 1,024 give 505 and 1,017 candidates, so at the target rate the
 periods differ by 1,024 cycles. One-row steps are measured directly within
 a tile, as (cycle of the last beat - cycle of the first beat) / (beats - 1).
+
+The steer period is measured the same way, with the demosaic set-up and
+eight-row segments, on tiles of W1 = 36 and W2 = 100 columns. A span of 5
+gives 32 and 96 positions of one result each, so P is the period difference
+over 64. The periods themselves are 32P + 4 and 96P + 4 cycles, one cycle
+going to each of the four columns that complete no position. The testbench
+fails if P is not a whole number and reports ``steer_latency_cycles`` as
+P - 5.
+
+Slot 4 must also be steered by its own position's decision. The flatter
+direction of the measured tiles is therefore drawn at random for each
+position, and it must change between consecutive positions at least 150
+times in the 378 pairs. Every result is compared with the model, so a slot 4
+that ran on an earlier position's decision fails, although its shorter
+period would give a better latency figure. A strict alternation would not
+do, because a decision two positions old would then always be right, and
+that is what a sequencer that skipped the wait would use.
 
 Memories
 --------
@@ -1197,6 +1248,8 @@ Names
    * - throughput figures
      - ``sad_cycles_per_candidate``, ``kernel_cycles_per_output``,
        ``row_cycles_per_step``
+   * - latency figures
+     - ``steer_latency_cycles``, ``best_update_cycles``
 
 References
 ----------

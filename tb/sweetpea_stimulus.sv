@@ -135,6 +135,30 @@ package sweetpea_stimulus;
       return columns;
     endfunction
 
+    // Demosaic tile whose flatter direction is drawn at random for every
+    // position, so that it differs from the position before, or from any
+    // earlier one, about half the time. Row 3 steps by the same amount from
+    // column t - 1 to t + 1 everywhere, and rows 2 and 4 of each column are
+    // either equal or twice that step apart. The two interpolations are kept
+    // a few hundred apart, so that they never agree.
+    function columns_t direction_tile(int width);
+      columns_t columns;
+      int base = range(800, 2600);
+      int step = range(300, 600);
+      int level = base + step / 2 + ((next() % 2 == 0) ? range(200, 400) : -range(200, 400));
+      for (int t = 0; t < width; t++) begin
+        int samples[8];
+        bit steep = chance(50);
+        for (int r = 0; r < 8; r++)
+          samples[r] = next() % 4096;
+        samples[3] = base + (((t / 2) % 2 == 1) ? step : 0) + range(0, 7);
+        samples[2] = level - (steep ? step : 0) + range(0, 7);
+        samples[4] = level + (steep ? step : 0) + range(0, 7);
+        columns.push_back(pack_column(samples));
+      end
+      return columns;
+    endfunction
+
   endclass
 
 endpackage

@@ -619,6 +619,39 @@ module sweetpea_tb;
     check_status(0, "STATUS after the idle stretch");
 
     inexact_searches();
+    best_update();
+  endtask
+
+  // Best-candidate update latency. In a one-row tile the record beat follows
+  // the last data beat by exactly the update's latency. The block sits at
+  // the last position, so a record taken before its update would name an
+  // earlier one.
+  task automatic best_update();
+    columns_t columns;
+    longint gap = 0;
+
+    set_register(ADDRESS_OP, op_value(MAP_ABSDIFF, REDUCE_SUM, 0, KIND_PAIR, 1, 0, 8));
+    stim.random_coefficients(0);
+    push_coefficient_beats();
+    ready_percent = 100;
+    beat_cycles.delete();
+    received.delete();
+    for (int i = 0; i < 3; i++) begin
+      int width = stim.range(24, 64);
+      columns = stim.textured_tile(width, width - 8);
+      push_tile(columns);
+      if (model.best_position != width - 8)
+        report_error($sformatf("best position %0d, not the last position %0d", model.best_position, width - 8));
+    end
+    wait_drained();
+
+    foreach (received[i])
+      if (received[i][127] && i > 0 && beat_cycles[i] - beat_cycles[i - 1] > gap)
+        gap = beat_cycles[i] - beat_cycles[i - 1];
+    if (gap == 0)
+      report_error("no record beat follows a data beat");
+    else
+      $display("FIGURE best_update_cycles %0d", gap);
   endtask
 
   // Searches whose block is disturbed or missing, so that record costs take
@@ -828,11 +861,8 @@ module sweetpea_tb;
     return columns[column][16 * row +: 12];
   endfunction
 
-  task automatic test_demosaic();
-    columns_t columns;
-    int edge_column = 18;
-
-    // gradients in coefficient half 0, interpolation in half 1
+  // gradients in coefficient half 0, interpolation in half 1
+  task automatic demosaic_setup();
     stim.clear_coefficients();
     stim.coefficients[3][0] = 1;
     stim.coefficients[3][2] = -1;
@@ -853,6 +883,13 @@ module sweetpea_tb;
     set_register(ADDRESS_SLOT + 2, slot_value(17, 0, 0, 1, 0, 8'h14, 8'h00));
     set_register(ADDRESS_SLOT + 3, slot_value(0, 0, 0, 0, 0, 8'h00, 8'h00));
     set_register(ADDRESS_SLOT + 4, slot_value(16, 0, 1, 0, 0, 8'h08, 8'h14));
+  endtask
+
+  task automatic test_demosaic();
+    columns_t columns;
+    int edge_column = 18;
+
+    demosaic_setup();
 
     // shapes 0 to 3 are edges, shape 4 is noise
     for (int shape = 0; shape < 5; shape++) begin
@@ -883,6 +920,71 @@ module sweetpea_tb;
     end
     wait_idle();
     ready_percent = 100;
+
+    steer_latency();
+  endtask
+
+  // A steer position takes its latency plus five cycles. Slot 3 issues three
+  // cycles after slot 0, slot 4 one cycle after slot 3's result is in the
+  // result register, and the next slot 0 one cycle after slot 4.
+  localparam int STEER_ISSUE_CYCLES = 5;
+  localparam int STEER_CHANGES = 150;
+
+  // Positions of a demosaic_setup tile whose steering direction differs from
+  // the position before, counting only those whose two interpolations differ.
+  function automatic int direction_changes(columns_t columns);
+    int changes = 0;
+    bit previous;
+    for (int p = 0; p + 5 <= columns.size(); p++) begin
+      int x = p + 2;
+      int horizontal_gradient = sample_of(columns, 3, x - 1) - sample_of(columns, 3, x + 1);
+      int vertical_gradient = sample_of(columns, 2, x) - sample_of(columns, 4, x);
+      int horizontal = (sample_of(columns, 3, x - 1) + sample_of(columns, 3, x + 1) + 1) >> 1;
+      int vertical = (sample_of(columns, 2, x) + sample_of(columns, 4, x) + 1) >> 1;
+      bit horizontal_chosen;
+      horizontal_gradient = (horizontal_gradient < 0) ? -horizontal_gradient : horizontal_gradient;
+      vertical_gradient = (vertical_gradient < 0) ? -vertical_gradient : vertical_gradient;
+      horizontal_chosen = ((horizontal_gradient + 1) >> 1) < ((vertical_gradient + 1) >> 1);
+      if (p > 0 && horizontal_chosen != previous && horizontal != vertical)
+        changes++;
+      previous = horizontal_chosen;
+    end
+    return changes;
+  endfunction
+
+  // Steer latency from the position period. The flatter direction changes at
+  // about half the positions of these tiles, so a slot 4 that ran on an
+  // earlier position's decision would give wrong results.
+  task automatic steer_latency();
+    columns_t columns;
+    int widths[$] = '{36, 36, 36, 100, 100, 100};
+    int changes = 0;
+    int pairs = 0;
+    real position_cycles;
+    real overhead;
+
+    demosaic_setup();
+    last_cycles.delete();
+    foreach (widths[i]) begin
+      columns = stim.direction_tile(widths[i]);
+      changes += direction_changes(columns);
+      pairs += widths[i] - 5;
+      push_tile(columns);
+    end
+    wait_drained();
+
+    $display("steering changes direction at %0d of %0d consecutive positions", changes, pairs);
+    if (changes < STEER_CHANGES)
+      report_error($sformatf("steering changes direction only %0d times, at least %0d needed", changes,
+                             STEER_CHANGES));
+
+    position_cycles = steady_rate(1, 4, widths[1] - 4, widths[4] - 4, overhead);
+    if (position_cycles != $floor(position_cycles))
+      report_error($sformatf("steer position period %0.4f is not a whole number of cycles", position_cycles));
+    else begin
+      $display("FIGURE steer_position_cycles %0d", int'(position_cycles));
+      $display("FIGURE steer_latency_cycles %0d", int'(position_cycles) - STEER_ISSUE_CYCLES);
+    end
   endtask
 
   // Each position whose gradients see the edge must interpolate along it.
