@@ -257,6 +257,36 @@ vt-share:
 	@python3 scripts/vt_share.py $(VT_NETLIST) > build/vt/vt_share.txt; status=$$?; \
 	cat build/vt/vt_share.txt; exit $$status
 
+# What the timer does at the clock gates and on the test inputs: each mode read
+# as the flow reads it and as sign-off does, the functional constraints with the
+# always-open gate's pins held, and shift with that gate's enable held low as it
+# was before the enable took in test_mode. This is an analysis for the run
+# records rather than a check, and it fails only on a missing database or SDC.
+.PHONY: gate-timing
+GATE_DB ?= $(FINAL_DB)
+GATE_SPEF ?= $(wildcard $(basename $(GATE_DB)).spef)
+GATE_DIR ?= build/trial-gates/gate_timing/$(basename $(notdir $(GATE_DB)))
+GATE_MODES := func shift mbist
+GATE_HOLDS := ENA=1 SE=1 ENA=0,SE=1 ENA=0,SE=0
+comma := ,
+
+define gate_case
+GATE_DB=$(GATE_DB) GATE_SPEF=$(GATE_SPEF) GATE_MODE=$(1) GATE_FREE=$(2) GATE_HOLD='$(3)' \
+	GATE_REPORT=$(GATE_DIR)/$(4).rpt $(PNR) -log $(GATE_DIR)/$(4).log scripts/gate_timing.tcl > /dev/null || exit 1; \
+	grep -h '^gate_timing: ' $(GATE_DIR)/$(4).log | grep -v ' report in ' >> $(GATE_DIR)/summary.txt;
+endef
+
+gate-timing:
+	@test -f $(GATE_DB) || { echo "gate-timing: $(GATE_DB) is missing"; exit 1; }
+	@mkdir -p $(GATE_DIR)
+	@rm -f $(GATE_DIR)/summary.txt
+	@$(foreach mode,$(GATE_MODES),$(foreach free,1 0,\
+	    $(call gate_case,$(mode),$(free),,$(mode)-$(if $(filter 1,$(free)),free,held))))
+	@$(foreach hold,$(GATE_HOLDS),\
+	    $(call gate_case,func,1,$(hold),func-free-$(subst =,,$(subst $(comma),-,$(hold)))))
+	@$(call gate_case,shift,0,ENA=0,shift-held-ENA0)
+	@cat $(GATE_DIR)/summary.txt
+
 # hand-off views, one corner a session; the slow session also writes the LEF,
 # the netlists and the constraints by mode
 VIEWS_DB ?= $(FINAL_DB)

@@ -35,17 +35,22 @@ top-level testbench.
        idle, drain with ``result_last``), ``test=mbist``, scan shift
        simulation
    * - P2
-     - A gate whose enable is tied to 1 passes no clock edge in the timer,
-       so about 900 registers on it go untimed and unrepaired (a shift-mode
-       hold miss of about 12 ps at the fast corner, for example), and
-       synthesis can remove the gate.
+     - A gate whose enable is tied to 1 can be removed by synthesis. Where
+       a mode's case analysis holds a gate's enable low, sign-off's timer
+       times no path to or from the registers behind that gate in that
+       mode, even with the test enable held high.
      - medium
-     - That gate's enable is a real net left free in the constraints (now
-       the inverse of ``scan_en`` ORed with ``test_mode``, see S1). No
-       enable is tied to a constant, and none is held low by a mode's case
-       analysis.
-     - placement timing record (no unconstrained endpoint, shift hold at
-       the fast corner)
+     - That gate's enable is a real net, now the inverse of ``scan_en``
+       ORed with ``test_mode`` (see S1), which the case analysis of every
+       mode holds high. No mode holds an enable low. The router's timer
+       stops a gate's clock only where the enable and the test enable are
+       both held low.
+     - run gates-probe-1 (``make gate-timing``, 11112 of 11112 register
+       clock pins clocked in each mode, with and without the flow's
+       variable), and signoff-2 (``clock/shift``: "0 register clock pins
+       have no clock", ``endpoints/shift``: "0 endpoints are
+       unconstrained"). With the enable held low in shift, signoff-1 had
+       "2 endpoints are unconstrained: scan_out[1], scan_out[4]".
    * - P3
      - A ring reset of three cycles in the middle of a packet for another
        block drops the bytes in flight, because the ring never stalls. The

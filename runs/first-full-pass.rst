@@ -53,9 +53,11 @@ than one buffer, and keeps the port nets from later repairs (commit
 
 Chains 1 and 4 end on flops of the always-open clock gate. Its enable was
 ``~scan_en``, which the shift mode's case analysis holds low while the test
-enable is held high, and the timer then passed no edge through the gate:
-all 871 flops on it went unclocked in shift, which showed only where a
-chain's last flop drives a port. The enable is now ``~scan_en | test_mode``,
+enable is held high, and sign-off's timer then passed no edge through the
+gate. In signoff-1 this showed only where a chain's last flop drives a
+port. The timing tables of slack1, a run of the slack and electrical checks
+alone on the same layout, show all 871 flops on that gate unclocked in
+shift (see "Clock gates and the free test inputs"). The enable is now ``~scan_en | test_mode``,
 high in every mode (commit 548c1f2). The gate stays open in scan capture,
 and the scan capture simulation and the bench pass unchanged.
 

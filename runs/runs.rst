@@ -122,3 +122,23 @@ recorded.
      - DRC and LVS clean
      - as flow-2; SIGNOFF PASS with the record
      - First full sign-off
+   * - gates-probe-1
+     - 2fe41dc (flow-2 layouts)
+     - timer sessions on the placed, clock-tree and final layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,112 of 11,112 register clock pins clocked in every mode
+     - Clock gates and the free test inputs
+   * - gates-1
+     - 2fe41dc (flow-2 stitched layout)
+     - clock tree and repair, test inputs held
+     - +28.8 and +23.0 (tree stage)
+     - 0
+     - +2.8 and +2.9
+     - n/a
+     - n/a
+     - 61,193 and 61,134 cells against 61,216
+     - Clock gates and the free test inputs
