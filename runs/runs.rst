@@ -3,9 +3,9 @@ Runs
 
 One row for each run of the flow that decided something. The mutant draws
 are recorded in "Mutants". Timing is at the slow corner (SS, 0.63 V, 100 C)
-with 5% derates and 28 ps of setup uncertainty, and hold is the worse of the
-two corners; overflow and DRC are given where the run reached the stage
-that measures them. Figures of a sign-off run are sign-off's, the others the
+with 5% derates and 28 ps of setup uncertainty. Hold is the worse of the
+two corners, or the corner named where a run timed one only. Overflow and
+DRC are given where the run reached the stage that measures them. Figures of a sign-off run are sign-off's, the others the
 flow's own reports. ``signoff.csv`` holds the figures that sign-off
 recorded.
 
@@ -43,7 +43,7 @@ recorded.
      - 59,296 cells and 2,159 taps, 16,272 um2 with macros (57%)
      - First placement
    * - cts-1
-     - before 1e3f9db
+     - uncommitted, before 1e3f9db
      - clock tree and repair
      - -79.4
      - -17,506
@@ -53,7 +53,7 @@ recorded.
      - 12,604 hold buffers
      - Clock tree, hold and the sign-off aim
    * - cts-2
-     - before 1e3f9db
+     - uncommitted, before 1e3f9db
      - clock tree and repair
      - -77.2
      - -34,893
@@ -63,7 +63,7 @@ recorded.
      - 15,747 hold buffers
      - Clock tree, hold and the sign-off aim
    * - cts-3
-     - before 1e3f9db
+     - uncommitted, before 1e3f9db
      - clock tree and repair
      - -94.4
      - -43,185
@@ -82,6 +82,17 @@ recorded.
      - 0 (router)
      - 16,754 um2 (58%)
      - First full sign-off
+   * - slack1
+     - uncommitted, before e6734c7
+     - slack and electrical checks of sign-off on a routed layout before
+       flow-1, without the port buffers
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - n/a
+     - 871 registers unclocked in shift
+     - Clock gates and the free test inputs
    * - signoff-1
      - ab9a2c8
      - whole sign-off of flow-1
@@ -142,3 +153,23 @@ recorded.
      - n/a
      - 61,193 and 61,134 cells against 61,216
      - Clock gates and the free test inputs
+   * - flow-3
+     - 559ac28
+     - GDS, ``make signoff`` from a clean clone
+     - +36.1 (final stage)
+     - 0
+     - +7.6 (SS)
+     - 0
+     - 0 (router)
+     - DEF identical to flow-2's
+     - Sign-off of the frozen design
+   * - signoff-4
+     - 559ac28
+     - whole sign-off of flow-3, new goals, ``--record``
+     - +41.4
+     - 0
+     - +6.1
+     - n/a
+     - DRC and LVS clean
+     - 9,612 um2 of cells, 76.4 mW; SIGNOFF PASS
+     - Sign-off of the frozen design

@@ -1,4 +1,5 @@
 name,figure,value
+sweetpea,bench_best_update_cycles,1
 sweetpea,bench_idle_end_ns,16478.2
 sweetpea,bench_idle_start_ns,13788.2
 sweetpea,bench_kernel_cycles_per_output,1
@@ -8,6 +9,8 @@ sweetpea,bench_peak_start_ns,900.094
 sweetpea,bench_row_cycles_per_step,1
 sweetpea,bench_sad_cycles_per_candidate,2
 sweetpea,bench_sad_tile_overhead_cycles,7
+sweetpea,bench_steer_latency_cycles,7
+sweetpea,bench_steer_position_cycles,12
 sweetpea,cell_area_um2,9612.42
 sweetpea,core_area_um2,20022.3
 sweetpea,die_area_um2,30153.5

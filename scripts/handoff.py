@@ -106,7 +106,7 @@ for rail in RAILS:
     for suffix in ["log", "voltage.csv"]:
         deliverables.append((f"power/drop_{rail}.{suffix}", "signoff", f"ir/{rail}.{suffix}",
                              ["peak-workload power and drop reports"], "sign-off"))
-deliverables.append(("power/drop_map.png", "project", "doc/drop_map.png",
+deliverables.append(("grid/drop_map.png", "project", "doc/drop_map.png",
                      ["peak-workload power and drop reports"], "make drop-map"))
 
 deliverables += [
@@ -117,6 +117,7 @@ deliverables += [
     ("idle/idle_power.json", "idle", "idle_power.json", ["measured idle ratio"], "make idle-power"),
     ("doc/integration.rst", "project", "doc/integration.rst", ["integration notes"], "committed"),
     ("doc/interface.rst", "project", "doc/interface.rst", ["integration notes"], "committed"),
+    ("doc/specification.rst", "project", "doc/specification.rst", ["integration notes"], "committed"),
     ("test/scan_chains.tsv", "pnr", "scan_chains.tsv", ["integration notes"], "make stitch"),
 ]
 for window in ["peak", "idle"]:
