@@ -65,4 +65,8 @@ is proved):
    * - seed 2, 110: the steering decision loaded on every stage-7 result
      - slot 4 reads the decision before a later result can change it
 
-Line and branch coverage of the final bench is 99.47% and 99.07%.
+Line and branch coverage of that bench (commit 1efd2c0) was 99.47% and
+99.07%. With the latency measurements added (commit 559ac28), run
+signoff-4 reads 99.48% of lines and 99.07% of branches and catches 30 of
+30 and 20 of 20 of the default draw. The seed 2 and seed 3 draws were not
+repeated on that bench.
