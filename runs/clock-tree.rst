@@ -1,11 +1,11 @@
-Clock tree, hold and the sign-off aim
-=====================================
+Clock tree, hold and the router's sign-off model
+================================================
 
 The first clock-tree runs (cts-1 to cts-3) were made on the flow scripts as
 they stood before commit 1e3f9db, on the placed layout of the RTL before
 commit b2f4599. Each took the placement through the tree and timing repair
 with both corners loaded. They decided how the SRAM clock pins join the
-tree, and that the router's sign-off aim stays off.
+tree, and that the router's own sign-off model stays off.
 
 SRAM clock pins
 ---------------
@@ -15,12 +15,11 @@ tree was built and hung on the nearest leaf net afterwards, as the plan
 describes. The leaf then carried the SRAM pin (25 fF) besides its flops, and
 the pin stands in the macro channel, some 20 um from the nearest row. The
 SRAMs were clocked about 80 ps after the registers that launch into them, on
-top of the 57 to 62 ps of hold that the SRAM inputs need::
-
-    311.3  311.3   clock network delay (propagated)
-           306.7 ^ u_line_banks.g_bank[6].u_bank.u_macro/clk (fakeram_256x64)
-     61.9  368.5   library hold time
-          -60.1   slack (VIOLATED)
+top of the 57 to 62 ps of hold that the SRAM inputs need. In the worst case at
+SS the clock reached line bank 6's SRAM at 306.7 ps. With the SRAM's library
+hold time of 61.9 ps the data had to arrive after 368.5 ps, and it missed by
+60.1 ps. The router's lines for that path are in ``tools/log-excerpts.rst``
+under cts-1.
 
 Hold repair then stopped at its buffer limit with 12,604 buffers and -104.7
 ps left. In cts-2 each SRAM got a BUFx12f of its own, driven from two levels
@@ -32,15 +31,15 @@ balanced them as sinks like the registers. Skew over all 10,884 core sinks
 fell to 14.5 ps at SS in a trial tree built the same way, and no SRAM input
 was left failing hold. The flow keeps this.
 
-The sign-off aim
-----------------
+The router's sign-off model
+---------------------------
 
-cts-1 to cts-3 also switched on the router's own model of sign-off (its
-"sign-off aim"), which adds a factor for switching neighbours to every late
+cts-1 to cts-3 also switched on the router's own model of sign-off, which
+adds a factor for switching neighbours to every late
 path. With it, setup repair ended at -94.4 ps and a TNS of -43.2 ns in cts-3,
 all in the row reduction's four-lane minimum and the tree's stage 5. The
 installed sign-off times plain extracted parasitics in OpenROAD, without
-that factor, so the aim was dropped. The RTL change of commit b2f4599 (all
+that factor, so the model was dropped. The RTL change of commit b2f4599 (all
 six comparisons of a four-way minimum side by side) came from the same
 paths.
 
@@ -49,7 +48,7 @@ paths.
 
    * - run
      - SRAM clocks
-     - aim
+     - sign-off model
      - setup WNS (ps)
      - hold WNS (ps)
      - hold buffers

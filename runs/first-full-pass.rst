@@ -56,9 +56,10 @@ Chains 1 and 4 end on flops of the always-open clock gate. Its enable was
 enable is held high, and sign-off's timer then passed no edge through the
 gate. In signoff-1 this showed only where a chain's last flop drives a
 port. The timing tables of slack1, a run of the slack and electrical checks
-alone on the same layout, show all 871 flops on that gate unclocked in
-shift (see "Clock gates and the free test inputs"). The enable is now ``~scan_en | test_mode``,
-high in every mode (commit 548c1f2). The gate stays open in scan capture,
+alone on a routed layout made just before flow-1, show all 871 flops on
+that gate unclocked in shift (see "Clock gates and the free test inputs").
+The enable is now ``~scan_en | test_mode``, high in every mode (commit
+548c1f2). The gate stays open in scan capture,
 and the scan capture simulation and the bench pass unchanged.
 
 The pending list was emptied, since every check that it named passed, and

@@ -11,12 +11,15 @@ The outline came out at 199.854 x 150.120 um (ratio 1.3313) with a core of
 195.534 x 145.800 um and 53.00% starting utilization. Global placement ended
 with an overflow of 0.0985. Every macro is fixed inside the core in R0 or MY.
 
-Timing at the slow corner, with ideal clocks and before any timing repair::
+Timing at the slow corner, with ideal clocks and before any timing repair,
+from the stage's own summary line::
 
     placed: wns -39.7 ps, tns -69.5 ps
-    Startpoint: u_engine.g_row[6].g_lane[2].u_lane.value_q[1]
-    Endpoint: u_engine.g_row[6].u_row_reduce.row_value_q[0]
-                             -39.7   slack (VIOLATED)
+
+The worst path starts at ``u_engine.g_row[6].g_lane[2].u_lane.value_q[1]``
+and ends at ``u_engine.g_row[6].u_row_reduce.row_value_q[0]``, with -39.7 ps
+of slack. The router's lines for that path are in ``tools/log-excerpts.rst``
+under place-1.
 
 Five endpoints fail, all in stage 4, the row reduction of four lane values.
 The path is the signed-minimum compare of the four lanes (a chain of

@@ -51,7 +51,7 @@ recorded.
      - n/a
      - n/a
      - 12,604 hold buffers
-     - Clock tree, hold and the sign-off aim
+     - Clock tree, hold and the router's sign-off model
    * - cts-2
      - uncommitted, before 1e3f9db
      - clock tree and repair
@@ -61,7 +61,7 @@ recorded.
      - n/a
      - n/a
      - 15,747 hold buffers
-     - Clock tree, hold and the sign-off aim
+     - Clock tree, hold and the router's sign-off model
    * - cts-3
      - uncommitted, before 1e3f9db
      - clock tree and repair
@@ -71,7 +71,7 @@ recorded.
      - n/a
      - n/a
      - 13,192 hold buffers, 17,607 um2 (62%)
-     - Clock tree, hold and the sign-off aim
+     - Clock tree, hold and the router's sign-off model
    * - flow-1
      - ab9a2c8
      - GDS

@@ -42,10 +42,10 @@ the always-open gate lose their clock.
 Sign-off's timer agrees wherever the enable is high. It differs where the
 enable is held low and the test enable high, which was the shift mode of
 flow-1, whose always-open gate had the enable ``~scan_en``. A sign-off run
-of the slack and electrical checks alone on flow-1's layout (slack1) left
-exactly the 871 registers of that gate without a clock edge in its shift
-tables, at every corner, and timed
-no path that starts or ends at one of them. signoff-1 showed it only as two
+of the slack and electrical checks alone (slack1), on a routed layout made
+just before flow-1 with the same gate, left exactly the 871 registers of
+that gate without a clock edge in its shift tables, at every corner, and
+timed no path that starts or ends at one of them. signoff-1 showed it only as two
 unconstrained scan outputs, and its log gives no count of unclocked
 registers. Its clock item for shift, which counts register clock pins with
 no clock, was among the 25 items of the "constrained" group that passed.
@@ -80,7 +80,7 @@ no clock, was among the 25 items of the "constrained" group that passed.
    * - 0, 1
      - always-open gate, shift case analysis before commit 548c1f2
      - 11,112
-     - 10,241 (slack1 on flow-1)
+     - 10,241 (slack1, before flow-1)
    * - 0, 0
      - no mode
      - 10,241
@@ -93,21 +93,32 @@ Apart from the 32 ``tile_data`` inputs that no logic reads (sign-off
 lists the same 32 as unread inputs), the router's timer finds no
 unconstrained endpoint in any row but the last, which has 2,928.
 
-Lines from gates-probe-1, functional mode as sign-off reads it, shift with
-the enable held low, and the functional mode with both pins held low::
+At the always-open gate itself, gates-probe-1 found the following on the
+final layout at SS:
 
-    disabled: u_gate_free.u_icg CLK GCLK when: !ENA*!SE constant ENA=1 SE=0
-    register clock pins: 11112, with a clock 11112, without 0
+.. list-table::
+   :header-rows: 1
 
-    disabled: u_gate_free.u_icg CLK GCLK when: !ENA*!SE constant ENA=0 SE=1
-    gate_timing: shift, flow variable unset, ENA=0 at u_gate_free.u_icg: 11112 of 11112
-        register clock pins clocked, 0 unconstrained endpoints besides 32 unread inputs
+   * - constraints, held at the gate
+     - arcs from CLK to GCLK disabled
+     - register clock pins with a clock
+     - unconstrained endpoints besides the 32 unread inputs
+   * - functional as sign-off reads them (ENA 1, SE 0)
+     - the conditional fall arc
+     - 11,112
+     - 0
+   * - shift as sign-off reads them, ENA held at 0 (SE 1)
+     - the conditional fall arc
+     - 11,112
+     - 0
+   * - functional as the flow reads them, ENA and SE held at 0
+     - all three
+     - 10,241
+     - 2,928
 
-    disabled: u_gate_free.u_icg CLK GCLK constant ENA=0 SE=0
-    disabled: u_gate_free.u_icg CLK GCLK when: !ENA*!SE constant ENA=0 SE=0
-    disabled: u_gate_free.u_icg CLK GCLK when: ENA+(!ENA*SE) constant ENA=0 SE=0
-    check_setup: Warning: There are 871 unclocked register/latch pins.
-    check_setup: Warning: There are 2960 unconstrained endpoints.
+In the last case the timer's setup check warned of 871 unclocked register
+pins. The verbatim lines of the router's timer for these cases are in
+``tools/log-excerpts.rst`` under gates-probe-1.
 
 Sign-off on the same layout (signoff-2) and on flow-1 (signoff-1)::
 
@@ -165,15 +176,14 @@ of either stage.
      - +343.6
      - +354.7
 
-The cost shows after the tree. There the first setup repair of the baseline
-starts from 51 failing endpoints, the worst a gate enable::
-
-    0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -84.632 |    -1063.5 |     51 | u_tile_in.u_gate_writer.u_icg/ENA
-
-With ``test_mode`` held at 0 it starts from 44, and the worst is in the row
-reduction rather than at a gate enable::
-
-    0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -85.026 |     -703.7 |     44 | u_engine.g_row\[7\].u_row_reduce.row_value_q\[3\]$_DFF_P_/D
+The cost shows after the tree. In the baseline the first setup repair of
+that stage starts from 51 failing endpoints, -84.6 ps at worst and -1,063.5
+ps in total, and the worst is the enable of the tile writer's gate
+(``u_tile_in.u_gate_writer.u_icg``). With ``test_mode`` held at 0 it starts
+from 44 endpoints, -85.0 ps and -703.7 ps, and the worst is a row value in
+the row reduction (``u_engine.g_row[7].u_row_reduce.row_value_q[3]``) rather
+than a gate enable. The first line of each repair is in
+``tools/log-excerpts.rst`` under gates-1.
 
 The baseline of gates-1 reproduced flow-2's stage logs exactly (59,233
 placed cells, 1,853 hold buffers in the second hold repair, +34.9 ps setup
