@@ -132,8 +132,9 @@ top-level testbench.
      - The budgets are recomputed in the specification, M8 and M9 straps
        are 2 um and 4 um, and SLVT is used only on paths that need it, with
        slack recovered to RVT after routing.
-     - placement timing record, sign-off's IR check (run signoff-1), the
-       idle-power script (``make idle-power``)
+     - placement timing record, sign-off's IR check (runs signoff-1,
+       signoff-2 and signoff-4), the idle-power script (``make
+       idle-power``)
    * - S1
      - An always-open gate whose enable is the inverse of ``test_mode``
        is shut in scan capture (``test_mode`` = 1, ``scan_en`` = 0), so
@@ -203,12 +204,18 @@ top-level testbench.
        their last beat is in the output skid.
      - ``test=stalls``
 
-The reviews also checked, and found sound, the seven stages from window
-register to result register, the one-cycle best-candidate update, the 24-bit
-cost (a SAD of 64 differences needs 18 bits), the line-bank read and write
-rates of an 8 x 4 kernel, the pin counts of the north and south edges, and
-the slack of the port and macro paths.
+The reviews also checked, and found sound, the 24-bit cost (a SAD of 64
+differences needs 18 bits), the line-bank read and write rates of an 8 x 4
+kernel, the pin counts of the north and south edges, and the slack of the
+port and macro paths. They checked the seven stages from the window
+register to the result register and the one-cycle best-candidate update as
+well, and the testbench now measures both at the ports. It reports
+``steer_latency_cycles`` = 7 and ``best_update_cycles`` = 1 (the
+specification, sections "Pipeline", "Throughput" and "Best-candidate
+record"), and run signoff-4 records both figures.
 
 The four-state reset simulation, the scan shift and capture simulations,
-the idle-power script and sign-off's fast-corner hold and IR checks were run
-on the final layout of run flow-1 (see the run records).
+the idle-power script and sign-off's fast-corner hold and IR checks were
+first run on the final layout of run flow-1. They were repeated on run
+flow-2 with its whole sign-off (run signoff-2) and again in run signoff-4,
+whose layout is byte for byte flow-2's (see the run records).

@@ -75,8 +75,8 @@ Power pins and bumps
 The block has one supply, ``VDD``, and its ground, ``VSS``. The macros use
 the same pair. The power pins are the block's M9 straps, 4 um wide and
 running north to south from y = 2.151 to 148.239, with VDD centred at
-x = 5 + 10n and VSS at x = 10n (20 straps of VDD and 19 of VSS). The grid
-below them, from the M8 straps down to the cell rails, is described in
+x = 5 + 10n and VSS at x = 10 + 10n (20 straps of VDD and 19 of VSS). The
+grid below them, from the M8 straps down to the cell rails, is described in
 *Sweetpea-SCE power grid*.
 
 The bumps stand at a 50 um pitch in a checkerboard, with the first VDD bump
@@ -122,9 +122,12 @@ grid over the block is needed.
 
 The block routes its signals on M2 to M7, and M8 and M9 carry power only
 (run signoff-2 has no signal wire on M8 or M9). The LEF obstructs every
-layer from M1 to M9 over the whole outline, the pins aside, because the
-block's parasitics and its sign-off assume that no wire of the SoC runs
-above it.
+layer from M1 to M9 over the whole outline, because the block's parasitics
+and its sign-off assume that no wire of the SoC runs above it. The
+obstruction covers the pin shapes as well, since the abstract is written
+with the occupied layers bloated to the outline. The SoC's router must
+therefore reach the pins through the obstruction, as for any bloated
+abstract.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -451,24 +454,33 @@ The block's constraints (``constraints/``) hold these exceptions.
    * - exception
      - covers
      - in the Liberty views
-   * - ``set_max_delay`` of one ``clk`` period, ``-from`` ``ring_clk``
-       ``-to`` ``clk``
+   * - ``set_max_delay -ignore_clock_latency`` of one ``clk`` period,
+       ``-from`` ``ring_clk`` ``-to`` ``clk``
      - request, address and write data from the ring node into the
        registers
      - left out
-   * - ``set_max_delay`` of one ``ring_clk`` period (10 ns), ``-from``
-       ``clk`` ``-to`` ``ring_clk``
+   * - ``set_max_delay -ignore_clock_latency`` of one ``ring_clk`` period
+       (10 ns), ``-from`` ``clk`` ``-to`` ``ring_clk``
      - acknowledge and read data from the registers into the ring node
      - left out
-   * - ``set_false_path -hold`` between ``clk`` and ``ring_clk``, both
-       directions
+   * - ``set_false_path -hold`` from ``ring_clk`` to ``clk``, and from
+       ``clk`` to ``ring_clk`` (two commands)
      - hold on the same crossings, which pass two-flop synchronizers
      - left out
-   * - ``set_max_delay`` of one period of the reset's own clock and
-       ``set_false_path -hold``, each ``-from`` ``rst_n`` and ``-from``
+   * - ``set_max_delay -ignore_clock_latency`` of one ``clk`` period
+       ``-from`` ``rst_n``, and of one ``ring_clk`` period ``-from``
        ``ring_rst_n``
      - the assertion of the asynchronous resets
      - kept
+   * - ``set_false_path -hold``, ``-from`` ``rst_n`` and ``-from``
+       ``ring_rst_n`` (two commands)
+     - no hold check against an asynchronous source
+     - kept
+
+The clock-domain commands are in ``sweetpea_clocks.sdc`` and the reset
+commands in ``sweetpea_ports.sdc``. Each ``set_max_delay`` is measured
+without the clock's insertion delay (``-ignore_clock_latency``), so the SoC
+must give the option too when it copies them.
 
 For timing at the SoC's sign-off we recommend timing the block flat, as its
 own sign-off did. Read the kit's libraries of one corner with the
@@ -477,8 +489,8 @@ same corner and the block's SDC of one mode, and keep to one corner in each
 session. The package's SDC files name clock pins inside the block as the
 reference of the port budgets, so they serve the netlist and not the Liberty
 model. When the block is timed inside the SoC's own flat run, the four
-exceptions between the clocks, the two reset exceptions and the 10% derate
-on the SRAMs must be carried into the SoC's constraints, with the SoC's
+commands between the clocks, the four reset commands and the 10% derate on
+the SRAMs must be carried into the SoC's constraints, with the SoC's
 clocks for ``clk`` and ``ring_clk`` and the instance path in front of every
 pin. Sign-off's reports in the package give the figures that such a run
 should reproduce.
@@ -499,6 +511,66 @@ that touches a macro is an estimate, in the Liberty views and in
 sign-off's reports alike. For power, sign-off adds the specification's
 2.0 mW per SRAM to what the macro's library gives, and takes the drop at
 that higher power (see "Power and drop").
+
+Not analysed or not provided
+----------------------------
+
+The points below lie outside the block's sign-off, or only partly inside
+it, and are left to the SoC.
+
+Orientation
+~~~~~~~~~~~
+
+Place the block in R0. It was laid out and signed off in R0 only, and the
+LEF has no ``SYMMETRY`` statement, so it allows no flipped or turned
+instance. The pin edges, the bump map and the drop figures all assume R0.
+
+Site and track grid
+~~~~~~~~~~~~~~~~~~~
+
+The block's rows use the kit's asap7sc7p5t site, 0.054 um wide, in rows
+0.27 um high. They start at (2.16, 2.16) in die coordinates, 40 sites and
+8 rows in from the lower-left corner, and the first row is in orientation
+N. The die is exactly 3,713 sites wide and 557 rows high. Every signal pin
+is centred on a track at 0.012 + 0.048n um from the lower-left corner (x for
+the M5 pins on the north and south edges, y for the M4 pins on the west and
+east edges). The block's origin should therefore lie on the SoC's site and
+row grid, and where the SoC's M4 and M5 tracks keep that offset. With the
+SoC's tracks at the same offsets from its own origin, that means a multiple
+of 0.432 um in x and of 2.16 um in y.
+
+Antennas
+~~~~~~~~
+
+The LEF carries no antenna data on its pins, and the kit has no antenna
+rules, so no antenna check was made inside the block or at its pins.
+
+Test patterns
+~~~~~~~~~~~~~
+
+No ATPG was run, and no fault-coverage figure exists. The scan shift and
+capture simulations show that every chain shifts and that the flops behind
+every clock gate capture (run signoff-2). Patterns must be made from the
+netlist and chain table of the same package.
+
+Drop and current density
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop figures are static only. Dynamic drop and electromigration were
+not analysed, and the kit has no current-density limits to check against.
+
+Clock sources
+~~~~~~~~~~~~~
+
+Both clocks are timed with 28 ps of setup uncertainty and no separate
+allowance for the source. The jitter of the SoC's clock and that of the
+block's own tree must fit within those 28 ps together, and a source with
+more needs the block timed again with a larger figure. Every register,
+clock gate and macro in the block acts on the rising edge (the RTL has no
+falling-edge register, and the constraints keep the default waveforms), so
+the duty cycle matters only to the cells' minimum pulse widths. Sign-off
+checked those with a 50% duty cycle and found at least 416 ps of slack at
+SS in the functional mode (run signoff-2).
 
 Hand-off package
 ----------------
@@ -558,10 +630,11 @@ one that sign-off judged, or if a view or report is older than the layout.
        ``power/drop_VDD.voltage.csv``, ``power/drop_VSS.voltage.csv``
      - the worst and average static drop of each rail, and the voltage at
        the supply pin of every cell
-   * - ``power/drop_map.png``
-     - map of the drop of both rails over the die
    * - ``grid/power_grid.rst``
      - the grid description (*Sweetpea-SCE power grid*)
+   * - ``grid/drop_map.png``
+     - map of the drop of both rails over the die, beside the grid
+       description that shows it
    * - ``grid/bump_map.csv``, ``grid/bump_map.png``
      - the twelve bumps with their rails, pads and straps
    * - ``grid/bumps.toml``
@@ -570,8 +643,9 @@ one that sign-off judged, or if a view or report is older than the layout.
    * - ``idle/``
      - the idle-power report, idle against peak standard-cell power with
        both windows
-   * - ``doc/integration.rst``, ``doc/interface.rst``
-     - these notes and the interface description
+   * - ``doc/integration.rst``, ``doc/interface.rst``,
+       ``doc/specification.rst``
+     - these notes, the interface description and the specification
    * - ``test/scan_chains.tsv``
      - every scan flop with its chain and position, as stitched in this
        layout

@@ -10,9 +10,25 @@ program or observe.
 Ports
 -----
 
-Every input is registered inside the block before any logic acts on it,
-and every output comes from a flop, except ``tile_ready`` and
-``result_valid``, which are forced low by ``rst_n`` after their flops.
+Every stream, ring and self-test input is captured by a flop at the first
+clock edge after it arrives, and none reaches an output without passing a
+flop. Five inputs act directly instead:
+
+* ``rst_n`` sets its synchronizer and the first flop of the ring side's
+  core-reset flag, and forces ``tile_ready`` and ``result_valid`` low. With
+  ``test_mode`` high it drives the core reset directly.
+* ``ring_rst_n`` sets its synchronizer, and with ``test_mode`` high it
+  drives the ring reset directly.
+* ``test_mode`` selects the reset synchronizers' bypass and holds the
+  always-open clock gate's enable high.
+* ``scan_en`` drives the scan flops' shift select, every clock gate's test
+  enable and the AND at each ``scan_out``.
+* ``scan_in`` drives the shift input of the first flop of its chain, with
+  no logic between.
+
+Every output comes from a flop, except ``tile_ready`` and ``result_valid``,
+which are forced low by ``rst_n`` after their flops, and ``scan_out``, which
+passes an AND with ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +141,10 @@ and every output comes from a flop, except ``tile_ready`` and
    * - ``scan_en``
      - in
      - 1
-     - static
-     - scan shift enable; opens every clock gate
+     - held
+     - scan shift enable, held high through a shift sequence and low
+       through a capture, and changed only between them; opens every clock
+       gate
    * - ``scan_in``
      - in
      - 8
@@ -319,7 +337,7 @@ and answer ``OK``. All registers are reset by the core reset.
        AND, 3 reserved, read as sum); [9:8] segment (0: 1 row, 1: 2 rows, 2:
        4 rows, 3: 8 rows); [13:12] kind (0 single, 1 pair, 2 steer, 3
        reserved, read as single); [16] best; [23:20] shift; [28:24] span
-       (1 to 20; 0 reads as 1, values over 20 as 20)
+       (1 to 20; a written 0 is stored as 1, and values over 20 as 20)
    * - 0x02
      - ``CLAMP``
      - RW
@@ -384,7 +402,7 @@ write to them takes effect at once, and the results of a tile in flight
 during such a write are undefined. Software changes them only while
 ``STATUS.busy`` is low. Note that ``STATUS.busy`` stays high until the last
 result beat has been sent. The ``OP`` register reads 0x01000000 after reset,
-because a span of 0 reads as 1.
+because its span resets to 1.
 
 A swap copies the shadow coefficients into the active copy and leaves the
 shadow copy as it was, so ring ``COEF`` writes after a swap change only the

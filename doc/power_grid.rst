@@ -5,12 +5,10 @@ Sweetpea-SCE has one supply, ``VDD``, and its ground, ``VSS``, shared by the
 standard cells and the ten fakeram_256x64 macros. The grid runs from the M1
 and M2 rails of the cell rows up to 4 um straps on M9, which are the block's
 power pins and lie under the package bumps. The figures below are from the
-grid stage of the first synthesis, on the die of 199.854 x 150.120 um with
-the core 2.16 um inside it. They were read from the grid script and checked
-against its DEF. The die fixed at RTL freeze (200.502 x 150.390 um) is one
-row taller and 12 sites wider, which leaves the M8 and M9 straps, the bumps
-and the feed points as they are. Positions are strap centres in die coordinates, in um, with
-n = 0, 1, 2 and so on.
+grid of run flow-2 (``build/pnr/2_pdn.def``), on the fixed die of 200.502 x
+150.390 um with the core 2.16 um inside it. They were read from the grid
+script and counted in that DEF. Positions are strap centres in die
+coordinates, in um, with n = 0, 1, 2 and so on.
 
 Layers
 ------
@@ -65,16 +63,21 @@ every layer.
      - x = 10 + 10n
      - 20, 19
 
-The rails stop at y = 103.7, 2 um below the line-bank band, where the rows
-end, and break around the two result banks. M3 and M4 carry no straps. M8
-is at its widest (the kit allows 2.0 um), and the M8 and M9 steps are set
-from the bump pitch, as described under "Bumps and feed points".
+The rails stop at y = 104.22, where the rows end 2 um below the line-bank
+band (y = 106.224), and break around the two result banks. M3 and M4 carry
+no straps. M8 is at its widest (the kit allows 2.0 um), and the M8 and M9
+steps are set from the bump pitch, as described under "Bumps and feed
+points".
 
 Vias
 ----
 
 Every crossing of two straps of one rail gets a via array. The M2 rails meet
 M5 through a stack of V2, V3 and V4 with a small M3 patch at each crossing.
+The one exception is the VSS strap at x = 123.96. The 82 VSS rails east of
+the result banks (y = 2.16 to 45.9) start at x = 123.984 and only just
+reach it, and the grid step gives them no stack there (it reports 29 of
+them). Those rails connect at the next VSS strap to the east.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +93,7 @@ M5 through a stack of V2, V3 and V4 with a small M3 patch at each crossing.
    * - M2 and M5
      - 3 (V2), 2 (V3), 2 (V4)
      - default
-     - 6,227, 6,148
+     - 6,264, 6,102
    * - M5 and M6
      - 2
      - default
@@ -111,24 +114,26 @@ M5 through a stack of V2, V3 and V4 with a small M3 patch at each crossing.
 The V6 and V8 pitches are set by hand. With its default arrays the grid
 generator places V6 cuts 34 nm apart, and the kit's deck wants 45 nm, so
 the pitch is the 32 nm cut plus 46 nm. The default V8 arrays fail sign-off's
-check of the GDS wires, and a 0.114 um pitch passes it (the sign-off tool's
-notes, *signoff help closing*, "Power (every kit)"). The upper arrays add
-almost nothing to the drop. A V8 cut is 6.3 ohm in the kit's RC settings,
-so an array of 595 cuts is 0.011 ohm, and even a bump's whole 12 mA through
-one array would drop only 0.13 mV.
+check of the GDS wires, and a 0.114 um pitch passes it (the sign-off
+command's notes on closing, ``signoff help closing``, section "Power (every
+kit)"). The upper arrays add almost nothing to the drop. A V8 cut is 6.3 ohm
+in the kit's RC settings, so an array of 595 cuts is 0.011 ohm, and even a
+bump's whole 12 mA through one array would drop only 0.13 mV.
 
 Macros
 ------
 
-Each macro brings its supply as 56 M4 stripes of each rail, 0.096 um wide,
-VDD and VSS alternating every 0.384 um across its full width. A macro grid
-connects these stripes to the M5 straps that cross the macro, inside the
-2 um halo, so each macro is fed from about three M5 pairs (about 170 vias a
-rail). At line banks 2 and 5 one VSS strap (x = 53.76 and 129.36) lies over
-the macro's west edge and gets no via to the stripes (55 places each,
-reported by the grid step). The rest connect, and the grid step finds both
-rails fully connected. The specification describes this in "Power grid and
-bumps" (*Sweetpea-SCE specification*).
+Each macro brings its supply as 55 M4 stripes of each rail, 0.096 um wide,
+according to the kit's LEF. Each stripe spans the macro's width, and the
+stripes are stacked up its 42 um height with VDD and VSS alternating every
+0.384 um. A macro grid connects these stripes to the M5 straps that cross
+the macro, inside the 2 um halo. Each macro is fed from three M5 straps of
+each rail, which gives 165 vias a rail, and line banks 0 and 3 get a fourth
+VSS strap (220 vias). The VSS strap at x = 48.36 lies on the east edge of
+line bank 1 and gets no via to the stripes (55 places, reported by the grid
+step). The rest connect, and the grid step finds both rails fully
+connected. The specification describes this in "Power grid and bumps"
+(*Sweetpea-SCE specification*).
 
 Bumps and feed points
 ---------------------
@@ -136,7 +141,8 @@ Bumps and feed points
 The bumps stand on a 50 um checkerboard with the first VDD bump at
 (25, 25), and a bump whose 20 um pad would leave the die is left out. Twelve
 land on this die, six of each rail. Bumps are named by row (A at y = 25) and
-column (1 at x = 25).
+column (1 at x = 25). The picture below was drawn by ``make bumps`` from the
+grid of run flow-2.
 
 .. list-table::
    :header-rows: 1
@@ -196,15 +202,15 @@ that it lies on both the wire and the pad.
      - 10
      - 60
 
-The bump map script (``scripts/bump_map.py``) reads the die and the M9
-straps from the layout's DEF and writes the bump map (``doc/bump_map.csv``),
-this picture and the feed points as a configuration fragment
-(``signoff/bumps.toml``), which the sign-off configuration includes beside
-the specification's limits. It stops with an error if a pad covers no strap
-of its own rail, or if the DEF has no die or no M9 straps. Note that
-sign-off widens a half strap's point to the whole strap width, so a VDD pad
-is modelled as feeding 12 um of strap against the 8 um it covers. This
-favours VDD slightly over VSS.
+The bump map script (``scripts/bump_map.py``, ``make bumps``) reads the die
+and the M9 straps from the layout's DEF and writes the bump map
+(``doc/bump_map.csv``), the picture above and the feed points as a
+configuration fragment (``signoff/bumps.toml``), which the sign-off
+configuration includes beside the specification's limits. It stops with an
+error if a pad covers no strap of its own rail, or if the DEF has no die or
+no M9 straps. Note that sign-off widens a half strap's point to the whole
+strap width, so a VDD pad is modelled as feeding 12 um of strap against the
+8 um it covers. This favours VDD slightly over VSS.
 
 Drop budget
 -----------
@@ -221,8 +227,9 @@ Current
 ~~~~~~~
 
 The specification estimates 31 to 37 mW at the slow corner and sizes the
-grid for 45 mW, which is 71 mA per rail. The sign-off power check, with the
-workload's activity, gives the real figure (see the run records).
+grid for 45 mW, which is 71 mA per rail. Measured with the workload's
+activity, the specification's count came out at 46.74 mW, and sign-off took
+the drop at 76.38 mW (see "Measured drop").
 
 Sheet resistance
 ~~~~~~~~~~~~~~~~
@@ -266,8 +273,7 @@ to its rim. At 71 mA per rail, j is 11.9 mA over 5,000 um2, and dV is 2.2 mV
 (0.34%). That holds around the inner bumps. The die corners lie farther from
 their rail's bumps (79 um for VDD at the east corners and VSS at the west
 corners), so the worst points are there, at roughly twice this figure. These
-are estimates. The sign-off IR check, with the workload's power and the feed
-points above, replaces them.
+are estimates, and the measured drop of the whole grid follows below.
 
 Measured drop
 ~~~~~~~~~~~~~
@@ -275,7 +281,8 @@ Measured drop
 Sign-off's power check on the routed layout (run signoff-2) gives 76.4 mW
 at the workload's peak window, and its IR check takes the drop at that
 power. Fed at the points above, the worst static drop is 9.6 mV (1.52%) on
-VDD and 11.6 mV (1.84%) on VSS, within the 2.4% limit.
+VDD and 11.6 mV (1.84%) on VSS, within the 2.4% limit. Run signoff-4, on the
+same layout, gave the same figures.
 
 The 76.4 mW counts each SRAM twice over. Sign-off adds the specification's
 2.0 mW to each SRAM on top of the 2.96 mW that the fakeram library itself
@@ -304,17 +311,17 @@ workload's power, or 1.31 times the 1.25 x peak at which the specification
 sets its 3% limit. At the specification's own count the worst drop would be
 about 1.84 / 1.63 = 1.13% on VSS. The idle check's peak window (``make
 idle-power``, same layout, same SS corner and extracted parasitics) gives
-26.51 mW for the standard cells, 0.8% below sign-off's 26.74 mW, because the
+26.51 mW for the standard cells, 0.9% below sign-off's 26.74 mW, because the
 two runs take their activity from simulations of their own. The idle ratio
-(9.5%) divides the idle window's standard-cell power by the peak window's,
-both from that one script, corner and parasitics source, so the difference
-does not enter it.
+(9.5%, run flow-2) divides the idle window's standard-cell power by the peak
+window's, both from that one script, corner and parasitics source, so the
+difference does not enter it.
 
 On VSS the drop is highest along the top rows, below the line banks, and
-beside the east result bank. The map below is drawn by ``make drop-map``
-from sign-off's per-pin voltages (``scripts/drop_map.py``). Black areas hold
-no cell pins, such as the line-bank band along the north edge and the
-result banks.
+beside the east result bank. The map below was drawn by ``make drop-map``
+(``scripts/drop_map.py``) from the per-pin voltages of run signoff-2. Black
+areas hold no cell pins, such as the line-bank band along the north edge and
+the result banks.
 
 .. image:: drop_map.png
    :width: 640

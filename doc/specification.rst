@@ -478,7 +478,7 @@ Clocks, resets and modes
      - 1
      - 0
      - 0
-     - by func and shift
+     - not timed
    * - mbist
      - 943 ps
      - 10 ns
@@ -489,10 +489,11 @@ Clocks, resets and modes
 
 ``ring_clk`` is asynchronous to ``clk`` in every mode. In shift and capture
 the tester drives both clock pins at 100 MHz. Capture has no constraints of
-its own. Its paths are the functional ones, clocked ten times slower through
-the same tree, so the func mode covers their setup and hold, and the only
-paths that ``test_mode`` opens (the reset synchronizers' bypass) are timed
-in shift.
+its own, and no capture-mode timing run was made. Sign-off times func,
+shift and mbist only. We expect those to cover capture. Its paths are the
+functional ones, clocked ten times slower through the same tree, so the
+func mode bounds their setup and hold, and the only paths that
+``test_mode`` opens (the reset synchronizers' bypass) are timed in shift.
 
 Resets
 ~~~~~~
@@ -556,8 +557,13 @@ resistance.
 Each gate's enable is its own group's pending work, ORed with the
 synchronized reset, and with the self-test's active bit for the groups that
 hold macros. Its test enable is ``scan_en``, so every gate is open in scan
-shift. No enable is tied to a constant, because the timer passes no clock
-edge through such a gate and its registers would go untimed.
+shift. No enable is tied to a constant, because synthesis can remove a gate
+whose enable is tied. Timing is not the reason. With an enable held at 1,
+the router's timer and sign-off's timer both clock every register behind
+the gate (runs gates-probe-1 and signoff-2). The timing hazard is an enable
+held low. Where a mode's case analysis holds an enable at 0, sign-off's
+timer drops the clock behind the gate even with the test enable held high,
+so no mode may hold an enable low.
 
 .. list-table::
    :header-rows: 1
@@ -592,7 +598,8 @@ edge through such a gate and its registers would go untimed.
      - self-test requested or running
    * - always open
      - port and skid control, sequencer state, configuration registers,
-       the register that samples ``mbist_en`` (about 900 flops)
+       the register that samples ``mbist_en`` (871 flops, run
+       gates-probe-1)
      - inverse of ``scan_en``, or ``test_mode``
 
 A stall from the output skid clears the enables of the window, row slice and
@@ -606,10 +613,12 @@ The always-open gate's enable is the inverse of ``scan_en`` ORed with
 are then never both low, so it is open in every mode, scan capture
 (``test_mode`` = 1, ``scan_en`` = 0) included, and the control flops on it
 capture like every other flop. The ``test_mode`` term keeps the enable high
-in scan shift as well. With the enable held low by the shift mode's case
-analysis, the timer passed no edge through the gate even though its test
-enable was high, and the 871 flops on it went untimed in shift. The
-sampling register of ``mbist_en`` is on this gate because the self-test
+in scan shift as well. Before it was added, the shift mode's case analysis
+held the enable low, and sign-off's timer passed no edge through the gate
+although its test enable was high. The 871 flops on it went untimed in
+shift (run slack1, on a routed layout made just before flow-1), while the
+router's timer still clocked them.
+The sampling register of ``mbist_en`` is on this gate because the self-test
 group's gate opens only once that register is set.
 
 The ring domain is not gated. Its registers, about 200, run on ``ring_clk``
@@ -661,12 +670,14 @@ Floorplan
 The die is a 4:3 rectangle and the core sits 2.16 um inside it on every
 side. The core is sized for 53% starting utilization, counted as the
 synthesized netlist's cell area plus the macros over the core area. The
-outline was solved from the netlist on every run until RTL freeze, and is
-now fixed in the layout settings: a die of 200.502 x 150.390 um with a core
-of 196.182 x 146.070 um starting at (2.16, 2.16), which gives the frozen
-netlist (run flow-1) 53.00% ("Sizes and margins"). The figures below are
-from the first placement (run place-1), in die coordinates in um, and moved
-by less than 0.7 um with the final outline. Data flows from north to south.
+outline was solved from the netlist on every run until it was fixed in the
+layout settings. The fixed outline is the one solved on the netlist of run
+flow-1 at 53.00%, a die of 200.502 x 150.390 um with a core of 196.182 x
+146.070 um starting at (2.16, 2.16) ("Sizes and margins"). The frozen RTL
+(commit 548c1f2) changed the netlist slightly, and its netlist (run flow-2)
+measures 53.02% on that outline. The figures below are from the first
+placement (run place-1), in die coordinates in um, and moved by less than
+0.7 um with the final outline. Data flows from north to south.
 
 ::
 
@@ -854,22 +865,22 @@ positions are strap centres in die coordinates (n = 0, 1, 2 and so on).
    * - M8
      - horizontal
      - 2.0 (the layer's widest)
-     - VDD at y = 5 + 10n, VSS at y = 10n, with 3 um gaps
+     - VDD at y = 5 + 10n, VSS at y = 10 + 10n, with 3 um gaps
      - default cut arrays
    * - M9
      - vertical
      - 4.0
-     - VDD at x = 5 + 10n, VSS at x = 10n, with 1 um gaps
+     - VDD at x = 5 + 10n, VSS at x = 10 + 10n, with 1 um gaps
      - cuts at a 0.114 um pitch
 
 The default cut arrays of V6 and V8 break the spacing rules of the kit's
 deck, so those two connections get explicit cut pitches. The M9 straps, 20
 of VDD and 19 of VSS, are the block's power pins. The macros join the grid
 where their M4 supply stripes meet the M5 straps, inside their 2 um halos.
-At line banks 2 and 5 one VSS strap (x = 53.76 and 129.36) overlaps the
-macro's west edge and gets no via to the stripes there (55 places each,
-reported by the grid step). The other straps over those macros connect, and
-both rails check as fully connected.
+In the grid of run flow-2 the VSS strap at x = 48.36 lies on the east edge
+of line bank 1 and gets no via to the stripes there (55 places, reported by
+the grid step). The other straps over that macro connect, and both rails
+check as fully connected.
 
 The package's bumps stand at a 50 um pitch in a checkerboard, with the first
 VDD bump at (25, 25) from the die's lower-left corner. A bump pad is taken as
@@ -1019,22 +1030,26 @@ measured the following.
      - LVT 52,396, SLVT 3,050 (5.5%), RVT 15
      -
 
-Placement adds 694 tie cells that hold the scan inputs until the chains are
-stitched, about 3,100 cells (287 um2) from the timing-driven repair inside
-global placement, and 18 buffers from design repair. The five flops left
-plain are those of the reset synchronizers and the ring's core-reset flag,
-which have no scan twin. The run records (*Trial synthesis and the number of
-lanes*, *First placement*) explain where the netlist exceeds the estimate.
+In place-1, placement adds 694 tie cells that hold the scan inputs until
+the chains are stitched, about 3,100 cells (287 um2) from the timing-driven
+repair inside global placement, and 18 buffers from design repair. The five
+flops that place-1 left plain are those with an asynchronous set or reset
+(the reset synchronizers and the first flop of the ring's core-reset flag),
+which have no scan twin. Since run flow-1 the first stages of the three bit
+synchronizers stay plain as well, so eight flops are left off the chains
+and 11,094 are scan flops (runs flow-1 and flow-2). The run records (*Trial
+synthesis and the number of lanes*, *First placement*) explain where the
+netlist exceeds the estimate.
 
 Planned size
 ~~~~~~~~~~~~
 
 The block is planned at the size of the frozen netlist (commit 548c1f2),
-not at the estimate. Synthesis gives 55,673 cells with 11,102 flops and
-8,172 um2 of cell area, and the routed layout of run flow-2 has 62,506
-placed logic cells and 9,612 um2 (sign-off's figures in run signoff-2), 25%
-above the estimate of 50,000. Two causes account for most of the excess,
-and neither is padding:
+not at the estimate. Synthesis reports 55,673 cells in its own count, with
+11,102 flops and 8,172 um2 of cell area (run flow-2). The routed layout of
+run flow-2 has 62,506 placed logic cells and 9,612 um2 (sign-off's figures
+in run signoff-2), 25% above the estimate of 50,000. Two causes account for
+most of the excess, and neither is padding:
 
 * About 11,000 inverters. The kit's scan flop drives only an inverted
   output, and synthesis keeps each register's polarity from the RTL.
@@ -1043,8 +1058,9 @@ and neither is padding:
 
 The design is neither padded nor cut to meet the estimate. The
 specification's limits plan 100,000 cells, twice the estimate, and sign-off's
-size check allows 1.5 times that. It counts 55,485 synthesized cells,
-buffers and ties aside (run signoff-2).
+size check allows 1.5 times that. The size check counts the synthesized
+netlist without its 186 buffers and 2 tie cells, which gives 55,485 cells
+against synthesis's own 55,673 (run signoff-2).
 
 Outline
 ~~~~~~~
@@ -1064,21 +1080,26 @@ and the width to whole sites of 0.054 um over that height, 3,621 sites
 (195.534 um). The die comes out at 199.854 x 150.120 um, a ratio of 1.3313,
 with 28,508.9 um2 of core and 53.00% starting utilization.
 
-At RTL freeze the same solve on the netlist of run flow-1 ((8,165.6 +
-7,022.4) / 0.53 = 28,656.6 um2) gives 541 rows (146.070 um) and 3,633 sites
-(196.182 um), a die of 200.502 x 150.390 um (ratio 1.3332) with 53.00%
-starting utilization. That outline is now fixed in the layout settings.
+The same solve on the netlist of run flow-1 ((8,165.6 + 7,022.4) / 0.53 =
+28,656.6 um2) gives 541 rows (146.070 um) and 3,633 sites (196.182 um), a
+die of 200.502 x 150.390 um (ratio 1.3332) with 53.00% starting
+utilization. That outline was then fixed in the layout settings. The frozen
+RTL (commit 548c1f2) gives a netlist of 8,172.1 um2 (run flow-2), which
+measures 53.02% on the fixed outline.
 
 The macro area here is the macros' outline, 7,022.4 um2. Synthesis reports
 6,879.7 um2 for them, which is the area of their timing view, and that
 figure is not used.
 
-The macros with their halos, the blocked band and the result channel take
-10,750 um2 of the rows, which leaves 1,218,056 sites (17,759 um2), and
-17,696 um2 of that is free of taps. The synthesized cells fill 45.7% of the
-free area and the placed cells 51.9%, against a target density of 0.65 for
-global placement. Placed cells and macros together take 16,272 um2, which is
-57% of the core.
+On place-1's die of 199.854 x 150.120 um, the macros with their halos, the
+blocked band and the result channel took 10,750 um2 of the rows, which left
+1,218,056 sites (17,759 um2), and 17,696 um2 of that was free of taps. The
+cells of synth-1 filled 45.7% of the free area and the placed cells of
+place-1 51.9%, against a target density of 0.65 for global placement.
+Placed cells and macros together took 16,272 um2, which was 57% of the core
+(run place-1). The sites and densities were not measured again on the
+fixed outline, where the final layout of run flow-2 takes 16,698 um2 with
+the macros (58%).
 
 Stage timing
 ~~~~~~~~~~~~
@@ -1175,9 +1196,14 @@ rail's M9 strap points inside its six pads, loaded evenly over the core with
 45 mW, and solved by finite differences on a 0.25 um mesh. This gives at
 worst 0.74% for VDD, at the east die corners, and 0.82% for VSS, at the west
 corners, against the 0.9% share. The average over the core is about 0.31%
-for VDD and 0.38% for VSS. This is an estimate: the IR run, with the
-workload's activity and the real feed points, replaces it and shows whether
-the M5 to M7 pitches hold.
+for VDD and 0.38% for VSS. This is an estimate of the top levels alone.
+
+Sign-off's IR check measured the whole grid at the workload's activity with
+the real feed points. At 76.38 mW the worst static drop is 1.52% on VDD and
+1.84% on VSS, against the 2.4% limit (run signoff-2). The check gives only
+the total, so the split over the levels above was not measured. The grid
+description (*Sweetpea-SCE power grid*, section "Measured drop") gives the
+details and the map.
 
 Power
 ~~~~~
@@ -1212,19 +1238,53 @@ with every lane and bank busy. A rough estimate at the slow corner follows.
      - 31 to 37
 
 We size the grid for 45 mW to leave margin over this estimate, which is
-about 71 mA per rail at 0.63 V. The workload run gives the real activity,
-and the power and IR figures from it replace these.
+about 71 mA per rail at 0.63 V.
+
+Sign-off measured the power at the peak window of the workload run, at the
+slow corner with extracted parasitics (run signoff-2). Its total adds the
+specification's 2.0 mW for each SRAM on top of the power that the SRAM
+library itself gives, so the specification's own count is the standard
+cells plus 2.0 mW an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - estimate (mW)
+     - measured (mW)
+   * - standard cells
+     - 11 to 17
+     - 26.74
+   * - SRAMs, library power
+     -
+     - 29.64
+   * - SRAMs, 2.0 mW each
+     - 20
+     - 20.00
+   * - sign-off's total
+     -
+     - 76.38
+   * - the specification's count (cells plus 2.0 mW an SRAM)
+     - 31 to 37
+     - 46.74
+
+The specification's count came out at 46.74 mW, above the 45 mW that the
+grid was sized for, because the standard cells draw 26.74 mW against the
+estimate's 11 to 17. Sign-off took the drop at its own 76.38 mW, which is
+1.63 times that count, and found 1.52% on VDD and 1.84% on VSS against 2.4%,
+so the grid holds with margin at the measured power.
 
 Idle power, with the core clock running, the ring active and no tile in
-flight, comes from the always-open group (about 900 flops, 0.9 mW by the
-same rate), the clock trunk to the gate cluster (under 0.1 mW), the ring
-domain (about 0.02 mW) and leakage. That is 1.2 to 2.0 mW, or 7 to 18% of
-the 11 to 17 mW of standard-cell power at full load, against the 15% limit.
-The limit is therefore met only while leakage stays low, which is why SLVT
-is used only on paths that need it and slack is recovered to RVT after
-routing. If the idle-power measurement still misses, the configuration
-registers (about 300 flops) can move from the always-open gate to one opened
-by register writes.
+flight, comes from the always-open group (871 flops in run gates-probe-1,
+about 0.8 mW by the same rate), the clock trunk to the gate cluster (under
+0.1 mW), the ring domain (about 0.02 mW) and leakage. That is 1.1 to
+1.9 mW, or 6 to 17% of the 11 to 17 mW of standard-cell power at full load,
+against the 15% limit. The limit is therefore met only while leakage stays
+low, which is why SLVT is used only on paths that need it and slack is
+recovered to RVT after routing. The idle-power check (``make idle-power``)
+measured 2.53 mW idle against 26.51 mW at the peak window for the standard
+cells, a ratio of 9.5% (run flow-2). That meets the limit, so the
+configuration registers stay on the always-open gate.
 
 Names
 -----
@@ -1237,7 +1297,7 @@ Names
    * - top module and sign-off level
      - ``sweetpea``
    * - modes
-     - ``func``, ``shift``, ``mbist`` (capture is covered by ``func`` and ``shift``)
+     - ``func``, ``shift``, ``mbist`` (capture has no timing run)
    * - clocks
      - ``clk``, ``ring_clk``
    * - resets

@@ -6,7 +6,8 @@ synth = "build/synth/sweetpea.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
 
-# own model: the kit's ORs writes into the old word and returns X when ce_in is low
+# Simulate the macro with our own model, because the kit's model ORs a write
+# into the old word and returns X while ce_in is low.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
