@@ -33,7 +33,7 @@ $(STAMPS)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco final gds picture check-floorplan bench latency-faults early ci clean
+.PHONY: signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
 
 # synthesis
 synth: build/synth/$(TOP).v
@@ -396,6 +396,10 @@ ci:
 
 equiv-placed: $(PNR_DIR)/4_placed.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/4_placed.v
+
+# every bad input of tests/cases against its check, in build/cases
+bad-inputs:
+	python3 tests/run_cases.py --router '$(PNR)' --threads $(THREADS)
 
 clean:
 	rm -rf build/synth build/equiv build/sim build/pnr build/signoff build/ci build/latency

@@ -173,3 +173,13 @@ recorded.
      - DRC and LVS clean
      - 9,612 um2 of cells, 76.4 mW; SIGNOFF PASS
      - Sign-off of the frozen design
+   * - cases-1
+     - 26d36a0
+     - every bad input of ``tests/cases/`` against its check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16 of 16 cases refused, 11 of 11 good inputs passed
+     - Bad inputs refused

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. .. flow settings.tcl]
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db [env_or DB_FILE [file join $project_dir build pnr 6_final.odb]]
+read_db [env_or DB_FILE [file join $project_dir build pnr 5_3_eco.odb]]
 
 set leaf [lindex [get_cells clkbuf_leaf_*] 0]
 set net [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]

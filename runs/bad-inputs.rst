@@ -1,0 +1,177 @@
+Bad inputs refused
+==================
+
+Each of the block's own checks has a script in ``tests/cases/`` that makes a
+bad input for it. ``make bad-inputs`` runs ``tests/run_cases.py``, which makes
+every bad input in a folder of its own under ``build/cases/``, runs the check
+on it and requires the check to fail with the message that names the fault. A
+check that crashes, leaves a missing output, fails with another message or
+passes on the bad input counts as a failure of the run. Three cases drive
+their check themselves (``make_idle_power_swapped.sh``,
+``make_handoff_missing.sh`` and ``make latency-faults``), and for those the
+run requires a clean exit and every refusal line. The same checks then run on
+the good inputs: flow-2's final layout in ``build/pnr``, its sign-off in
+``build/signoff/sweetpea`` and ``build/idle``.
+
+Run cases-1 was made at commit 26d36a0, four threads. The tree held two
+uncommitted changes, the driver itself and the ``bad-inputs`` target in the
+``Makefile``, and nothing else. It took 287 s of wall time. All 16 cases were
+refused, and all 11 checks passed on the good inputs::
+
+    16 of 16 cases refused, 11 of 11 good inputs passed, 287 s
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - check
+     - failure seen on the bad input
+     - good input
+   * - ``bumps_bare_pad``
+     - bump map
+     - the pads of A1 (VDD), C1 (VDD) cover no M9 strap of their own rail
+     - A1 VDD, 3 straps, 15 feed points
+   * - ``chains_synchronizer``
+     - floorplan and chains
+     - chain 3 holds the synchronizer stage ``u_regs.u_req_sync.meta_q$_DFF_P_``
+     - PASS
+   * - ``floorplan_grown``
+     - floorplan and chains
+     - starting utilization 60.15% is not 53% within 1 point
+     - 53.02%
+   * - ``floorplan_r90``
+     - floorplan and chains
+     - macro ``u_line_banks.g_bank[0]`` is in E, not one of R0, MY, MX, R180
+     - PASS
+   * - ``floorplan_wide``
+     - floorplan and chains
+     - die 220.552 x 150.390 um is 1.4665, not 4:3 within 1%
+     - ratio 1.3332
+   * - ``final_loose_supply``
+     - final stage
+     - final: 585430 supply pins are on no net
+     - not run
+   * - ``idle_power_swapped``
+     - idle power
+     - idle / peak standard-cell power: 1049.4% (limit 15%): FAIL, then
+       activity file missing
+     - 9.5%, pass
+   * - ``reset_mbist_done``
+     - reset, RTL
+     - ``mbist_done`` FAIL, unknown in 215 samples, in both ``test_mode`` runs
+     - 2 passed, 0 failed
+   * - ``scan_free_gate_shut``
+     - scan capture
+     - ``u_gate_free``: none of its 867 flops changed in any capture
+     - pass
+   * - ``scan_si_swap``
+     - scan shift
+     - chain 2 table 1553 inverting, measured 1552 plain
+     - 8 passed, 0 failed
+   * - ``scan_table_moved_row``
+     - scan shift
+     - chains 0 and 1 FAIL (table 1551 and 1554, measured 1552 and 1553)
+     - 8 passed, 0 failed
+   * - ``skew_late_leaf``
+     - clock skew
+     - clk skew 362.5 ps at SS is over 80 ps (198.7 ps at FF)
+     - 30.6 ps at SS, 19.9 ps at FF
+   * - ``vt_slvt_heavy``
+     - SLVT share
+     - SLVT is 34.64% of 62506 cells, over 28%
+     - 1.97%
+   * - ``power_breakdown_missing_macro``
+     - power breakdown
+     - macros against the library power and the added power: 49.641 mW and
+       44.679 mW differ by more than 0.5%
+     - adds up
+   * - ``handoff_missing``
+     - hand-off package
+     - all four refused: empty ``sweetpea_ff.lib``, missing ``ir/VSS.log``,
+       another ``6_final.def``, a LEF older than the final database
+     - 50 files, 651.3 MB
+   * - ``latency_register``
+     - bench latency
+     - steer latency 8 cycles (goal 7) and best update 2 (goal 1) with the
+       bench passing, the stale and stimulus copies refused by the bench
+     - 7 and 1 cycles
+
+C1 is refused along with A1 because the case takes out the three VDD straps
+over the whole height of the die, and C1 sits in the same column. The
+``floorplan_wide`` and ``floorplan_r90`` layouts also break other targets (the
+pin sides, the utilization, the line pair's channel), which is expected. The
+scan cases and the idle case ran on ``build/pnr/6_final.v`` with the chain
+table of ``build/pnr``, not on the placed netlist that the scripts take by
+default.
+
+How each check was driven
+-------------------------
+
+The scan, reset, idle-power, hand-off and latency checks ran through their
+make targets, with ``NETLIST``, ``CHAINS``, ``RESET_RTL_DIR``,
+``SCAN_SIM_DIR``, ``SCAN_CAPTURE_DIR``, ``IDLE_OUT``, ``HANDOFF_OUT`` and
+``LATENCY_DIR`` pointing into ``build/cases``. Five targets write to a fixed
+place or take no input variable, so the driver runs the target's own command
+line with its outputs moved into ``build/cases``. The router's command comes
+from ``make bad-inputs``, as it does for ``idle-power``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - why it was not called
+   * - ``check-floorplan``
+     - no variable for the layout, floorplan or chain table, and it names
+       ``4_placed.odb`` as a prerequisite
+   * - ``bumps``
+     - writes ``doc/bump_map.*`` and ``signoff/bumps.toml``
+   * - ``vt-share``
+     - writes ``build/vt/vt_share.txt`` even when the check fails
+   * - ``power-breakdown``
+     - writes ``build/power/breakdown.*``
+   * - ``clock-skew``
+     - writes its logs and sink tables to ``build/skew``
+
+``reset-sim`` has no output variable either and names its folder after the
+copy of the sources, so its results are in
+``build/sim-reset/cases-reset_mbist_done`` and ``build/sim-reset/cases-rtl``
+(the good run uses a copy of ``rtl/`` so that ``build/sim-reset/rtl`` is left
+alone).
+
+Problems found in the cases
+---------------------------
+
+``make_skew_late_leaf.tcl`` no longer worked on its default input. The final
+database is filled, so the detailed placer was 28 sites short for the four
+delay cells and stopped. The run gave it the routed database before fill
+(``DB_FILE=build/pnr/5_3_eco.odb``) and left the skew check to estimate the
+wires, since no SPEF matches the changed netlist. To show that the 362.5 ps
+comes from the late leaf and not from the estimate, the unchanged
+``5_3_eco.odb`` was also checked the same way and gave 12.5 ps at SS and
+18.7 ps at FF. After the run the script's default input became
+``5_3_eco.odb``.
+
+``make_final_loose_supply.tcl`` wrote ``build/pnr-bad/5_3_eco.odb`` with no
+choice of folder, so the driver copied that file into
+``build/cases/final_loose_supply`` and ran the final stage there with
+``RESULTS_DIR``. After the run the script took its folder from
+``BAD_DIR``.
+
+The default outputs of ``make_chains_synchronizer.sh`` and
+``make_floorplan_r90.sh`` are in ``build/pnr``, and an earlier run left
+``build/pnr/scan_chains_synchronizer.tsv`` there. The driver always passes an
+output path, but called bare these scripts write beside the good layout.
+
+Not run or not checked
+----------------------
+
+The final stage was not run on the good layout, because it is a flow stage.
+On the bad database it stopped at the supply-pin count, so the wiring,
+antenna and grid checks, extraction and the timing report of
+``flow/final.tcl`` did not run. The skew case was not checked through
+``make clock-skew`` itself, only through the same script in the same router.
+No case exists for ``reset-sim-gates``, the equivalence check or early
+sign-off, and those were not run.

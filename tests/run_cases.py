@@ -1,0 +1,394 @@
+#!/usr/bin/env python3
+"""Every bad input of tests/cases run against its check, which must refuse it with its own message."""
+
+import argparse
+import glob
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+
+PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--router", default="",
+                    help="the router's command line, for the two cases that run a layout script")
+parser.add_argument("--threads", default="4")
+parser.add_argument("--out", default="build/cases")
+parser.add_argument("--only", action="append", default=[], metavar="CASE", help="run only this case (repeatable)")
+parser.add_argument("--skip-good", action="store_true", help="leave out the runs on the good inputs")
+parser.add_argument("--timeout", type=int, default=3600, help="seconds a command")
+args = parser.parse_args()
+
+os.chdir(PROJECT)
+OUT = args.out
+PNR = "build/pnr"
+SIGNOFF = "build/signoff/sweetpea"
+
+
+def command(*argv, **env):
+    return [str(word) for word in argv], {name: str(value) for name, value in env.items()}
+
+
+def make(target, **variables):
+    return command("make", "--no-print-directory", target, f"THREADS={args.threads}",
+                   *[f"{name}={value}" for name, value in variables.items()])
+
+
+def router(script, log, **env):
+    if not args.router:
+        return None
+    return command(*shlex.split(args.router), "-log", log, script, **env)
+
+
+def copy(source, target):
+    return command("cp", source, target)
+
+
+class Case:
+    def __init__(self, name, check, message, make, run, expect, produces=(), logs=(), clean=(),
+                 self_driving=False):
+        self.name = name
+        self.check = check
+        self.message = message
+        self.make = make
+        self.run = run
+        self.expect = expect
+        self.produces = produces
+        self.logs = logs
+        self.clean = clean
+        self.self_driving = self_driving
+
+
+def folder(name, *parts):
+    return os.path.join(OUT, name, *parts)
+
+
+def floorplan(*options):
+    return command("python3", "scripts/check_floorplan.py", *options)
+
+
+# Skew at both corners, as make clock-skew runs it, but in a folder of our own
+# because the target writes to build/skew whatever database it is given.
+def clock_skew(database, spef, out):
+    steps = [command("mkdir", "-p", out)]
+    for corner in ("SS", "FF"):
+        steps.append(router("scripts/clock_skew.tcl", os.path.join(out, f"clock_skew_{corner}.log"),
+                            DB_FILE=database, SPEF_FILE=spef, CORNER=corner, SKEW_DIR=out))
+    return steps
+
+
+def power_breakdown(instances, out):
+    return command("python3", "scripts/power_breakdown.py", "--report", f"{SIGNOFF}/report.json",
+                   "--instances", instances, "--limits", "signoff/sweetpea.limits.toml",
+                   "--idle", "build/idle/idle_power.json", "--out", out)
+
+
+def bump_map(grid, out):
+    return [command("mkdir", "-p", out),
+            command("python3", "scripts/bump_map.py", "--def", grid, "--map", f"{out}/bump_map.csv",
+                    "--sources", f"{out}/bumps.toml", "--picture", f"{out}/bump_map.png")]
+
+
+# Cases
+bad = {
+    "bumps_bare_pad": folder("bumps_bare_pad", "2_pdn_bare_a1.def"),
+    "chains_synchronizer": folder("chains_synchronizer", "scan_chains_synchronizer.tsv"),
+    "final_loose_supply": folder("final_loose_supply", "5_3_eco.odb"),
+    "floorplan_grown": folder("floorplan_grown", "1_floorplan_grown.def"),
+    "floorplan_r90": folder("floorplan_r90", "4_placed_r90.def"),
+    "floorplan_wide": folder("floorplan_wide", "4_placed_wide.def"),
+    "reset_mbist_done": folder("reset_mbist_done", "cases-reset_mbist_done"),
+    "scan_free_gate_shut": folder("scan_free_gate_shut", "free_gate_shut.v"),
+    "scan_si_swap": folder("scan_si_swap", "si_swap.v"),
+    "scan_table_moved_row": folder("scan_table_moved_row", "moved_row.tsv"),
+    "skew_late_leaf": folder("skew_late_leaf", "late_leaf.odb"),
+    "vt_slvt_heavy": folder("vt_slvt_heavy", "slvt_heavy.v"),
+    "power_breakdown_missing_macro": folder("power_breakdown_missing_macro", "instances.tsv"),
+}
+
+CASES = [
+    Case("bumps_bare_pad", "bump map", "pads of A1 (VDD) cover no M9 strap",
+         [command("sh", "tests/cases/make_bumps_bare_pad.sh", f"{PNR}/2_pdn.def", bad["bumps_bare_pad"])],
+         bump_map(bad["bumps_bare_pad"], folder("bumps_bare_pad", "map")),
+         [r"the pads of A1 \(VDD\)[^:]* cover no M9 strap of their own rail"],
+         produces=[bad["bumps_bare_pad"]]),
+
+    Case("chains_synchronizer", "floorplan and chains", "chain 3 holds the synchronizer stage",
+         [command("sh", "tests/cases/make_chains_synchronizer.sh", f"{PNR}/scan_chains.tsv",
+                  bad["chains_synchronizer"])],
+         [floorplan("--chains", bad["chains_synchronizer"])],
+         [r"FAIL: chain 3 holds the synchronizer stage u_regs\.u_req_sync\.meta_q"],
+         produces=[bad["chains_synchronizer"]]),
+
+    # The maker writes to build/pnr-bad, so its database is copied into the
+    # case folder and the final stage runs there.
+    Case("final_loose_supply", "final stage supply pins", "supply pins are on no net",
+         [router("tests/cases/make_final_loose_supply.tcl", folder("final_loose_supply", "make.log"),
+                 RESULTS_DIR=os.path.abspath(folder("final_loose_supply"))),
+          copy("build/pnr-bad/5_3_eco.odb", bad["final_loose_supply"])],
+         [router("flow/final.tcl", folder("final_loose_supply", "6_final.log"),
+                 RESULTS_DIR=os.path.abspath(folder("final_loose_supply")))],
+         [r"final: \d+ supply pins are on no net"],
+         produces=["build/pnr-bad/5_3_eco.odb", bad["final_loose_supply"]]),
+
+    Case("floorplan_grown", "floorplan and chains", "starting utilization is not 53%",
+         [command("sh", "tests/cases/make_floorplan_grown.sh", f"{PNR}/1_floorplan.def", bad["floorplan_grown"])],
+         [floorplan("--floorplan", bad["floorplan_grown"])],
+         [r"FAIL: starting utilization [\d.]+% is not 53% within 1 point"],
+         produces=[bad["floorplan_grown"]]),
+
+    Case("floorplan_r90", "floorplan and chains", "macro is in E, not R0, MY, MX, R180",
+         [command("sh", "tests/cases/make_floorplan_r90.sh", f"{PNR}/4_placed.def", bad["floorplan_r90"])],
+         [floorplan("--placed", bad["floorplan_r90"])],
+         [r"FAIL: macro \S*u_line_banks\S* is in E, not one of R0, MY, MX, R180"],
+         produces=[bad["floorplan_r90"]]),
+
+    Case("floorplan_wide", "floorplan and chains", "die is not 4:3 within 1%",
+         [command("sh", "tests/cases/make_floorplan_wide.sh", f"{PNR}/4_placed.def", bad["floorplan_wide"])],
+         [floorplan("--placed", bad["floorplan_wide"])],
+         [r"FAIL: die [\d.]+ x [\d.]+ um is [\d.]+, not 4:3 within 1%"],
+         produces=[bad["floorplan_wide"]]),
+
+    Case("idle_power_swapped", "idle power", "ratio FAIL; activity file missing",
+         [],
+         [command("sh", "tests/cases/make_idle_power_swapped.sh", f"{PNR}/6_final.v", folder("idle_power_swapped"),
+                  THREADS=args.threads)],
+         [r"(?m)^idle / peak standard-cell power: .*: FAIL", r"(?m)^idle power: FAIL: activity file missing"],
+         self_driving=True),
+
+    # reset-sim names its folder after the copy's, under build/sim-reset
+    Case("reset_mbist_done", "reset, RTL", "mbist_done FAIL, unknown",
+         [command("sh", "tests/cases/make_reset_mbist_done.sh", bad["reset_mbist_done"])],
+         [make("reset-sim", RESET_RTL_DIR=bad["reset_mbist_done"])],
+         [r"(?m)^\s+mbist_done\s+FAIL, unknown"],
+         produces=[os.path.join(bad["reset_mbist_done"], "sweetpea_mbist.v")],
+         clean=["build/sim-reset/cases-reset_mbist_done"]),
+
+    Case("scan_free_gate_shut", "scan capture", "u_gate_free gated off",
+         [command("sh", "tests/cases/make_scan_free_gate_shut.sh", f"{PNR}/6_final.v", bad["scan_free_gate_shut"])],
+         [make("scan-capture", NETLIST=bad["scan_free_gate_shut"],
+               SCAN_CAPTURE_DIR=folder("scan_free_gate_shut", "capture"))],
+         [r"(?m)^FAIL  u_gate_free: .*gated off"],
+         produces=[bad["scan_free_gate_shut"]]),
+
+    Case("scan_si_swap", "scan shift", "chain 2 FAIL",
+         [command("python3", "tests/cases/make_scan_si_swap.py", f"{PNR}/6_final.v", f"{PNR}/scan_chains.tsv",
+                  bad["scan_si_swap"])],
+         [make("scan-sim", NETLIST=bad["scan_si_swap"], SCAN_SIM_DIR=folder("scan_si_swap", "shift"))],
+         [r"(?m)^chain 2 .*FAIL"],
+         produces=[bad["scan_si_swap"]]),
+
+    Case("scan_table_moved_row", "scan shift", "chains 0 and 1 FAIL",
+         [command("sh", "tests/cases/make_scan_table_moved_row.sh", f"{PNR}/scan_chains.tsv",
+                  bad["scan_table_moved_row"])],
+         [make("scan-sim", NETLIST=f"{PNR}/6_final.v", CHAINS=bad["scan_table_moved_row"],
+               SCAN_SIM_DIR=folder("scan_table_moved_row", "shift"))],
+         [r"(?m)^chain 0 .*FAIL", r"(?m)^chain 1 .*FAIL"],
+         produces=[bad["scan_table_moved_row"]]),
+
+    # Fill leaves no free site in the final database, so the delay cells cannot
+    # be legalized there (DPL-0038). They go into the routed one before fill.
+    Case("skew_late_leaf", "clock skew", "clk skew over 80 ps",
+         [router("tests/cases/make_skew_late_leaf.tcl", folder("skew_late_leaf", "make.log"),
+                 DB_FILE=f"{PNR}/5_3_eco.odb", BAD_DB_FILE=os.path.abspath(bad["skew_late_leaf"]),
+                 RESULTS_DIR=os.path.abspath(folder("skew_late_leaf")))],
+         clock_skew(os.path.abspath(bad["skew_late_leaf"]), "", os.path.abspath(folder("skew_late_leaf", "skew"))),
+         [r"clock_skew: FAIL: clk skew [\d.]+ ps at SS is over 80 ps"],
+         produces=[bad["skew_late_leaf"]]),
+
+    Case("vt_slvt_heavy", "SLVT share", "SLVT over 28%",
+         [command("sh", "tests/cases/make_vt_slvt_heavy.sh", f"{PNR}/6_final.v", bad["vt_slvt_heavy"])],
+         [command("python3", "scripts/vt_share.py", bad["vt_slvt_heavy"])],
+         [r"vt_share: FAIL: SLVT is [\d.]+% of \d+ cells, over 28%"],
+         produces=[bad["vt_slvt_heavy"]]),
+
+    Case("power_breakdown_missing_macro", "power breakdown", "macros do not add up",
+         [command("sh", "tests/cases/make_power_breakdown_missing_macro.sh", f"{SIGNOFF}/power/instances.tsv",
+                  bad["power_breakdown_missing_macro"])],
+         [power_breakdown(bad["power_breakdown_missing_macro"], folder("power_breakdown_missing_macro", "breakdown"))],
+         [r"power breakdown: macros against the library power and the added power: .* differ by more than 0\.5%"],
+         produces=[bad["power_breakdown_missing_macro"]]),
+
+    Case("handoff_missing", "hand-off package", "four inputs refused",
+         [],
+         [command("sh", "tests/cases/make_handoff_missing.sh", folder("handoff_missing", "trial"), THREADS=args.threads)],
+         [r"handoff: FAIL: .*sweetpea_ff\.lib is empty", r"handoff: FAIL: .*ir/VSS\.log is missing",
+          r"handoff: FAIL: .*6_final\.def differs from the 6_final\.def that the sign-off in",
+          r"handoff: FAIL: .*older than .*sweetpea\.lef"],
+         self_driving=True),
+
+    Case("latency_register", "bench latency", "figures over goal; three runs refused",
+         [],
+         [make("latency-faults", LATENCY_DIR=folder("latency_register"))],
+         [r"(?m)^steer_latency_cycles ([89]|\d\d+)$", r"(?m)^best_update_cycles ([2-9]|\d\d+)$",
+          r"ERROR .*: result beat", r"ERROR .*: steering changes direction only",
+          r"ERROR .*is not a whole number of cycles", r"ERROR .*not the last position"],
+         logs=[folder("latency_register", "*", "sim", "*", "run.log")],
+         self_driving=True),
+]
+
+# Good inputs, each through the same check
+GOOD = [
+    ("floorplan and chains", [floorplan()], r"check_floorplan: PASS"),
+    ("bump map", bump_map(f"{PNR}/2_pdn.def", folder("good", "bumps")), r"(?m)^A1 +VDD"),
+    # a copy of the sources, as RESET_RTL_DIR=rtl would write over build/sim-reset/rtl
+    ("reset, RTL", [command("mkdir", "-p", folder("good", "cases-rtl")),
+                    command("sh", "-c", f"cp rtl/*.v {folder('good', 'cases-rtl')}"),
+                    make("reset-sim", RESET_RTL_DIR=folder("good", "cases-rtl"))], r"2 passed, 0 failed"),
+    ("scan shift", [make("scan-sim", NETLIST=f"{PNR}/6_final.v", SCAN_SIM_DIR=folder("good", "scan-sim"))],
+     r"8 passed, 0 failed"),
+    ("scan capture", [make("scan-capture", NETLIST=f"{PNR}/6_final.v",
+                           SCAN_CAPTURE_DIR=folder("good", "scan-capture"))], r"scan-capture: pass"),
+    ("clock skew, 5_3_eco, no SPEF",
+     clock_skew(os.path.abspath(f"{PNR}/5_3_eco.odb"), "", os.path.abspath(folder("good", "skew-eco"))),
+     r"clock_skew: PASS: clk skew .* at FF"),
+    ("clock skew", clock_skew(os.path.abspath(f"{PNR}/6_final.odb"), os.path.abspath(f"{PNR}/6_final.spef"),
+                              os.path.abspath(folder("good", "skew"))), r"clock_skew: PASS: clk skew .* at FF"),
+    ("SLVT share", [command("python3", "scripts/vt_share.py", f"{PNR}/6_final.v")], r"vt_share: PASS"),
+    ("power breakdown", [command("mkdir", "-p", folder("good", "power")),
+                         power_breakdown(f"{SIGNOFF}/power/instances.tsv", folder("good", "power", "breakdown"))],
+     r"sign-off total over the specification's count"),
+    ("idle power", [make("idle-power", IDLE_OUT=folder("good", "idle-power"))],
+     r"idle / peak standard-cell power: .*: pass"),
+    ("hand-off package", [make("handoff", RUN="cases-good", HANDOFF_OUT=folder("good", "handoff"))],
+     r"handoff: \d+ files"),
+]
+
+
+def execute(step, log):
+    """Runs one command with its output appended to log; returns its exit code and output."""
+    argv, env = step
+    with open(log, "a") as handle:
+        handle.write(f"$ {' '.join(f'{name}={shlex.quote(value)}' for name, value in env.items())} "
+                     f"{shlex.join(argv)}\n")
+        handle.flush()
+        try:
+            result = subprocess.run(argv, env=dict(os.environ, **env), stdout=subprocess.PIPE,
+                                    stderr=subprocess.STDOUT, text=True, errors="replace", timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            handle.write(f"timed out after {args.timeout} s\n")
+            return None, ""
+        except OSError as error:
+            handle.write(f"{error}\n")
+            return None, ""
+        handle.write(result.stdout)
+        handle.write(f"exit {result.returncode}\n")
+    return result.returncode, result.stdout
+
+
+def first_line(text, pattern):
+    match = re.search(pattern, text)
+    if not match:
+        return ""
+    start = text.rfind("\n", 0, match.start()) + 1
+    end = text.find("\n", match.end())
+    return text[start:end if end >= 0 else len(text)].strip()
+
+
+def run_case(case):
+    """Returns (refused, seen line, reason)."""
+    for path in [folder(case.name)] + list(case.clean):
+        shutil.rmtree(path, ignore_errors=True)
+    os.makedirs(folder(case.name), exist_ok=True)
+    log = folder(case.name, "run.log")
+    started = time.time()
+
+    if None in case.make or None in case.run:
+        return False, "", "needs the router's command (run through make bad-inputs)"
+
+    # Bad input
+    for step in case.make:
+        code, _ = execute(step, log)
+        if code != 0:
+            return False, "", f"making the bad input failed (exit {code}), see {log}"
+    for path in case.produces:
+        if not os.path.exists(path) or os.path.getmtime(path) < started - 1:
+            return False, "", f"the bad input {path} was not written"
+
+    # Check
+    codes = []
+    text = ""
+    for step in case.run:
+        code, output = execute(step, log)
+        codes.append(code)
+        text += output
+    for pattern in case.logs:
+        for path in sorted(glob.glob(pattern)):
+            with open(path, errors="replace") as handle:
+                text += handle.read()
+    missing = [pattern for pattern in case.expect if not re.search(pattern, text)]
+    seen = first_line(text, case.expect[0])
+    if None in codes:
+        return False, seen, f"a check command did not finish, see {log}"
+    if case.self_driving and any(codes):
+        return False, seen, f"the case's own run failed (exit {max(codes)}), see {log}"
+    if not case.self_driving and not any(codes):
+        return False, seen, f"the check passed on the bad input, see {log}"
+    if missing:
+        return False, seen, f"no {missing[0]!r} in the output, see {log}"
+    return True, seen, ""
+
+
+def run_good(name, steps, pattern, index):
+    log = folder("good", f"{index:02d}.log")
+    text = ""
+    for step in steps:
+        if step is None:
+            return False, "needs the router's command"
+        code, output = execute(step, log)
+        text += output
+        if code != 0:
+            return False, f"exit {code}, see {log}"
+    if not re.search(pattern, text):
+        return False, f"no {pattern!r} in the output, see {log}"
+    return True, first_line(text, pattern)
+
+
+cases = [case for case in CASES if not args.only or case.name in args.only]
+unknown = set(args.only) - {case.name for case in CASES}
+if unknown:
+    sys.exit(f"run_cases: no case {', '.join(sorted(unknown))}")
+os.makedirs(OUT, exist_ok=True)
+summary = open(os.path.join(OUT, "summary.txt"), "w")
+
+
+def report(line):
+    print(line, flush=True)
+    summary.write(line + "\n")
+    summary.flush()
+
+
+begin = time.time()
+refused = 0
+for case in cases:
+    start = time.time()
+    ok, seen, reason = run_case(case)
+    refused += ok
+    report(f"{case.name:<30} {case.check:<24} expected \"{case.message}\"  seen: {'yes' if ok else 'no'}"
+           f"  ({time.time() - start:.0f} s)")
+    if seen:
+        report(f"    {seen}")
+    if reason:
+        report(f"    {reason}")
+
+good_failed = 0
+if not args.skip_good and not args.only:
+    shutil.rmtree(folder("good"), ignore_errors=True)
+    shutil.rmtree("build/sim-reset/cases-rtl", ignore_errors=True)
+    os.makedirs(folder("good"), exist_ok=True)
+    for index, (name, steps, pattern) in enumerate(GOOD, 1):
+        start = time.time()
+        ok, detail = run_good(name, steps, pattern, index)
+        good_failed += not ok
+        report(f"good input: {name:<30} passed: {'yes' if ok else 'no'}  ({time.time() - start:.0f} s)")
+        report(f"    {detail}")
+
+report(f"{refused} of {len(cases)} cases refused"
+       + ("" if args.skip_good or args.only else f", {len(GOOD) - good_failed} of {len(GOOD)} good inputs passed")
+       + f", {time.time() - begin:.0f} s")
+summary.close()
+sys.exit(0 if refused == len(cases) and not good_failed else 1)
