@@ -183,3 +183,14 @@ recorded.
      - n/a
      - 16 of 16 cases refused, 11 of 11 good inputs passed
      - Bad inputs refused
+   * - release-1.0
+     - 47d48e0
+     - ``make signoff`` with the release bars and ``make handoff`` from a
+       clean clone
+     - +41.4
+     - 0
+     - +6.1
+     - 0
+     - DRC and LVS clean
+     - DEF identical to flow-2's; SIGNOFF PASS, 50-file package
+     - Release 1.0
