@@ -45,7 +45,7 @@ top-level testbench.
        mode holds high. No mode holds an enable low. The router's timer
        stops a gate's clock only where the enable and the test enable are
        both held low.
-     - run gates-probe-1 (``make gate-timing``, 11112 of 11112 register
+     - run gates-probe-1 (``make gate-timing``, 11,112 of 11,112 register
        clock pins clocked in each mode, with and without the flow's
        variable), and signoff-2 (``clock/shift``: "0 register clock pins
        have no clock", ``endpoints/shift``: "0 endpoints are

@@ -8,7 +8,9 @@ SoC places two of them, one in each camera pipe. The die is 200.502 x
 edge, fixed at RTL freeze. What the ports mean and how the registers
 behave is in the interface description (*Sweetpea-SCE interface*). Layout
 figures below are from run flow-2 and sign-off figures from its whole
-sign-off, run signoff-2.
+sign-off, run signoff-2. Runs flow-3 and release-1.0 rebuilt the layout
+from clean clones into the same DEF, byte for byte, and their sign-off runs
+(signoff-4 and release-1.0) gave the same figures.
 
 Ports and pin sides
 -------------------

@@ -311,7 +311,7 @@ workload's power, or 1.31 times the 1.25 x peak at which the specification
 sets its 3% limit. At the specification's own count the worst drop would be
 about 1.84 / 1.63 = 1.13% on VSS. The idle check's peak window (``make
 idle-power``, same layout, same SS corner and extracted parasitics) gives
-26.51 mW for the standard cells, 0.9% below sign-off's 26.74 mW, because the
+26.51 mW for the standard cells, 0.8% below sign-off's 26.74 mW, because the
 two runs take their activity from simulations of their own. The idle ratio
 (9.5%, run flow-2) divides the idle window's standard-cell power by the peak
 window's, both from that one script, corner and parasitics source, so the

@@ -134,7 +134,7 @@ recorded.
      - as flow-2; SIGNOFF PASS with the record
      - First full sign-off
    * - gates-probe-1
-     - 2fe41dc (flow-2 layouts)
+     - uncommitted, before f1886fd (flow-2 layouts)
      - timer sessions on the placed, clock-tree and final layouts
      - n/a
      - n/a
@@ -144,7 +144,7 @@ recorded.
      - 11,112 of 11,112 register clock pins clocked in every mode
      - Clock gates and the free test inputs
    * - gates-1
-     - 2fe41dc (flow-2 stitched layout)
+     - uncommitted, before f1886fd (flow-2 stitched layout)
      - clock tree and repair, test inputs held
      - +28.8 and +23.0 (tree stage)
      - 0

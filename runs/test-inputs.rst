@@ -156,7 +156,8 @@ of either stage.
      - worst slack, placed (ps)
      - worst slack, clock tree (ps)
    * - ``rst_n``
-     - 4,337 (4,318 register D pins, 14 gate enables)
+     - 4,337 (4,318 register D pins, 14 gate enables, 3 set pins, 2 gated
+       stream outputs)
      - +174.9
      - +186.5
    * - ``rst_n``, ``test_mode`` held at 0 (gates-1)

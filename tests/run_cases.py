@@ -191,7 +191,7 @@ CASES = [
          produces=[bad["scan_table_moved_row"]]),
 
     # Fill leaves no free site in the final database, so the delay cells cannot
-    # be legalized there (DPL-0038). They go into the routed one before fill.
+    # be legalized there. They go into the routed one before fill.
     Case("skew_late_leaf", "clock skew", "clk skew over 80 ps",
          [router("tests/cases/make_skew_late_leaf.tcl", folder("skew_late_leaf", "make.log"),
                  DB_FILE=f"{PNR}/5_3_eco.odb", BAD_DB_FILE=os.path.abspath(bad["skew_late_leaf"]),
