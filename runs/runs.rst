@@ -5,9 +5,9 @@ One row for each run of the flow that decided something. The mutant draws
 are recorded in "Mutants". Timing is at the slow corner (SS, 0.63 V, 100 C)
 with 5% derates and 28 ps of setup uncertainty. Hold is the worse of the
 two corners, or the corner named where a run timed one only. Overflow and
-DRC are given where the run reached the stage that measures them. Figures of a sign-off run are sign-off's, the others the
-flow's own reports. ``signoff.csv`` holds the figures that sign-off
-recorded.
+DRC are given where the run reached the stage that measures them. Figures
+of a sign-off run are sign-off's, the others the flow's own reports.
+``signoff.csv`` holds the figures that sign-off recorded in run signoff-4.
 
 .. list-table::
    :header-rows: 1
