@@ -92,6 +92,18 @@ with open(netlist, "w") as copy:
 
 shutil.copytree(args.stages, os.path.join(inputs, "stages"))
 
+# Keys that the hints ask of the job, such as clock_gates: as_enables after gating
+needed = []
+hints_file = os.path.join(inputs, "stages", "hints.lec")
+if os.path.isfile(hints_file):
+    with open(hints_file) as hints:
+        for line in hints:
+            match = re.match(r"^#\s*the job needs\s+(\w+):\s*(\S+)\s*$", line)
+            if match:
+                needed.append(f"{match.group(1)}: {match.group(2)}")
+            elif not line.startswith("#"):
+                break
+
 # X in the reference lets any value pass only where the findings ask for it
 kinds = set()
 with open(os.path.join(inputs, "ref.findings")) as findings:
@@ -122,6 +134,7 @@ job = [
     "report_json: 'report.json'",
     "log_file: 'eqcheck.log'",
 ]
+job += needed
 # Two clocks: glitches and crossings are left to the crossing check of sign-off.
 if len(args.clock) > 1:
     job.append("control_rule: off")

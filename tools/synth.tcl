@@ -31,6 +31,7 @@ flow_source $platform/setRC.tcl
 # must be DFFHQN.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set_dont_use -quiet {*_ASAP7_75t_R}
+unset_dont_use ICGx2_ASAP7_75t_L
 
 # Registers pair by name with the RTL, so that the equivalence and RTL checks can follow them.
 set_register_policy keep
@@ -53,7 +54,24 @@ if {[llength $clock_gates]} {
 # 5% above the constraints' leaves the layout room for what placement and routing lose.
 set_timing_derate -late 1.10 -cell_delay
 
+# Register gating
+# An enable that loads at least 16 register bits gets the kit's clock gate in
+# place of its recirculation mux. Narrower ones would leave gates of ten flops
+# or fewer, which the tree builder may leave without a tree. Registers whose
+# endpoints were short of setup slack at sign-off keep their muxes, since the
+# gate's clock pin is earlier than its flops'.
+set ungated {}
+set listing [open constraints/ungated_registers.txt]
+foreach line [split [read $listing] "\n"] {
+    if {[string trim $line] ne "" && ![string match #* $line]} {
+        lappend ungated [lindex $line 0]
+    }
+}
+close $listing
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 16 -except $ungated
+
 synthesize -effort high -stages $out/stages
+write_hints $out/hints
 
 write_netlist $out/$top.v
 report_results > $out/results.txt

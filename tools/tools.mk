@@ -34,7 +34,7 @@ LINT = $(SYNTH) lint --rules chip --top $(TOP) --clock clk --reset rst_n \
 # netlist takes under a minute, so the budget is a guard against a search that never ends.
 EQUIV_BUDGET ?= 900
 EQUIV = python3 tools/eqcheck.py --name $(EQUIV_NAME) --netlist $(EQUIV_NETLIST) \
-	--stages build/synth/stages --top $(TOP) --clock clk --clock ring_clk \
+	--stages build/synth/hints --top $(TOP) --clock clk --clock ring_clk \
 	--constant scan_en=0 --remove-port scan_out \
 	--drop-cell TAPCELL --drop-cell FILLER --drop-cell DECAP --threads $(THREADS) --budget $(EQUIV_BUDGET) $(RTL)
 
