@@ -33,12 +33,12 @@ $(STAMPS)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
+.PHONY: signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco recover final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
 
 # synthesis
 synth: build/synth/$(TOP).v
 
-build/synth/$(TOP).v: $(call sums,$(RTL) $(SDC) tools/synth.tcl)
+build/synth/$(TOP).v: $(call sums,$(RTL) $(SDC) constraints/ungated_registers.txt tools/synth.tcl)
 	@mkdir -p build/synth
 	$(SYNTHESIZE)
 	@cat build/synth/cells.txt
@@ -68,6 +68,7 @@ cts: $(PNR_DIR)/5_cts.odb
 grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
 eco: $(PNR_DIR)/5_3_eco.odb
+recover: $(PNR_DIR)/5_4_recover.odb
 final: $(PNR_DIR)/6_final.odb
 
 $(PNR_DIR)/1_floorplan.odb: $(call sums,build/synth/$(TOP).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(PNR_COMMON))
@@ -89,7 +90,7 @@ $(PNR_DIR)/4_2_stitched.odb $(PNR_DIR)/scan_chains.tsv &: $(call sums,$(PNR_DIR)
 $(PNR_DIR)/4_placed.odb $(PNR_DIR)/4_placed.v &: $(call sums,$(PNR_DIR)/4_2_stitched.odb flow/detail.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/4_placed.log flow/detail.tcl
 
-$(PNR_DIR)/5_cts.odb: $(call sums,$(PNR_DIR)/4_placed.odb flow/cts.tcl $(PNR_COMMON))
+$(PNR_DIR)/5_cts.odb $(PNR_DIR)/scan_chains_cts.tsv &: $(call sums,$(PNR_DIR)/4_placed.odb flow/cts.tcl flow/scan_links.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/5_cts.log flow/cts.tcl
 
 $(PNR_DIR)/5_1_grt.odb: $(call sums,$(PNR_DIR)/5_cts.odb flow/route.tcl $(PNR_COMMON))
@@ -98,10 +99,13 @@ $(PNR_DIR)/5_1_grt.odb: $(call sums,$(PNR_DIR)/5_cts.odb flow/route.tcl $(PNR_CO
 $(PNR_DIR)/5_2_route.odb: $(call sums,$(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
 
-$(PNR_DIR)/5_3_eco.odb: $(call sums,$(PNR_DIR)/5_2_route.odb flow/eco.tcl $(PNR_COMMON))
+$(PNR_DIR)/5_3_eco.odb: $(call sums,$(PNR_DIR)/5_2_route.odb flow/eco.tcl flow/scan_links.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/5_3_eco.log flow/eco.tcl
 
-$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(call sums,$(PNR_DIR)/5_3_eco.odb flow/final.tcl $(PNR_COMMON))
+$(PNR_DIR)/5_4_recover.odb: $(call sums,$(PNR_DIR)/5_3_eco.odb flow/recover.tcl $(PNR_COMMON))
+	$(PNR) -log $(PNR_DIR)/5_4_recover.log flow/recover.tcl
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(call sums,$(PNR_DIR)/5_4_recover.odb flow/final.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/6_final.log flow/final.tcl
 
 # GDS: the routed DEF with the kit's cell layouts merged in (KLayout)
@@ -137,6 +141,13 @@ doc/routed.png: $(call sums,$(PNR_DIR)/routed.png)
 # floorplan and scan targets held against the placed layout and the settings
 check-floorplan: $(PNR_DIR)/4_placed.odb
 	python3 scripts/check_floorplan.py
+
+# the specification's table of the SRAMs' places, from a routed DEF
+.PHONY: macro-table
+MACRO_DEF ?= $(PNR_DIR)/6_final.def
+
+macro-table:
+	@python3 scripts/macro_table.py --def $(MACRO_DEF) --lef $(ASAP7)/lef/fakeram_256x64.lef
 
 # sign-off: sources, bench, coverage and mutants
 SIGNOFF := signoff run signoff/$(TOP).toml
@@ -373,6 +384,7 @@ signoff: $(PNR_DIR)/6_final.gds views
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
+	        CHAINS=$(PNR_DIR)/scan_chains_cts.tsv \
 	        || { status=1; echo "=== $$check failed"; }; \
 	done; \
 	echo "sign-off report: build/signoff/$(TOP)/report.json"; \
@@ -402,4 +414,4 @@ bad-inputs:
 	python3 tests/run_cases.py --router '$(PNR)' --threads $(THREADS)
 
 clean:
-	rm -rf build/synth build/equiv build/sim build/pnr build/signoff build/ci build/latency
+	rm -rf build/stamps build/synth build/equiv build/sim build/pnr build/pnr-bad build/signoff build/ci build/latency build/views build/idle build/power build/skew build/vt build/sim-scan build/sim-reset build/trial-gates build/handoff build/cases

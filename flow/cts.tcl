@@ -10,15 +10,27 @@ set start [clock seconds]
 # Clock gates at the root
 # The fifteen gates stand in a block of rows at the die centre, so that the
 # core clock reaches every gate at nearly the same time and each gated
-# branch starts from the same point.
+# branch starts from the same point. They are the cells inside the clock-gate
+# wrapper (u_icg). The gates that synthesis inferred below them stay where
+# placement put them, beside their flops.
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set gates {}
+set inferred_gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gates $inst
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
     }
+    if {[string match *.u_icg [$inst getName]]} {
+        lappend gates $inst
+    } else {
+        lappend inferred_gates $inst
+    }
+}
+set root_gate_count 15
+if {[llength $gates] != $root_gate_count} {
+    error "cts: [llength $gates] root clock gates, expected $root_gate_count"
 }
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
 set gate_columns 5
@@ -38,7 +50,7 @@ detailed_placement
 foreach gate $gates {
     $gate setPlacementStatus FIRM
 }
-puts "clock gates: [llength $gates] at the die centre"
+puts "clock gates: [llength $gates] at the die centre, [llength $inferred_gates] inferred beside their flops"
 
 # Tree
 # Clock wires are estimated on M5, where the tree is routed, rather than
@@ -53,6 +65,45 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
     -apply_ndr root_only {*}$cts_options
 report_clock_skew -digits 1
 
+# Gated nets without a tree
+# The tree builder can leave a gate of a few flops driving them directly,
+# which sign-off counts as a clock without a built tree. Such a net gets one
+# clock buffer, and any gated net still without one stops the flow.
+proc gated_nets_without_tree {} {
+    set bare {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set buffered 1
+            }
+        }
+        if {!$buffered} {
+            lappend bare $net
+        }
+    }
+    return $bare
+}
+set mended 0
+foreach net [gated_nets_without_tree] {
+    set name [$net getName]
+    insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name gated_tree_$mended \
+        -net_name gated_tree_net_$mended
+    incr mended
+}
+set bare [gated_nets_without_tree]
+if {[llength $bare] > 0} {
+    error "cts: [llength $bare] gated clock nets have no tree, such as [[lindex $bare 0] getName]"
+}
+puts "cts: $mended gated nets had no tree and got a clock buffer"
+
+# Scan links by clock leaf, and their hold
+source [file join $flow_dir scan_links.tcl]
+
 # Constraints with the tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -62,9 +113,10 @@ update_constraints
 # Both corners are loaded, so hold and setup are each repaired at every
 # corner.
 set hold_margin 0
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
+pad_scan_inputs $scan_hold_margin 1
 detailed_placement
 check_placement -verbose
 

@@ -45,6 +45,34 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 repair_design
 
+# Inferred clock gates
+# Global placement pulls a gate toward its enable logic as much as toward its
+# flops. Each gate below the root gates goes to the mean place of the flops
+# it drives, so that its gated clock stays short and the tree behind it
+# starts among them.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *.u_icg [$inst getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set flops 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr flops
+        }
+    }
+    if {$flops > 0} {
+        $inst setLocation [expr {round($sum_x / $flops)}] [expr {round($sum_y / $flops)}]
+        incr moved
+    }
+}
+puts "placed: $moved inferred clock gates moved among their flops"
+
 # Detailed placement
 detailed_placement
 optimize_mirroring

@@ -13,48 +13,25 @@ update_constraints
 report_stage_timing 5_3_eco_before
 
 # Repair and reroute
-# Hold gets a small margin for the wires that the reroute will change. Every
-# net at a new, moved or resized cell loses its wires and is routed again,
-# around the wires that stand. A router whose repair re-extracts the wires
-# itself replaces this procedure by a hook.
+# Hold gets a small margin for the wires that the reroute will change. A
+# router whose repair re-extracts the wires itself replaces this procedure by
+# a hook.
 proc repair_routed {} {
-    global block results_dir
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-
+    global results_dir setup_margin
+    set before [cell_places]
     global_route -start_incremental
     repair_timing -hold -hold_margin 3 -max_buffer_percent 10
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $setup_margin
     detailed_placement
-
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: [dict size $touched] nets to route again"
-    global_route -end_incremental
-    detailed_route -output_drc [file join $results_dir 5_3_eco_drc.rpt] \
-        -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    reroute_changed $before [file join $results_dir 5_3_eco_drc.rpt] eco
 }
 
 hook routed_repair
 repair_routed
+
+# Scan-input hold on the routed wires, at the margin of the tree stage
+source [file join $flow_dir scan_links.tcl]
+mend_routed_scan_hold [file join $results_dir 5_3_eco_scan.spef]
 puts "eco route: [detailed_route_num_drvs] violations"
 check_antennas
 
@@ -64,3 +41,4 @@ extract_wires [file join $results_dir 5_3_eco.spef]
 update_constraints
 report_stage_timing 5_3_eco
 puts "eco: [expr {[clock seconds] - $start}] s"
+report_scan_hold $scan_hold_margin 5

@@ -1,7 +1,7 @@
 # Fill, final checks and the final database
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-load_design 5_3_eco
+load_design 5_4_recover
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

@@ -22,7 +22,7 @@ puts [format "global route: setup wns %.1f ps tns %.1f ps, hold wns %.1f ps" \
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 3
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $results_dir 5_1_congestion_repaired.rpt]

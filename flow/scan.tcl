@@ -72,6 +72,43 @@ foreach {tie net} $ties {
     $tie setDoNotTouch 1
     $net setDoNotTouch 1
 }
+
+# Inferred clock gates
+# Synthesis ties their test enable low. It goes to scan_en, as on the root
+# gates inside sweetpea_clock_gate, so that every flop is clocked in shift.
+set inferred 0
+set spare_ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *.u_icg [$inst getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set old_net [$test_enable getNet]
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$old_net ne "NULL" && $old_net ne $scan_enable} {
+        dict set spare_ties [$old_net getName] $old_net
+    }
+    incr inferred
+}
+foreach net [dict values $spare_ties] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach driver $drivers {
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan: $inferred inferred clock gates take scan_en"
 global_connect
 
 puts "scan: $swapped flops swapped, $tie_count tie cells"

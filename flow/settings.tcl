@@ -123,6 +123,12 @@ set pin_ver_layer M5
 # Placement
 set place_density [env_or PLACE_DENSITY 0.65]
 
+# Timing repair
+# Setup is repaired to 25 ps at SS after the tree and after routing, above the
+# 20 ps that every mode must keep. Slack beyond the target goes back to RVT
+# cells after the routed repair.
+set setup_margin 25
+
 # A stage loads the slow corner alone, or both corners where it repairs hold.
 # Tool hooks
 # A few steps take options or commands that only this team's router has.
@@ -207,6 +213,42 @@ proc report_stage_timing {stage {corners {slow fast}}} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     puts [format "%s: setup wns %.1f ps tns %.1f ps, hold wns %.1f ps" $stage \
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+# Routed edits
+# Every net at a new, moved or resized cell since cell_places loses its wires
+# and is routed again, around the wires that stand. The edits go between
+# global_route -start_incremental and this call.
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+
+proc reroute_changed {before drc_report label} {
+    set touched [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "$label: [dict size $touched] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
 
 proc save_stage {stage} {

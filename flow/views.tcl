@@ -21,6 +21,7 @@ foreach lib $corner_libs {
     read_liberty $lib
 }
 read_db $db_file
+puts "views: database $db_file sha256 [lindex [exec sha256sum $db_file] 0]"
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
@@ -173,5 +174,6 @@ foreach file $written {
     if {![file isfile $file] || [file size $file] == 0} {
         error "views: $file was not written"
     }
-    puts [format "views: %-40s %10d bytes" [file tail $file] [file size $file]]
+    puts [format "views: %-40s %10d bytes sha256 %s" [file tail $file] [file size $file] \
+        [lindex [exec sha256sum $file] 0]]
 }

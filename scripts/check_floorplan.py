@@ -24,10 +24,22 @@ SYNCHRONIZER_FIRST = "*meta_q*"
 # chains 0 to 6 shift on the core clock, chain 7 on the ring clock
 CHAIN_CLOCKS = ["clk"] * 7 + ["ring_clk"]
 
-# The specification's outline and starting utilization. They are fixed here rather
-# than read from the settings, which take an override from the environment.
+# The specification's outline, fixed at RTL freeze, and the starting utilization
+# that the frozen netlist gave in it. A later netlist may fill the outline less,
+# never more. They are fixed here rather than read from the settings, which take
+# an override from the environment.
 OUTLINE_RATIO = 4.0 / 3.0
-START_UTILIZATION = 53.0
+FROZEN_DIE = (200.502, 150.390)
+FREEZE_UTILIZATION = 53.02
+
+# Gates that synthesis inferred below the root gates are placed beside their
+# flops, so that the gated clock and the enable stay short. The distance is
+# taken to the mean place of the flops that a gate drives, since the flops of
+# one gate can themselves spread over 50 um. A gate left at the die centre
+# would stand about 100 um from its flops.
+ROOT_GATE = re.compile(r"\.u_icg$")
+GATE_MASTER = re.compile(r"^ICG")
+GATE_REACH_UM = 15.0
 
 
 class Failures:
@@ -204,6 +216,9 @@ def main():
     ratio = die_width / die_height
     failures.check(abs(ratio / OUTLINE_RATIO - 1.0) <= 0.01,
                    f"die {die_width:.3f} x {die_height:.3f} um is {ratio:.4f}, not 4:3 within 1%")
+    failures.check(abs(die_width - FROZEN_DIE[0]) < 0.001 and abs(die_height - FROZEN_DIE[1]) < 0.001,
+                   f"die {die_width:.3f} x {die_height:.3f} um is not the frozen "
+                   f"{FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
 
     # Starting utilization, from the synthesized netlist in its outline
     floorplan = read_def(arguments.floorplan)
@@ -222,8 +237,8 @@ def main():
             cell_area += width * height
     failures.check(not unknown, f"no LEF size for {sorted(unknown)[:5]}")
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    failures.check(abs(utilization - START_UTILIZATION) <= 1.0,
-                   f"starting utilization {utilization:.2f}% is not {START_UTILIZATION:.0f}% within 1 point")
+    failures.check(utilization <= FREEZE_UTILIZATION + 0.005,
+                   f"starting utilization {utilization:.2f}% is above the freeze figure {FREEZE_UTILIZATION:.2f}%")
 
     # Macros
     macro_master = settings["macro_master"]
@@ -374,10 +389,44 @@ def main():
     failures.check(not unknown, f"{len(unknown)} chain entries are no scan flop, such as {sorted(unknown)[:3]}")
     lengths = [chains[chain]["length"] for chain in sorted(chains)]
 
+    # Inferred clock gates beside their flops
+    gate_names = {name.replace("\\", "") for name, component in placed["components"].items()
+                  if GATE_MASTER.match(component["master"])}
+    inferred = {name for name in gate_names if not ROOT_GATE.search(name)}
+    roots = gate_names - inferred
+    failures.check(len(roots) == 15, f"{len(roots)} root clock gates found, 15 expected")
+    locations = {name.replace("\\", ""): component["location"]
+                 for name, component in placed["components"].items()}
+    reaches = {}
+    for words in def_statements(arguments.placed, "NETS"):
+        pins = []
+        for index, word in enumerate(words):
+            if word == "(" and index + 2 < len(words):
+                pins.append((words[index + 1].replace("\\", ""), words[index + 2]))
+        gates = [instance for instance, pin in pins if instance in inferred and pin == "GCLK"]
+        if not gates:
+            continue
+        gate_x, gate_y = locations[gates[0]]
+        flops = [locations[instance] for instance, pin in pins if pin == "CLK" and instance in locations]
+        failures.check(flops, f"inferred clock gate {gates[0]} drives no flop")
+        if flops:
+            mean_x = sum(x for x, y in flops) / len(flops)
+            mean_y = sum(y for x, y in flops) / len(flops)
+            reaches[gates[0]] = abs(mean_x - gate_x) + abs(mean_y - gate_y)
+    failures.check(set(reaches) == inferred,
+                   f"{len(inferred - set(reaches))} inferred clock gates drive no net in {arguments.placed}")
+    far = sorted((reach, name) for name, reach in reaches.items() if reach > GATE_REACH_UM)
+    failures.check(not far, f"{len(far)} inferred clock gates lie more than {GATE_REACH_UM:.0f} um from the mean "
+                            f"place of their flops, such as {far[-1][1] if far else ''} at "
+                            f"{far[-1][0] if far else 0:.1f} um")
+    widest = max(reaches.values(), default=0.0)
+
     print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um (ratio {ratio:.4f}, 4:3 is "
           f"{OUTLINE_RATIO:.4f}), core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
-          f"starting utilization {utilization:.2f}% (target {START_UTILIZATION:.0f}%), {len(macros)} macros, "
-          f"{signal_pins} signal pins, {scan} scan flops in chains of {lengths}")
+          f"starting utilization {utilization:.2f}% (freeze figure {FREEZE_UTILIZATION:.2f}%), "
+          f"{len(macros)} macros, {signal_pins} signal pins, {scan} scan flops in chains of {lengths}, "
+          f"{len(inferred)} inferred clock gates within {widest:.1f} um of their flops' mean place "
+          f"(limit {GATE_REACH_UM:.0f} um)")
     if failures.messages:
         for message in failures.messages:
             print(f"check_floorplan: FAIL: {message}")

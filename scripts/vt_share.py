@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Counts the standard cells of a netlist by threshold flavour and holds SLVT to its share."""
+"""Reports the threshold mix of a netlist's logic cells (SLVT, LVT, RVT) and holds SLVT to its share."""
 
 import argparse
 import os
@@ -12,12 +12,16 @@ PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SLVT_LIMIT_PCT = 28.0
 
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+MIX = ("SLVT", "LVT", "RVT")
 CELL_NAME = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL|SRAM)$")
 MACRO_NAME = re.compile(r"^fakeram\w*$")
 
 # Taps, fillers and decaps are placed by area and carry no logic, so they are
 # counted apart. Counting them would let filler in one flavour move the share.
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+# registers, latches and clock gates of the kit
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1",
                 "assign", "parameter", "localparam", "defparam", "genvar"}
@@ -116,6 +120,7 @@ def main():
         return 1
 
     logic = Counter()
+    sequential = Counter()
     physical = Counter()
     macros = Counter()
     unknown = []
@@ -123,7 +128,12 @@ def main():
         match = CELL_NAME.match(master)
         if match:
             flavour = FLAVOURS[match.group(2)]
-            (physical if PHYSICAL_ONLY.match(match.group(1)) else logic)[flavour] += count
+            if PHYSICAL_ONLY.match(match.group(1)):
+                physical[flavour] += count
+                continue
+            logic[flavour] += count
+            if SEQUENTIAL.match(match.group(1)):
+                sequential[flavour] += count
         elif MACRO_NAME.match(master):
             macros[master] += count
         else:
@@ -138,13 +148,24 @@ def main():
         return 1
 
     print(f"vt_share: {arguments.netlist} (module {module})")
-    print(f"vt_share: {'flavour':<8} {'cells':>8} {'share':>7}   physical-only")
-    for flavour in FLAVOURS.values():
-        if logic[flavour] or physical[flavour]:
-            print(f"vt_share: {flavour:<8} {logic[flavour]:>8} {100.0 * logic[flavour] / total:>6.2f}%"
-                  f"   {physical[flavour]}")
-    print(f"vt_share: {'total':<8} {total:>8} {100.0:>6.2f}%   {sum(physical.values())}")
+    print(f"vt_share: {'flavour':<8} {'cells':>8} {'share':>7} {'sequential':>11} {'combinational':>14}   physical-only")
+    rows = list(MIX) + [flavour for flavour in FLAVOURS.values()
+                        if flavour not in MIX and (logic[flavour] or physical[flavour])]
+    for flavour in rows:
+        print(f"vt_share: {flavour:<8} {logic[flavour]:>8} {100.0 * logic[flavour] / total:>6.2f}%"
+              f" {sequential[flavour]:>11} {logic[flavour] - sequential[flavour]:>14}   {physical[flavour]}")
+    print(f"vt_share: {'total':<8} {total:>8} {100.0:>6.2f}% {sum(sequential.values()):>11}"
+          f" {total - sum(sequential.values()):>14}   {sum(physical.values())}")
     print(f"vt_share: macros left out: {', '.join(f'{count} {name}' for name, count in sorted(macros.items())) or 'none'}")
+    print("vt_share: mix " + ", ".join(f"{flavour} {100.0 * logic[flavour] / total:.2f}%" for flavour in MIX)
+          + f" of {total} logic cells")
+
+    # The mix covers the three flavours that the flow loads, and a logic cell
+    # of any other fails the check.
+    others = total - sum(logic[flavour] for flavour in MIX)
+    if others:
+        print(f"vt_share: FAIL: {others} logic cells are of none of {', '.join(MIX)}, so the mix leaves them out")
+        return 1
 
     share = 100.0 * logic["SLVT"] / total
     if share > arguments.limit:

@@ -100,3 +100,45 @@ reason = "address, write data and direction held by the ring node while its requ
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# Release 1.1 power recovery: the slack it may spend, and the cells it must save.
+# Standard-cell and idle power, skew and the VT mix are held by the own checks.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_mbist_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_mbist_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_mbist_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "placed_cells"
+max = 62505

@@ -26,6 +26,8 @@ args = parser.parse_args()
 os.chdir(PROJECT)
 OUT = args.out
 PNR = "build/pnr"
+# the chain order of the final netlist, which the clock-tree stage rewrites
+FINAL_CHAINS = f"{PNR}/scan_chains_cts.tsv"
 SIGNOFF = "build/signoff/sweetpea"
 
 
@@ -93,12 +95,22 @@ def bump_map(grid, out):
                     "--sources", f"{out}/bumps.toml", "--picture", f"{out}/bump_map.png")]
 
 
+def recover_case(name, factor, message, pattern):
+    spef = folder(name, "5_3_eco.spef")
+    return Case(name, "leakage recovery", message,
+                [copy(f"{PNR}/5_3_eco.odb", folder(name, "5_3_eco.odb")),
+                 command("python3", "tests/cases/make_vt_scaled_wires.py", f"{PNR}/5_3_eco.spef", spef, factor)],
+                [router("flow/recover.tcl", folder(name, "5_4_recover.log"), RESULTS_DIR=os.path.abspath(folder(name)))],
+                [pattern], produces=[spef])
+
+
 # Cases
 bad = {
     "bumps_bare_pad": folder("bumps_bare_pad", "2_pdn_bare_a1.def"),
     "chains_synchronizer": folder("chains_synchronizer", "scan_chains_synchronizer.tsv"),
     "final_loose_supply": folder("final_loose_supply", "5_3_eco.odb"),
     "floorplan_grown": folder("floorplan_grown", "1_floorplan_grown.def"),
+    "floorplan_gate_far": folder("floorplan_gate_far", "4_placed_gate_far.def"),
     "floorplan_r90": folder("floorplan_r90", "4_placed_r90.def"),
     "floorplan_wide": folder("floorplan_wide", "4_placed_wide.def"),
     "reset_mbist_done": folder("reset_mbist_done", "cases-reset_mbist_done"),
@@ -108,6 +120,8 @@ bad = {
     "skew_late_leaf": folder("skew_late_leaf", "late_leaf.odb"),
     "vt_slvt_heavy": folder("vt_slvt_heavy", "slvt_heavy.v"),
     "power_breakdown_missing_macro": folder("power_breakdown_missing_macro", "instances.tsv"),
+    "vt_sram_flavour": folder("vt_sram_flavour", "sram_flavour.v"),
+    "macro_table_missing": folder("macro_table_missing", "6_final_nine_macros.def"),
 }
 
 CASES = [
@@ -135,11 +149,17 @@ CASES = [
          [r"final: \d+ supply pins are on no net"],
          produces=["build/pnr-bad/5_3_eco.odb", bad["final_loose_supply"]]),
 
-    Case("floorplan_grown", "floorplan and chains", "starting utilization is not 53%",
+    Case("floorplan_grown", "floorplan and chains", "starting utilization above the freeze figure",
          [command("sh", "tests/cases/make_floorplan_grown.sh", f"{PNR}/1_floorplan.def", bad["floorplan_grown"])],
          [floorplan("--floorplan", bad["floorplan_grown"])],
-         [r"FAIL: starting utilization [\d.]+% is not 53% within 1 point"],
+         [r"FAIL: starting utilization [\d.]+% is above the freeze figure 53\.02%"],
          produces=[bad["floorplan_grown"]]),
+
+    Case("floorplan_gate_far", "floorplan and chains", "inferred clock gate far from its flops",
+         [command("sh", "tests/cases/make_floorplan_gate_far.sh", f"{PNR}/4_placed.def", bad["floorplan_gate_far"])],
+         [floorplan("--placed", bad["floorplan_gate_far"])],
+         [r"FAIL: 1 inferred clock gates lie more than 15 um from the mean place of their flops"],
+         produces=[bad["floorplan_gate_far"]]),
 
     Case("floorplan_r90", "floorplan and chains", "macro is in E, not R0, MY, MX, R180",
          [command("sh", "tests/cases/make_floorplan_r90.sh", f"{PNR}/4_placed.def", bad["floorplan_r90"])],
@@ -170,20 +190,21 @@ CASES = [
 
     Case("scan_free_gate_shut", "scan capture", "u_gate_free gated off",
          [command("sh", "tests/cases/make_scan_free_gate_shut.sh", f"{PNR}/6_final.v", bad["scan_free_gate_shut"])],
-         [make("scan-capture", NETLIST=bad["scan_free_gate_shut"],
+         [make("scan-capture", NETLIST=bad["scan_free_gate_shut"], CHAINS=FINAL_CHAINS,
                SCAN_CAPTURE_DIR=folder("scan_free_gate_shut", "capture"))],
          [r"(?m)^FAIL  u_gate_free: .*gated off"],
          produces=[bad["scan_free_gate_shut"]]),
 
     Case("scan_si_swap", "scan shift", "chain 2 FAIL",
-         [command("python3", "tests/cases/make_scan_si_swap.py", f"{PNR}/6_final.v", f"{PNR}/scan_chains.tsv",
+         [command("python3", "tests/cases/make_scan_si_swap.py", f"{PNR}/6_final.v", FINAL_CHAINS,
                   bad["scan_si_swap"])],
-         [make("scan-sim", NETLIST=bad["scan_si_swap"], SCAN_SIM_DIR=folder("scan_si_swap", "shift"))],
+         [make("scan-sim", NETLIST=bad["scan_si_swap"], CHAINS=FINAL_CHAINS,
+               SCAN_SIM_DIR=folder("scan_si_swap", "shift"))],
          [r"(?m)^chain 2 .*FAIL"],
          produces=[bad["scan_si_swap"]]),
 
     Case("scan_table_moved_row", "scan shift", "chains 0 and 1 FAIL",
-         [command("sh", "tests/cases/make_scan_table_moved_row.sh", f"{PNR}/scan_chains.tsv",
+         [command("sh", "tests/cases/make_scan_table_moved_row.sh", FINAL_CHAINS,
                   bad["scan_table_moved_row"])],
          [make("scan-sim", NETLIST=f"{PNR}/6_final.v", CHAINS=bad["scan_table_moved_row"],
                SCAN_SIM_DIR=folder("scan_table_moved_row", "shift"))],
@@ -206,6 +227,25 @@ CASES = [
          [r"vt_share: FAIL: SLVT is [\d.]+% of \d+ cells, over 28%"],
          produces=[bad["vt_slvt_heavy"]]),
 
+    Case("vt_sram_flavour", "VT mix", "cells of no known flavour",
+         [command("sh", "tests/cases/make_vt_sram_flavour.sh", f"{PNR}/6_final.v", bad["vt_sram_flavour"])],
+         [command("python3", "scripts/vt_share.py", bad["vt_sram_flavour"])],
+         [r"vt_share: FAIL: \d+ logic cells are of none of SLVT, LVT, RVT"],
+         produces=[bad["vt_sram_flavour"]]),
+
+    # The recovery stage on the ECO's database with its wires made lighter or
+    # heavier than they are, in a results folder of the case's own.
+    recover_case("recover_light_wires", "0.9", "targets missed on the stage's own extraction",
+                 r"recover: \d+ paths miss their targets, such as \S+ at \S+ \((slow|fast)\)"),
+    recover_case("recover_heavy_wires", "1.5", "setup target missed before any swap",
+                 r"recover: the ECO's layout misses the setup target before any swap"),
+
+    Case("macro_table_missing", "macro table", "nine macros",
+         [command("sh", "tests/cases/make_macro_table_missing.sh", f"{PNR}/6_final.def", bad["macro_table_missing"])],
+         [make("macro-table", MACRO_DEF=bad["macro_table_missing"])],
+         [r"holds 9 macros of fakeram_256x64, not 10"],
+         produces=[bad["macro_table_missing"]]),
+
     Case("power_breakdown_missing_macro", "power breakdown", "macros do not add up",
          [command("sh", "tests/cases/make_power_breakdown_missing_macro.sh", f"{SIGNOFF}/power/instances.tsv",
                   bad["power_breakdown_missing_macro"])],
@@ -213,12 +253,17 @@ CASES = [
          [r"power breakdown: macros against the library power and the added power: .* differ by more than 0\.5%"],
          produces=[bad["power_breakdown_missing_macro"]]),
 
-    Case("handoff_missing", "hand-off package", "four inputs refused",
+    Case("handoff_missing", "hand-off package", "nine inputs refused",
          [],
          [command("sh", "tests/cases/make_handoff_missing.sh", folder("handoff_missing", "trial"), THREADS=args.threads)],
          [r"handoff: FAIL: .*sweetpea_ff\.lib is empty", r"handoff: FAIL: .*ir/VSS\.log is missing",
           r"handoff: FAIL: .*6_final\.def differs from the 6_final\.def that the sign-off in",
-          r"handoff: FAIL: .*older than .*sweetpea\.lef"],
+          r"handoff: FAIL: .*older than .*sweetpea\.lef",
+          r"handoff: FAIL: .*sweetpea\.v is not the sweetpea\.v .*views_SS\.log",
+          r"handoff: FAIL: .*sweetpea\.v differs from the judged layout",
+          r"handoff: FAIL: .*sweetpea_ff\.spef: 1 nets connect other pins than in the judged DEF",
+          r"handoff: FAIL: .*idle_power\.json was made from a netlist other than the 6_final\.v",
+          r"handoff: FAIL: .*breakdown\.txt was made from another report\.json"],
          self_driving=True),
 
     Case("latency_register", "bench latency", "figures over goal; three runs refused",
@@ -239,9 +284,10 @@ GOOD = [
     ("reset, RTL", [command("mkdir", "-p", folder("good", "cases-rtl")),
                     command("sh", "-c", f"cp rtl/*.v {folder('good', 'cases-rtl')}"),
                     make("reset-sim", RESET_RTL_DIR=folder("good", "cases-rtl"))], r"2 passed, 0 failed"),
-    ("scan shift", [make("scan-sim", NETLIST=f"{PNR}/6_final.v", SCAN_SIM_DIR=folder("good", "scan-sim"))],
+    ("scan shift", [make("scan-sim", NETLIST=f"{PNR}/6_final.v", CHAINS=FINAL_CHAINS,
+                         SCAN_SIM_DIR=folder("good", "scan-sim"))],
      r"8 passed, 0 failed"),
-    ("scan capture", [make("scan-capture", NETLIST=f"{PNR}/6_final.v",
+    ("scan capture", [make("scan-capture", NETLIST=f"{PNR}/6_final.v", CHAINS=FINAL_CHAINS,
                            SCAN_CAPTURE_DIR=folder("good", "scan-capture"))], r"scan-capture: pass"),
     ("clock skew, 5_3_eco, no SPEF",
      clock_skew(os.path.abspath(f"{PNR}/5_3_eco.odb"), "", os.path.abspath(folder("good", "skew-eco"))),
