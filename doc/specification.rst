@@ -716,53 +716,67 @@ edge, on either side of a 10 um channel at the core's centre line
 (x = 99.927). Every macro is snapped to the site grid, so the channels come
 out between 9.956 and 10.010 um.
 
+``make macro-table`` printed the table below from the routed layout of
+release 1.0, and it is printed afresh for each release.
+
 .. list-table::
    :header-rows: 1
 
-   * - macro
+   * - instance
+     - master
+     - x (um)
+     - y (um)
      - orientation
-     - x
-     - y
-   * - line bank 0
+   * - ``u_line_banks.g_bank[0].u_bank.u_macro``
+     - fakeram_256x64
+     - 4.914 to 21.634
+     - 106.224 to 148.224
      - MY
-     - 4.860 to 21.580
-     - 105.936 to 147.936
-   * - line bank 1
+   * - ``u_line_banks.g_bank[1].u_bank.u_macro``
+     - fakeram_256x64
+     - 31.644 to 48.364
+     - 106.224 to 148.224
      - R0
-     - 31.590 to 48.310
-     - 105.936 to 147.936
-   * - line bank 2
+   * - ``u_line_banks.g_bank[2].u_bank.u_macro``
+     - fakeram_256x64
+     - 54.000 to 70.720
+     - 106.224 to 148.224
      - MY
-     - 53.730 to 70.450
-     - 105.936 to 147.936
-   * - line bank 3
+   * - ``u_line_banks.g_bank[3].u_bank.u_macro``
+     - fakeram_256x64
+     - 80.676 to 97.396
+     - 106.224 to 148.224
      - R0
-     - 80.460 to 97.180
-     - 105.936 to 147.936
-   * - line bank 4
+   * - ``u_line_banks.g_bank[4].u_bank.u_macro``
+     - fakeram_256x64
+     - 103.032 to 119.752
+     - 106.224 to 148.224
      - MY
-     - 102.600 to 119.320
-     - 105.936 to 147.936
-   * - line bank 5
+   * - ``u_line_banks.g_bank[5].u_bank.u_macro``
+     - fakeram_256x64
+     - 129.762 to 146.482
+     - 106.224 to 148.224
      - R0
-     - 129.330 to 146.050
-     - 105.936 to 147.936
-   * - line bank 6
+   * - ``u_line_banks.g_bank[6].u_bank.u_macro``
+     - fakeram_256x64
+     - 152.064 to 168.784
+     - 106.224 to 148.224
      - MY
-     - 151.524 to 168.244
-     - 105.936 to 147.936
-   * - line bank 7
+   * - ``u_line_banks.g_bank[7].u_bank.u_macro``
+     - fakeram_256x64
+     - 178.794 to 195.514
+     - 106.224 to 148.224
      - R0
-     - 178.200 to 194.920
-     - 105.936 to 147.936
-   * - result bank 0
-     - MY
-     - 78.192 to 94.912
+   * - ``u_result.g_bank[0].u_bank.u_macro``
+     - fakeram_256x64
+     - 78.516 to 95.236
      - 2.160 to 44.160
-   * - result bank 1
-     - R0
-     - 104.922 to 121.642
+     - MY
+   * - ``u_result.g_bank[1].u_bank.u_macro``
+     - fakeram_256x64
+     - 105.246 to 121.966
      - 2.160 to 44.160
+     - R0
 
 Every macro has a 2 um halo. The channels, the gaps between pairs and the
 strips at both ends of the band are blocked for cells from 2 um below the

@@ -53,6 +53,10 @@ read_sdc [file join $project_dir constraints sweetpea_func.sdc]
 set_propagated_clock [all_clocks]
 
 puts "clock_skew: corner $corner, database $db_file, parasitics $parasitics"
+puts "clock_skew: database sha256 [lindex [exec sha256sum $db_file] 0]"
+if {$spef_file ne ""} {
+    puts "clock_skew: parasitics sha256 [lindex [exec sha256sum $spef_file] 0]"
+}
 
 # Sinks by structure
 # Each clock is followed from its port through buffers, inverters and clock

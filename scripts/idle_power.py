@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import hashlib
 import json
 import os
 import re
@@ -40,6 +41,14 @@ def run(command, log, env=None):
         output.flush()
         result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=env, cwd=PROJECT)
     return result.returncode, time.monotonic() - started
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        while block := handle.read(1 << 22):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def log_lines(log):
@@ -266,6 +275,7 @@ def measure(args, out, results):
     else:
         database = args.database or os.path.splitext(args.netlist)[0] + ".odb"
         require_file(database, "placed database for the parasitics estimate")
+    results["inputs"] = {path: sha256(path) for path in [args.netlist, args.spef or database]}
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     model_dir = os.path.join(flow_home, "platforms", "asap7", "verilog", "stdcell")
     sram_model = "tb/fakeram_256x64.v"

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import sys
 import tomllib
@@ -137,6 +138,9 @@ lines.append(f"sign-off total over the specification's count: {total / spec_coun
 lines.append(f"standard cells, idle check over sign-off: {idle_cells / cells_mw:.4f} "
              f"(window {idle_window[0]:.1f} to {idle_window[1]:.1f} ns, parasitics {idle_parasitics})")
 lines.append(f"macros: {macros}")
+for path in [args.report, args.instances, args.idle]:
+    with open(path, "rb") as file:
+        lines.append(f"input {path} sha256 {hashlib.sha256(file.read()).hexdigest()}")
 text = "\n".join(lines) + "\n"
 with open(args.out + ".txt", "w") as file:
     file.write(text)

@@ -1,7 +1,9 @@
 #!/bin/sh
-# Hand-off inputs with a Liberty view emptied, a drop report removed, another DEF and a stale LEF; make handoff must refuse each
+# Hand-off inputs that are missing, empty, stale or made from another layout than sign-off judged; make handoff must refuse each
 # Usage, from the project root: make_handoff_missing.sh [OUT]
 out=${1:-build/handoff-trial/missing}
+idle=${HANDOFF_IDLE:-build/idle}
+power=${HANDOFF_POWER:-build/power}
 status=0
 rm -rf "$out"
 mkdir -p "$out"
@@ -52,5 +54,60 @@ rm "$out/stale_lef/views/sweetpea.lef"
 cp build/views/sweetpea.lef "$out/stale_lef/views/sweetpea.lef"
 touch -r build/pnr/5_3_eco.odb "$out/stale_lef/views/sweetpea.lef"
 refused stale_lef "older than .*sweetpea.lef" HANDOFF_VIEWS="$out/stale_lef/views"
+
+# A file swapped for one made from other content, dated after the layout so
+# that only its content gives it away
+swap() {
+    rm "$1"
+    cp "$2" "$1"
+    touch "$1"
+}
+
+# the clock-tree stage's netlist in place of the logical view
+linked build/views other_netlist/views
+swap "$out/other_netlist/views/sweetpea.v" build/pnr/5_cts.v
+refused other_netlist "sweetpea.v is not the sweetpea.v .*views_SS.log" HANDOFF_VIEWS="$out/other_netlist/views"
+
+# the same netlist with a views log that vouches for it, as if the views had
+# been written from the clock-tree database
+linked build/views other_views_run/views
+swap "$out/other_views_run/views/sweetpea.v" build/pnr/5_cts.v
+hash=$(sha256sum build/pnr/5_cts.v | cut -d' ' -f1)
+bytes=$(wc -c < build/pnr/5_cts.v)
+rm "$out/other_views_run/views/views_SS.log"
+sed -e "s|^\(wrote build/views/sweetpea.v sha256=\)[0-9a-f]*|\1$hash|" \
+    -e "s|^views: sweetpea.v  *[0-9]* bytes|views: sweetpea.v $bytes bytes|" \
+    build/views/views_SS.log > "$out/other_views_run/views/views_SS.log"
+refused other_views_run "sweetpea.v differs from the judged layout" HANDOFF_VIEWS="$out/other_views_run/views"
+
+# fast parasitics with one pin of one net moved, as from another routing
+linked build/views other_spef/views
+rm "$out/other_spef/views/sweetpea_ff.spef"
+awk '!done && /^\*I \*[0-9]+:A I / { sub(/:A I /, ":B I "); done = 1 } { print }' build/views/sweetpea_ff.spef \
+    > "$out/other_spef/views/sweetpea_ff.spef"
+refused other_spef "sweetpea_ff.spef: 1 nets connect other pins than in the judged DEF" \
+    HANDOFF_VIEWS="$out/other_spef/views"
+
+# an idle check run on the clock-tree stage's netlist
+linked "$idle" other_idle/idle
+rm "$out/other_idle/idle/idle_power.json"
+python3 - "$idle/idle_power.json" "$out/other_idle/idle/idle_power.json" build/pnr/5_cts.v <<'PYTHON' || exit 1
+import hashlib, json, sys
+record = json.load(open(sys.argv[1]))
+spef = [path for path in record["inputs"] if path != record["netlist"]]
+record["netlist"] = sys.argv[3]
+record["inputs"] = {sys.argv[3]: hashlib.sha256(open(sys.argv[3], "rb").read()).hexdigest(),
+                    spef[0]: record["inputs"][spef[0]]}
+json.dump(record, open(sys.argv[2], "w"), indent=2)
+PYTHON
+refused other_idle "idle_power.json was made from a netlist other than the 6_final.v" HANDOFF_IDLE="$out/other_idle/idle"
+
+# a power breakdown made from another sign-off report
+linked "$power" other_breakdown/power
+rm "$out/other_breakdown/power/breakdown.txt"
+other=$(sed 's/"verdict": "PASS"/"verdict": "FAIL"/' build/signoff/sweetpea/report.json | sha256sum | cut -d' ' -f1)
+sed "s|^\(input .*report.json sha256 \)[0-9a-f]*|\1$other|" "$power/breakdown.txt" \
+    > "$out/other_breakdown/power/breakdown.txt"
+refused other_breakdown "breakdown.txt was made from another report.json" HANDOFF_POWER="$out/other_breakdown/power"
 
 exit $status
