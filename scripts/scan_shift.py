@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Shift a random pattern through every scan chain of a stitched netlist and check it, or
-with --capture check that one capture edge in test mode reaches the flops of every clock gate."""
+with --capture check that one capture edge in test mode reaches the flops of every clock
+gate, over random patterns and patterns whose loads are chosen to open each gate."""
 
 import argparse
 import os
@@ -11,6 +12,8 @@ import subprocess
 import sys
 import time
 
+import capture_loads
+
 CLOCKS = {chain: "clk" for chain in range(7)}
 CLOCKS[7] = "ring_clk"
 OVERLAP = 64
@@ -19,12 +22,27 @@ OVERLAP = 64
 # change is half the 11% measured on the placed and routed netlists, and only
 # catches a capture that did not happen. A flop that takes a D independent of
 # its loaded value changes half the time and a holding flop never does, so a
-# share above half means the load or unload polarity is wrong.
+# share above half means the load or unload polarity is wrong. Both bounds
+# are taken over the random patterns only, where the 11% was measured.
 CAPTURE_SHARE = 0.05
 CAPTURE_CEILING = 0.5
-# The functional gates open on their own pending work, which a random load
-# sets in some patterns only. These two must capture in every pattern.
+# The functional gates open on their own pending work or on an input beat,
+# which a random load and random inputs set in some patterns only. The gates
+# that synthesis infers below them open on narrower conditions that random
+# loads seldom meet, so chosen patterns follow the random ones, each loaded to
+# open a group of gates. These two must capture in every pattern.
 ALWAYS_OPEN = ("u_gate_free", "ring_clk (no gate)")
+
+# Capture inputs
+# A tester drives every input of the block. Clocks, resets, test and scan
+# controls and the self-test enable keep their fixed values, and the rest take
+# a new random value at each capture, packed in this order, first field on the left.
+HELD_INPUTS = {"clk": 1, "ring_clk": 1, "rst_n": 1, "ring_rst_n": 1, "test_mode": 1, "scan_en": 1,
+               "scan_in": 8, "mbist_en": 1}
+RANDOM_INPUTS = {"ring_node_id": 8, "ring_in_valid": 1, "ring_in_data": 8, "result_ready": 1,
+                 "tile_coef": 1, "tile_last": 1, "tile_valid": 1, "tile_data": 128}
+# Values the bench holds in capture. The solver takes the clocks and scan_in as unknown.
+CAPTURE_HELD = {"rst_n": 1, "ring_rst_n": 1, "test_mode": 1, "scan_en": 0, "mbist_en": 0}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--simulator", required=True,
@@ -38,7 +56,12 @@ parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=1800, help="seconds")
 parser.add_argument("--capture", action="store_true",
                     help="load, capture with scan_en low and unload, in place of the shift check")
-parser.add_argument("--patterns", type=int, default=32, help="capture patterns with --capture")
+parser.add_argument("--patterns", type=int, default=32, help="random capture patterns with --capture")
+parser.add_argument("--solver", default="yosys", help="command of the SAT solver for the chosen loads")
+parser.add_argument("--liberty", help="folder of the kit's Liberty files, for the cell functions "
+                    "(default $FLOW_HOME/platforms/asap7/lib/NLDM)")
+parser.add_argument("--threads", type=int, default=4, help="solver runs at once")
+parser.add_argument("--solver-timeout", type=int, default=60, help="seconds for one gate")
 args = parser.parse_args()
 check = "scan-capture" if args.capture else "scan-sim"
 
@@ -46,6 +69,11 @@ check = "scan-capture" if args.capture else "scan-sim"
 def fail(message):
     sys.exit(f"{check}: {message}")
 
+
+if args.capture and not args.liberty:
+    if not os.environ.get("FLOW_HOME"):
+        fail("FLOW_HOME is not set, so the kit's Liberty files are not found; give --liberty")
+    args.liberty = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM")
 
 for path in [args.netlist, args.chains, args.bench] + args.models.split():
     if not os.path.isfile(path):
@@ -93,6 +121,20 @@ unchained = sorted(scan_flops - seen)
 if unchained:
     fail(f"{len(unchained)} scan flops of the netlist are in no chain, first {unchained[0]}")
 
+# Every input of the netlist must be either held or random in capture, with
+# the width that the bench drives.
+if args.capture:
+    top = re.search(r"^module\s+sweetpea\b(.*?)^endmodule", netlist, re.M | re.S)
+    if not top:
+        fail(f"{args.netlist}: no module sweetpea")
+    ports = {name: int(high) + 1 if high else 1 for high, name in
+             re.findall(r"^\s*input\s+(?:\[(\d+):0\]\s*)?(\w+)\s*;", top.group(1), re.M)}
+    bench_inputs = HELD_INPUTS | RANDOM_INPUTS
+    for name in sorted(set(ports) | set(bench_inputs)):
+        if ports.get(name) != bench_inputs.get(name):
+            fail(f"input {name} is {ports.get(name, 'absent')} bits wide in the netlist and "
+                 f"{bench_inputs.get(name, 'absent')} in the bench")
+
 os.makedirs(args.out, exist_ok=True)
 netlist = re.sub(r"^(\s*\w+_ASAP7_75t_)(?:L|SL)(?=\s)", r"\1R", netlist, flags=re.M)
 netlist_copy = os.path.join(args.out, "netlist.v")
@@ -128,6 +170,24 @@ def clock_sources(text):
     return sources
 
 
+# Chosen loads
+# A gate that no load can open is reported with the results, so that the run
+# still shows what every other gate did.
+if args.capture:
+    sources = clock_sources(netlist)
+    start = time.monotonic()
+    try:
+        cubes, chosen, members, changing = capture_loads.solve(
+            netlist, seen, CAPTURE_HELD, RANDOM_INPUTS, args.liberty, args.solver, os.path.join(args.out, "loads"),
+            args.threads, args.solver_timeout)
+    except capture_loads.LoadError as error:
+        fail(f"chosen loads: {error}")
+    solve_seconds = time.monotonic() - start
+    cubes = {name.removesuffix(".u_icg"): cube for name, cube in cubes.items()}
+    changing = {name.removesuffix(".u_icg") for name in changing}
+    members = [[name.removesuffix(".u_icg") for name in names] for names in members]
+    patterns = args.patterns + len(chosen)
+
 # Patterns
 # Every chain gets a random stream twice as long as the longest chain and a
 # margin, so that a chain up to that length shows its delay with at least
@@ -135,13 +195,51 @@ def clock_sources(text):
 # longest chain and captures on the next, and each unload is the next load.
 longest = max(lengths.values())
 if args.capture:
-    sources = clock_sources(netlist)
     capture = longest
-    cycles = (args.patterns + 1) * (capture + 1) + capture
+    cycles = (patterns + 1) * (capture + 1) + capture
 else:
     cycles = 2 * (longest + max(OVERLAP, longest // 4))
+with open(args.bench) as file:
+    bench = file.read()
+depth = re.search(r"localparam int DEPTH = 1 << (\d+);", bench)
+capture_depth = re.search(r"localparam int CAPTURES = (\d+);", bench)
+if not depth or not capture_depth:
+    fail(f"{args.bench}: no DEPTH or CAPTURES")
+if cycles > 1 << int(depth.group(1)):
+    fail(f"{cycles} cycles, beyond the bench's DEPTH of {1 << int(depth.group(1))}")
+if args.capture and patterns + 1 > int(capture_depth.group(1)):
+    fail(f"{patterns + 1} captures, beyond the bench's CAPTURES of {capture_depth.group(1)}")
+
+# Input values are drawn after the streams, so the loads do not depend on them.
+# Capture 0 warms up, as its load starts from unknown flops. The chosen
+# patterns come last, drawn after all of the random ones, which are then the
+# same whatever the number of chosen patterns, and set their own bits over
+# their random fill.
 generator = random.Random(args.seed)
-streams = {chain: [generator.randint(0, 1) for _ in range(cycles)] for chain in CLOCKS}
+random_cycles = (args.patterns + 1) * (capture + 1) + capture if args.capture else cycles
+streams = {chain: [generator.randint(0, 1) for _ in range(random_cycles)] for chain in CLOCKS}
+if args.capture:
+    input_values = [{name: generator.getrandbits(width) for name, width in RANDOM_INPUTS.items()}
+                    for _ in range(args.patterns + 1)]
+    for chain in CLOCKS:
+        streams[chain] += [generator.randint(0, 1) for _ in range(cycles - random_cycles)]
+    input_values += [{name: generator.getrandbits(width) for name, width in RANDOM_INPUTS.items()}
+                     for _ in range(len(chosen))]
+    place = {flop: (chain, position) for chain, flops in chains.items() for position, flop in enumerate(flops)}
+    for number, pattern in enumerate(chosen, start=args.patterns + 1):
+        edge = capture + number * (capture + 1)
+        for variable, value in pattern.items():
+            if variable[0] == "flop":
+                chain, position = place[variable[1]]
+                streams[chain][edge - 1 - position] = value ^ (position % 2)
+            else:
+                _, name, bit = variable
+                input_values[number][name] = input_values[number][name] & ~(1 << bit) | value << bit
+    inputs = os.path.join(args.out, "inputs.mem")
+    with open(inputs, "w") as file:
+        for values in input_values:
+            file.write("".join(f"{values[name]:0{width}b}" for name, width in RANDOM_INPUTS.items()) + "\n")
+
 stimulus = os.path.join(args.out, "stimulus.mem")
 with open(stimulus, "w") as file:
     for cycle in range(cycles):
@@ -160,7 +258,7 @@ command = shlex.split(args.simulator.format(files=files, top="scan_shift_tb", se
     f"+stimulus={stimulus}", f"+cycles={cycles}",
     f"+clk_response={responses['clk']}", f"+ring_response={responses['ring_clk']}"]
 if args.capture:
-    command.append(f"+capture={capture}")
+    command += [f"+capture={capture}", f"+inputs={inputs}"]
 with open(os.path.join(args.out, "run.cmd"), "w") as file:
     file.write(shlex.join(command) + "\n")
 log = os.path.join(args.out, "run.log")
@@ -173,6 +271,19 @@ except subprocess.TimeoutExpired:
 seconds = time.monotonic() - start
 if result.returncode != 0:
     fail(f"simulator exit {result.returncode}, see {log}")
+
+# The bench prints the value of every random input by name at each capture.
+if args.capture:
+    with open(log) as file:
+        applied = re.findall(r"^scan_shift_tb: capture (\d+) inputs (.*)$", file.read(), re.M)
+    if [int(number) for number, _ in applied] != list(range(patterns + 1)):
+        fail(f"the bench reported inputs for {len(applied)} captures, expected {patterns + 1}, see {log}")
+    for (number, fields), values in zip(applied, input_values):
+        seen_values = dict(re.findall(r"(\w+)=(\S+)", fields))
+        for name, value in values.items():
+            if not re.fullmatch(r"[0-9a-f]+", seen_values.get(name, "")) or int(seen_values[name], 16) != value:
+                fail(f"capture {number}: the bench applied {name}={seen_values.get(name)}, "
+                     f"expected {value:x}, see {log}")
 
 
 def read_response(path, width):
@@ -209,43 +320,70 @@ def expected(stream, delay, invert):
 if args.capture:
     counts = {}
     unknown = {}
-    for pattern in range(args.patterns):
+    for pattern in range(patterns):
         edge = capture + (pattern + 1) * (capture + 1)
         for chain in sorted(CLOCKS):
             length = lengths[chain]
             for position, flop in enumerate(chains[chain]):
                 loaded = streams[chain][edge - 1 - position] ^ (position % 2)
                 bit = outputs[chain][edge + length - 1 - position]
-                group = counts.setdefault(sources[flop], [[0, 0] for _ in range(args.patterns)])[pattern]
+                group = counts.setdefault(sources[flop], [[0, 0] for _ in range(patterns)])[pattern]
                 group[0] += 1
                 if bit in "01":
                     group[1] += (int(bit) ^ ((length - position) % 2)) != loaded
                 else:
                     unknown.setdefault((pattern, chain), []).append(flop)
 
-    print(f"{check}: {os.path.basename(args.netlist)}, {args.patterns} patterns, "
-          f"capture every {capture + 1} edges, {seconds:.0f} s")
-    print(f"{'clock gate':<32} {'flops':>6} {'changed':>8} {'share':>7} {'open in':>8}")
+    # Changed bits and shares are over the random patterns.
+    random_count = args.patterns
+    chosen_count = len(chosen)
+    target = {name: number for number, names in enumerate(members, start=random_count + 1) for name in names}
+    print(f"{check}: {os.path.basename(args.netlist)}, {random_count} random and {chosen_count} chosen patterns, "
+          f"capture every {capture + 1} edges, {len(RANDOM_INPUTS)} inputs random, "
+          f"loads solved in {solve_seconds:.0f} s, simulated in {seconds:.0f} s")
+    print(f"{'clock gate':<32} {'flops':>6} {'changed':>8} {'share':>7} {'random':>9} {'chosen':>9}")
     problems = []
+    for gate, cube in sorted(cubes.items()):
+        if cube is None:
+            problems.append(f"{gate}: no load opens it in capture, its ENA and SE or those of a gate above it "
+                            f"stay low whatever the flops hold, so it is gated off")
+    by_random = by_chosen = 0
+    missed = []
     for gate in sorted(counts):
         flops = counts[gate][0][0]
-        changed = sum(group[1] for group in counts[gate])
-        opened = sum(1 for group in counts[gate] if group[1])
-        print(f"{gate:<32} {flops:>6} {changed:>8} {changed / flops / args.patterns:>7.1%} "
-              f"{opened:>4} of {args.patterns}")
-        if not opened:
-            problems.append(f"{gate}: none of its {flops} flops changed in any capture, so its clock was gated off")
-        elif gate in ALWAYS_OPEN and opened < args.patterns:
+        changed = sum(group[1] for group in counts[gate][:random_count])
+        opened = [bool(group[1]) for group in counts[gate]]
+        random_open = sum(opened[:random_count])
+        chosen_open = sum(opened[random_count:])
+        by_random += random_open > 0
+        by_chosen += random_open == 0 and chosen_open > 0
+        if gate in target and not opened[target[gate] - 1]:
+            missed.append(gate)
+        print(f"{gate:<32} {flops:>6} {changed:>8} {changed / flops / random_count:>7.1%} "
+              f"{random_open:>3} of {random_count:<3} {chosen_open:>2} of {chosen_count}")
+        if not any(opened):
+            note = f", though pattern {target[gate]} was loaded to open it" if gate in target else ""
+            problems.append(f"{gate}: none of its {flops} flops changed in any capture{note}, "
+                            f"so its clock was gated off")
+        elif gate in ALWAYS_OPEN and not all(opened):
             shut = [str(pattern + 1) for pattern, group in enumerate(counts[gate]) if not group[1]]
             problems.append(f"{gate}: no flop changed in capture of pattern {', '.join(shut)}, "
                             f"so this always-open clock was gated off")
-    flops = sum(group[0] for groups in counts.values() for group in groups)
-    changed = sum(group[1] for groups in counts.values() for group in groups)
+    flops = sum(group[0] for groups in counts.values() for group in groups[:random_count])
+    changed = sum(group[1] for groups in counts.values() for group in groups[:random_count])
     share = changed / flops
-    print(f"{'all':<32} {flops // args.patterns:>6} {changed:>8} {share:>7.1%}")
+    print(f"{'all':<32} {flops // random_count:>6} {changed:>8} {share:>7.1%}")
     shares = [sum(groups[pattern][1] for groups in counts.values()) /
-              sum(groups[pattern][0] for groups in counts.values()) for pattern in range(args.patterns)]
-    print(f"{'per pattern':<32} {'':>6} {'':>8} {min(shares):>7.1%} to {max(shares):.1%}")
+              sum(groups[pattern][0] for groups in counts.values()) for pattern in range(patterns)]
+    print(f"{'per random pattern':<32} {'':>6} {'':>8} {min(shares[:random_count]):>7.1%} to "
+          f"{max(shares[:random_count]):.1%}")
+    if chosen_count:
+        print(f"{'per chosen pattern':<32} {'':>6} {'':>8} {min(shares[random_count:]):>7.1%} to "
+              f"{max(shares[random_count:]):.1%}")
+    print(f"{len(counts)} clocks: {by_random} capture in random patterns, {by_chosen} more in chosen ones only")
+    print(f"{len(cubes)} clock gates: {sum(cube is not None for cube in cubes.values())} with a solved load "
+          f"({len(changing)} of them also changing a flop), packed in {chosen_count} patterns, {len(missed)} "
+          f"not capturing in the pattern loaded for them{': ' + ', '.join(missed) if missed else ''}")
     if share < CAPTURE_SHARE:
         problems.append(f"{share:.1%} of the captured bits changed, below {CAPTURE_SHARE:.0%}")
     if share > CAPTURE_CEILING:
@@ -257,7 +395,7 @@ if args.capture:
         print(f"FAIL  {problem}")
     print(f"{check}: {'fail' if problems else 'pass'} (every gate captures in some pattern, "
           f"{' and '.join(ALWAYS_OPEN)} in every one, {CAPTURE_SHARE:.0%} to {CAPTURE_CEILING:.0%} "
-          f"of all bits change)")
+          f"of the random patterns' bits change)")
     sys.exit(1 if problems else 0)
 
 # Checks

@@ -3,12 +3,22 @@
 
 module scan_shift_tb;
 
-  localparam int DEPTH = 1 << 16;
+  localparam int DEPTH = 1 << 17;
+  localparam int CAPTURES = 256;
+  localparam int INPUT_BITS = 149;
 
   logic clk = 0;
   logic ring_clk = 0;
   logic [7:0] scan_in = '0;
   logic scan_en = 1;
+  logic [127:0] tile_data = '0;
+  logic tile_valid = 0;
+  logic tile_last = 0;
+  logic tile_coef = 0;
+  logic result_ready = 0;
+  logic [7:0] ring_node_id = 8'h2A;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_valid = 0;
   wire [7:0] scan_out;
   wire tile_ready;
   wire [127:0] result_data;
@@ -19,24 +29,24 @@ module scan_shift_tb;
   wire mbist_done;
   wire mbist_fail;
 
-  // test mode with both resets held off and every functional input quiet
+  // test mode with both resets held off and the self-test idle
   sweetpea dut (
     .clk(clk),
     .rst_n(1'b1),
-    .tile_data(128'b0),
-    .tile_valid(1'b0),
-    .tile_last(1'b0),
-    .tile_coef(1'b0),
+    .tile_data(tile_data),
+    .tile_valid(tile_valid),
+    .tile_last(tile_last),
+    .tile_coef(tile_coef),
     .tile_ready(tile_ready),
     .result_data(result_data),
     .result_valid(result_valid),
     .result_last(result_last),
-    .result_ready(1'b0),
+    .result_ready(result_ready),
     .ring_clk(ring_clk),
     .ring_rst_n(1'b1),
-    .ring_node_id(8'h2A),
-    .ring_in_data(8'h00),
-    .ring_in_valid(1'b0),
+    .ring_node_id(ring_node_id),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
     .ring_out_data(ring_out_data),
     .ring_out_valid(ring_out_valid),
     .test_mode(1'b1),
@@ -50,6 +60,7 @@ module scan_shift_tb;
 
   // run options
   string stimulus_file;
+  string inputs_file;
   string clk_file;
   string ring_file;
   int cycles = 0;
@@ -59,6 +70,8 @@ module scan_shift_tb;
   real ring_phase_ns = 3.7;
 
   logic [7:0] stimulus [0:DEPTH-1];
+  logic [INPUT_BITS-1:0] inputs [0:CAPTURES-1];
+  int captures = 0;
   int clk_handle;
   int ring_handle;
   bit clk_done = 0;
@@ -83,6 +96,18 @@ module scan_shift_tb;
       $finish;
     end
     $readmemb(stimulus_file, stimulus, 0, cycles - 1);
+    if (capture > 0) begin
+      if (!$value$plusargs("inputs=%s", inputs_file)) begin
+        $error("scan_shift_tb: +capture needs +inputs");
+        $finish;
+      end
+      captures = cycles / (capture + 1);
+      if (captures > CAPTURES) begin
+        $error("scan_shift_tb: %0d captures, more than %0d", captures, CAPTURES);
+        $finish;
+      end
+      $readmemb(inputs_file, inputs, 0, captures - 1);
+    end
     clk_handle = $fopen(clk_file, "w");
     ring_handle = $fopen(ring_file, "w");
     if (clk_handle == 0 || ring_handle == 0) begin
@@ -108,6 +133,9 @@ module scan_shift_tb;
   // after both domains have recorded the line before it and rises just after
   // that edge of both clocks. The checks below refuse a clock phase for which
   // that window misses an edge or takes in a record.
+  // The stream and ring inputs take line n of +inputs as scan_en drops for
+  // capture n, while both clocks are low, and hold it until the next capture.
+  // Each value is printed by name so that the script can check the field order.
   int clk_edges = 0;
   int ring_edges = 0;
   int clk_records = 0;
@@ -118,9 +146,14 @@ module scan_shift_tb;
   endfunction
 
   initial if (capture > 0) begin
-    for (int edge_number = capture; edge_number < cycles; edge_number += capture + 1) begin
+    for (int edge_number = capture, n = 0; edge_number < cycles; edge_number += capture + 1, n++) begin
       wait (clk_records >= edge_number && ring_records >= edge_number);
       #0.1 scan_en = 0;
+      {ring_node_id, ring_in_valid, ring_in_data, result_ready, tile_coef, tile_last, tile_valid, tile_data} =
+        inputs[n];
+      $display("scan_shift_tb: capture %0d inputs", n, " tile_data=%h", tile_data, " tile_valid=%h", tile_valid,
+               " tile_last=%h", tile_last, " tile_coef=%h", tile_coef, " result_ready=%h", result_ready,
+               " ring_node_id=%h", ring_node_id, " ring_in_data=%h", ring_in_data, " ring_in_valid=%h", ring_in_valid);
       wait (clk_edges > edge_number && ring_edges > edge_number);
       #0.1 scan_en = 1;
     end

@@ -121,6 +121,8 @@ bad = {
     "vt_slvt_heavy": folder("vt_slvt_heavy", "slvt_heavy.v"),
     "power_breakdown_missing_macro": folder("power_breakdown_missing_macro", "instances.tsv"),
     "vt_sram_flavour": folder("vt_sram_flavour", "sram_flavour.v"),
+    "capture_tied_inputs": folder("capture_tied_inputs", "tied_inputs.v"),
+    "capture_shut_gate": folder("capture_shut_gate", "shut_gate.v"),
     "macro_table_missing": folder("macro_table_missing", "6_final_nine_macros.def"),
 }
 
@@ -194,6 +196,24 @@ CASES = [
                SCAN_CAPTURE_DIR=folder("scan_free_gate_shut", "capture"))],
          [r"(?m)^FAIL  u_gate_free: .*gated off"],
          produces=[bad["scan_free_gate_shut"]]),
+
+    # Nothing in the netlist gates on a stream input, so the case first puts
+    # the writer gate's enable on tile_valid, then ties the inputs as the
+    # capture bench once did.
+    Case("capture_tied_inputs", "scan capture", "writer gate shut with the stream inputs tied",
+         [command("python3", "tests/cases/make_capture_tied_inputs.py", f"{PNR}/6_final.v",
+                  bad["capture_tied_inputs"], "--gate", "u_tile_in.u_gate_writer.u_icg")],
+         [make("scan-capture", NETLIST=bad["capture_tied_inputs"], CHAINS=FINAL_CHAINS,
+               SCAN_CAPTURE_DIR=folder("capture_tied_inputs", "capture"))],
+         [r"(?m)^FAIL  u_tile_in\.u_gate_writer: (no load opens it|none of its \d+ flops changed)"],
+         produces=[bad["capture_tied_inputs"]]),
+
+    Case("capture_shut_gate", "scan capture", "inferred gate with its enable tied low",
+         [command("python3", "tests/cases/make_capture_shut_gate.py", f"{PNR}/4_placed.v", bad["capture_shut_gate"])],
+         [make("scan-capture", NETLIST=bad["capture_shut_gate"],
+               SCAN_CAPTURE_DIR=folder("capture_shut_gate", "capture"))],
+         [r"(?m)^FAIL  clockgate\$_97: no load opens it in capture"],
+         produces=[bad["capture_shut_gate"]]),
 
     Case("scan_si_swap", "scan shift", "chain 2 FAIL",
          [command("python3", "tests/cases/make_scan_si_swap.py", f"{PNR}/6_final.v", FINAL_CHAINS,
