@@ -239,6 +239,8 @@ def main():
     parser.add_argument("--peak", default="peak_start_ns:peak_end_ns", help="FIGUREs that bound the peak window")
     parser.add_argument("--idle", default="idle_start_ns:idle_end_ns", help="FIGUREs that bound the idle window")
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    # Release 1.1 takes 20% off release 1.0's 2.53 mW of idle standard-cell power.
+    parser.add_argument("--idle-target-mw", type=float, default=2.02)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--skip-simulation", action="store_true", help="reuse the activity files in --out")
     parser.add_argument("--seed", type=int, default=1, help="the simulator's seed; the stimulus follows the plusargs")
@@ -405,9 +407,13 @@ def measure(args, out, results):
     ratio = 100.0 * results["idle"]["total"] / results["peak"]["total"]
     results["ratio_pct"] = round(ratio, 2)
     results["limit_pct"] = args.limit_pct
+    results["idle_target_mw"] = args.idle_target_mw
     verdict = "pass" if ratio <= args.limit_pct else "FAIL"
     print(f"idle / peak standard-cell power: {ratio:.1f}% (limit {args.limit_pct:.0f}%): {verdict}")
-    return 0 if ratio <= args.limit_pct else 1
+    idle_mw = results["idle"]["total"]
+    idle_verdict = "pass" if idle_mw <= args.idle_target_mw else "FAIL"
+    print(f"idle standard-cell power: {idle_mw:.3f} mW (at most {args.idle_target_mw:.2f} mW): {idle_verdict}")
+    return 0 if verdict == "pass" and idle_verdict == "pass" else 1
 
 
 if __name__ == "__main__":

@@ -14,6 +14,9 @@ parser.add_argument("--instances", required=True, help="sign-off's power/instanc
 parser.add_argument("--limits", required=True, help="the limits file with [power] macro_mw")
 parser.add_argument("--idle", required=True, help="the idle check's idle_power.json")
 parser.add_argument("--out", required=True, help="output name without extension (.txt and .csv)")
+# Release 1.1 takes 10% off release 1.0's 26.74 mW of standard cells at the peak window.
+parser.add_argument("--cells-target-mw", type=float, default=24.07,
+                    help="most standard-cell power at the peak window")
 args = parser.parse_args()
 
 
@@ -141,7 +144,12 @@ lines.append(f"macros: {macros}")
 for path in [args.report, args.instances, args.idle]:
     with open(path, "rb") as file:
         lines.append(f"input {path} sha256 {hashlib.sha256(file.read()).hexdigest()}")
+verdict = "pass" if cells_mw <= args.cells_target_mw else "FAIL"
+lines.append(f"standard cells against the target: {cells_mw:.3f} mW "
+             f"(at most {args.cells_target_mw:.2f} mW): {verdict}")
 text = "\n".join(lines) + "\n"
 with open(args.out + ".txt", "w") as file:
     file.write(text)
 print(text, end="")
+if verdict != "pass":
+    sys.exit(1)

@@ -83,8 +83,8 @@ def clock_skew(database, spef, out):
     return steps
 
 
-def power_breakdown(instances, out):
-    return command("python3", "scripts/power_breakdown.py", "--report", f"{SIGNOFF}/report.json",
+def power_breakdown(instances, out, report=f"{SIGNOFF}/report.json"):
+    return command("python3", "scripts/power_breakdown.py", "--report", report,
                    "--instances", instances, "--limits", "signoff/sweetpea.limits.toml",
                    "--idle", "build/idle/idle_power.json", "--out", out)
 
@@ -175,11 +175,13 @@ CASES = [
          [r"FAIL: die [\d.]+ x [\d.]+ um is [\d.]+, not 4:3 within 1%"],
          produces=[bad["floorplan_wide"]]),
 
-    Case("idle_power_swapped", "idle power", "ratio FAIL; activity file missing",
+    Case("idle_power_swapped", "idle power", "ratio and idle power FAIL; activity file missing",
          [],
          [command("sh", "tests/cases/make_idle_power_swapped.sh", f"{PNR}/6_final.v", folder("idle_power_swapped"),
                   THREADS=args.threads)],
-         [r"(?m)^idle / peak standard-cell power: .*: FAIL", r"(?m)^idle power: FAIL: activity file missing"],
+         [r"(?m)^idle / peak standard-cell power: .*: FAIL",
+          r"(?m)^idle standard-cell power: [\d.]+ mW \(at most 2\.02 mW\): FAIL",
+          r"(?m)^idle power: FAIL: activity file missing"],
          self_driving=True),
 
     # reset-sim names its folder after the copy's, under build/sim-reset
@@ -272,6 +274,15 @@ CASES = [
          [power_breakdown(bad["power_breakdown_missing_macro"], folder("power_breakdown_missing_macro", "breakdown"))],
          [r"power breakdown: macros against the library power and the added power: .* differ by more than 0\.5%"],
          produces=[bad["power_breakdown_missing_macro"]]),
+
+    Case("power_over_target", "power breakdown", "standard cells over the target",
+         [command("python3", "tests/cases/make_power_over_target.py", f"{SIGNOFF}/report.json",
+                  f"{SIGNOFF}/power/instances.tsv", folder("power_over_target", "inputs"))],
+         [power_breakdown(folder("power_over_target", "inputs", "instances.tsv"),
+                          folder("power_over_target", "breakdown"),
+                          report=folder("power_over_target", "inputs", "report.json"))],
+         [r"standard cells against the target: [\d.]+ mW \(at most 24\.07 mW\): FAIL"],
+         produces=[folder("power_over_target", "inputs", "report.json")]),
 
     Case("handoff_missing", "hand-off package", "nine inputs refused",
          [],

@@ -14,7 +14,7 @@ if $make_idle IDLE_OUT="$out/swapped" \
         IDLE_ARGS="--peak idle_start_ns:idle_end_ns --idle peak_start_ns:peak_end_ns" > "$out/swapped.log" 2>&1; then
     echo "swapped windows: the check passed, see $out/swapped.log"
     status=1
-elif grep "^idle / peak standard-cell power: .*: FAIL" "$out/swapped.log"; then
+elif grep -E "^idle( / peak)? standard-cell power: .*: FAIL" "$out/swapped.log"; then
     :
 else
     echo "swapped windows: the check failed before the ratio, see $out/swapped.log"
