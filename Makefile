@@ -138,6 +138,13 @@ doc/placed.png: $(call sums,$(PNR_DIR)/placed.png)
 doc/routed.png: $(call sums,$(PNR_DIR)/routed.png)
 	convert $(PNR_DIR)/routed.png -resize 800x -colors 64 $@
 
+# both copies made afresh, since a committed copy is newer than a new
+# checksum file and would otherwise stand
+.PHONY: pictures
+pictures: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
+	convert $(PNR_DIR)/placed.png -resize 800x -colors 64 doc/placed.png
+	convert $(PNR_DIR)/routed.png -resize 800x -colors 64 doc/routed.png
+
 # floorplan and scan targets held against the placed layout and the settings
 check-floorplan: $(PNR_DIR)/4_placed.odb
 	python3 scripts/check_floorplan.py

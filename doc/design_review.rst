@@ -6,10 +6,11 @@ it and had only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show (rows P1 to P10).
 A second review was made once the specification and the interface
 description were written. Its cases, too, came from reading the plan and the
-requirements (rows S1 to S6). Every fix below is now part of the
-specification or the interface description. The last column names the run
-that must show the fault gone. The bench runs are ``test=NAME`` runs of the
-top-level testbench.
+requirements (rows S1 to S6). The plan's section on release 1.1, the
+power recovery, was reviewed in the same way (rows P11 to P15). Every fix
+below is now part of the specification or the interface description. The
+last column names the run that must show the fault gone. The bench runs are
+``test=NAME`` runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +204,55 @@ top-level testbench.
      - A one-row tile starts only when both result banks are empty and
        their last beat is in the output skid.
      - ``test=stalls``
+   * - P11
+     - A clock-tree stage that moves every ICG cell to the root cluster
+       would hang a lane register near (15, 100) um on a gate about 110 um
+       away, with about 23 fF on the gated net (88 ps of transition at TT
+       against sign-off's 60 ps) and about 50 ps more on the enable at SS.
+     - high
+     - Only the fifteen root gates, the cells ``*.u_icg`` of the clock-gate
+       wrapper, go to the cluster. Detailed placement puts each inferred
+       gate at the mean place of its flops.
+     - the floorplan check (each inferred gate within 15 um of its flops'
+       mean place, refused once by ``floorplan_gate_far``), sign-off's
+       electrical and clock checks and the placed timing, run release-1.1
+   * - P12
+     - A minimum of eight bits admits enables such as ``word_count[8:0]``
+       and the self-test address, whose gates drive ten flops or fewer and
+       may get no tree, which sign-off's clock check refuses.
+     - high
+     - A minimum of 16 bits, and the clock-tree stage buffers a gated net
+       left without a tree and fails on any still without one.
+     - sign-off's clock check, run release-1.1
+   * - P13
+     - Delay cells added at stitching cannot see clock leaves. The worst
+       fast-corner link joins two bits of one register that share a gate at
+       stitching but sit on leaves 24 ps apart after the tree. Repair with
+       0 ps (tree) and 3 ps (ECO) of margin leaves it near +3 ps, under the
+       5 ps target.
+     - medium
+     - After the tree, links are reordered by leaf and scan inputs are
+       padded to 8 ps (the target plus the measured timer gap), at the tree
+       and again on the routed wires.
+     - sign-off's hold at FF and SS in every mode, run release-1.1
+   * - P14
+     - The capture simulation ties ``tile_valid``, ``ring_in_valid`` and
+       ``result_ready`` to 0, so a gate opened only by a push never opens
+       in 32 patterns, and the check fails or the gate goes untested.
+     - medium
+     - Capture patterns drive the stream and ring inputs with random
+       values, as a tester can.
+     - the scan capture check (refused once by ``capture_tied_inputs``),
+       run release-1.1
+   * - P15
+     - The RVT scan flop's SI hold at FF is 4.1 ps against 2.3 ps for LVT,
+       so swapping the capturing flop of the worst link takes it from
+       +6.1 to +4.3 ps.
+     - low to medium
+     - A flop is swapped only if every D and SI pin that it captures on
+       keeps the hold target plus the timer gap (8.5 ps). Hold is checked
+       again in sign-off at both corners in every mode.
+     - sign-off's hold figures beside release 1.0's, run release-1.1
 
 The reviews also checked, and found sound, the 24-bit cost (a SAD of 64
 differences needs 18 bits), the line-bank read and write rates of an 8 x 4

@@ -540,13 +540,14 @@ Clock tree and gating
 ---------------------
 
 The core clock enters at the north centre and is buffered to a root at the
-die centre. There, in one cluster, sit the clock gates (ICGx2, behind the
-project's clock-gate wrapper), and every core register hangs exactly one gate
-below the root, so that the branches can be balanced. Skew over all core
-sinks must stay within 80 ps.
+die centre. There, in one cluster, sit the fifteen root clock gates (ICGx2,
+behind the project's clock-gate wrapper), and every core register hangs one
+gate below the root, or two where synthesis gated its enable (see Register
+gating below). Skew over all core sinks must stay within 80 ps.
 
-The clock-tree stage places the fifteen gates in a block of three rows at
-the die centre and fixes them there. The tree builder then buffers the clock
+The clock-tree stage places the fifteen root gates, the cells named
+``*.u_icg`` inside the wrapper, in a block of three rows at the die centre
+and fixes them there. The tree builder then buffers the clock
 from the port to the gates and builds one tree below each gate, with a bound
 of 50 ps on skew. The SRAM clock pins are sinks of their gate's tree like the
 registers, so each bank is clocked with its own flops rather than on a
@@ -621,8 +622,55 @@ router's timer still clocked them.
 The sampling register of ``mbist_en`` is on this gate because the self-test
 group's gate opens only once that register is set.
 
-The ring domain is not gated. Its registers, about 200, run on ``ring_clk``
-directly.
+The ring domain is not gated at the root. Its registers, about 200, run on
+``ring_clk`` directly, and a few of its wide registers have inferred gates.
+
+Register gating
+~~~~~~~~~~~~~~~
+
+Below the root gates, synthesis turns each enable that loads at least 16
+register bits into kit clock gates (ICGx2_ASAP7_75t_L) in place of the
+recirculation muxes. A wide enable is shared out over several gates of about
+16 flops each. A count of enable widths on a synthesis gated from 2 bits up
+(run gating-count) found 49 enables. Two of them were 9 bits wide, and the
+rest were 16 to 396. We chose 16 as the minimum because a gate of ten flops
+or fewer may get no tree from the tree builder, which sign-off's clock check
+refuses. Registers
+whose endpoints had less than 60 ps of setup slack in release 1.0's sign-off
+keep their muxes (``constraints/ungated_registers.txt``: the row reductions,
+the adder tree's two levels and its combined sum, and the post-processing
+result), because a gate's clock pin is earlier than its flops' by the leaf
+tree's delay, which comes off the enable's path.
+
+.. list-table:: Gating in run gating-A
+   :header-rows: 1
+
+   * - item
+     - count
+   * - root gates (RTL)
+     - 15
+   * - inferred gates
+     - 203, on 40 enables of 16 to 396 bits
+   * - register bits behind an inferred gate
+     - 3,132 of 11,102
+   * - inferred gates of ten flops or fewer
+     - 0
+
+Enables whose logic reaches a port late (the result skid entries on
+``result_ready``, for example) keep their muxes, because the gate's enable
+would arrive after its clock. The rest of the registers either load every
+cycle their root gate is open (the window, the lane pipelines) or have
+narrower enables.
+
+Each inferred gate's test enable is ``scan_en``, like the root gates', so
+every flop is clocked in shift. Synthesis ties it low, and the scan stage of
+the layout moves it to ``scan_en``. Detailed placement puts each inferred
+gate at the mean place of the flops it drives, and the floorplan check holds
+it within 15 um of that place. The clock-tree stage leaves the inferred
+gates where they are and balances through both levels. A gated net that the
+tree builder leaves without a buffer gets one, and a gated net still without
+one stops the flow. Equivalence is proved with synthesis's hints, which
+prove each gate as its flops' enable.
 
 Scan
 ----
@@ -645,6 +693,19 @@ simulation takes each chain's polarity from its length. Each scan output
 passes an AND with ``scan_en``, so it stays low outside shift even where the
 last flop of its chain has no reset. At 100 MHz a full load takes about
 16 us.
+
+Once the clock tree is built, the clock-tree stage reorders each chain so
+that consecutive flops share a clock leaf. Two flops on different leaves
+can see the capture clock tens of picoseconds before the launch clock, and
+release 1.0's worst hold at the fast corner (+6.1 ps) was such a link. The
+walk keeps each chain's ends, clock and flops and takes the next flop from
+the 32 left nearest in the old order, staying on a leaf only for a flop
+within 5 um. It then gives every scan input with less than 8 ps of hold
+(the 5 ps target plus 3 ps of measured gap between the router's timer and
+sign-off's) a BUFx2 delay cell. The ECO stage rechecks the scan inputs on
+the routed wires at the same margin and pads any that fall short. The
+reordered chains are written to ``scan_chains_cts.tsv``, which the checks
+of the final netlist read.
 
 ``scan_en`` reaches the 11,094 scan flops and the clock gates through a
 buffer tree of its own, which design repair builds after stitching from the
@@ -675,19 +736,21 @@ layout settings. The fixed outline is the one solved on the netlist of run
 flow-1 at 53.00%, a die of 200.502 x 150.390 um with a core of 196.182 x
 146.070 um starting at (2.16, 2.16) ("Sizes and margins"). The frozen RTL
 (commit 548c1f2) changed the netlist slightly, and its netlist (run flow-2)
-measures 53.02% on that outline. The figures below are from the first
-placement (run place-1), in die coordinates in um, and moved by less than
-0.7 um with the final outline. Data flows from north to south.
+measures 53.02% on that outline. The gated netlist of release 1.1 fills
+the same outline to 51.74% (run release-1.1), and the floorplan check holds
+every later netlist at or below the freeze figure of 53.02%. The drawing
+gives the routed layout's places in die coordinates in um, rounded to
+0.1 um. Data flows from north to south.
 
 ::
 
                    north edge: tile slot r over bank r, clk and rst_n at x = 97
-       y = 150.1 +--------------------------------------------------------------------------------+
-       y = 147.9 | +-----+    +-----+  +-----+    +-----+  +-----+    +-----+  +-----+    +-----+ |
+       y = 150.4 +--------------------------------------------------------------------------------+
+       y = 148.2 | +-----+    +-----+  +-----+    +-----+  +-----+    +-----+  +-----+    +-----+ |
                  | | B0  |    | B1  |  | B2  |    | B3  |  | B4  |    | B5  |  | B6  |    | B7  | |
                  | | MY  | ch | R0  |  | MY  | ch | R0  |  | MY  | ch | R0  |  | MY  | ch | R0  | |
                  | |     |    |     |  |     |    |     |  |     |    |     |  |     |    |     | |
-       y = 105.9 | +-----+    +-----+  +-----+    +-----+  +-----+    +-----+  +-----+    +-----+ |
+       y = 106.2 | +-----+    +-----+  +-----+    +-----+  +-----+    +-----+  +-----+    +-----+ |
                  |   tile writer, line-bank wrappers and self-test controller                     |
                  |                                                                                |
                  |                rows 0 to 2                 window              rows 5 and 7    |
@@ -704,20 +767,20 @@ placement (run place-1), in die coordinates in um, and moved by less than
                    south edge: result stream at x = 58 to 76, west of the result banks
                  x = 0                                   x = 100                             x = 200
 
-The eight line banks stand in a band along the north core edge, y = 105.936
-to 147.936, in bank order from west to east. They form four mirrored pairs,
+The eight line banks stand in a band along the north core edge, y = 106.224
+to 148.224, in bank order from west to east. They form four mirrored pairs,
 the even bank mirrored (MY) and the odd one in R0, so that each pair's pins
 face a shared channel. Each pair is centred in its own quarter of the core
 width with a 10 um channel, which leaves about 5.4 um between pairs and
-2.7 um at both ends of the band. The band sits 0.024 um below the core edge,
-at a multiple of the M4 pitch (0.048 um), so that the macros' pin rows lie on
-M4 tracks. The two result banks form a mirrored pair against the south core
+2.7 um at both ends of the band. The band's top sits 0.006 um below the
+core edge (y = 148.230), at a multiple of the M4 pitch (0.048 um), so that
+the macros' pin rows lie on M4 tracks. The two result banks form a mirrored pair against the south core
 edge, on either side of a 10 um channel at the core's centre line
-(x = 99.927). Every macro is snapped to the site grid, so the channels come
+(x = 100.241). Every macro is snapped to the site grid, so the channels come
 out between 9.956 and 10.010 um.
 
-``make macro-table`` printed the table below from the routed layout of
-release 1.0, and it is printed afresh for each release.
+``make macro-table`` printed the table below from the routed layouts of
+release 1.0 and release 1.1, which place the macros alike.
 
 .. list-table::
    :header-rows: 1
@@ -1299,6 +1362,62 @@ recovered to RVT after routing. The idle-power check (``make idle-power``)
 measured 2.53 mW idle against 26.51 mW at the peak window for the standard
 cells, a ratio of 9.5% (run flow-2). That meets the limit, so the
 configuration registers stay on the always-open gate.
+
+Power recovery (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 takes standard-cell power back on the same RTL, outline, pins,
+macro places and grid. Its targets are at most 24.07 mW of standard cells at
+the peak window (10% below release 1.0's 26.74 mW), at most 2.02 mW idle
+(20% below 2.53 mW) with the 15% ratio, at least +20 ps of setup at SS and
++5 ps of hold at both corners in every mode, skew within 80 ps and fewer
+cells than release 1.0's 62,506. ``make power-breakdown`` and
+``make idle-power`` hold the two power targets, and sign-off's goals the
+slack and the cell count. Two changes give the power:
+
+* Register gating (see "Clock tree and gating"). 3,132 flops stop being
+  clocked while their enables are low, and their recirculation muxes go.
+* Threshold recovery. After the routed ECO, a stage of its own
+  (``flow/recover.tcl``) swaps LVT cells to the RVT cell of the same
+  footprint wherever every path through them keeps 23 ps of setup at SS in
+  the router's timer (the 20 ps target and 3 ps for the layout's own
+  extraction), with the test inputs free, so that the functional, shift
+  and self-test paths count together. The clock network, SLVT cells and
+  macros stay as they are. A flop is swapped only if every D and SI pin it
+  captures on keeps 8.5 ps of hold at both corners, which is the 5 ps
+  target plus the largest gap measured between the router's timer and
+  sign-off's near the check (3.3 ps). The RVT scan flop's SI hold at FF is
+  4.1 ps against 2.3 ps for LVT, so a flop on a tight link stays LVT.
+  Synthesis still maps for speed with LVT first and SLVT on the late
+  paths, and the repair stages aim at 25 ps of setup so that slack is left
+  to recover.
+
+.. list-table:: Release 1.0 against release 1.1 (runs release-1.0 and release-1.1)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - standard cells at the peak window, sign-off (mW)
+     - 26.74 (clock 4.46, sequential 13.31, combinational 8.96)
+     - 21.88 (clock 4.45, sequential 10.33, combinational 7.10)
+   * - idle standard-cell power and ratio, ``make idle-power``
+     - 2.53 mW, 9.5%
+     - 1.88 mW, 8.5%
+   * - logic cells, placed
+     - 62,506
+     - 59,731
+   * - threshold flavours of the routed logic cells
+     - SLVT 1.97%, LVT 98.01%, RVT 0.02%
+     - SLVT 2.51%, LVT 9.56%, RVT 87.93%
+   * - sign-off's total, with 2.0 mW an SRAM added
+     - 76.38 mW
+     - 71.52 mW
+
+The saving shows in the sequential part, where sign-off counts the flops'
+clock pins, and in the combinational part, where the muxes were. The clock
+network stays at 4.45 mW, since the 203 inferred gates and the trees
+behind them are part of it.
 
 Names
 -----
