@@ -7,16 +7,15 @@ SoC places two of them, one in each camera pipe. The die is 200.502 x
 150.390 um with a core of 196.182 x 146.070 um, 2.16 um in from every die
 edge, fixed at RTL freeze. What the ports mean and how the registers
 behave is in the interface description (*Sweetpea-SCE interface*). Layout
-figures below are from run flow-2 and sign-off figures from its whole
-sign-off, run signoff-2. Runs flow-3 and release-1.0 rebuilt the layout
-from clean clones into the same DEF, byte for byte, and their sign-off runs
-(signoff-4 and release-1.0) gave the same figures.
+and sign-off figures below are those of release 1.1 (run release-1.1),
+whose layout is byte for byte that of run signoff-5. Pin positions and
+macro places are the same as in release 1.0.
 
 Ports and pin sides
 -------------------
 
-Positions are pin centres in die coordinates, in um, as placed in run
-flow-2.
+Positions are pin centres in die coordinates, in um, as placed in release
+1.0 and kept in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +122,7 @@ points for VDD and 60 for VSS (the feed-point file of the package). No SoC
 grid over the block is needed.
 
 The block routes its signals on M2 to M7, and M8 and M9 carry power only
-(run signoff-2 has no signal wire on M8 or M9). The LEF obstructs every
+(run release-1.1 has no signal wire on M8 or M9). The LEF obstructs every
 layer from M1 to M9 over the whole outline, because the block's parasitics
 and its sign-off assume that no wire of the SoC runs above it. The
 obstruction covers the pin shapes as well, since the abstract is written
@@ -135,30 +134,31 @@ Power and drop
 ~~~~~~~~~~~~~~
 
 Sign-off's power figure is taken over the peak workload's window (continuous
-8 x 8 SAD search) at the slow corner. In run signoff-2 it splits as follows.
+8 x 8 SAD search) at the slow corner. In run release-1.1 it splits as
+follows.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - mW
-   * - standard cells (clock network 4.5, sequential 13.3, combinational
-       9.0)
-     - 26.74
+   * - standard cells (clock network 4.45, sequential 10.33, combinational
+       7.10)
+     - 21.88
    * - SRAMs, the power that their library gives
      - 29.64
    * - SRAMs, 2.0 mW each added by sign-off
      - 20.00
    * - total
-     - 76.38
+     - 71.52
 
-At that power the worst static drop was 9.56 mV (1.52%) on VDD, at line
-bank 7, and 11.6 mV (1.84%) on VSS, at line bank 0, against the
+At that power the worst static drop was 9.41 mV (1.49%) on VDD, at line
+bank 7, and 11.4 mV (1.82%) on VSS, at line bank 0, against the
 specification's 2.4% (15.1 mV at 0.63 V). The drop is counted from ideal
 supplies at the feed points, so the package's own drop up to the bumps comes
 on top of it. With the core clock running, the ring active and no tile in
-flight, the standard cells draw 2.53 mW, 9.5% of their 26.51 mW at the peak
-window (run flow-2). The SRAMs are left out of that check, and their library
+flight, the standard cells draw 1.88 mW, 8.5% of their 21.99 mW at the peak
+window (run release-1.1). The SRAMs are left out of that check, and their library
 gives them another 1.29 mW when idle.
 
 Clocks
@@ -184,10 +184,12 @@ Clocks
 The block generates and forwards no clock. Its port budgets count from the
 mean arrival of ``clk`` at its port registers, so the SoC's tree must
 balance the block's clock insertion delay, which the Liberty views give,
-against the registers at the far ends of the two streams. In run signoff-2
-that mean arrival is 222.7 ps at SS and 127.0 ps at FF over the 599 port
-registers of ``clk``, each of them within 7.4 ps of it. For ``ring_clk`` it
-is 85.8 ps and 48.1 ps over 186 port registers.
+against the registers at the far ends of the two streams. In run
+release-1.1 that mean arrival is 235.7 ps at SS and 134.4 ps at FF over the
+599 port registers of ``clk``, each of them within 7.2 ps of it. For
+``ring_clk`` it is 126.7 ps and 76.8 ps over 186 port registers, 41 ps
+later at SS than in release 1.0, so a SoC that balanced its ring clock to
+release 1.0's views must take the new ones.
 
 Timing budgets at the ports
 ---------------------------
@@ -376,7 +378,7 @@ With ``test_mode`` high the reset synchronizers are bypassed, and
 ``rst_n`` and ``ring_rst_n`` drive the resets directly. The project's shift
 and capture simulations hold both high.
 
-.. list-table:: Chains of run flow-2
+.. list-table:: Chains of release 1.1
    :header-rows: 1
 
    * - chain
@@ -411,9 +413,10 @@ captured value of the flop at position p (0 next to ``scan_in``) leaves at
 ``scan_en`` is low, capture included, and the tester should compare it
 only while ``scan_en`` is high.
 
-The flops of each chain are ordered by their placement, so the order
-changes with any new layout, and test patterns must be made from the
-netlist of the same package. A full load takes 1,553 shift cycles, 15.5 us
+The flops of each chain are ordered by their placement, and after the
+clock tree the order is changed so that neighbours share a clock leaf. The
+order therefore changes with any new layout, and test patterns must be made
+from the netlist and ``test/scan_chains.tsv`` of the same package. A full load takes 1,553 shift cycles, 15.5 us
 at 100 MHz.
 
 Memory self-test
@@ -552,7 +555,9 @@ Test patterns
 
 No ATPG was run, and no fault-coverage figure exists. The scan shift and
 capture simulations show that every chain shifts and that the flops behind
-every clock gate capture (run signoff-2). Patterns must be made from the
+every clock gate capture (run release-1.1). In capture, 72 of the 218 gates
+opened only in patterns whose loads were solved for them, so a tester's
+patterns must set those gates' enables too. Patterns must be made from the
 netlist and chain table of the same package.
 
 Drop and current density
@@ -571,8 +576,8 @@ more needs the block timed again with a larger figure. Every register,
 clock gate and macro in the block acts on the rising edge (the RTL has no
 falling-edge register, and the constraints keep the default waveforms), so
 the duty cycle matters only to the cells' minimum pulse widths. Sign-off
-checked those with a 50% duty cycle and found at least 416 ps of slack at
-SS in the functional mode (run signoff-2).
+checked those with a 50% duty cycle and found at least 380 ps of slack at
+SS in the functional mode (run release-1.1).
 
 Hand-off package
 ----------------
@@ -582,7 +587,11 @@ signoff`` and rebuilds nothing. The layout and the views come from the final
 routed database (``build/pnr/6_final.odb``), and the reports from the last
 whole sign-off run and the project's own checks on the same layout. The
 target stops if sign-off did not pass, if the GDS or DEF differs from the
-one that sign-off judged, or if a view or report is older than the layout.
+one that sign-off judged, if the commit holds other sources than sign-off
+judged, or if a view or report was made from other content than that
+layout. Each file's tie is written into the manifest: a hash that the file
+or its log records, or a comparison of its instances, pins or nets with the
+judged DEF where the generator records no hash.
 
 .. list-table::
    :header-rows: 1

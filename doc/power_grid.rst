@@ -228,8 +228,9 @@ Current
 
 The specification estimates 31 to 37 mW at the slow corner and sizes the
 grid for 45 mW, which is 71 mA per rail. Measured with the workload's
-activity, the specification's count came out at 46.74 mW, and sign-off took
-the drop at 76.38 mW (see "Measured drop").
+activity, the specification's count came out at 46.74 mW in release 1.0
+and 41.88 mW in release 1.1, and sign-off took the drop at 76.38 and
+71.52 mW (see "Measured drop").
 
 Sheet resistance
 ~~~~~~~~~~~~~~~~
@@ -278,13 +279,16 @@ are estimates, and the measured drop of the whole grid follows below.
 Measured drop
 ~~~~~~~~~~~~~
 
-Sign-off's power check on the routed layout (run signoff-2) gives 76.4 mW
-at the workload's peak window, and its IR check takes the drop at that
-power. Fed at the points above, the worst static drop is 9.6 mV (1.52%) on
-VDD and 11.6 mV (1.84%) on VSS, within the 2.4% limit. Run signoff-4, on the
-same layout, gave the same figures.
+Sign-off's power check on the routed layout of release 1.1 (run
+release-1.1) gives 71.5 mW at the workload's peak window, and its IR check
+takes the drop at that power. Fed at the points above, the worst static
+drop is 9.4 mV (1.49%) on VDD and 11.4 mV (1.82%) on VSS, within the 2.4%
+limit. Release 1.0 (runs signoff-2, signoff-4 and release-1.0) gave 76.4 mW,
+9.6 mV (1.52%) and 11.6 mV (1.84%). The drop fell by less than the power.
+The worst points stay at line banks 0 and 7, whose SRAMs draw what they
+drew before.
 
-The 76.4 mW counts each SRAM twice over. Sign-off adds the specification's
+The 71.5 mW counts each SRAM twice over. Sign-off adds the specification's
 2.0 mW to each SRAM on top of the 2.96 mW that the fakeram library itself
 gives it (mostly clock-pin energy, with 129 uW of leakage). ``make
 power-breakdown`` splits the figure from sign-off's own instance table:
@@ -294,32 +298,33 @@ power-breakdown`` splits the figure from sign-off's own instance table:
 
    * - part
      - mW
-   * - standard cells (clock network 4.46, sequential 13.31, combinational
-       8.96)
-     - 26.74
+   * - standard cells (clock network 4.45, sequential 10.33, combinational
+       7.10)
+     - 21.88
    * - SRAMs, library power (ten macros)
      - 29.64
    * - SRAMs, added by sign-off (2.0 mW each)
      - 20.00
    * - sign-off's total, at which the drop was taken
-     - 76.38
+     - 71.52
    * - the specification's count (cells plus 2.0 mW an SRAM)
-     - 46.74
+     - 41.88
 
-The drop was therefore taken at 1.63 times the specification's count of the
-workload's power, or 1.31 times the 1.25 x peak at which the specification
+The drop was therefore taken at 1.71 times the specification's count of the
+workload's power, or 1.37 times the 1.25 x peak at which the specification
 sets its 3% limit. At the specification's own count the worst drop would be
-about 1.84 / 1.63 = 1.13% on VSS. The idle check's peak window (``make
+about 1.82 / 1.71 = 1.06% on VSS. The idle check's peak window (``make
 idle-power``, same layout, same SS corner and extracted parasitics) gives
-26.51 mW for the standard cells, 0.8% below sign-off's 26.74 mW, because the
+21.99 mW for the standard cells, 0.5% above sign-off's 21.88 mW, because the
 two runs take their activity from simulations of their own. The idle ratio
-(9.5%, run flow-2) divides the idle window's standard-cell power by the peak
-window's, both from that one script, corner and parasitics source, so the
-difference does not enter it.
+(8.5%, run release-1.1) divides the idle window's standard-cell power by the
+peak window's, both from that one script, corner and parasitics source, so
+the difference does not enter it.
 
 On VSS the drop is highest along the top rows, below the line banks, and
 beside the east result bank. The map below was drawn by ``make drop-map``
-(``scripts/drop_map.py``) from the per-pin voltages of run signoff-2. Black
+(``scripts/drop_map.py``) from the per-pin voltages of run record-1.1, on
+release 1.1's layout. Black
 areas hold no cell pins, such as the line-bank band along the north edge and
 the result banks.
 

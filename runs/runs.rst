@@ -7,7 +7,7 @@ with 5% derates and 28 ps of setup uncertainty. Hold is the worse of the
 two corners, or the corner named where a run timed one only. Overflow and
 DRC are given where the run reached the stage that measures them. Figures
 of a sign-off run are sign-off's, the others the flow's own reports.
-``signoff.csv`` holds the figures that sign-off recorded in run signoff-4.
+``signoff.csv`` holds the figures that sign-off recorded in run record-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +194,63 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - DRC and LVS clean
      - DEF identical to flow-2's; SIGNOFF PASS, 50-file package
      - Release 1.0
+   * - gating-count
+     - 37df54b (script with ``-min_bits 2``)
+     - synthesis, count of enable widths
+     - +3 (estimate)
+     - 0 (estimate)
+     - not run
+     - n/a
+     - n/a
+     - 52,479 cells, 252 inferred gates on 49 enables
+     - Power recovery on the frozen design
+   * - gating-A, gating-B
+     - 37df54b (B with ``-max_bits 1024``)
+     - synthesis
+     - +0 and -129 (estimate)
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - 52,877 cells, 203 gates (A); 52,078 cells, 41 gates (B)
+     - Power recovery on the frozen design
+   * - recover-1, links-1
+     - uncommitted, on flow-2's ECO and placed databases
+     - recovery stage; scan links through sign-off's timing
+     - +20.0 (recover-1)
+     - 0
+     - +7.7 (recover-1); +8.85 FF by sign-off (links-1)
+     - n/a
+     - 0 (router)
+     - leakage of cells 0.737 to 0.229 mW; cross-leaf links 4,294 to 798
+     - Power recovery on the frozen design
+   * - gating-flow-1 to gating-flow-4
+     - uncommitted, the gating-A netlist
+     - final stage
+     - +34.7, +12.6, +41.8, +21.9 (after the ECO or recovery)
+     - 0
+     - +6.0 to +7.3 (both corners)
+     - n/a
+     - 0 (router)
+     - 23.98 to 21.99 mW of cells at the peak window
+     - Power recovery on the frozen design
+   * - signoff-5
+     - 0cc2b1b
+     - ``make signoff`` from a clean clone, eight threads
+     - +26.9
+     - 0
+     - +8.8
+     - 0
+     - DRC and LVS clean
+     - 9,276 um2 of cells, 71.5 mW; failed only rebuilt and record
+     - Release 1.1
+   * - record-1.1
+     - 0ff548f, views of signoff-5
+     - whole sign-off of signoff-5's layout with ``--record``
+     - +26.9
+     - 0
+     - +8.8
+     - 0
+     - DRC and LVS clean
+     - renewed ``signoff.csv``
+     - Release 1.1

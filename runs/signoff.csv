@@ -11,16 +11,16 @@ sweetpea,bench_sad_cycles_per_candidate,2
 sweetpea,bench_sad_tile_overhead_cycles,7
 sweetpea,bench_steer_latency_cycles,7
 sweetpea,bench_steer_position_cycles,12
-sweetpea,cell_area_um2,9612.42
+sweetpea,cell_area_um2,9275.99
 sweetpea,core_area_um2,20022.3
 sweetpea,die_area_um2,30153.5
-sweetpea,excepted_endpoints,11048
+sweetpea,excepted_endpoints,11052
 sweetpea,exceptions,17
-sweetpea,hold_slack_ns,0.00614
+sweetpea,hold_slack_ns,0.008758
 sweetpea,max_delays_ns,10.943
 sweetpea,period_ns,0.943
-sweetpea,power_mw,76.3775
-sweetpea,setup_slack_ns,0.041432
-sweetpea,synth_cells,55673
-sweetpea,timed_endpoints,69293
-sweetpea,wire_length_um,435226
+sweetpea,power_mw,71.5234
+sweetpea,setup_slack_ns,0.026883
+sweetpea,synth_cells,52877
+sweetpea,timed_endpoints,69904
+sweetpea,wire_length_um,412883
