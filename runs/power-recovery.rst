@@ -147,18 +147,10 @@ gate as hard as its flops do. Detailed placement now moves each gate to
 that place, and gating-flow-2 had every gate within 0.8 um of it.
 
 gating-flow-2 lost 22 ps of setup on paths from the adder tree's second
-level into its combined sum, whose capture clock came 40 ps before the
-launch clock (252.5 ps against 212.2 ps of clock network delay):
-
-::
-
-   Startpoint: u_engine.u_tree.level_q[1][0]$_DFF_P_
-   Endpoint: u_engine.u_tree.combined_q[0][18]$_DFFE_PP_
-    252.5  252.5   clock network delay (propagated)
-    212.2 1155.2   clock network delay (propagated)
-     12.6   slack (MET)
-
-Those registers are not gated, and the same paths led release 1.0 with
+level (``u_engine.u_tree.level_q[1]``) into its combined sum
+(``combined_q[0]``), whose capture clock came 40 ps before the launch
+clock, 212.2 ps against 252.5 ps of clock network delay (the ECO's report,
+quoted in ``tools/log-excerpts.rst``). Those registers are not gated, and the same paths led release 1.0 with
 +36.1 ps, so the loss came from the changed placement around them rather
 than from a gate. The repair stages had aimed at 0 to 5 ps of setup margin.
 They now aim at 25 ps (``setup_margin`` in ``flow/settings.tcl``), which
