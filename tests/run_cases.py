@@ -108,7 +108,7 @@ def recover_case(name, factor, message, pattern):
 bad = {
     "bumps_bare_pad": folder("bumps_bare_pad", "2_pdn_bare_a1.def"),
     "chains_synchronizer": folder("chains_synchronizer", "scan_chains_synchronizer.tsv"),
-    "final_loose_supply": folder("final_loose_supply", "5_3_eco.odb"),
+    "final_loose_supply": folder("final_loose_supply", "5_4_recover.odb"),
     "floorplan_grown": folder("floorplan_grown", "1_floorplan_grown.def"),
     "floorplan_gate_far": folder("floorplan_gate_far", "4_placed_gate_far.def"),
     "floorplan_r90": folder("floorplan_r90", "4_placed_r90.def"),
@@ -145,11 +145,11 @@ CASES = [
     Case("final_loose_supply", "final stage supply pins", "supply pins are on no net",
          [router("tests/cases/make_final_loose_supply.tcl", folder("final_loose_supply", "make.log"),
                  RESULTS_DIR=os.path.abspath(folder("final_loose_supply"))),
-          copy("build/pnr-bad/5_3_eco.odb", bad["final_loose_supply"])],
+          copy("build/pnr-bad/5_4_recover.odb", bad["final_loose_supply"])],
          [router("flow/final.tcl", folder("final_loose_supply", "6_final.log"),
                  RESULTS_DIR=os.path.abspath(folder("final_loose_supply")))],
          [r"final: \d+ supply pins are on no net"],
-         produces=["build/pnr-bad/5_3_eco.odb", bad["final_loose_supply"]]),
+         produces=["build/pnr-bad/5_4_recover.odb", bad["final_loose_supply"]]),
 
     Case("floorplan_grown", "floorplan and chains", "starting utilization above the freeze figure",
          [command("sh", "tests/cases/make_floorplan_grown.sh", f"{PNR}/1_floorplan.def", bad["floorplan_grown"])],

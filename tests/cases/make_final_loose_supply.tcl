@@ -5,12 +5,12 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $macro_lef
-read_db [file join $project_dir build pnr 5_3_eco.odb]
+read_db [file join $project_dir build pnr 5_4_recover.odb]
 
 foreach name {VDD VSS} {
     [[ord::get_db_block] findNet $name] setDoNotTouch 1
 }
 set bad_dir [env_or BAD_DIR [file join $project_dir build pnr-bad]]
 file mkdir $bad_dir
-write_db [file join $bad_dir 5_3_eco.odb]
-puts "loose supply: $bad_dir/5_3_eco.odb"
+write_db [file join $bad_dir 5_4_recover.odb]
+puts "loose supply: $bad_dir/5_4_recover.odb"
