@@ -76,7 +76,7 @@ hash=$(sha256sum build/pnr/5_cts.v | cut -d' ' -f1)
 bytes=$(wc -c < build/pnr/5_cts.v)
 rm "$out/other_views_run/views/views_SS.log"
 sed -e "s|^\(wrote build/views/sweetpea.v sha256=\)[0-9a-f]*|\1$hash|" \
-    -e "s|^views: sweetpea.v  *[0-9]* bytes|views: sweetpea.v $bytes bytes|" \
+    -e "s|^views: sweetpea.v  *[0-9]* bytes sha256 [0-9a-f]*|views: sweetpea.v $bytes bytes sha256 $hash|" \
     build/views/views_SS.log > "$out/other_views_run/views/views_SS.log"
 refused other_views_run "sweetpea.v differs from the judged layout" HANDOFF_VIEWS="$out/other_views_run/views"
 
@@ -85,6 +85,12 @@ linked build/views other_spef/views
 rm "$out/other_spef/views/sweetpea_ff.spef"
 awk '!done && /^\*I \*[0-9]+:A I / { sub(/:A I /, ":B I "); done = 1 } { print }' build/views/sweetpea_ff.spef \
     > "$out/other_spef/views/sweetpea_ff.spef"
+# and a views log that vouches for it, so that the comparison with the DEF must catch it
+hash=$(sha256sum "$out/other_spef/views/sweetpea_ff.spef" | cut -d' ' -f1)
+bytes=$(wc -c < "$out/other_spef/views/sweetpea_ff.spef")
+rm "$out/other_spef/views/views_FF.log"
+sed -e "s|^views: sweetpea_ff.spef  *[0-9]* bytes sha256 [0-9a-f]*|views: sweetpea_ff.spef $bytes bytes sha256 $hash|" \
+    build/views/views_FF.log > "$out/other_spef/views/views_FF.log"
 refused other_spef "sweetpea_ff.spef: 1 nets connect other pins than in the judged DEF" \
     HANDOFF_VIEWS="$out/other_spef/views"
 
