@@ -175,3 +175,67 @@ antenna and grid checks, extraction and the timing report of
 ``make clock-skew`` itself, only through the same script in the same router.
 No case exists for ``reset-sim-gates``, the equivalence check or early
 sign-off, and those were not run.
+
+Run cases-2 (release 1.1)
+-------------------------
+
+Run cases-2 was made in the clean clone of run release-1.1 after its
+package, at commit 2263e66, four threads, on that run's layout, sign-off
+and own checks. Release 1.1 added eight cases and changed four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - check
+     - message seen
+   * - ``floorplan_gate_far`` (new)
+     - floorplan
+     - 1 inferred clock gate more than 15 um from the mean place of its
+       flops (65.3 um)
+   * - ``floorplan_grown`` (changed)
+     - floorplan
+     - starting utilization 58.53% above the freeze figure 53.02%
+   * - ``capture_tied_inputs`` (new)
+     - scan capture
+     - the writer gate, its enable put on ``tile_valid``, has no load that
+       opens it with the stream inputs tied
+   * - ``capture_shut_gate`` (new)
+     - scan capture
+     - ``clockgate$_97`` with its enable tied low has no load that opens it
+   * - ``vt_sram_flavour`` (new)
+     - VT mix
+     - 571 logic cells of no flavour of the three
+   * - ``vt_slvt_heavy`` (changed)
+     - SLVT share
+     - 35.0% SLVT, once the case swapped RVT cells as well as LVT
+   * - ``recover_light_wires`` (new)
+     - recovery stage
+     - 468 paths under their targets on the stage's own extraction
+   * - ``recover_heavy_wires`` (new)
+     - recovery stage
+     - setup target missed before any swap
+   * - ``macro_table_missing`` (new)
+     - macro table
+     - 9 macros, not 10
+   * - ``power_over_target`` (new)
+     - power breakdown
+     - 26.26 mW of standard cells against at most 24.07 mW
+   * - ``idle_power_swapped`` (changed)
+     - idle power
+     - the ratio and the idle figure against 2.02 mW both fail
+   * - ``handoff_missing`` (changed)
+     - hand-off package
+     - nine forged packages refused
+
+23 of the 24 cases were refused with their messages and the 11 good inputs
+passed, in 597 s. The hand-off case failed at first, because two of its
+forged packages were refused by the new hashes in the views logs rather
+than by the comparison with the DEF that they stand for. With the forged
+logs carrying the forged files' hashes (commit 2c2e9ca), the case refused
+all nine in 108 s in the same clone. ``make_final_loose_supply.tcl`` and
+``make_vt_slvt_heavy.sh`` had been changed for the recovery stage and the
+mostly RVT netlist (2263e66) before the run. In a trial on run
+signoff-5's build the first had not reached its check, since the final
+stage found no recovery database, and the second's netlist had passed at
+under 28% SLVT.

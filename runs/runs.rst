@@ -254,3 +254,25 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - DRC and LVS clean
      - renewed ``signoff.csv``
      - Release 1.1
+   * - release-1.1
+     - 8c384d5
+     - ``make signoff`` with the release bars and ``make handoff`` from a
+       clean clone, four threads
+     - +26.9
+     - 0
+     - +8.8
+     - 0
+     - DRC and LVS clean
+     - DEF identical to signoff-5's; SIGNOFF PASS, 50-file package
+     - Release 1.1
+   * - cases-2
+     - 2263e66, then 2c2e9ca for the hand-off case
+     - every bad input of ``tests/cases/`` against its check, and
+       ``make ci``, on release-1.1's build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24 of 24 cases refused, 11 of 11 good inputs passed; ci 10 of 10
+     - Release 1.1
