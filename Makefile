@@ -33,7 +33,7 @@ $(STAMPS)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco recover final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
+.PHONY: eco-src eco-bench signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco recover final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
 
 # synthesis
 synth: build/synth/$(TOP).v
@@ -415,6 +415,23 @@ ci:
 
 equiv-placed: $(PNR_DIR)/4_placed.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/4_placed.v
+
+# Release 1.2 ECO
+# The change stands as patches in eco/, which apply to a copy of the frozen
+# sources under build/eco/src. The frozen sources still build release 1.1.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SIGNOFF := signoff run signoff/$(TOP)_eco.toml
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(call sums,$(ECO_PATCHES) $(RTL) design.json $(wildcard tb/*.v tb/*.sv) \
+		model/sweetpea_model.sv scripts/eco_source.py)
+	python3 scripts/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES)
+
+eco-bench: $(ECO_SRC)/design.json
+	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco-bench
 
 # every bad input of tests/cases against its check, in build/cases
 bad-inputs:

@@ -240,6 +240,10 @@ tile's results and carries ``result_last``:
    * - 41:32
      - best position (window position p of the specification, counted from
        0 for the tile)
+   * - 87:64
+     - second-best cost, 24-bit signed like the best cost (release 1.2)
+   * - 88
+     - 1 when the tile had two or more positions (release 1.2)
    * - 127
      - 1, marks a record
    * - others
@@ -247,7 +251,52 @@ tile's results and carries ``result_last``:
 
 The best candidate is the position with the smallest cost. On a tie the
 earlier position is kept. The record is also copied to ``BEST_COST`` and
-``BEST_POS``.
+``BEST_POS``. Release 1.1 and earlier leave bits 88:64 at 0.
+
+The second-best cost is the least cost among the tile's positions other than
+the best position. When two positions tie at the least cost, the second-best
+cost equals the best cost. Bit 88 is set when the tile had two or more
+positions, and with a single position bits 88:64 are all 0. The ring
+registers keep the best cost and position only, and no register shows the
+second-best cost.
+
+.. list-table:: Examples of one tile's costs, in position order
+   :header-rows: 1
+
+   * - costs
+     - best cost, position
+     - second-best cost
+     - bit 88
+   * - 10, 5, 12
+     - 5, 1
+     - 10
+     - 1
+   * - 4, 4
+     - 4, 0
+     - 4
+     - 1
+   * - 7, 7, 7
+     - 7, 0
+     - 7
+     - 1
+   * - 3, 9, 6
+     - 3, 0
+     - 6
+     - 1
+   * - -2, -8 (negative)
+     - -8, 1
+     - -2
+     - 1
+   * - 7 (one position)
+     - 7, 0
+     - 0
+     - 0
+
+Tiles are independent. A one-position tile that follows a two-position tile
+has bits 88:64 at 0, and a tile that starts after a core reset has no trace
+of the tile that the reset cut off. Costs are compared as signed values after
+saturation, so a cost that saturates at 0x7FFFFF or 0x800000 ties with
+another that saturates the same way.
 
 Ring
 ----

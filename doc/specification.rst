@@ -289,6 +289,30 @@ before the update had finished would name an earlier position and fail the
 comparison with the model. With bank-mode tiles the record waits for the
 bank's drain instead, and the gap says nothing about the update.
 
+Second-best cost (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the record also carries the tile's second-best cost and a
+flag for tiles of two or more positions (interface description, section
+"Result stream"). Stage 8 keeps a second register with a valid flag beside
+the best register, and compares each cost with both in the same cycle, so
+the update still takes one cycle (U = 1):
+
+* The first position of a tile loads the best, loads the second with 0 and
+  clears the flag.
+* A later cost strictly below the best moves the best into the second, sets
+  the flag and loads the new best.
+* Any other later cost loads the second and sets the flag when the flag is
+  clear or the cost is strictly below the second.
+
+The record packs the second through its flag, so a one-position tile's record
+has bits 88:64 at 0 whatever the register holds. For costs 10, 5 and 12 the
+best moves into the second at position 1 and position 2 leaves it, giving 5
+and 10. For costs 4 and 4 position 1 loads the second, giving 4 and 4. The
+result unit keeps the pending record of each result bank (59 bits) and the
+record being sent (59 bits) with the new fields. The ring registers are
+unchanged.
+
 One-row tiles
 ~~~~~~~~~~~~~
 
