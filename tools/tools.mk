@@ -9,9 +9,10 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 # synthesis (gatesyn)
 SYNTH := gatesyn
 SYNTH_SDC ?= constraints/sweetpea_func.sdc
-SYNTHESIZE = $(SYNTH) tools/synth.tcl build/synth $(TOP) $(SYNTH_SDC) $(THREADS) $(RTL) \
-	> build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }; \
-	grep -h "FLOW-04[0-2]" build/synth/synth.log
+SYNTH_DIR ?= build/synth
+SYNTHESIZE = $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(TOP) $(SYNTH_SDC) $(THREADS) $(RTL) \
+	> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	grep -h "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
 
 # place and route (laypnr, OpenROAD's command line)
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
@@ -33,8 +34,9 @@ LINT = $(SYNTH) lint --rules chip --top $(TOP) --clock clk --reset rst_n \
 # netlist with stitched chains compares in functional mode. A pass of the synthesized
 # netlist takes under a minute, so the budget is a guard against a search that never ends.
 EQUIV_BUDGET ?= 900
+EQUIV_HINTS ?= $(SYNTH_DIR)/hints
 EQUIV = python3 tools/eqcheck.py --name $(EQUIV_NAME) --netlist $(EQUIV_NETLIST) \
-	--stages build/synth/hints --top $(TOP) --clock clk --clock ring_clk \
+	--stages $(EQUIV_HINTS) --top $(TOP) --clock clk --clock ring_clk \
 	--constant scan_en=0 --remove-port scan_out \
 	--drop-cell TAPCELL --drop-cell FILLER --drop-cell DECAP --threads $(THREADS) --budget $(EQUIV_BUDGET) $(RTL)
 
