@@ -11,6 +11,8 @@ import shutil
 import subprocess
 import sys
 
+import scan_chains
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", required=True, help="name of the run the package belongs to")
 parser.add_argument("--pnr", required=True, help="layout results (6_final.*)")
@@ -20,10 +22,14 @@ parser.add_argument("--idle", required=True, help="results of make idle-power")
 parser.add_argument("--power", required=True, help="results of make power-breakdown")
 parser.add_argument("--skew", required=True, help="results of make clock-skew")
 parser.add_argument("--stamps", default="build/stamps", help="the build's stage stamps")
+parser.add_argument("--synth", default="build/synth/sweetpea.v",
+                    help="the synthesized netlist of the layout, as sign-off's inputs name it")
+parser.add_argument("--chains", help="chain table of the layout (default PNR/scan_chains_cts.tsv)")
 parser.add_argument("--out", required=True, help="package folder")
 args = parser.parse_args()
 
 partial = args.out.rstrip("/") + ".partial"
+chain_path = args.chains or os.path.join(args.pnr, "scan_chains_cts.tsv")
 
 
 def fail(message):
@@ -60,6 +66,7 @@ roots = {
     "idle": args.idle,
     "power": args.power,
     "skew": args.skew,
+    "chains": os.path.dirname(chain_path) or ".",
     "project": ".",
 }
 
@@ -120,7 +127,8 @@ deliverables += [
     ("doc/integration.rst", "project", "doc/integration.rst", ["integration notes"], "committed"),
     ("doc/interface.rst", "project", "doc/interface.rst", ["integration notes"], "committed"),
     ("doc/specification.rst", "project", "doc/specification.rst", ["integration notes"], "committed"),
-    ("test/scan_chains.tsv", "pnr", "scan_chains_cts.tsv", ["integration notes"], "make cts"),
+    ("test/scan_chains.tsv", "chains", os.path.basename(chain_path), ["integration notes"],
+     "given with --chains" if args.chains else "make cts"),
 ]
 for window in ["peak", "idle"]:
     for name in ["power.json", "highest.rpt"]:
@@ -425,6 +433,19 @@ def session(path):
 
 odb_path = os.path.join(args.pnr, "6_final.odb")
 odb_hash = hash_of(odb_path)
+database_logs = []
+
+
+# Every session that read the database must record its hash. The final stage
+# records none for the database it saves, so these are its only record.
+def check_database(log_path, record):
+    recorded = record["hashes"].get("database")
+    if recorded is None:
+        fail(f"{log_path} records no hash of the database it read")
+    if recorded != odb_hash:
+        fail(f"{log_path} read a database whose hash differs from {odb_path}")
+    database_logs.append(log_path)
+
 
 # Final stage: its log holds the hash of the DEF it wrote and of the netlist
 final_log = session(os.path.join(args.pnr, "6_final.log"))
@@ -443,16 +464,11 @@ for corner in CORNERS:
     databases = [path for path in record["read"] if path.endswith(".odb")]
     if len(databases) != 1 or not same_file(databases[0], odb_path):
         fail(f"{log_path} read {databases or 'no database'}, not {odb_path}")
-    if "database" in record["hashes"] and record["hashes"]["database"] != odb_hash:
-        fail(f"{log_path} read a database whose hash differs from {odb_path}")
+    check_database(log_path, record)
     for name, (size, digest) in record["views"].items():
         path = os.path.join(args.views, name)
         if not os.path.isfile(path) or os.path.getsize(path) != size or (digest and digest != hash_of(path)):
             fail(f"{path} is not the {name} of {size} bytes that {log_path} wrote")
-database_recorded = all("database" in record["hashes"] for record in views_logs.values())
-database_tie = ("read by the views sessions (views_SS.log, views_FF.log"
-                f"{', hash recorded' if database_recorded else ''}), "
-                "whose netlists hold exactly the judged DEF's instances")
 for row in deliverables:
     if row[1] == "views" and row[2] not in views_logs["SS"]["views"] and row[2] not in views_logs["FF"]["views"]:
         fail(f"no views log lists {row[2]}")
@@ -470,7 +486,6 @@ differences(os.path.join(args.views, "sweetpea.v"), logic_instances,
             {name: master for name, master in components.items() if not physical.match(master)})
 ties["netlist/sweetpea.v"] = (f"sha256 recorded by views_SS.log, and its {len(logic_instances)} instances "
                               "with their masters are the judged DEF's, taps and fill aside")
-ties["layout/sweetpea.odb"] = "stand-in: " + database_tie
 
 # LEF: outline and every pin's shapes
 lef_path = os.path.join(args.views, "sweetpea.lef")
@@ -541,16 +556,26 @@ for corner in CORNERS:
                                                        + check_spef(os.path.join(args.views,
                                                                                  f"sweetpea_{corner.lower()}.spef")))
 
-# Scan chains
-chain_path = os.path.join(args.pnr, "scan_chains_cts.tsv")
+# Scan chains: the table against the chains traced in the packaged netlist
 chained = [plain(line.split("\t")[3]) for line in lines_of(chain_path)
            if line.strip() and not line.startswith("#")]
 strays = [name for name in chained if name not in components]
 if not chained or strays or len(set(chained)) != len(chained):
     fail(f"{chain_path}: {len(chained)} positions, {len(strays)} not in the judged DEF, "
          f"{len(chained) - len(set(chained))} repeated")
-ties["test/scan_chains.tsv"] = (f"stand-in: its {len(chained)} scan flops are instances of the judged DEF, "
-                                "each in one position")
+logic_path = os.path.join(args.views, "sweetpea.v")
+try:
+    logic_netlist = scan_chains.Netlist(logic_path)
+    traced, chain_problems = scan_chains.trace(logic_netlist)
+    chain_lines, chains_agree = scan_chains.compare(logic_netlist, scan_chains.read_table(chain_path), traced,
+                                                    chain_problems)
+except scan_chains.ChainError as error:
+    fail(f"cannot trace the scan chains: {error}")
+if not chains_agree:
+    fail(f"{chain_path} differs from the chains traced in {logic_path}: "
+         f"{next(line for line in chain_lines if 'FAIL' in line).strip()}")
+ties["test/scan_chains.tsv"] = (f"its {len(chained)} positions are the chains traced in netlist/sweetpea.v, with "
+                                "their order, clocks and polarity, and every flop is an instance of the judged DEF")
 
 # Sign-off's timing reports name the layout's instances and masters
 for row in deliverables:
@@ -678,8 +703,7 @@ for corner in CORNERS:
     if not same_file(header.group(2), odb_path):
         fail(f"{log_path} measured {header.group(2)}, not {odb_path}")
     record = session(log_path)
-    if "database" in record["hashes"] and record["hashes"]["database"] != odb_hash:
-        fail(f"{log_path} read a database whose hash differs from {odb_path}")
+    check_database(log_path, record)
     if header.group(3).startswith("from "):
         spef_path = header.group(3)[5:]
         if "parasitics" in record["hashes"] and record["hashes"]["parasitics"] != hash_of(spef_path):
@@ -705,6 +729,9 @@ for corner in CORNERS:
         "(sinks_*.tsv) are instances of the judged DEF with their masters")
 
 ties["timing/summary.txt"] = f"written here from {report_path} and its run's sta.tsv"
+database_readers = ", ".join(os.path.basename(path) for path in database_logs)
+ties["layout/sweetpea.odb"] = (f"sha256 equals the database hash that {database_readers} record, and the views "
+                               "sessions' netlists hold exactly the judged DEF's instances")
 
 
 
@@ -822,8 +849,10 @@ for stamp in sorted(glob.glob(os.path.join(args.stamps, "**", "*.sum"), recursiv
     stamps[path] = words[0]
 
 # The layout must have been built from the netlist and constraints that sign-off judged
+if args.synth not in inputs:
+    fail(f"{report_path} lists no input {args.synth}; give the synthesized netlist that sign-off judged with --synth")
 for path, digest in inputs.items():
-    if path == "build/synth/sweetpea.v" or path.startswith("constraints/"):
+    if path == args.synth or path.startswith("constraints/"):
         if path not in stamps:
             fail(f"{os.path.join(args.stamps, path)}.sum is missing, so what the layout was built from is unknown")
         if stamps[path] != digest:
@@ -904,6 +933,8 @@ manifest = {
     "commit": commit,
     "dirty": dirty,
     "signoff": signoff,
+    "database": {"path": "layout/sweetpea.odb", "source": odb_path, "sha256": odb_hash,
+                 "recorded_by": database_logs},
     "idle": idle_figures,
     "signoff_inputs": judged_inputs,
     "layout_inputs": layout_inputs,
@@ -922,6 +953,7 @@ text = [
     f"run       {args.run}",
     f"commit    {commit}{' (dirty)' if dirty else ''}",
     f"sign-off  configuration {signoff['name']}, version {signoff['version']}, SIGNOFF {signoff['verdict']}",
+    f"database  layout/sweetpea.odb sha256 {odb_hash}, as {database_readers} record it",
     f"idle      {idle_figures['ratio_pct']:.2f}% of peak standard-cell power "
     f"(limit {idle_figures['limit_pct']:.0f}%), peak window {idle_figures['peak_window_ns'][0]:.1f} "
     f"to {idle_figures['peak_window_ns'][1]:.1f} ns, idle window {idle_figures['idle_window_ns'][0]:.1f} "

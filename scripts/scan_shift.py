@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Shift a random pattern through every scan chain of a stitched netlist and check it, or
-with --capture check that one capture edge in test mode reaches the flops of every clock
-gate, over random patterns and patterns whose loads are chosen to open each gate."""
+"""Hold the chain table against the netlist's scan connections, then shift a random pattern
+through every scan chain of a stitched netlist and check it, or with --capture check that one
+capture edge in test mode reaches the flops of every clock gate, over random patterns and
+patterns whose loads are chosen to open each gate."""
 
 import argparse
 import os
@@ -13,6 +14,7 @@ import sys
 import time
 
 import capture_loads
+import scan_chains
 
 CLOCKS = {chain: "clk" for chain in range(7)}
 CLOCKS[7] = "ring_clk"
@@ -107,6 +109,20 @@ if missing_chains:
     fail(f"{args.chains}: no rows for chain {', '.join(map(str, missing_chains))}")
 lengths = {chain: len(members) for chain, members in chains.items()}
 
+# Table against the netlist
+# A stale table whose chains keep their lengths shifts as well as the right
+# one, so its order is held against the chains traced in the netlist. The
+# shift is still simulated after a mismatch, as its measured lengths help to
+# find the cause, but the check fails. Capture places its loads by position
+# and stops here.
+os.makedirs(args.out, exist_ok=True)
+try:
+    table_agrees = scan_chains.check(args.netlist, args.chains, os.path.join(args.out, "chains.tsv"))
+except scan_chains.ChainError as error:
+    fail(f"chain table: {error}")
+if args.capture and not table_agrees:
+    fail(f"{args.chains} differs from the chains of {args.netlist}, so no load can be placed")
+
 # Netlist copy
 # The kit has models of the RVT cells only. The LVT and SLVT cells have the same
 # function and pins, so the copy names the RVT twin of every cell.
@@ -135,7 +151,6 @@ if args.capture:
             fail(f"input {name} is {ports.get(name, 'absent')} bits wide in the netlist and "
                  f"{bench_inputs.get(name, 'absent')} in the bench")
 
-os.makedirs(args.out, exist_ok=True)
 netlist = re.sub(r"^(\s*\w+_ASAP7_75t_)(?:L|SL)(?=\s)", r"\1R", netlist, flags=re.M)
 netlist_copy = os.path.join(args.out, "netlist.v")
 with open(netlist_copy, "w") as file:
@@ -440,5 +455,6 @@ for chain in sorted(CLOCKS):
     failed += bool(problems)
 
 print(f"scan-sim: {sum(lengths.values())} flops in {len(CLOCKS)} chains")
-print(f"{len(CLOCKS) - failed} passed, {failed} failed")
-sys.exit(1 if failed else 0)
+print(f"{len(CLOCKS) - failed} passed, {failed} failed"
+      + ("" if table_agrees else f", and {os.path.basename(args.chains)} differs from the netlist's chains"))
+sys.exit(1 if failed or not table_agrees else 0)

@@ -1,8 +1,15 @@
 #!/bin/sh
 # Chain table whose chain 3 ends on a synchronizer's first stage in place of its own last flop
+# Usage: make_chains_synchronizer.sh CHAINS OUT
 set -e
-chains=${1:-build/pnr/scan_chains.tsv}
-bad=${2:-build/pnr/scan_chains_synchronizer.tsv}
+if [ $# -ne 2 ]; then
+    echo "usage: $0 CHAINS OUT" >&2
+    echo "The output path is required, so that the bad table never lands among the layout's results." >&2
+    exit 2
+fi
+chains=$1
+bad=$2
+mkdir -p "$(dirname "$bad")"
 
 awk -F '\t' 'BEGIN { OFS = "\t" }
      $1 == 3 { last = NR }

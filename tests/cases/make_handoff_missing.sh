@@ -108,6 +108,19 @@ json.dump(record, open(sys.argv[2], "w"), indent=2)
 PYTHON
 refused other_idle "idle_power.json was made from a netlist other than the 6_final.v" HANDOFF_IDLE="$out/other_idle/idle"
 
+# the stitching stage's chain table, whose order the clock-tree stage changed
+linked build/pnr stale_chains/pnr
+ln -sf "$PWD/build/pnr/scan_chains.tsv" "$out/stale_chains/pnr/scan_chains_cts.tsv"
+refused stale_chains "scan_chains_cts.tsv differs from the chains traced in .*sweetpea.v" \
+    HANDOFF_PNR="$out/stale_chains/pnr"
+
+# a views log without the hash of the database it read
+linked build/views no_database_hash/views
+rm "$out/no_database_hash/views/views_FF.log"
+grep -v "^views: database " build/views/views_FF.log > "$out/no_database_hash/views/views_FF.log"
+refused no_database_hash "views_FF.log records no hash of the database it read" \
+    HANDOFF_VIEWS="$out/no_database_hash/views"
+
 # a power breakdown made from another sign-off report
 linked "$power" other_breakdown/power
 rm "$out/other_breakdown/power/breakdown.txt"
