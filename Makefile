@@ -18,6 +18,9 @@ EQUIV_NAME ?= $(subst /,-,$(patsubst build/%,%,$(basename $(EQUIV_NETLIST))))
 
 include tools/tools.mk
 
+# own checks write under CHECK_DIR: build for release 1.1, build/eco for the ECO
+CHECK_DIR ?= build
+
 # Stages rerun when the content of an input changes, not its date. Each input
 # stands behind a checksum file, which is rewritten only when the sum differs.
 # A new checksum file is dated 1970, so that results built before it stand.
@@ -33,7 +36,7 @@ $(STAMPS)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: eco-src eco-bench signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco recover final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
+.PHONY: timer-gap eco-frozen eco-views eco-views-commit eco-src eco-bench eco-synth eco-equiv eco-cones eco-patch eco-place eco-route eco-repair eco-final eco-gds signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco recover final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
 
 # synthesis
 synth: build/synth/$(TOP).v
@@ -41,7 +44,7 @@ synth: build/synth/$(TOP).v
 build/synth/$(TOP).v: $(call sums,$(RTL) $(SDC) constraints/ungated_registers.txt tools/synth.tcl)
 	@mkdir -p build/synth
 	$(SYNTHESIZE)
-	@cat build/synth/cells.txt
+	@cat $(SYNTH_DIR)/cells.txt
 
 # equivalence of a netlist with the RTL
 equiv: $(EQUIV_NETLIST)
@@ -146,8 +149,10 @@ pictures: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
 	convert $(PNR_DIR)/routed.png -resize 800x -colors 64 doc/routed.png
 
 # floorplan and scan targets held against the placed layout and the settings
+FLOORPLAN_ARGS ?=
+
 check-floorplan: $(PNR_DIR)/4_placed.odb
-	python3 scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py $(FLOORPLAN_ARGS)
 
 # the specification's table of the SRAMs' places, from a routed DEF
 .PHONY: macro-table
@@ -157,7 +162,9 @@ macro-table:
 	@python3 scripts/macro_table.py --def $(MACRO_DEF) --lef $(ASAP7)/lef/fakeram_256x64.lef
 
 # sign-off: sources, bench, coverage and mutants
-SIGNOFF := signoff run signoff/$(TOP).toml
+# SIGNOFF_ARGS takes --release or --record for both configurations.
+SIGNOFF_ARGS ?=
+SIGNOFF := signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
@@ -211,7 +218,7 @@ early: $(PNR_DIR)/4_placed.odb
 # a missing input fails the script instead.
 NETLIST ?= $(PNR_DIR)/4_placed.v
 CHAINS ?= $(PNR_DIR)/scan_chains.tsv
-SCAN_SIM_DIR ?= build/sim-scan/$(basename $(notdir $(NETLIST)))$(if \
+SCAN_SIM_DIR ?= $(CHECK_DIR)/sim-scan/$(basename $(notdir $(NETLIST)))$(if \
 	$(filter-out $(PNR_DIR)/scan_chains.tsv,$(CHAINS)),-$(basename $(notdir $(CHAINS))))
 RESET_RTL_DIR ?= rtl
 RESET_NETLIST ?= build/synth/$(TOP).v
@@ -226,7 +233,7 @@ scan-sim:
 
 # Load, one capture edge with scan_en low and test_mode high, unload: every
 # clock gate must pass a capture edge, the always-open one in every pattern.
-SCAN_CAPTURE_DIR ?= build/sim-scan/capture-$(basename $(notdir $(NETLIST)))
+SCAN_CAPTURE_DIR ?= $(CHECK_DIR)/sim-scan/capture-$(basename $(notdir $(NETLIST)))
 
 scan-capture:
 	python3 scripts/scan_shift.py --capture --simulator '$(SIM_GATE)' --netlist $(NETLIST) --chains $(CHAINS) \
@@ -234,11 +241,11 @@ scan-capture:
 
 reset-sim:
 	python3 scripts/reset_x.py --simulator '$(SIM_RTL)' --rtl $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(RTL)) \
-		--models "$(SIM_MODELS)" --out build/sim-reset/$(notdir $(RESET_RTL_DIR)) $(RESET_UNDEFINED)
+		--models "$(SIM_MODELS)" --out $(CHECK_DIR)/sim-reset/$(notdir $(RESET_RTL_DIR)) $(RESET_UNDEFINED)
 
 reset-sim-gates:
 	python3 scripts/reset_x.py --simulator '$(SIM_GATE)' --netlist $(RESET_NETLIST) \
-		--models "$(SIM_MODELS)" --out build/sim-reset/$(subst /,-,$(patsubst build/%,%,$(basename $(RESET_NETLIST)))) \
+		--models "$(SIM_MODELS)" --out $(CHECK_DIR)/sim-reset/$(subst /,-,$(patsubst build/%,%,$(basename $(RESET_NETLIST)))) \
 		$(RESET_UNDEFINED)
 
 # bump map and sign-off feed points from the grid's DEF
@@ -257,12 +264,12 @@ SKEW_SPEF_SS ?= $(wildcard $(basename $(SKEW_DB)).spef)
 SKEW_SPEF_FF ?= $(SKEW_SPEF_SS)
 
 define skew_corner
-DB_FILE=$(SKEW_DB) SPEF_FILE=$(SKEW_SPEF_$(1)) CORNER=$(1) SKEW_DIR=build/skew \
-	$(PNR) -log build/skew/clock_skew_$(1).log scripts/clock_skew.tcl || status=1;
+DB_FILE=$(SKEW_DB) SPEF_FILE=$(SKEW_SPEF_$(1)) CORNER=$(1) SKEW_DIR=$(CHECK_DIR)/skew \
+	$(PNR) -log $(CHECK_DIR)/skew/clock_skew_$(1).log scripts/clock_skew.tcl || status=1;
 endef
 
 clock-skew:
-	@mkdir -p build/skew
+	@mkdir -p $(CHECK_DIR)/skew
 	@status=0; \
 	$(call skew_corner,SS) \
 	$(call skew_corner,FF) \
@@ -271,9 +278,9 @@ clock-skew:
 VT_NETLIST ?= $(FINAL_NETLIST)
 
 vt-share:
-	@mkdir -p build/vt
-	@python3 scripts/vt_share.py $(VT_NETLIST) > build/vt/vt_share.txt; status=$$?; \
-	cat build/vt/vt_share.txt; exit $$status
+	@mkdir -p $(CHECK_DIR)/vt
+	@python3 scripts/vt_share.py $(VT_NETLIST) > $(CHECK_DIR)/vt/vt_share.txt; status=$$?; \
+	cat $(CHECK_DIR)/vt/vt_share.txt; exit $$status
 
 # What the timer does at the clock gates and on the test inputs: each mode read
 # as the flow reads it and as sign-off does, the functional constraints with the
@@ -343,9 +350,9 @@ HANDOFF_OUT ?= build/handoff
 HANDOFF_PNR ?= $(PNR_DIR)
 HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
 HANDOFF_VIEWS ?= build/views
-HANDOFF_IDLE ?= build/idle
-HANDOFF_POWER ?= build/power
-HANDOFF_SKEW ?= build/skew
+HANDOFF_IDLE ?= $(CHECK_DIR)/idle
+HANDOFF_POWER ?= $(CHECK_DIR)/power
+HANDOFF_SKEW ?= $(CHECK_DIR)/skew
 
 handoff:
 	python3 scripts/handoff.py --run "$(RUN)" --pnr $(HANDOFF_PNR) --signoff $(HANDOFF_SIGNOFF) \
@@ -358,13 +365,13 @@ drop-map:
 
 # sign-off's power figure in parts, beside the idle check's peak window
 POWER_REPORT ?= build/signoff/$(TOP)
-POWER_IDLE ?= build/idle/idle_power.json
+POWER_IDLE ?= $(CHECK_DIR)/idle/idle_power.json
 
 power-breakdown:
-	@mkdir -p build/power
+	@mkdir -p $(CHECK_DIR)/power
 	python3 scripts/power_breakdown.py --report $(POWER_REPORT)/report.json \
 		--instances $(POWER_REPORT)/power/instances.tsv --limits signoff/$(TOP).limits.toml \
-		--idle $(POWER_IDLE) --out build/power/breakdown
+		--idle $(POWER_IDLE) --out $(CHECK_DIR)/power/breakdown
 
 # idle against peak standard-cell power, from the workload run on a netlist
 # Extracted parasitics are used where a SPEF lies beside the netlist, otherwise
@@ -372,7 +379,7 @@ power-breakdown:
 POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_SPEF ?= $(wildcard $(basename $(POWER_NETLIST)).spef)
 POWER_DATABASE ?= $(basename $(POWER_NETLIST)).odb
-IDLE_OUT ?= build/idle
+IDLE_OUT ?= $(CHECK_DIR)/idle
 IDLE_ARGS ?=
 
 idle-power:
@@ -385,29 +392,50 @@ idle-power:
 # after a failure, and the target fails if any of them failed.
 OWN_CHECKS := check-floorplan vt-share clock-skew idle-power power-breakdown scan-sim scan-capture reset-sim reset-sim-gates
 
-signoff: $(PNR_DIR)/6_final.gds views
+# make -n still runs a recipe line that names $(MAKE), so in such lines each
+# command stands behind $(DRY_RUN), which under -n makes it an echo.
+DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo)
+
+ECO_FLOORPLAN_ARGS = --mode final --layout $(ECO_PNR)/6_final.def --chains $(ECO_PNR)/scan_chains_cts.tsv
+
+# The same checks on the release 1.2 ECO: its own sign-off configuration, and
+# the own checks on its final layout, patched bench and patched RTL, with
+# their results under build/eco.
+ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR) FINAL_DB=$(ECO_PNR)/6_final.odb FINAL_NETLIST=$(ECO_PNR)/6_final.v \
+	NETLIST=$(ECO_PNR)/6_final.v RESET_NETLIST=$(ECO_PNR)/6_final.v CHAINS=$(ECO_PNR)/scan_chains_cts.tsv \
+	POWER_REPORT=build/signoff/$(TOP)_eco RESET_RTL_DIR=$(ECO_SRC)/rtl DESIGN=$(ECO_SRC)/design.json \
+	FLOORPLAN_ARGS="$(ECO_FLOORPLAN_ARGS)"
+
+signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views
 	@status=0; \
-	$(SIGNOFF) || status=1; \
+	$(DRY_RUN) $(SIGNOFF) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
-	    $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
+	    $(DRY_RUN) $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
 	        CHAINS=$(PNR_DIR)/scan_chains_cts.tsv \
 	        || { status=1; echo "=== $$check failed"; }; \
 	done; \
-	echo "sign-off report: build/signoff/$(TOP)/report.json"; \
-	echo "own checks: build/skew, build/vt, build/idle, build/power, build/sim-scan, build/sim-reset"; \
-	echo "layout: $(PNR_DIR)/6_final.gds, $(PNR_DIR)/6_final.odb, $(PNR_DIR)/6_final.spef"; \
+	$(DRY_RUN) $(ECO_SIGNOFF) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== eco $$check"; \
+	    $(DRY_RUN) $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) \
+	        || { status=1; echo "=== eco $$check failed"; }; \
+	done; \
+	echo "sign-off reports: build/signoff/$(TOP)/report.json, build/signoff/$(TOP)_eco/report.json"; \
+	echo "own checks: build/skew, build/vt, build/idle, build/power, build/sim-scan, build/sim-reset, and under build/eco"; \
+	echo "layouts: $(PNR_DIR)/6_final.gds, $(ECO_PNR)/6_final.gds"; \
 	exit $$status
 
-# continuous integration: sources and bench, the flow through placement, the
-# placed netlist against the RTL, early sign-off and the floorplan targets
-CI_STEPS := bench latency-faults synth place equiv-placed early check-floorplan scan-sim scan-capture reset-sim
+# continuous integration: sources and bench (release 1.1's and the patched
+# copy's), the flow through placement, the placed netlist against the RTL,
+# early sign-off and the floorplan targets
+CI_STEPS := bench eco-bench latency-faults synth place equiv-placed early check-floorplan scan-sim scan-capture reset-sim
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    if $(DRY_RUN) $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "=== $$step failed"; break; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -416,13 +444,42 @@ ci:
 equiv-placed: $(PNR_DIR)/4_placed.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/4_placed.v
 
+# The router's slack at every endpoint of the final layout against sign-off's
+# tables: each mode and corner in a session of its own, once on the router's
+# extraction and once on sign-off's SPEF of that corner. Results and the spread
+# of the differences go to build/timer-gap.
+GAP_DB ?= $(FINAL_DB)
+GAP_SPEF ?= $(basename $(GAP_DB)).spef
+GAP_SIGNOFF ?= build/signoff/$(TOP)
+GAP_DIR ?= build/timer-gap
+GAP_MODES ?= func shift mbist
+GAP_CORNERS ?= SS FF
+GAP_ONE_SIDED ?= 10
+
+gap_spef = $(if $(filter router,$(2)),$(GAP_SPEF),$(GAP_SIGNOFF)/parasitics/$(1).spef)
+
+define gap_session
+GAP_DB=$(GAP_DB) GAP_SPEF=$(call gap_spef,$(2),$(3)) GAP_MODE=$(1) GAP_CORNER=$(2) \
+	GAP_TABLE=$(GAP_DIR)/router/$(1)_$(2)_$(3).tsv \
+	$(PNR) -log $(GAP_DIR)/router/$(1)_$(2)_$(3).log scripts/timer_gap.tcl > /dev/null \
+	|| { grep -h "timer_gap: FAIL" $(GAP_DIR)/router/$(1)_$(2)_$(3).log; exit 1; }; \
+	grep -h "^timer_gap: m[ai][xn]: " $(GAP_DIR)/router/$(1)_$(2)_$(3).log | sed "s/^/$(1) $(2) $(3) /";
+endef
+
+timer-gap:
+	@rm -rf $(GAP_DIR)/router && mkdir -p $(GAP_DIR)/router
+	@$(foreach mode,$(GAP_MODES),$(foreach corner,$(GAP_CORNERS),$(foreach wires,router signoff,\
+	    $(call gap_session,$(mode),$(corner),$(wires)))))
+	python3 scripts/timer_gap.py --router $(GAP_DIR)/router --signoff $(GAP_SIGNOFF) --out $(GAP_DIR) \
+		--modes $(GAP_MODES) --corners $(GAP_CORNERS) --one-sided $(GAP_ONE_SIDED)
+
 # Release 1.2 ECO
 # The change stands as patches in eco/, which apply to a copy of the frozen
 # sources under build/eco/src. The frozen sources still build release 1.1.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SIGNOFF := signoff run signoff/$(TOP)_eco.toml
+ECO_SIGNOFF := signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS)
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -431,11 +488,95 @@ $(ECO_SRC)/design.json: $(call sums,$(ECO_PATCHES) $(RTL) design.json $(wildcard
 	python3 scripts/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES)
 
 eco-bench: $(ECO_SRC)/design.json
-	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco-bench
+	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/eco-bench
+
+# the patched RTL, synthesized with the frozen script and settings
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
+
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_SYNTH): SYNTH_DIR = $(ECO_DIR)/synth
+$(ECO_SYNTH): RTL = $(ECO_RTL)
+$(ECO_SYNTH): $(ECO_SRC)/design.json $(call sums,$(ECO_PATCHES) $(RTL) $(SDC) constraints/ungated_registers.txt \
+		tools/synth.tcl)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE)
+	@cat $(SYNTH_DIR)/cells.txt
+
+# ECO stages on release 1.1's final database, in a folder of their own
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_ENV := RESULTS_DIR=$(ECO_PNR) SYNTH_NETLIST=$(ECO_SYNTH) RELEASE_DIR=$(PNR_DIR)
+ECO_COMMON := flow/eco_common.tcl $(PNR_COMMON)
+CELL_LEFS := $(foreach vt,$(ASAP7_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeram_256x64.lef
+
+eco-cones: $(ECO_PNR)/eco_edits.tcl
+eco-patch: $(ECO_PNR)/eco_1_patch.odb
+eco-place: $(ECO_PNR)/eco_2_place.odb
+eco-route: $(ECO_PNR)/eco_3_route.odb
+eco-repair: $(ECO_PNR)/eco_4_repair.odb
+eco-final: $(ECO_PNR)/6_final.odb
+eco-gds: $(ECO_PNR)/6_final.gds
+
+$(ECO_PNR)/eco_edits.tcl: $(call sums,$(ECO_SYNTH) build/synth/$(TOP).v $(PNR_DIR)/6_final.v scripts/eco_cones.py)
+	@mkdir -p $(ECO_PNR)
+	python3 scripts/eco_cones.py --patched $(ECO_SYNTH) --frozen build/synth/$(TOP).v --final $(PNR_DIR)/6_final.v \
+		$(addprefix --lef ,$(CELL_LEFS)) --tcl $@ --report $(ECO_PNR)/eco_cones.json
+
+$(ECO_PNR)/eco_1_patch.odb: $(call sums,$(ECO_PNR)/eco_edits.tcl $(PNR_DIR)/6_final.odb flow/eco_patch.tcl $(ECO_COMMON))
+	$(ECO_ENV) $(PNR) -log $(ECO_PNR)/eco_1_patch.log flow/eco_patch.tcl
+
+$(ECO_PNR)/eco_2_place.odb: $(call sums,$(ECO_PNR)/eco_1_patch.odb flow/eco_place.tcl $(ECO_COMMON))
+	$(ECO_ENV) $(PNR) -log $(ECO_PNR)/eco_2_place.log flow/eco_place.tcl
+
+$(ECO_PNR)/eco_3_route.odb: $(call sums,$(ECO_PNR)/eco_2_place.odb flow/eco_route.tcl $(ECO_COMMON))
+	$(ECO_ENV) $(PNR) -log $(ECO_PNR)/eco_3_route.log flow/eco_route.tcl
+
+$(ECO_PNR)/eco_4_repair.odb: $(call sums,$(ECO_PNR)/eco_3_route.odb flow/eco_repair.tcl flow/scan_links.tcl \
+		$(ECO_COMMON))
+	$(ECO_ENV) $(PNR) -log $(ECO_PNR)/eco_4_repair.log flow/eco_repair.tcl
+
+$(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.v $(ECO_PNR)/scan_chains_cts.tsv &: \
+		$(call sums,$(ECO_PNR)/eco_4_repair.odb flow/eco_final.tcl $(PNR_DIR)/scan_chains_cts.tsv $(ECO_COMMON))
+	$(ECO_ENV) $(PNR) -log $(ECO_PNR)/6_final.log flow/eco_final.tcl
+
+$(ECO_PNR)/6_final.gds: $(call sums,$(ECO_PNR)/6_final.def flow/gds.py)
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_PNR)/6_final.def -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='fakeram_.*'
+
+# the ECO configuration's [frozen] table, from the ECO's lists
+eco-frozen: $(ECO_PNR)/6_final.odb
+	python3 scripts/eco_frozen.py --pnr $(ECO_PNR) --start $(PNR_DIR)/6_final.def --out signoff/$(TOP)_eco_frozen.toml
+
+# hand-off views of the ECO, one corner a session
+eco-views:
+	@mkdir -p $(ECO_DIR)/views
+	DB_FILE=$(ECO_PNR)/6_final.odb CORNER=SS PARASITICS=extract VIEWS_DIR=$(ECO_DIR)/views SYNTH_NETLIST=$(ECO_SYNTH) \
+		$(PNR) -log $(ECO_DIR)/views/views_SS.log flow/views.tcl
+	DB_FILE=$(ECO_PNR)/6_final.odb CORNER=FF PARASITICS=extract VIEWS_DIR=$(ECO_DIR)/views SYNTH_NETLIST=$(ECO_SYNTH) \
+		$(PNR) -log $(ECO_DIR)/views/views_FF.log flow/views.tcl
+
+eco-views-commit:
+	@mkdir -p views/eco
+	@for view in $(COMMITTED_VIEWS); do \
+	    test -s $(ECO_DIR)/views/$$view || { echo "eco-views-commit: $(ECO_DIR)/views/$$view is missing or empty"; exit 1; }; \
+	    head -1 $(ECO_DIR)/views/$$view | grep -q "Generated by flow/views.tcl" \
+	        || { echo "eco-views-commit: $(ECO_DIR)/views/$$view has no generated mark"; exit 1; }; \
+	done
+	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) views/eco/
+
+eco-equiv: $(ECO_SYNTH)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_SYNTH) RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth
+
+# scan chains traced in a netlist against a chain table, without simulating
+.PHONY: scan-chains
+
+scan-chains:
+	python3 scripts/scan_chains.py check --netlist $(NETLIST) --chains $(CHAINS)
 
 # every bad input of tests/cases against its check, in build/cases
 bad-inputs:
 	python3 tests/run_cases.py --router '$(PNR)' --threads $(THREADS)
 
 clean:
-	rm -rf build/stamps build/synth build/equiv build/sim build/pnr build/pnr-bad build/signoff build/ci build/latency build/views build/idle build/power build/skew build/vt build/sim-scan build/sim-reset build/trial-gates build/handoff build/cases
+	rm -rf build/stamps build/synth build/equiv build/sim build/pnr build/pnr-bad build/signoff build/ci build/latency build/views build/idle build/power build/skew build/vt build/sim-scan build/sim-reset build/trial-gates build/handoff build/cases build/eco build/timer-gap

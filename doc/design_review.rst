@@ -7,7 +7,8 @@ through it and reported only faults that they could show (rows P1 to P10).
 A second review was made once the specification and the interface
 description were written. Its cases, too, came from reading the plan and the
 requirements (rows S1 to S6). The plan's section on release 1.1, the
-power recovery, was reviewed in the same way (rows P11 to P15). Every fix
+power recovery, was reviewed in the same way (rows P11 to P15), and so was
+its section on release 1.2, the functional ECO (rows P16 to P20). Every fix
 below is now part of the specification or the interface description. The
 last column names the run that must show the fault gone. The bench runs are
 ``test=NAME`` runs of the top-level testbench.
@@ -253,6 +254,70 @@ last column names the run that must show the fault gone. The bench runs are
        keeps the hold target plus the timer gap (8.5 ps). Hold is checked
        again in sign-off at both corners in every mode.
      - sign-off's hold figures beside release 1.0's, run release-1.1
+   * - P16
+     - Costs 5, 9, 12 in one tile. If the second-best register hangs on the
+       best register's gated leaf, position 2 never clocks it and the
+       record says 5; on a free leaf it loads on every valid cycle and says
+       12. Bank 0's new record bits on bank 1's record gate carry the other
+       tile's value with back-to-back tiles.
+     - high
+     - Each new flop takes the clock that the patched netlist gives it: a
+       gate of its own enable, found through the registers that share the
+       gate there, or a new gate on that enable (specification, section
+       "Release 1.2 ECO").
+     - sign-off's equiv and rtl checks on the ECO netlist, the patched
+       bench's record comparisons, run release-1.2
+   * - P17
+     - Release 1.1's layout is filled, so every new cell sits where a filler
+       was. Repair on the stage-7 cost nets, which gain loads, would resize
+       release 1.1's drivers, and legalization would move neighbours.
+       Stitching rewires existing SI pins. The frozen comparison fails on
+       all of these.
+     - medium
+     - Release 1.1's cells are locked while the new cells are legalized and
+       kept from repair, which adds buffers and sizes new cells only. The
+       cones read release 1.1's nets through one tap buffer each. Fillers
+       go only where new cells sit. Swept cells and added sinks are listed
+       under [frozen] with the reason.
+     - sign-off's frozen check and its cells_moved and cells_resized goals
+       (0), the ECO's own comparison in its final stage (refused once by
+       ``eco_moved_cell``), run release-1.2
+   * - P18
+     - A new flop's chain neighbour can sit on a leaf 24 ps away, and the
+       routed repair's 3 ps hold margin is below the 5 ps target. The scan
+       flop inverts, so an odd number of new flops inverts every bit
+       downstream against the recorded polarity.
+     - medium
+     - New flops join a chain as a run after a flop of their own leaf or of
+       the gate whose leaf they take. Scan inputs are repaired to 8 ps and
+       data pins to 7 ps, the target plus the timer gap measured on release
+       1.1. The chain table is written again from the ECO netlist and
+       checked against the netlist's own links and polarity.
+     - sign-off's hold at FF and SS in every mode, the chain check and the
+       shift and capture simulations on the ECO netlist, run release-1.2
+   * - P19
+     - 25 new clock pins on one leaf add 15 to 20 fF and delay that leaf by
+       10 to 20 ps at SS (the reviewer's estimate). The existing flops on it
+       shift too, and their SI links fall below 5 ps on paths that touch no
+       changed net.
+     - medium, estimate
+     - New bits fill their gate only up to 16 sinks, and a new gate takes a
+       leaf of its own, so no leaf gains more than five sinks. Hold is
+       repaired on every path of the block, not only on changed nets.
+     - sign-off's hold and clock checks, the own skew check, the ECO's list
+       of leaves that gained sinks, run release-1.2
+   * - P20
+     - Tile n has costs 4 and 9 (second 9, valid), tile n+1 one position of
+       cost 7. Clearing only the flag leaves bits 87:64 at 9 with bit 88
+       clear. After a core reset the field is X in four-state simulation.
+       The move of the best into the second never set the flag, so costs
+       10, 5, 12 gave 12.
+     - medium
+     - The first position loads the second with 0 and clears the flag,
+       every later load sets it, and the record packs bits 87:64 through
+       the flag (specification, section "Second-best cost (release 1.2)").
+     - the patched bench's single-position, tie, back-to-back and reset
+       cases against the patched model, run release-1.2
 
 The reviews also checked, and found sound, the 24-bit cost (a SAD of 64
 differences needs 18 bits), the line-bank read and write rates of an 8 x 4

@@ -1416,6 +1416,18 @@ slack and the cell count. Two changes give the power:
   paths, and the repair stages aim at 25 ps of setup so that slack is left
   to recover.
 
+The recovery is a stage of our own rather than the router's power recovery
+(``repair_timing -recover_power``). The flow keeps RVT out of repair
+wherever synthesis mapped to LVT, and the router's recovery works from setup
+slack alone, with no hold floor at the D and SI pins of the flops that it
+changes. Our stage swaps masters of the same footprint in place on the
+routed layout and checks both. On a copy of release 1.1's routed ECO
+database, with RVT allowed, 23 ps of setup margin and no downsizing, the
+router's recovery changed no cell and left the standard-cell leakage at
+0.758 mW, where ``flow/recover.tcl`` swapped 52,504 cells and brought it to
+0.273 mW (run record "Router and sign-off timers on release 1.1", section
+"Power recovery").
+
 .. list-table:: Release 1.0 against release 1.1 (runs release-1.0 and release-1.1)
    :header-rows: 1
 
@@ -1442,6 +1454,116 @@ The saving shows in the sequential part, where sign-off counts the flops'
 clock pins, and in the combinational part, where the muxes were. The clock
 network stays at 4.45 mW, since the 203 inferred gates and the trees
 behind them are part of it.
+
+
+Release 1.2 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.2 adds the second-best cost (section "Second-best cost (release
+1.2)") as a functional ECO on release 1.1's final layout. The frozen RTL,
+testbench, model and stage scripts stay as they are, so make still builds
+release 1.1. The change stands as patches in ``eco/`` (RTL, model and bench),
+which ``make eco-src`` applies to a copy under ``build/eco/src``. The copy is
+synthesized with the frozen script and settings (``make eco-synth``), and
+the ECO stages run on release 1.1's ``6_final.odb`` in ``build/eco/pnr``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - cones
+     - ``scripts/eco_cones.py``
+     - compares the patched netlist with the frozen one and release 1.1's
+       final netlist, and writes the edits
+   * - ``eco_1_patch``
+     - ``flow/eco_patch.tcl``
+     - copies the cones in, rewires the changed registers, sweeps the cells
+       left without a load, hooks up clocks and scan links, first places
+   * - ``eco_2_place``
+     - ``flow/eco_place.tcl``
+     - takes the fillers out and legalizes the new cells with release 1.1
+       locked
+   * - ``eco_3_route``
+     - ``flow/eco_route.tcl``
+     - routes the touched nets around the wires that stand
+   * - ``eco_4_repair``
+     - ``flow/eco_repair.tcl``
+     - repairs setup and hold on extracted wires with release 1.1's cells
+       kept from repair, pads scan inputs
+   * - ``6_final``
+     - ``flow/eco_final.tcl``
+     - restores the fillers, checks release 1.1 against its own record,
+       writes the chain table, the netlist and the SPEF
+
+A register is new when the patched netlist names it and the frozen one does
+not, and changed when its next state reads a new register. For the second-
+best cost that gives 100 new registers (``second_cost_q``,
+``second_valid_q``, bits 58:34 of both ``bank_record`` words and
+``record_second``) and 75 changed ones (bits 88:64 of the three skid
+entries). Each one's fan-in cone is copied from the patched netlist up to
+registers, ports and macros, and the boundary nets are found by register
+name in release 1.1's layout. The equivalence check of sign-off proves the
+result against the patched netlist, so a register missed by this rule would
+fail there.
+
+Clocks follow the patched netlist (review row P16). Its gates are matched to
+release 1.1's by the registers that share them. A new bit fills a gate of
+its own enable up to 16 sinks, and the rest get a new gate that takes the
+enable, clock leaf and test enable of that gate. A gate whose registers are
+all new is copied with its enable cone and hung on a leaf of its root gate,
+beside the nearest inferred gate of that root, one new gate to a leaf. No
+leaf of release 1.1 gains more than five sinks.
+
+The cones read each net of release 1.1 through one buffer (a tap, BUFx2
+SLVT) placed at the net's driver. The cells of release 1.1 cannot be sized
+in the ECO, and without the taps the new loads took up to 70 ps from their
+paths. The scan flop has only an inverting output, so the new flops join
+the chains as runs after a flop of their own leaf, or of the gate whose leaf
+they took, and the chain table of the final netlist is written again and
+checked against the netlist's own links and polarity.
+
+Repair keeps release 1.1's cells locked and untouched, and may only add
+buffers and size the ECO's own cells. It works on every path, so the paths
+through a leaf that gained sinks are repaired too. The margins come from the
+timer gap measured on release 1.1's layout (run record "Router and sign-off
+timers on release 1.1"). Data pins keep 7 ps of hold and scan inputs 8 ps,
+and setup aims at the 25 ps of release 1.1.
+
+Bounds of the ECO
+^^^^^^^^^^^^^^^^^
+
+The patch's own synthesized size is 669 cells: the 564 cells of the copied
+cones, 100 registers and 5 clock gates, with 371 boundary nets. Sign-off's
+frozen figures are bounded from it in the ECO's configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - cells moved, cells resized
+     - 0
+     - release 1.1 is locked and kept from repair
+   * - cells added
+     - 1,375
+     - the 669 cells, one tap for each boundary net (371), and repair of up
+       to half the patch (335)
+   * - cells removed
+     - 564
+     - a swept cone is at most as large as the cones that replace it
+   * - nets rerouted
+     - 5,352
+     - about two nets a patch cell (the edit touched 1,295 nets), and up to
+       three times as many neighbours that the detailed router moves aside
+
+Every target of release 1.1 holds for release 1.2 as well: setup of at least
++20 ps at SS and hold of at least +5 ps at both corners in every mode, at
+most 24.07 mW of standard cells at the peak window and 2.02 mW idle, skew
+within 80 ps, SLVT at most 28%, at most 62,505 placed cells, and the
+floorplan, chain, shift, capture and reset checks on the ECO's layout.
 
 Names
 -----

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed layout and the layout settings to the floorplan and scan targets."""
+"""Holds a placed or final layout and the layout settings to the floorplan and scan targets."""
 
 import argparse
 import fnmatch
@@ -41,6 +41,19 @@ ROOT_GATE = re.compile(r"\.u_icg$")
 GATE_MASTER = re.compile(r"^ICG")
 GATE_REACH_UM = 15.0
 
+# After the clock tree a gate reaches its flops through these
+BUFFER_MASTER = re.compile(r"^(BUF|INV|CKINV|HB)")
+
+# Final layout
+PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL"}
+CLOCK_TREE = re.compile(r"^clkbuf_")
+# Buffers that placement, the clock tree and hold repair insert, by the router's
+# instance names. Any other name counts as a cell of the netlist, so a name
+# missing here can only raise the estimate.
+INSERTED_BUFFER = re.compile(r"^(clkbuf_|hold\d|scan_hold\d|rebuffer\d|input\d|output\d|load_slew\d)")
+# a scan flop whose plain flop of the same drive is in the kit
+SCAN_WITH_PLAIN = re.compile(r"^SDF([HL])x([123])_")
+
 
 class Failures:
     def __init__(self):
@@ -68,8 +81,9 @@ def read_settings(path):
     return values
 
 
-def read_lef_sizes(paths):
+def read_lef(paths):
     sizes = {}
+    classes = {}
     for path in paths:
         master = None
         with open(path) as handle:
@@ -79,38 +93,40 @@ def read_lef_sizes(paths):
                     master = words[1]
                 elif master and len(words) >= 4 and words[0] == "SIZE":
                     sizes[master] = (float(words[1]), float(words[3]))
-    return sizes
+                elif master and len(words) >= 2 and words[0] == "CLASS":
+                    classes[master] = " ".join(word for word in words[1:] if word != ";")
+    return sizes, classes
 
 
-def def_statements(path, section):
-    """Statements of one DEF section, each as a list of words up to its ';'."""
-    statements = []
-    inside = False
+def def_statements(path, sections):
+    """(section, words) for every statement of the given DEF sections, each up to its ';'."""
+    section = None
     words = []
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
-            if not inside:
-                if stripped.startswith(section + " "):
-                    inside = True
+            if section is None:
+                head = stripped.split(" ", 1)[0]
+                if head in sections and stripped != head:
+                    section = head
                 continue
             if stripped.startswith("END " + section):
-                break
+                section = None
+                continue
             for word in stripped.split():
                 if word == ";":
-                    statements.append(words)
+                    yield section, words
                     words = []
-                elif word.endswith(";") and word != ";":
+                elif word.endswith(";"):
                     words.append(word[:-1])
-                    statements.append(words)
+                    yield section, words
                     words = []
                 else:
                     words.append(word)
-    return statements
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "wire_layers": set()}
+    design = {"components": {}, "pins": {}, "blockages": [], "wire_layers": set(), "nets": {}, "pin_nets": {}}
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -124,40 +140,95 @@ def read_def(path):
     dbu = design["dbu"]
     design["die"] = [value / dbu for value in design["die"]]
 
-    for words in def_statements(path, "COMPONENTS"):
-        name, master = words[1], words[2]
-        component = {"master": master, "location": None, "orient": None, "halo": None}
-        for index, word in enumerate(words):
-            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
-                component["location"] = (float(words[index + 2]) / dbu, float(words[index + 3]) / dbu)
-                component["orient"] = words[index + 5]
-            elif word == "HALO":
-                component["halo"] = [float(value) / dbu for value in words[index + 1:index + 5]]
-        design["components"][name] = component
+    for section, words in def_statements(path, ("COMPONENTS", "PINS", "BLOCKAGES", "NETS")):
+        if section == "COMPONENTS":
+            name, master = words[1], words[2]
+            component = {"master": master, "location": None, "orient": None, "halo": None}
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                    component["location"] = (float(words[index + 2]) / dbu, float(words[index + 3]) / dbu)
+                    component["orient"] = words[index + 5]
+                elif word == "HALO":
+                    component["halo"] = [float(value) / dbu for value in words[index + 1:index + 5]]
+            design["components"][name] = component
 
-    for words in def_statements(path, "PINS"):
-        pin = {"name": words[1], "use": "SIGNAL", "layer": None, "location": None}
-        for index, word in enumerate(words):
-            if word == "USE":
-                pin["use"] = words[index + 1]
-            elif word == "LAYER" and pin["layer"] is None:
-                pin["layer"] = words[index + 1]
-            elif word in ("PLACED", "FIXED", "COVER") and pin["location"] is None:
-                pin["location"] = (float(words[index + 2]) / dbu, float(words[index + 3]) / dbu)
-        design["pins"][pin["name"]] = pin
+        elif section == "PINS":
+            pin = {"name": words[1], "use": "SIGNAL", "layer": None, "location": None}
+            for index, word in enumerate(words):
+                if word == "USE":
+                    pin["use"] = words[index + 1]
+                elif word == "LAYER" and pin["layer"] is None:
+                    pin["layer"] = words[index + 1]
+                elif word in ("PLACED", "FIXED", "COVER") and pin["location"] is None:
+                    pin["location"] = (float(words[index + 2]) / dbu, float(words[index + 3]) / dbu)
+            design["pins"][pin["name"]] = pin
 
-    for words in def_statements(path, "BLOCKAGES"):
-        if words[1] != "PLACEMENT" or "RECT" not in words:
-            continue
-        at = words.index("RECT")
-        numbers = [float(word) / dbu for word in words[at + 1:] if re.match(r"^-?\d+$", word)]
-        design["blockages"].append(numbers[:4])
+        elif section == "BLOCKAGES":
+            if words[1] != "PLACEMENT" or "RECT" not in words:
+                continue
+            at = words.index("RECT")
+            numbers = [float(word) / dbu for word in words[at + 1:] if re.match(r"^-?\d+$", word)]
+            design["blockages"].append(numbers[:4])
 
-    for words in def_statements(path, "NETS"):
-        for index, word in enumerate(words):
-            if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
-                design["wire_layers"].add(words[index + 1])
+        elif section == "NETS":
+            # connections come before the first '+', wires after it
+            connections = []
+            index = 2
+            while index + 3 < len(words) and words[index] == "(":
+                instance, pin = words[index + 1].replace("\\", ""), words[index + 2]
+                connections.append((instance, pin))
+                if pin in ("Y", "GCLK"):
+                    design["pin_nets"][(instance, pin)] = words[1]
+                index = words.index(")", index) + 1
+            design["nets"][words[1]] = connections
+            for index, word in enumerate(words):
+                if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
+                    design["wire_layers"].add(words[index + 1])
     return design
+
+
+def clock_sinks(net, design, masters):
+    """Clock pins on a net and on the nets of the buffers and inverters it feeds."""
+    sinks = []
+    pending = [net]
+    seen = {net}
+    while pending:
+        for instance, pin in design["nets"].get(pending.pop(), []):
+            master = masters.get(instance, "")
+            if pin == "CLK" and not GATE_MASTER.match(master):
+                sinks.append(instance)
+            elif pin == "A" and BUFFER_MASTER.match(master):
+                output = design["pin_nets"].get((instance, "Y"))
+                if output and output not in seen:
+                    seen.add(output)
+                    pending.append(output)
+    return sinks
+
+
+def final_utilization(components, sizes, classes, core_area):
+    """The final layout's fill and the synthesized netlist's share of it, both in % of the core."""
+    areas = {"layout": 0.0, "inserted": 0.0, "scan": 0.0}
+    counts = {"inserted": 0, "scan": 0}
+    unknown = set()
+    for name, component in components.items():
+        master = component["master"]
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        width, height = sizes[master]
+        if classes.get(master) in PHYSICAL_CLASSES:
+            continue
+        areas["layout"] += width * height
+        if INSERTED_BUFFER.match(name):
+            areas["inserted"] += width * height
+            counts["inserted"] += 1
+            continue
+        plain = SCAN_WITH_PLAIN.sub(r"DFF\1QNx\2_", master)
+        if plain != master and plain in sizes:
+            areas["scan"] += width * height - sizes[plain][0] * sizes[plain][1]
+            counts["scan"] += 1
+    netlist = areas["layout"] - areas["inserted"] - areas["scan"]
+    return 100.0 * areas["layout"] / core_area, 100.0 * netlist / core_area, areas, counts, unknown
 
 
 def layer_number(name):
@@ -185,26 +256,63 @@ def covered(box, blockages):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--placed", default=os.path.join(PROJECT, "build/pnr/4_placed.def"))
-    parser.add_argument("--floorplan", default=os.path.join(PROJECT, "build/pnr/1_floorplan.def"))
+    parser = argparse.ArgumentParser(description=__doc__, epilog=(
+        "A final layout (after the clock tree, routed and filled) is checked for the same targets. "
+        "Its clock gates are followed through the tree's buffers to their flops, and its chains are "
+        "those of the final netlist. It has no floorplan of its own, so the starting utilization is "
+        "estimated from it: fill, tap and antenna cells (by their LEF class) and the buffers that "
+        "placement, the clock tree and hold repair inserted (by instance name) are left out, and every "
+        "scan flop counts as the plain flop of the same drive."))
+    parser.add_argument("--placed", "--layout", dest="placed", metavar="DEF",
+                        default=os.path.join(PROJECT, "build/pnr/4_placed.def"),
+                        help="the layout, placed (4_placed.def, the default) or final (6_final.def)")
+    parser.add_argument("--mode", choices=("auto", "placed", "final"), default="auto",
+                        help="auto (the default) takes a layout with fill cells or clock-tree buffers "
+                             "(clkbuf_*) as final")
+    parser.add_argument("--floorplan", default=None, metavar="DEF",
+                        help="the floorplan that gives a placed layout's starting utilization "
+                             "(default build/pnr/1_floorplan.def), refused with a final layout")
     parser.add_argument("--settings", default=os.path.join(PROJECT, "flow/settings.tcl"))
-    parser.add_argument("--chains", default=os.path.join(PROJECT, "build/pnr/scan_chains.tsv"))
+    parser.add_argument("--chains", default=None,
+                        help="chain table, by default build/pnr/scan_chains.tsv for a placed layout "
+                             "and build/pnr/scan_chains_cts.tsv for a final one")
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     arguments = parser.parse_args()
 
-    for path in (arguments.placed, arguments.floorplan, arguments.settings, arguments.chains):
+    for path in (arguments.placed, arguments.settings):
         if not os.path.isfile(path):
             print(f"check_floorplan: FAIL: {path} is missing")
             return 1
 
     settings = read_settings(arguments.settings)
     lef_dir = os.path.join(arguments.platform, "lef")
-    sizes = read_lef_sizes([os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
-                            if re.match(r"^(asap7sc7p5t_28_(R|L|SL)_1x_220121a|fakeram_256x64)\.lef$", name)])
+    sizes, classes = read_lef([os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
+                               if re.match(r"^(asap7sc7p5t_28_(R|L|SL)_1x_220121a|fakeram_256x64)\.lef$", name)])
     placed = read_def(arguments.placed)
     failures = Failures()
+
+    # Placed or final
+    fill = sum(1 for component in placed["components"].values()
+               if classes.get(component["master"]) == "CORE SPACER")
+    tree = sum(1 for name in placed["components"] if CLOCK_TREE.match(name))
+    final = arguments.mode == "final" or (arguments.mode == "auto" and (fill > 0 or tree > 0))
+    if final and arguments.floorplan is not None:
+        print("check_floorplan: FAIL: --floorplan is for a placed layout, and a final layout "
+              "gives its own starting utilization")
+        return 1
+    if arguments.floorplan is None and not final:
+        arguments.floorplan = os.path.join(PROJECT, "build/pnr/1_floorplan.def")
+    if arguments.chains is None:
+        arguments.chains = os.path.join(PROJECT, "build/pnr/scan_chains_cts.tsv" if final
+                                        else "build/pnr/scan_chains.tsv")
+    for path in (arguments.floorplan, arguments.chains):
+        if path and not os.path.isfile(path):
+            print(f"check_floorplan: FAIL: {path} is missing")
+            return 1
+    if final:
+        print(f"check_floorplan: {arguments.placed} is a final layout ({fill} fill cells, {tree} clock-tree "
+              f"buffers{', as --mode final asks' if arguments.mode == 'final' else ''})")
 
     margin = float(settings["core_margin"])
     die_lx, die_ly, die_ux, die_uy = placed["die"]
@@ -221,24 +329,34 @@ def main():
                    f"{FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
 
     # Starting utilization, from the synthesized netlist in its outline
-    floorplan = read_def(arguments.floorplan)
-    cell_area = 0.0
-    macro_area = 0.0
-    unknown = set()
-    for name, component in floorplan["components"].items():
-        master = component["master"]
-        if master not in sizes:
-            unknown.add(master)
-            continue
-        width, height = sizes[master]
-        if master.startswith("fakeram"):
-            macro_area += width * height
-        elif not master.startswith("TAPCELL"):
-            cell_area += width * height
+    if final:
+        filled, utilization, areas, counts, unknown = final_utilization(
+            placed["components"], sizes, classes, core_area)
+        print(f"check_floorplan: the final layout's cells and macros fill {filled:.2f}% of the core without "
+              f"fill and taps. Its starting utilization is estimated without the {counts['inserted']} inserted "
+              f"buffers ({areas['inserted']:.1f} um2) and with {counts['scan']} scan flops counted as plain "
+              f"flops ({areas['scan']:.1f} um2 less)")
+    else:
+        floorplan = read_def(arguments.floorplan)
+        cell_area = 0.0
+        macro_area = 0.0
+        unknown = set()
+        for name, component in floorplan["components"].items():
+            master = component["master"]
+            if master not in sizes:
+                unknown.add(master)
+                continue
+            width, height = sizes[master]
+            if master.startswith("fakeram"):
+                macro_area += width * height
+            elif not master.startswith("TAPCELL"):
+                cell_area += width * height
+        utilization = 100.0 * (cell_area + macro_area) / core_area
     failures.check(not unknown, f"no LEF size for {sorted(unknown)[:5]}")
-    utilization = 100.0 * (cell_area + macro_area) / core_area
+    estimated = "estimated " if final else ""
     failures.check(utilization <= FREEZE_UTILIZATION + 0.005,
-                   f"starting utilization {utilization:.2f}% is above the freeze figure {FREEZE_UTILIZATION:.2f}%")
+                   f"{estimated}starting utilization {utilization:.2f}% is above the freeze figure "
+                   f"{FREEZE_UTILIZATION:.2f}%")
 
     # Macros
     macro_master = settings["macro_master"]
@@ -397,22 +515,19 @@ def main():
     failures.check(len(roots) == 15, f"{len(roots)} root clock gates found, 15 expected")
     locations = {name.replace("\\", ""): component["location"]
                  for name, component in placed["components"].items()}
+    masters = {name.replace("\\", ""): component["master"] for name, component in placed["components"].items()}
     reaches = {}
-    for words in def_statements(arguments.placed, "NETS"):
-        pins = []
-        for index, word in enumerate(words):
-            if word == "(" and index + 2 < len(words):
-                pins.append((words[index + 1].replace("\\", ""), words[index + 2]))
-        gates = [instance for instance, pin in pins if instance in inferred and pin == "GCLK"]
-        if not gates:
+    for gate in sorted(inferred):
+        net = placed["pin_nets"].get((gate, "GCLK"))
+        if net is None:
             continue
-        gate_x, gate_y = locations[gates[0]]
-        flops = [locations[instance] for instance, pin in pins if pin == "CLK" and instance in locations]
-        failures.check(flops, f"inferred clock gate {gates[0]} drives no flop")
+        gate_x, gate_y = locations[gate]
+        flops = [locations[instance] for instance in clock_sinks(net, placed, masters) if instance in locations]
+        failures.check(flops, f"inferred clock gate {gate} drives no flop")
         if flops:
             mean_x = sum(x for x, y in flops) / len(flops)
             mean_y = sum(y for x, y in flops) / len(flops)
-            reaches[gates[0]] = abs(mean_x - gate_x) + abs(mean_y - gate_y)
+            reaches[gate] = abs(mean_x - gate_x) + abs(mean_y - gate_y)
     failures.check(set(reaches) == inferred,
                    f"{len(inferred - set(reaches))} inferred clock gates drive no net in {arguments.placed}")
     far = sorted((reach, name) for name, reach in reaches.items() if reach > GATE_REACH_UM)
@@ -423,7 +538,7 @@ def main():
 
     print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um (ratio {ratio:.4f}, 4:3 is "
           f"{OUTLINE_RATIO:.4f}), core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
-          f"starting utilization {utilization:.2f}% (freeze figure {FREEZE_UTILIZATION:.2f}%), "
+          f"{estimated}starting utilization {utilization:.2f}% (freeze figure {FREEZE_UTILIZATION:.2f}%), "
           f"{len(macros)} macros, {signal_pins} signal pins, {scan} scan flops in chains of {lengths}, "
           f"{len(inferred)} inferred clock gates within {widest:.1f} um of their flops' mean place "
           f"(limit {GATE_REACH_UM:.0f} um)")

@@ -111,12 +111,15 @@ bad = {
     "final_loose_supply": folder("final_loose_supply", "5_4_recover.odb"),
     "floorplan_grown": folder("floorplan_grown", "1_floorplan_grown.def"),
     "floorplan_gate_far": folder("floorplan_gate_far", "4_placed_gate_far.def"),
+    "floorplan_final_gate_far": folder("floorplan_final_gate_far", "6_final_gate_far.def"),
     "floorplan_r90": folder("floorplan_r90", "4_placed_r90.def"),
     "floorplan_wide": folder("floorplan_wide", "4_placed_wide.def"),
     "reset_mbist_done": folder("reset_mbist_done", "cases-reset_mbist_done"),
     "scan_free_gate_shut": folder("scan_free_gate_shut", "free_gate_shut.v"),
     "scan_si_swap": folder("scan_si_swap", "si_swap.v"),
     "scan_table_moved_row": folder("scan_table_moved_row", "moved_row.tsv"),
+    "scan_table_swapped": folder("scan_table_swapped", "swapped.tsv"),
+    "capture_stitch_table": folder("capture_stitch_table", "scan_chains.tsv"),
     "skew_late_leaf": folder("skew_late_leaf", "late_leaf.odb"),
     "vt_slvt_heavy": folder("vt_slvt_heavy", "slvt_heavy.v"),
     "power_breakdown_missing_macro": folder("power_breakdown_missing_macro", "instances.tsv"),
@@ -124,9 +127,32 @@ bad = {
     "capture_tied_inputs": folder("capture_tied_inputs", "tied_inputs.v"),
     "capture_shut_gate": folder("capture_shut_gate", "shut_gate.v"),
     "macro_table_missing": folder("macro_table_missing", "6_final_nine_macros.def"),
+    "gap_cut_table": folder("gap_cut_table", "signoff"),
+    "eco_unclocked_flop": folder("eco_unclocked_flop", "eco_edits.tcl"),
+    "eco_moved_cell": folder("eco_moved_cell", "eco_release_places.txt"),
 }
 
+ECO_PNR = "build/eco/pnr"
+ECO_ENV = {"RELEASE_DIR": os.path.abspath(PNR), "SYNTH_NETLIST": os.path.abspath("build/eco/synth/sweetpea.v")}
+
 CASES = [
+    # The ECO's own checks, each stage run in the case folder on copies of the
+    # ECO's inputs
+    Case("eco_unclocked_flop", "ECO clocks", "a new register left without a clock",
+         [command("sh", "tests/cases/make_eco_unclocked_flop.sh", f"{ECO_PNR}/eco_edits.tcl",
+                  folder("eco_unclocked_flop"))],
+         [router("flow/eco_patch.tcl", folder("eco_unclocked_flop", "eco_1_patch.log"),
+                 RESULTS_DIR=os.path.abspath(folder("eco_unclocked_flop")), **ECO_ENV)],
+         [r"eco: new register \S+ has no clock from a gate"],
+         produces=[bad["eco_unclocked_flop"]]),
+
+    Case("eco_moved_cell", "ECO against release 1.1", "a flop of release 1.1 recorded elsewhere",
+         [command("python3", "tests/cases/make_eco_moved_cell.py", ECO_PNR, folder("eco_moved_cell"))],
+         [router("flow/eco_final.tcl", folder("eco_moved_cell", "6_final.log"),
+                 RESULTS_DIR=os.path.abspath(folder("eco_moved_cell")), **ECO_ENV)],
+         [r"eco final: 1 cells of release 1.1 changed, \S+ moved first"],
+         produces=[bad["eco_moved_cell"]]),
+
     Case("bumps_bare_pad", "bump map", "pads of A1 (VDD) cover no M9 strap",
          [command("sh", "tests/cases/make_bumps_bare_pad.sh", f"{PNR}/2_pdn.def", bad["bumps_bare_pad"])],
          bump_map(bad["bumps_bare_pad"], folder("bumps_bare_pad", "map")),
@@ -162,6 +188,15 @@ CASES = [
          [floorplan("--placed", bad["floorplan_gate_far"])],
          [r"FAIL: 1 inferred clock gates lie more than 15 um from the mean place of their flops"],
          produces=[bad["floorplan_gate_far"]]),
+
+    # The ECO's final layout, whose gates reach their flops through the clock tree
+    Case("floorplan_final_gate_far", "floorplan and chains", "ECO clock gate far from its flops, final layout",
+         [command("sh", "tests/cases/make_floorplan_final_gate_far.sh", "build/eco/pnr/6_final.def",
+                  bad["floorplan_final_gate_far"], "eco_clockgate_0")],
+         [floorplan("--layout", bad["floorplan_final_gate_far"], "--chains", "build/eco/pnr/scan_chains_cts.tsv")],
+         [r"FAIL: 1 inferred clock gates lie more than 15 um from the mean place of their flops, "
+          r"such as eco_clockgate_0 at [\d.]+ um", r"is a final layout"],
+         produces=[bad["floorplan_final_gate_far"]]),
 
     Case("floorplan_r90", "floorplan and chains", "macro is in E, not R0, MY, MX, R180",
          [command("sh", "tests/cases/make_floorplan_r90.sh", f"{PNR}/4_placed.def", bad["floorplan_r90"])],
@@ -217,21 +252,44 @@ CASES = [
          [r"(?m)^FAIL  clockgate\$_97: no load opens it in capture"],
          produces=[bad["capture_shut_gate"]]),
 
-    Case("scan_si_swap", "scan shift", "chain 2 FAIL",
+    # The chain table check refuses these two before the shift, which is
+    # still simulated and must refuse them on its own.
+    Case("scan_si_swap", "scan shift", "chain 2 FAIL, in the table check too",
          [command("python3", "tests/cases/make_scan_si_swap.py", f"{PNR}/6_final.v", FINAL_CHAINS,
                   bad["scan_si_swap"])],
          [make("scan-sim", NETLIST=bad["scan_si_swap"], CHAINS=FINAL_CHAINS,
                SCAN_SIM_DIR=folder("scan_si_swap", "shift"))],
-         [r"(?m)^chain 2 .*FAIL"],
+         [r"(?m)^chain 2 .*FAIL", r"(?m)^  chain 2 .*FAIL  1 flops of the table are not on the netlist's chain"],
          produces=[bad["scan_si_swap"]]),
 
-    Case("scan_table_moved_row", "scan shift", "chains 0 and 1 FAIL",
+    Case("scan_table_moved_row", "scan shift", "chains 0 and 1 FAIL, in the table check too",
          [command("sh", "tests/cases/make_scan_table_moved_row.sh", FINAL_CHAINS,
                   bad["scan_table_moved_row"])],
          [make("scan-sim", NETLIST=f"{PNR}/6_final.v", CHAINS=bad["scan_table_moved_row"],
                SCAN_SIM_DIR=folder("scan_table_moved_row", "shift"))],
-         [r"(?m)^chain 0 .*FAIL", r"(?m)^chain 1 .*FAIL"],
+         [r"(?m)^chain 0 .*FAIL", r"(?m)^chain 1 .*FAIL",
+          r"(?m)^  chain 0 .*FAIL  1 flops on the netlist's chain are not in the table's"],
          produces=[bad["scan_table_moved_row"]]),
+
+    # Two neighbours swapped keep every length and polarity, so the shift
+    # passes and only the chain table check refuses the table.
+    Case("scan_table_swapped", "scan chain table", "chain 3 order differs at 700",
+         [command("sh", "tests/cases/make_scan_table_swapped.sh", FINAL_CHAINS, bad["scan_table_swapped"])],
+         [make("scan-sim", NETLIST=f"{PNR}/6_final.v", CHAINS=bad["scan_table_swapped"],
+               SCAN_SIM_DIR=folder("scan_table_swapped", "shift"))],
+         [r"(?m)^  chain 3 .*FAIL  2 positions hold another flop, first 700 ",
+          r"(?m)^8 passed, 0 failed, and swapped\.tsv differs from the netlist's chains$"],
+         produces=[bad["scan_table_swapped"]]),
+
+    # The stitching stage's table with the final netlist, whose chains the
+    # clock-tree stage reordered. Capture stops before it solves any load.
+    Case("capture_stitch_table", "scan chain table", "stitching table on the final netlist",
+         [copy(f"{PNR}/scan_chains.tsv", bad["capture_stitch_table"])],
+         [make("scan-capture", NETLIST=f"{PNR}/6_final.v", CHAINS=bad["capture_stitch_table"],
+               SCAN_CAPTURE_DIR=folder("capture_stitch_table", "capture"))],
+         [r"scan-capture: \S+/scan_chains\.tsv differs from the chains of \S+/6_final\.v, so no load can be placed",
+          r"(?m)^  chain 0 .*FAIL  \d+ positions hold another flop"],
+         produces=[bad["capture_stitch_table"]]),
 
     # Fill leaves no free site in the final database, so the delay cells cannot
     # be legalized there. They go into the routed one before fill.
@@ -262,6 +320,14 @@ CASES = [
     recover_case("recover_heavy_wires", "1.5", "setup target missed before any swap",
                  r"recover: the ECO's layout misses the setup target before any swap"),
 
+    # One mode and corner keep the router's part to two sessions.
+    Case("gap_cut_table", "timer gap", "sign-off's table cut short",
+         [command("sh", "tests/cases/make_gap_cut_table.sh", SIGNOFF, bad["gap_cut_table"])],
+         [make("timer-gap", GAP_SIGNOFF=bad["gap_cut_table"], GAP_DIR=folder("gap_cut_table", "gap"),
+               GAP_MODES="func", GAP_CORNERS="FF")],
+         [r"timer_gap: FAIL: \S+/timing/func/FF/sta\.tsv:\d+: unparsed line"],
+         produces=[os.path.join(bad["gap_cut_table"], "timing", "func", "FF", "sta.tsv")]),
+
     Case("macro_table_missing", "macro table", "nine macros",
          [command("sh", "tests/cases/make_macro_table_missing.sh", f"{PNR}/6_final.def", bad["macro_table_missing"])],
          [make("macro-table", MACRO_DEF=bad["macro_table_missing"])],
@@ -284,7 +350,7 @@ CASES = [
          [r"standard cells against the target: [\d.]+ mW \(at most 24\.07 mW\): FAIL"],
          produces=[folder("power_over_target", "inputs", "report.json")]),
 
-    Case("handoff_missing", "hand-off package", "nine inputs refused",
+    Case("handoff_missing", "hand-off package", "eleven inputs refused",
          [],
          [command("sh", "tests/cases/make_handoff_missing.sh", folder("handoff_missing", "trial"), THREADS=args.threads)],
          [r"handoff: FAIL: .*sweetpea_ff\.lib is empty", r"handoff: FAIL: .*ir/VSS\.log is missing",
@@ -294,6 +360,8 @@ CASES = [
           r"handoff: FAIL: .*sweetpea\.v differs from the judged layout",
           r"handoff: FAIL: .*sweetpea_ff\.spef: 1 nets connect other pins than in the judged DEF",
           r"handoff: FAIL: .*idle_power\.json was made from a netlist other than the 6_final\.v",
+          r"handoff: FAIL: .*scan_chains_cts\.tsv differs from the chains traced in .*sweetpea\.v: .*FAIL",
+          r"handoff: FAIL: .*views_FF\.log records no hash of the database it read",
           r"handoff: FAIL: .*breakdown\.txt was made from another report\.json"],
          self_driving=True),
 
@@ -331,6 +399,8 @@ GOOD = [
      r"sign-off total over the specification's count"),
     ("idle power", [make("idle-power", IDLE_OUT=folder("good", "idle-power"))],
      r"idle / peak standard-cell power: .*: pass"),
+    ("timer gap, func at FF", [make("timer-gap", GAP_DIR=folder("good", "timer-gap"), GAP_MODES="func",
+                                    GAP_CORNERS="FF")], r"timer_gap: PASS"),
     ("hand-off package", [make("handoff", RUN="cases-good", HANDOFF_OUT=folder("good", "handoff"))],
      r"handoff: \d+ files"),
 ]
