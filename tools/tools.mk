@@ -56,5 +56,9 @@ SIM_RTL = $(SIM) $(SIM_LIBRARIES) $(SIM_RUN)
 SIM_POWER_RUN = $(SIM) -nospecify --timescale {timescale} {libraries} {sources} --top {top} --seed {seed} {plusargs}
 SIM_POWER_LIBRARY := -v {model}
 SIM_POWER_WINDOW := --activity {activity} --activity-scope {scope} --activity-from {begin_ps} -timeout {end_ps}
+# The cells start at random levels from the seed, as at power-up, since the
+# workload never loads some registers without reset and the timer reads an
+# unknown net as held low.
+SIM_POWER_START := -initreg random:{seed}
 IDLE_POWER = python3 scripts/idle_power.py --simulator "$(SIM_POWER_RUN)" --library "$(SIM_POWER_LIBRARY)" \
-	--window "$(SIM_POWER_WINDOW)" --router "$(PNR)"
+	--window "$(SIM_POWER_WINDOW)" --start "$(SIM_POWER_START)" --router "$(PNR)"
