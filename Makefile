@@ -36,7 +36,7 @@ $(STAMPS)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: timer-gap eco-frozen eco-views eco-views-commit eco-src eco-bench eco-synth eco-equiv eco-cones eco-patch eco-place eco-route eco-repair eco-final eco-gds signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco recover final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
+.PHONY: eco-handoff timer-gap eco-frozen eco-views eco-views-commit eco-src eco-bench eco-synth eco-equiv eco-cones eco-patch eco-place eco-route eco-repair eco-final eco-gds signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco recover final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
 
 # synthesis
 synth: build/synth/$(TOP).v
@@ -354,10 +354,18 @@ HANDOFF_IDLE ?= $(CHECK_DIR)/idle
 HANDOFF_POWER ?= $(CHECK_DIR)/power
 HANDOFF_SKEW ?= $(CHECK_DIR)/skew
 
+HANDOFF_SYNTH ?= build/synth/$(TOP).v
+HANDOFF_CHAINS ?= $(HANDOFF_PNR)/scan_chains_cts.tsv
+
 handoff:
 	python3 scripts/handoff.py --run "$(RUN)" --pnr $(HANDOFF_PNR) --signoff $(HANDOFF_SIGNOFF) \
 		--views $(HANDOFF_VIEWS) --idle $(HANDOFF_IDLE) --power $(HANDOFF_POWER) --skew $(HANDOFF_SKEW) \
-		--out $(HANDOFF_OUT)
+		--synth $(HANDOFF_SYNTH) --chains $(HANDOFF_CHAINS) --out $(HANDOFF_OUT)
+
+# the package of release 1.2, from the ECO's layout, sign-off and own checks
+eco-handoff:
+	$(DRY_RUN) $(MAKE) --no-print-directory handoff HANDOFF_PNR=$(ECO_PNR) HANDOFF_SIGNOFF=build/signoff/$(TOP)_eco \
+		HANDOFF_VIEWS=$(ECO_DIR)/views CHECK_DIR=$(ECO_DIR) HANDOFF_SYNTH=$(ECO_SYNTH) HANDOFF_OUT=$(ECO_DIR)/handoff
 
 # map of the static drop from the last whole sign-off run's pin voltages
 drop-map:
@@ -381,10 +389,11 @@ POWER_SPEF ?= $(wildcard $(basename $(POWER_NETLIST)).spef)
 POWER_DATABASE ?= $(basename $(POWER_NETLIST)).odb
 IDLE_OUT ?= $(CHECK_DIR)/idle
 IDLE_ARGS ?=
+DESIGN ?= design.json
 
 idle-power:
 	@mkdir -p $(IDLE_OUT)
-	$(IDLE_POWER) --netlist $(POWER_NETLIST) --out $(IDLE_OUT) \
+	$(IDLE_POWER) --netlist $(POWER_NETLIST) --design $(DESIGN) --out $(IDLE_OUT) \
 		$(if $(strip $(POWER_SPEF)),--spef $(POWER_SPEF),--database $(POWER_DATABASE)) $(IDLE_ARGS)
 
 # Full sign-off: every stage from the sources to the GDS, the sign-off command,

@@ -19,6 +19,8 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*([^(){},]*?)\s*\)")
 SAIF_NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$")
+FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_")
+REGISTER_BIT = re.compile(r"^\\?(.*?)(\[\d+\])?(\$_\w+_)?$")
 
 
 class CheckFailed(Exception):
@@ -190,6 +192,31 @@ def pin_saif(path, duration, nets, macros, instances, scope):
     return pins, missing
 
 
+def flop_outputs(instances):
+    """The register word that drives each flop output net."""
+    words = {}
+    for cell, name, connections in instances:
+        if FLOP.match(cell):
+            word = REGISTER_BIT.match(name).group(1)
+            for pin, net in connections:
+                if pin in ("Q", "QN"):
+                    words[net.replace("\\", "")] = word
+    return words
+
+
+def unknown_share(duration, nets, registers):
+    """Nets unknown throughout, the share of net time unknown, and the registers behind the first."""
+    throughout = [name for name, (_, _, tx, _) in nets.items() if tx >= duration]
+    share = 100.0 * sum(min(tx, duration) for _, _, tx, _ in nets.values()) / (duration * len(nets))
+    words = {}
+    for name in throughout:
+        if name in registers:
+            word = re.sub(r"\[\d+\]", "[]", registers[name])
+            words[word] = words.get(word, 0) + 1
+    ranked = sorted(words.items(), key=lambda item: -item[1])
+    return len(throughout), share, ranked
+
+
 # power session
 
 def parse_power(report, session_log):
@@ -227,6 +254,7 @@ def parse_power(report, session_log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default="build/pnr/6_final.v")
+    parser.add_argument("--design", default="design.json", help="the design's description, which names the bench")
     parser.add_argument("--spef", default="", help="extracted parasitics; without them the wires are estimated")
     parser.add_argument("--database", default="", help="placed database for the estimate (default: beside the netlist)")
     parser.add_argument("--simulator", required=True,
@@ -235,6 +263,9 @@ def main():
     parser.add_argument("--window", required=True,
                         help="the simulator's options for an activity window, with {activity} {scope} {begin_ps} {end_ps}")
     parser.add_argument("--router", required=True, help="the router's command line")
+    parser.add_argument("--start", required=True,
+                        help="the simulator's options for a random start state of the cells, with {seed}; "
+                             "empty to start from unknown")
     parser.add_argument("--out", default="build/idle")
     parser.add_argument("--peak", default="peak_start_ns:peak_end_ns", help="FIGUREs that bound the peak window")
     parser.add_argument("--idle", default="idle_start_ns:idle_end_ns", help="FIGUREs that bound the idle window")
@@ -242,6 +273,9 @@ def main():
     # Release 1.1 takes 20% off release 1.0's 2.53 mW of idle standard-cell power.
     parser.add_argument("--idle-target-mw", type=float, default=2.02)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
+    # At the toggle rate of the known nets around them, 1% of net time unknown would hide about
+    # 0.1 mW of the peak window (see the run record "Unknown nets in the idle-power check").
+    parser.add_argument("--max-unknown-pct", type=float, default=1.0, help="share of net time that may stay unknown")
     parser.add_argument("--skip-simulation", action="store_true", help="reuse the activity files in --out")
     parser.add_argument("--seed", type=int, default=1, help="the simulator's seed; the stimulus follows the plusargs")
     args = parser.parse_args()
@@ -261,11 +295,11 @@ def main():
 
 
 def measure(args, out, results):
-    with open("design.json") as handle:
+    with open(args.design) as handle:
         design = json.load(handle)
     bench = design["bench"]
     workload = [entry for entry in bench["plusargs"] if "+test=workload" in entry.split()]
-    require(workload, "design.json lists no workload run")
+    require(workload, f"{args.design} lists no workload run")
     period_ns = design["clocks"][0]["period_ns"]
     top = design["top"]
     scope = [bench["top"], "dut"]
@@ -299,6 +333,13 @@ def measure(args, out, results):
     command = shlex.split(args.simulator.format(
         timescale=bench.get("timescale") or "1ns/1ps", libraries=libraries, sources=sources, top=bench["top"],
         seed=args.seed, plusargs=f"{workload[0]} +period_ns={period_ns}"))
+
+    # The registers without reset that the workload never loads would otherwise stay unknown, and the
+    # timer reads an unknown net as held low. Power-up leaves them at random levels, so the cells
+    # start from a random state. The bench's SRAM model still starts unknown.
+    start = shlex.split(args.start.format(seed=args.seed))
+    command += start
+    results["start"] = shlex.join(start) if start else "unknown"
     windows = {"peak": args.peak.split(":"), "idle": args.idle.split(":")}
 
     full_log = os.path.join(out, "workload.log")
@@ -318,6 +359,7 @@ def measure(args, out, results):
         require(figures[end] > figures[begin], f"{name} window is empty: {figures[begin]} to {figures[end]} ns")
     results["windows_ns"] = {name: [figures[begin], figures[end]] for name, (begin, end) in windows.items()}
 
+    registers = flop_outputs(instances)
     activity = {}
     for name, (begin, end) in windows.items():
         begin_ps = round(figures[begin] * 1000)
@@ -339,16 +381,18 @@ def measure(args, out, results):
                 f"{saif}: {duration} ps of activity, the window is {end_ps - begin_ps} ps")
         toggles = sum(tc for _, _, _, tc in nets.values())
         clock_toggles = sum(nets.get(port, (0, 0, 0, 0))[3] for port in ("clk", "ring_clk"))
-        unknown = sum(1 for _, _, tx, _ in nets.values() if tx >= duration)
+        unknown, unknown_pct, unknown_registers = unknown_share(duration, nets, registers)
         require(toggles - clock_toggles > 0, f"{name} window: no net toggles but the clocks")
         pins_saif = os.path.join(out, f"{name}.saif")
         pins, missing = pin_saif(pins_saif, duration, nets, macros, instances, scope)
         activity[name] = pins_saif
-        results[name] = {"nets": len(nets), "unknown_nets": unknown, "toggles": toggles,
+        results[name] = {"nets": len(nets), "unknown_nets": unknown, "unknown_pct": round(unknown_pct, 3),
+                         "unknown_registers": dict(unknown_registers[:10]), "toggles": toggles,
                          "pins_written": pins, "pins_without_net_activity": missing,
                          "saif_bytes": os.path.getsize(saif)}
         print(f"{name}: {figures[begin]:.3f} to {figures[end]:.3f} ns, {len(nets)} nets, {toggles} toggles, "
-              f"{unknown} nets unknown throughout, {pins} cell pins written ({missing} on nets without activity)")
+              f"{unknown} nets unknown throughout ({unknown_pct:.2f}% of net time unknown), "
+              f"{pins} cell pins written ({missing} on nets without activity)")
 
     # power at the slow corner
     for name, saif in activity.items():
@@ -404,6 +448,11 @@ def measure(args, out, results):
                 f"{name} window: {results[name]['annotated_pct']:.1f}% of pins annotated, "
                 f"at least {args.min_annotated_pct:.0f}% needed")
         require(results[name]["switching"] > 0, f"{name} window: no switching power")
+        behind = ", ".join(f"{word} ({bits})" for word, bits in list(results[name]["unknown_registers"].items())[:3])
+        require(results[name]["unknown_pct"] <= args.max_unknown_pct,
+                f"{name} window: {results[name]['unknown_pct']:.2f}% of net time unknown, at most "
+                f"{args.max_unknown_pct:g}% allowed ({results[name]['unknown_nets']} nets unknown throughout, "
+                f"behind {behind or 'no register'})")
     ratio = 100.0 * results["idle"]["total"] / results["peak"]["total"]
     results["ratio_pct"] = round(ratio, 2)
     results["limit_pct"] = args.limit_pct

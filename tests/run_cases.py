@@ -219,6 +219,13 @@ CASES = [
           r"(?m)^idle power: FAIL: activity file missing"],
          self_driving=True),
 
+    Case("idle_power_unknown", "idle power", "unknown share over 1%",
+         [],
+         [command("sh", "tests/cases/make_idle_power_unknown.sh", f"{PNR}/6_final.v", folder("idle_power_unknown"),
+                  THREADS=args.threads)],
+         [r"(?m)^idle power: FAIL: peak window: [\d.]+% of net time unknown, at most 1% allowed"],
+         self_driving=True),
+
     # reset-sim names its folder after the copy's, under build/sim-reset
     Case("reset_mbist_done", "reset, RTL", "mbist_done FAIL, unknown",
          [command("sh", "tests/cases/make_reset_mbist_done.sh", bad["reset_mbist_done"])],
