@@ -141,12 +141,6 @@ doc/placed.png: $(call sums,$(PNR_DIR)/placed.png)
 doc/routed.png: $(call sums,$(PNR_DIR)/routed.png)
 	convert $(PNR_DIR)/routed.png -resize 800x -colors 64 $@
 
-# both copies made afresh, since a committed copy is newer than a new
-# checksum file and would otherwise stand
-.PHONY: pictures
-pictures: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
-	convert $(PNR_DIR)/placed.png -resize 800x -colors 64 doc/placed.png
-	convert $(PNR_DIR)/routed.png -resize 800x -colors 64 doc/routed.png
 
 # floorplan and scan targets held against the placed layout and the settings
 FLOORPLAN_ARGS ?=
@@ -573,6 +567,20 @@ eco-views-commit:
 	        || { echo "eco-views-commit: $(ECO_DIR)/views/$$view has no generated mark"; exit 1; }; \
 	done
 	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) views/eco/
+
+# the ECO's routed layout without wires, its new cells drawn in red
+$(ECO_PNR)/routed_eco.png: $(call sums,$(ECO_PNR)/6_final.def flow/eco_picture.tcl)
+	RESULTS_DIR=$(ECO_PNR) SYNTH_NETLIST=$(ECO_SYNTH) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/eco_picture.tcl
+	convert $(ECO_PNR)/routed.png -fill red -stroke red -strokewidth 2 \
+		-draw "$$(tr '\n' ' ' < $(ECO_PNR)/eco_boxes.txt)" $@
+
+# both copies made afresh, since a committed copy is newer than a new
+# checksum file and would otherwise stand; the routed one is release 1.2's
+.PHONY: pictures
+pictures: $(PNR_DIR)/placed.png $(ECO_PNR)/routed_eco.png
+	convert $(PNR_DIR)/placed.png -resize 800x -colors 64 doc/placed.png
+	convert $(ECO_PNR)/routed_eco.png -resize 800x -colors 64 doc/routed.png
 
 eco-equiv: $(ECO_SYNTH)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_SYNTH) RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth
