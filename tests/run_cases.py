@@ -130,9 +130,16 @@ bad = {
     "gap_cut_table": folder("gap_cut_table", "signoff"),
     "eco_unclocked_flop": folder("eco_unclocked_flop", "eco_edits.tcl"),
     "eco_moved_cell": folder("eco_moved_cell", "eco_release_places.txt"),
+    "eco_broken_chain": folder("eco_broken_chain", "eco_4_repair.odb"),
+    "eco_register_gone": folder("eco_register_gone", "patched.v"),
 }
 
 ECO_PNR = "build/eco/pnr"
+ECO_LISTS = ("eco_added_cells.txt", "eco_swept_cells.txt", "eco_fillers.txt", "eco_release_places.txt")
+LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+CELL_LEFS = [os.path.join(LEF_DIR, name) for name in
+             ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef")]
 ECO_ENV = {"RELEASE_DIR": os.path.abspath(PNR), "SYNTH_NETLIST": os.path.abspath("build/eco/synth/sweetpea.v")}
 
 CASES = [
@@ -145,6 +152,26 @@ CASES = [
                  RESULTS_DIR=os.path.abspath(folder("eco_unclocked_flop")), **ECO_ENV)],
          [r"eco: new register \S+ has no clock from a gate"],
          produces=[bad["eco_unclocked_flop"]]),
+
+    Case("eco_broken_chain", "ECO chain table", "a new flop's scan input cut from its chain",
+         [router("tests/cases/make_eco_broken_chain.tcl", folder("eco_broken_chain", "make.log"),
+                 BAD_DIR=os.path.abspath(folder("eco_broken_chain")))]
+         + [copy(f"{ECO_PNR}/{name}", folder("eco_broken_chain", name)) for name in ECO_LISTS],
+         [router("flow/eco_final.tcl", folder("eco_broken_chain", "6_final.log"),
+                 RESULTS_DIR=os.path.abspath(folder("eco_broken_chain")), **ECO_ENV)],
+         [r"eco final: \d+ flops in chains, \d+ scan flops"],
+         produces=[bad["eco_broken_chain"]]),
+
+    Case("eco_register_gone", "ECO cones", "a register of release 1.1 missing from the patched netlist",
+         [command("python3", "tests/cases/make_eco_register_gone.py", "build/eco/synth/sweetpea.v",
+                  bad["eco_register_gone"])],
+         [command("python3", "scripts/eco_cones.py", "--patched", bad["eco_register_gone"],
+                  "--frozen", "build/synth/sweetpea.v", "--final", f"{PNR}/6_final.v",
+                  *[word for lef in CELL_LEFS for word in ("--lef", lef)],
+                  "--tcl", folder("eco_register_gone", "eco_edits.tcl"),
+                  "--report", folder("eco_register_gone", "eco_cones.json"))],
+         [r"eco_cones: 1 registers of the frozen netlist are gone, u_result\.record_cost\[0\]"],
+         produces=[bad["eco_register_gone"]]),
 
     Case("eco_moved_cell", "ECO against release 1.1", "a flop of release 1.1 recorded elsewhere",
          [command("python3", "tests/cases/make_eco_moved_cell.py", ECO_PNR, folder("eco_moved_cell"))],
