@@ -21,6 +21,18 @@ include tools/tools.mk
 # own checks write under CHECK_DIR: build for release 1.1, build/eco for the ECO
 CHECK_DIR ?= build
 
+# Release 1.2 ECO: the patched copy of the sources, its synthesis and its
+# layout stages, all under build/eco
+PNR_DIR := build/pnr
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS)
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_ENV := RESULTS_DIR=$(ECO_PNR) SYNTH_NETLIST=$(ECO_SYNTH) RELEASE_DIR=$(PNR_DIR)
+
 # Stages rerun when the content of an input changes, not its date. Each input
 # stands behind a checksum file, which is rewritten only when the sum differs.
 # A new checksum file is dated 1970, so that results built before it stand.
@@ -58,7 +70,6 @@ sim:
 	$(SIMULATE)
 
 # layout stages, scripts in flow/; each stage reads the database of the one before
-PNR_DIR := build/pnr
 PNR_COMMON := flow/settings.tcl $(SDC)
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -479,10 +490,6 @@ timer-gap:
 # Release 1.2 ECO
 # The change stands as patches in eco/, which apply to a copy of the frozen
 # sources under build/eco/src. The frozen sources still build release 1.1.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SIGNOFF := signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS)
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -494,8 +501,6 @@ eco-bench: $(ECO_SRC)/design.json
 	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/eco-bench
 
 # the patched RTL, synthesized with the frozen script and settings
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
 
 eco-synth: $(ECO_SYNTH)
 
@@ -508,8 +513,6 @@ $(ECO_SYNTH): $(ECO_SRC)/design.json $(call sums,$(ECO_PATCHES) $(RTL) $(SDC) co
 	@cat $(SYNTH_DIR)/cells.txt
 
 # ECO stages on release 1.1's final database, in a folder of their own
-ECO_PNR := $(ECO_DIR)/pnr
-ECO_ENV := RESULTS_DIR=$(ECO_PNR) SYNTH_NETLIST=$(ECO_SYNTH) RELEASE_DIR=$(PNR_DIR)
 ECO_COMMON := flow/eco_common.tcl $(PNR_COMMON)
 CELL_LEFS := $(foreach vt,$(ASAP7_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeram_256x64.lef
 
