@@ -24,3 +24,28 @@ sweetpea,setup_slack_ns,0.026883
 sweetpea,synth_cells,52877
 sweetpea,timed_endpoints,69904
 sweetpea,wire_length_um,412883
+sweetpea_eco,bench_best_update_cycles,1
+sweetpea_eco,bench_idle_end_ns,16478.2
+sweetpea_eco,bench_idle_start_ns,13788.2
+sweetpea_eco,bench_kernel_cycles_per_output,1
+sweetpea_eco,bench_kernel_tile_overhead_cycles,3
+sweetpea_eco,bench_peak_end_ns,13078.9
+sweetpea_eco,bench_peak_start_ns,900.094
+sweetpea_eco,bench_row_cycles_per_step,1
+sweetpea_eco,bench_sad_cycles_per_candidate,2
+sweetpea_eco,bench_sad_tile_overhead_cycles,7
+sweetpea_eco,bench_steer_latency_cycles,7
+sweetpea_eco,bench_steer_position_cycles,12
+sweetpea_eco,cell_area_um2,9384.87
+sweetpea_eco,core_area_um2,20022.3
+sweetpea_eco,die_area_um2,30153.5
+sweetpea_eco,excepted_endpoints,11056
+sweetpea_eco,exceptions,17
+sweetpea_eco,hold_slack_ns,0.011173
+sweetpea_eco,max_delays_ns,10.943
+sweetpea_eco,period_ns,0.943
+sweetpea_eco,power_mw,71.7022
+sweetpea_eco,setup_slack_ns,0.030922
+sweetpea_eco,synth_cells,53335
+sweetpea_eco,timed_endpoints,70521
+sweetpea_eco,wire_length_um,420910
