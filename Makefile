@@ -31,7 +31,7 @@ ECO_SIGNOFF = signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS)
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
 ECO_PNR := $(ECO_DIR)/pnr
-ECO_ENV := RESULTS_DIR=$(ECO_PNR) SYNTH_NETLIST=$(ECO_SYNTH) RELEASE_DIR=$(PNR_DIR)
+ECO_ENV := ECO_RESULTS_DIR=$(ECO_PNR) SYNTH_NETLIST=$(ECO_SYNTH) RELEASE_DIR=$(PNR_DIR)
 
 # Stages rerun when the content of an input changes, not its date. Each input
 # stands behind a checksum file, which is rewritten only when the sum differs.
@@ -368,8 +368,10 @@ handoff:
 		--synth $(HANDOFF_SYNTH) --chains $(HANDOFF_CHAINS) --out $(HANDOFF_OUT)
 
 # the package of release 1.2, from the ECO's layout, sign-off and own checks
+ECO_HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_eco
+
 eco-handoff:
-	$(DRY_RUN) $(MAKE) --no-print-directory handoff HANDOFF_PNR=$(ECO_PNR) HANDOFF_SIGNOFF=build/signoff/$(TOP)_eco \
+	$(DRY_RUN) $(MAKE) --no-print-directory handoff HANDOFF_PNR=$(ECO_PNR) HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF) \
 		HANDOFF_VIEWS=$(ECO_DIR)/views CHECK_DIR=$(ECO_DIR) HANDOFF_SYNTH=$(ECO_SYNTH) HANDOFF_OUT=$(ECO_DIR)/handoff
 
 # map of the static drop from the last whole sign-off run's pin voltages

@@ -3,6 +3,11 @@
 # patched netlist decides the threshold flavours that repair may use.
 source [file join [file dirname [info script]] settings.tcl]
 
+# The ECO's folder comes from ECO_RESULTS_DIR. Files written under the
+# folder that RESULTS_DIR names get no line with their hash in the router's
+# log, and the hand-off ties the final DEF to that line.
+set results_dir [file normalize [env_or ECO_RESULTS_DIR [file join $project_dir build eco pnr]]]
+file mkdir $results_dir
 set release_dir [file normalize [env_or RELEASE_DIR [file join $project_dir build pnr]]]
 set eco_data    [file join $results_dir eco_edits.tcl]
 set touched_file [file join $results_dir eco_touched_nets.txt]

@@ -149,7 +149,7 @@ CASES = [
          [command("sh", "tests/cases/make_eco_unclocked_flop.sh", f"{ECO_PNR}/eco_edits.tcl",
                   folder("eco_unclocked_flop"))],
          [router("flow/eco_patch.tcl", folder("eco_unclocked_flop", "eco_1_patch.log"),
-                 RESULTS_DIR=os.path.abspath(folder("eco_unclocked_flop")), **ECO_ENV)],
+                 ECO_RESULTS_DIR=os.path.abspath(folder("eco_unclocked_flop")), **ECO_ENV)],
          [r"eco: new register \S+ has no clock from a gate"],
          produces=[bad["eco_unclocked_flop"]]),
 
@@ -158,7 +158,7 @@ CASES = [
                  BAD_DIR=os.path.abspath(folder("eco_broken_chain")))]
          + [copy(f"{ECO_PNR}/{name}", folder("eco_broken_chain", name)) for name in ECO_LISTS],
          [router("flow/eco_final.tcl", folder("eco_broken_chain", "6_final.log"),
-                 RESULTS_DIR=os.path.abspath(folder("eco_broken_chain")), **ECO_ENV)],
+                 ECO_RESULTS_DIR=os.path.abspath(folder("eco_broken_chain")), **ECO_ENV)],
          [r"eco final: \d+ flops in chains, \d+ scan flops"],
          produces=[bad["eco_broken_chain"]]),
 
@@ -176,7 +176,7 @@ CASES = [
     Case("eco_moved_cell", "ECO against release 1.1", "a flop of release 1.1 recorded elsewhere",
          [command("python3", "tests/cases/make_eco_moved_cell.py", ECO_PNR, folder("eco_moved_cell"))],
          [router("flow/eco_final.tcl", folder("eco_moved_cell", "6_final.log"),
-                 RESULTS_DIR=os.path.abspath(folder("eco_moved_cell")), **ECO_ENV)],
+                 ECO_RESULTS_DIR=os.path.abspath(folder("eco_moved_cell")), **ECO_ENV)],
          [r"eco final: 1 cells of release 1.1 changed, \S+ moved first"],
          produces=[bad["eco_moved_cell"]]),
 
