@@ -205,13 +205,16 @@ def hash_of(path):
 
 # The layout handed over must be the one sign-off judged
 judged = {}
-# An ECO's sign-off also reads the layout that it started from, so the
-# layout is found by its path in the layout folder.
+# An ECO's sign-off also reads the layout that it started from, so where
+# two inputs share the name, the one in the layout folder is taken.
 for name in ["6_final.def", "6_final.gds"]:
     path = os.path.join(args.pnr, name)
-    found = [value for key, value in inputs.items() if os.path.normpath(key) == os.path.normpath(path)]
+    found = {key: value for key, value in inputs.items() if os.path.basename(key) == name}
+    if len(found) > 1:
+        found = {key: value for key, value in found.items() if os.path.normpath(key) == os.path.normpath(path)}
     if len(found) != 1:
-        fail(f"{report_path} lists {len(found)} inputs at {path}")
+        fail(f"{report_path} lists {len(found)} inputs named {name} that could be {path}")
+    found = list(found.values())
     if found[0] != hash_of(path):
         fail(f"{path} differs from the {name} that the sign-off in {args.signoff} judged")
     judged[name] = found[0]
