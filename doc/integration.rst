@@ -6,10 +6,61 @@ with ten fakeram_256x64 macros inside and a single VDD and VSS supply. The
 SoC places two of them, one in each camera pipe. The die is 200.502 x
 150.390 um with a core of 196.182 x 146.070 um, 2.16 um in from every die
 edge, fixed at RTL freeze. What the ports mean and how the registers
-behave is in the interface description (*Sweetpea-SCE interface*). Layout
-and sign-off figures below are those of release 1.1 (run release-1.1),
-whose layout is byte for byte that of run signoff-5. Pin positions and
-macro places are the same as in release 1.0.
+behave is in the interface description (*Sweetpea-SCE interface*). The
+current release is 1.2. Its section below gives what changed against release
+1.1 and the figures that moved, and the other figures below are those of
+release 1.1 (run release-1.1), whose layout is byte for byte that of run
+signoff-5. Pin positions and macro places are the same as in release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on release 1.1's layout. It adds the
+second-best cost to the best-candidate record (bits 87:64, and bit 88 for a
+tile of two or more positions), as the interface description's section
+"Result stream" and the section "Result stream" below give. Nothing else
+changes at the ports: the pins, their places and layers, the outline, the
+macros, the grid and the bump map are those of release 1.1, and every cell
+of release 1.1 stays where it was. A sink that ignored bits 126:42 of the
+record keeps working unchanged.
+
+The views of release 1.2 are in ``views/eco/`` and in its package, which
+``make eco-handoff`` gathers in ``build/eco/handoff/`` from the ECO's layout
+(``build/eco/pnr/6_final.odb``). Its clock insertion differs from release
+1.1's by less than a picosecond on average at the port registers (236.2 ps
+against 235.7 ps for ``clk`` at SS, ``ring_clk`` unchanged), so a SoC tree
+balanced to release 1.1 stays within the block's port budgets, but the
+timing views of release 1.2 must be used, since the arcs of the result
+stream changed. The scan chains keep their ports and clocks. The 100 new
+flops are in chain 5, which grows from 1,553 to 1,653 flops and still gives
+``scan_in`` inverted at ``scan_out`` (table below), and the chain table of
+the package is written from the ECO's netlist.
+
+.. list-table:: Figures of release 1.2 that moved (run release-1.2)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup at SS; hold at FF, every mode
+     - +26.9 ps; +8.8 ps
+     - +30.9 ps; +11.2 ps
+   * - standard cells at the peak window; idle check
+     - 21.88 mW; 1.896 mW
+     - 22.06 mW; 1.955 mW
+   * - sign-off's total; static drop on VSS
+     - 71.52 mW; 1.82%
+     - 71.70 mW; 1.82%
+   * - clock skew at SS over all core sinks (own check)
+     - 31.0 ps
+     - 40.3 ps
+   * - placed logic cells
+     - 59,731
+     - 60,644
+
+The package of release 1.2 holds the same 50 files as release 1.1's, made
+from the ECO's layout, sign-off and own checks (632.3 MB in run
+release-1.2).
 
 Ports and pin sides
 -------------------
@@ -317,6 +368,11 @@ result beat.
      - best cost, the 24-bit saturated value before the clamp
    * - 41:32
      - best position, the window position counted from 0 for the tile
+   * - 87:64
+     - second-best cost, the least cost among the other positions
+       (release 1.2; 0 before)
+   * - 88
+     - 1 when the tile had two or more positions (release 1.2; 0 before)
    * - 127
      - 1
    * - others
@@ -391,7 +447,7 @@ and capture simulations hold both high.
      - ``scan_in`` as shifted in
    * - 1 to 6
      - ``clk``
-     - 1,553 each
+     - 1,553 each; chain 5 has 1,653 in release 1.2
      - ``scan_in`` inverted
    * - 7
      - ``ring_clk``

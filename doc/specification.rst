@@ -1450,6 +1450,13 @@ router's recovery changed no cell and left the standard-cell leakage at
      - 76.38 mW
      - 71.52 mW
 
+The idle check of run release-1.1 started its simulation from unknown
+states, and 13,390 nets behind registers that the workload never loads
+stayed unknown through the peak window. Since release 1.2 the check starts
+the cells at random levels, and on the same layout it reads 22.40 mW at the
+peak window and 1.90 mW idle, 8.5% (record *Unknown nets in the idle-power
+check*). Both targets still hold.
+
 The saving shows in the sequential part, where sign-off counts the flops'
 clock pins, and in the combinational part, where the muxes were. The clock
 network stays at 4.45 mW, since the 203 inferred gates and the trees
@@ -1556,7 +1563,7 @@ frozen figures are bounded from it in the ECO's configuration:
      - a swept cone is at most as large as the cones that replace it
    * - nets rerouted
      - 5,352
-     - about two nets a patch cell (the edit touched 1,295 nets), and up to
+     - about two nets a patch cell (the edit touched 1,302 nets), and up to
        three times as many neighbours that the detailed router moves aside
 
 Every target of release 1.1 holds for release 1.2 as well: setup of at least

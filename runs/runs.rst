@@ -276,3 +276,80 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - n/a
      - 24 of 24 cases refused, 11 of 11 good inputs passed; ci 10 of 10
      - Release 1.1
+   * - timer-gap-1
+     - 5bfc9ec, scripts uncommitted
+     - ``make timer-gap`` on release-1.1's final layout and sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - router less sign-off near the targets: hold at FF +1.7 ps (D), +2.1
+       ps (SI); setup at SS -2.9 ps or less
+     - Router and sign-off timers on release 1.1
+   * - idle-x, idle-random-1 to -3, idle
+     - 5bfc9ec, check uncommitted
+     - ``make idle-power`` on release-1.1's final netlist, from unknown and
+       from random start states
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - peak 21.99 to 22.40 mW, idle 1.877 to 1.896 mW; 13,390 nets unknown
+       throughout to none
+     - Unknown nets in the idle-power check
+   * - eco-1 to eco-4
+     - ee0b413 and the commits before it, eight threads
+     - the ECO's stages to the final stage on release-1.1's layout
+     - -7.9, +18.2, +20.8, +20.3 (router, after repair)
+     - 0 (eco-2 to eco-4)
+     - +11.2 (eco-2 to eco-4, router at FF)
+     - n/a
+     - 0 (router)
+     - 669 patch cells, 268 to 271 taps; clock skew at SS 46.9 ps (eco-3)
+       and 40.3 ps (eco-4)
+     - Functional ECO on release 1.1
+   * - eco-signoff-2, eco-signoff-3
+     - eco-2 and eco-3's layouts
+     - sign-off without the bench (eco-2), timing, parasitics and frozen
+       (eco-3)
+     - +29.7, +31.0
+     - 0
+     - +1.8 (206 nets without parasitics), +11.2
+     - 0
+     - DRC and LVS clean (eco-2)
+     - eco-2 failed parasitics, hold, port buffer and frozen
+     - Functional ECO on release 1.1
+   * - eco-signoff-4
+     - ee0b413 with eco-4's views uncommitted, eco-4's layout
+     - whole sign-off of the ECO configuration
+     - +30.9
+     - 0
+     - +11.2
+     - 0
+     - DRC and LVS clean
+     - 9,385 um2 of cells, 71.7 mW; failed only record (no row yet)
+     - Functional ECO on release 1.1
+   * - record-1.2
+     - 9f39dca, eco-4's layout
+     - whole sign-off of the ECO configuration with ``--record``
+     - +30.9
+     - 0
+     - +11.2
+     - 0
+     - DRC and LVS clean
+     - SIGNOFF PASS; added the ECO's rows to ``signoff.csv``
+     - Release 1.2
+   * - release-1.2
+     - 1578699
+     - ``make signoff SIGNOFF_ARGS=--release`` and ``make eco-handoff`` from
+       a clean clone, four threads
+     - +26.9 (release 1.1), +30.9 (ECO)
+     - 0
+     - +8.8, +11.2
+     - 0
+     - DRC and LVS clean
+     - both DEFs identical to release-1.1's and eco-4's; SIGNOFF PASS in
+       both configurations, 50-file package
+     - Release 1.2

@@ -1,0 +1,143 @@
+Functional ECO on release 1.1: the second-best cost
+===================================================
+
+Release 1.2 adds the second-best cost to the best-candidate record as an ECO
+on release 1.1's final layout (specification, sections "Second-best cost
+(release 1.2)" and "Release 1.2 ECO"). The runs below were made on a copy of
+run release-1.1's build at commits ee0b413 and later, with eight threads.
+The figures of the release itself are in the record *Release 1.2*.
+
+The patch
+---------
+
+``eco/rtl.patch`` adds the second-best register and its flag to the post
+unit (25 flops), widens each result bank's pending record from 34 to 59 bits,
+adds the 25-bit ``record_second`` beside the record being sent, and packs
+bits 88:64 of the record beat. ``eco/model.patch`` gives the model the same
+rule, and ``eco/bench.patch`` adds the run ``test=second_best`` and checks
+bits 88:64 of every record in the other runs through the model. Synthesized
+with the frozen script, the patched RTL gives 53,335 cells against 52,877,
+11,202 registers against 11,102 and 223 clock gates against 218.
+
+The cone analysis (``build/eco/pnr/eco_cones.json``) finds 100 new and 75
+changed registers. The changed ones are bits 88:64 of the three skid
+entries, whose next state now reads ``record_second``. The cones hold 564
+cells and reach release 1.1's layout through 371 boundary nets. 42 new bits
+fill release 1.1's gates of their enables up to 16 sinks, and five new gates
+take the rest: three on the enables of ``bank_record_0``, ``bank_record_1``
+and the record being sent, and two copied with their enable cone for the
+second-best register, on the root gate ``u_engine.u_gate_upper.u_icg``.
+
+Attempts
+--------
+
+eco-1. The cones read release 1.1's nets directly. After the incremental
+route the router's timer read -69.7 ps of setup at SS (TNS -1,365 ps), all
+on paths of release 1.1, such as ``u_engine.u_post.cost_q[3]`` to the enable
+of ``clockgate$_29``. Their drivers gained the new cones' loads and wire,
+and since release 1.1's cells may not be sized, repair, which inserted no
+buffer with those drivers held, reached only -7.9 ps.
+
+eco-2. Each boundary net was read through one tap buffer at its driver (268
+taps), and hold was repaired to 7 ps on data pins, the margin that run
+timer-gap-1 gives. Repair reached +18.2 ps of setup and +11.2 ps of hold in
+the router's timer. Sign-off of that
+layout (groups logic, timing, layout and decks, without the bench, whose
+patch was not yet written) read +29.7 ps of setup but failed hold at FF
+(+1.8 ps), parasitics (206 nets without), the port buffer of
+``result_ready`` and the frozen exceptions. The new registers had been
+created with their bit index unescaped (``record_second[11]``), so the
+netlist read back took them for bus bits, their pins matched no parasitics,
+and every net at a new register timed without wires. The cones also read
+``result_ready`` at the port instead of behind its input buffer.
+
+eco-3. Register names escaped as release 1.1's are, ports read behind their
+input buffers and tapped (271 taps), the frozen exceptions listed as sign-off
+prints them. Sign-off's parasitics, slack, electrical and frozen checks
+passed, with +31.0 ps of setup and +11.2 ps of hold. The own skew check read
+46.9 ps at SS against 31.0 ps in release 1.1: the three new gates of the
+record words had all taken the leaf of the gates that they copy, and the
+gates on that leaf, ``clockgate$_4``, ``$_7`` and ``$_12``, moved from 261 to
+280 ps.
+
+eco-4. Every new gate takes a leaf of its own root of its own, the nearest
+free one, and goes to the mean place of its flops after legalization. No
+leaf of release 1.1 gains more than one new gate or five new flops, and
+skew at SS fell to 40.3 ps. This is the ECO of release 1.2.
+
+The ECO of release 1.2
+----------------------
+
+Stage by stage on eco-4 (logs in ``build/eco/pnr``):
+
+* ``eco_1_patch``: 669 patch cells and 271 taps added, 209 cells of release
+  1.1 swept (75 inverters, 59 AO32 and the rest of the old skid-entry
+  selects), 1,302 nets touched, 100 scan links made.
+* ``eco_2_place``: the 940 new cells legalized with release 1.1 locked,
+  mean move 2.4 um, worst 23.6 um (``second_cost_q[3]``, where the post
+  unit's rows are full).
+* ``eco_3_route``: the 1,302 nets routed again, 0 violations, 8 s.
+* ``eco_4_repair``: setup from -11.9 ps to +20.3 ps and hold from +6.0 ps to
+  +11.2 ps in the router's timer, with 182 buffers and no cell of release
+  1.1 changed; no scan input under 8 ps.
+* ``6_final``: 4,496 fillers of release 1.1 under new cells taken out, the
+  rest restored under their names; release 1.1 unchanged but for the swept
+  cells and those fillers; 11,194 flops in 8 chains.
+
+Leaves that gained sinks (``eco_clock_leaves.txt``): nine gated leaves of
+the record words gained four or five flops each and now hold 16; five
+leaves of the root gates gained one new gate each. Sign-off counted 1,122
+cells added, 209 removed, none moved or resized and 2,011 nets rerouted.
+
+.. list-table:: Release 1.1 against the ECO (runs release-1.1 and eco-signoff-4, whose layout release-1.2 rebuilt)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup at SS, every mode
+     - +26.9 ps
+     - +30.9 ps
+   * - hold at FF and SS
+     - +8.8 ps, +26.3 ps
+     - +11.2 ps, +29.6 ps
+   * - clock skew, own check at SS and FF; sign-off's
+     - 31.0 and 17.4 ps; 17.0 ps
+     - 40.3 and 20.1 ps; 23.4 ps
+   * - mean ``clk`` arrival at the port registers, SS
+     - 235.7 ps
+     - 236.2 ps
+   * - standard cells at the peak window, sign-off
+     - 21.88 mW
+     - 22.06 mW
+   * - idle check, peak and idle (check of release 1.2)
+     - 22.40 mW, 1.896 mW
+     - 22.59 mW, 1.955 mW
+   * - placed logic cells, cell area
+     - 59,731, 9,276 um2
+     - 60,644, 9,385 um2
+   * - threshold flavours of the routed logic cells
+     - SLVT 2.51%, LVT 9.56%, RVT 87.93%
+     - SLVT 3.35%, LVT 10.40%, RVT 86.26%
+   * - static drop, VSS
+     - 1.82%
+     - 1.82%
+
+Setup improved because repair, which could only buffer, shielded some of
+release 1.1's nets from loads. The idle power rose by 0.06 mW, 3% below its
+target: the new cells are LVT and SLVT as synthesis mapped them, the taps
+SLVT, and the ECO recovers no threshold.
+
+Not checked
+-----------
+
+No threshold recovery was run on the new cells. The tap buffers stay on
+every boundary net, including those of release 1.1 that had slack to
+spare. The worst legalization move (23.6 um) comes from the full rows
+around the post unit. The new gates lie within 6.2 um of the mean place of
+their flops (eco-3: 13.0 um), against 2.1 um for release 1.1's gates on its
+final layout. Two of the nine
+hand mutants made on the patched RTL survive, because no input can tell
+them apart from the design: the record's mask through the flag (the first position
+loads 0 as it clears the flag) and a non-strict compare for the second
+(an equal cost reloads the same value).

@@ -1,0 +1,88 @@
+Release 1.2
+===========
+
+Release 1.2 adds the second-best cost to the best-candidate record as a
+functional ECO on release 1.1's final layout (*Functional ECO on release
+1.1*). Release 1.1's RTL, bench, model, stage scripts, outline, pins, macro
+places and grid stay as they are, and ``make signoff`` builds release 1.1
+first and the ECO on it.
+
+Runs
+----
+
+* record-1.2: ``signoff run signoff/sweetpea_eco.toml --record`` on the
+  layout of eco-4 (the same as eco-signoff-4), which added the ECO
+  configuration's rows to ``runs/signoff.csv`` (commit 9f39dca). It ended in
+  SIGNOFF PASS with 30 checks.
+* release-1.2: a fresh clone of 1578699 with an empty build folder, at the
+  Makefile's four threads, ran ``make signoff SIGNOFF_ARGS=--release`` and
+  ``make eco-handoff RUN=release-1.2``. It rebuilt release 1.1 into a DEF
+  identical to release-1.1's (SHA-256 bcdeb4d8...) and the ECO into a DEF
+  identical to eco-4's, which was built with eight threads (bf9894e4...).
+  Both configurations ended in SIGNOFF PASS with the release bars: release
+  1.1's with 30 checks, the record 27 of 27 and goals 17 of 17, the ECO's
+  with 31 checks, the record 27 of 27 and goals 22 of 22 (antenna, levels
+  and faults had nothing to judge). Every own check passed on both layouts.
+  ``make signoff`` took 81 minutes and 38 s, and ``make eco-handoff``
+  gathered the package of release 1.2 (50 files, 632.3 MB, commit 1578699
+  in its manifest) in 49 s. ``make pictures`` in the same clone drew the
+  picture of the README.
+* cases-3: RESULTS
+
+Before and after
+----------------
+
+Sign-off's figures unless a script is named, from run release-1.2 for
+both layouts. The idle figures of release 1.1 are the mended check's (record
+*Unknown nets in the idle-power check*), and they differ from run
+release-1.1's 1.877 mW and 21.99 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup at SS, func and mbist; shift
+     - +26.9 ps; +4.65 ns
+     - +30.9 ps; +4.65 ns
+   * - hold at FF and at SS, every mode
+     - +8.8 ps, +26.3 ps
+     - +11.2 ps, +29.6 ps
+   * - standard cells at the peak window (clock, sequential,
+       combinational)
+     - 21.88 mW (4.45, 10.33, 7.10)
+     - 22.06 mW (4.46, 10.33, 7.26)
+   * - idle check: peak, idle, ratio
+     - 22.40 mW, 1.896 mW, 8.5%
+     - 22.59 mW, 1.955 mW, 8.7%
+   * - sign-off's total and static drop on VSS
+     - 71.52 mW, 1.82%
+     - 71.70 mW, 1.82%
+   * - clock skew, own check at SS and FF; sign-off's
+     - 31.0 and 17.4 ps; 17.0 ps
+     - 40.3 and 20.1 ps; 23.4 ps
+   * - mean arrival at the port registers, SS: ``clk``, ``ring_clk``
+     - 235.7 ps, 126.7 ps
+     - 236.2 ps, 126.7 ps
+   * - cells: synthesized, placed logic; cell area
+     - 52,877, 59,731; 9,276 um2
+     - 53,335, 60,644; 9,385 um2
+   * - starting utilization (floorplan check)
+     - 51.74% (placed layout)
+     - 52.11% (estimated on the final layout)
+   * - threshold flavours of the routed logic cells
+     - SLVT 2.51%, LVT 9.56%, RVT 87.93%
+     - SLVT 3.35%, LVT 10.40%, RVT 86.26%
+   * - scan flops and chains; clocks seen to capture
+     - 11,094 in 8 chains; 218 gates and ``ring_clk``
+     - 11,194 in 8 chains (chain 5 1,653); 223 gates and ``ring_clk``
+   * - frozen figures against release 1.1
+     - n/a
+     - 1,122 cells added, 209 removed, 0 moved, 0 resized, 2,011 nets
+       rerouted
+   * - bench latencies
+     - steer 7, best update 1 cycle
+     - steer 7, best update 1 cycle
+
+Every target of the release is met, so there is no signoff/pending.
