@@ -762,7 +762,13 @@ flow-1 at 53.00%, a die of 200.502 x 150.390 um with a core of 196.182 x
 (commit 548c1f2) changed the netlist slightly, and its netlist (run flow-2)
 measures 53.02% on that outline. The gated netlist of release 1.1 fills
 the same outline to 51.74% (run release-1.1), and the floorplan check holds
-every later netlist at or below the freeze figure of 53.02%. The drawing
+every later netlist at or below the freeze figure of 53.02%. An ECO has no
+placed layout of its own, so on a final layout the check estimates the
+starting utilization: it leaves out fill, taps and the buffers that
+placement, the tree and repair inserted (by their names), and counts each
+scan flop as the plain flop of its drive. That reads 51.81% on release
+1.1's final layout, 0.07 points above the exact figure, and 52.11% on
+release 1.2's (run release-1.2). The drawing
 gives the routed layout's places in die coordinates in um, rounded to
 0.1 um. Data flows from north to south.
 

@@ -239,3 +239,64 @@ mostly RVT netlist (2263e66) before the run. In a trial on run
 signoff-5's build the first had not reached its check, since the final
 stage found no recovery database, and the second's netlist had passed at
 under 28% SLVT.
+
+Run cases-3 (release 1.2)
+-------------------------
+
+Run cases-3 was made in the clean clone of run release-1.2 after its
+package, at commit 9e7d0ba, four threads, on that run's layouts, sign-off
+and own checks. The commits after the release commit 1578699 change the
+hand-off script's match of the layout among sign-off's inputs, which an
+earlier trial of the hand-off case had refused, and add records. Release
+1.2 added nine cases and changed three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - check
+     - message seen
+   * - ``eco_unclocked_flop`` (new)
+     - ECO clocks
+     - new register ``u_result.bank_record_1[34]`` has no clock from a gate
+   * - ``eco_moved_cell`` (new)
+     - ECO against release 1.1
+     - 1 cell of release 1.1 changed (a flop recorded 54 units to the left)
+   * - ``eco_broken_chain`` (new)
+     - ECO chain table
+     - 10,094 flops in chains against 11,194 scan flops
+   * - ``eco_register_gone`` (new)
+     - ECO cones
+     - 1 register of the frozen netlist gone, ``u_result.record_cost[0]``
+   * - ``floorplan_final_gate_far`` (new)
+     - floorplan, final layout
+     - 1 inferred clock gate more than 15 um from its flops
+       (``eco_clockgate_0``)
+   * - ``scan_table_swapped`` (new)
+     - scan chain table
+     - chain 3's order differs at position 700
+   * - ``capture_stitch_table`` (new)
+     - scan chain table
+     - the stitching table refused on the final netlist
+   * - ``gap_cut_table`` (new)
+     - timer gap
+     - sign-off's table cut short: an unparsed line
+   * - ``idle_power_unknown`` (new)
+     - idle power
+     - 22.5% of net time unknown at the peak window, at most 1% allowed
+   * - ``scan_si_swap``, ``scan_table_moved_row`` (changed)
+     - scan shift
+     - the chain table check refuses them as well as the simulation
+   * - ``handoff_missing`` (changed)
+     - hand-off package
+     - eleven forged packages refused, a stale chain table and a views log
+       without the database hash among them
+
+All 33 cases were refused with their messages and the 12 good inputs
+passed, in 1,265 s. ``make ci`` passed 11 of 11 in the same clone in 16
+minutes, while the cases ran beside it. The place and repair stages of the
+ECO check that no cell of release 1.1 moved, and no case provokes those
+two checks. The final stage's comparison with release 1.1's record, which
+``eco_moved_cell`` refuses, and sign-off's frozen check cover the same
+property on the whole layout.
+

@@ -27,7 +27,14 @@ Runs
   gathered the package of release 1.2 (50 files, 632.3 MB, commit 1578699
   in its manifest) in 49 s. ``make pictures`` in the same clone drew the
   picture of the README.
-* cases-3: RESULTS
+* cases-3: ``make bad-inputs`` and ``make ci`` in the same clone after the
+  package, at 9e7d0ba, whose commits after 1578699 change the hand-off
+  script's match of the layout among sign-off's inputs (which the
+  hand-off case had refused in a trial) and records. All 33 cases were
+  refused with their messages, the 12 good inputs passed (1,265 s), and
+  ``make ci`` passed 11 of 11 in 16 minutes. A clean clone of 55906bf,
+  with an empty home folder, passed ``bash .ci/run`` 11 of 11 in 17
+  minutes beside those runs.
 
 Before and after
 ----------------

@@ -353,3 +353,14 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - both DEFs identical to release-1.1's and eco-4's; SIGNOFF PASS in
        both configurations, 50-file package
      - Release 1.2
+   * - cases-3
+     - 9e7d0ba
+     - every bad input of ``tests/cases/`` against its check, and
+       ``make ci``, on release-1.2's build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 33 of 33 cases refused, 12 of 12 good inputs passed; ci 11 of 11
+     - Release 1.2
