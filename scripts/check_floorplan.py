@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import spare_cells
+
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # DEF names of the orientations that keep the macro pins on horizontal M4
@@ -153,10 +155,12 @@ def read_def(path):
             design["components"][name] = component
 
         elif section == "PINS":
-            pin = {"name": words[1], "use": "SIGNAL", "layer": None, "location": None}
+            pin = {"name": words[1], "use": "SIGNAL", "layer": None, "location": None, "direction": None}
             for index, word in enumerate(words):
                 if word == "USE":
                     pin["use"] = words[index + 1]
+                elif word == "DIRECTION":
+                    pin["direction"] = words[index + 1].lower()
                 elif word == "LAYER" and pin["layer"] is None:
                     pin["layer"] = words[index + 1]
                 elif word in ("PLACED", "FIXED", "COVER") and pin["location"] is None:
@@ -205,10 +209,10 @@ def clock_sinks(net, design, masters):
     return sinks
 
 
-def final_utilization(components, sizes, classes, core_area):
+def final_utilization(components, sizes, classes, core_area, spares=()):
     """The final layout's fill and the synthesized netlist's share of it, both in % of the core."""
-    areas = {"layout": 0.0, "inserted": 0.0, "scan": 0.0}
-    counts = {"inserted": 0, "scan": 0}
+    areas = {"layout": 0.0, "inserted": 0.0, "scan": 0.0, "spare": 0.0}
+    counts = {"inserted": 0, "scan": 0, "spare": 0}
     unknown = set()
     for name, component in components.items():
         master = component["master"]
@@ -219,6 +223,10 @@ def final_utilization(components, sizes, classes, core_area):
         if classes.get(master) in PHYSICAL_CLASSES:
             continue
         areas["layout"] += width * height
+        if name.replace("\\", "") in spares:
+            areas["spare"] += width * height
+            counts["spare"] += 1
+            continue
         if INSERTED_BUFFER.match(name):
             areas["inserted"] += width * height
             counts["inserted"] += 1
@@ -227,7 +235,7 @@ def final_utilization(components, sizes, classes, core_area):
         if plain != master and plain in sizes:
             areas["scan"] += width * height - sizes[plain][0] * sizes[plain][1]
             counts["scan"] += 1
-    netlist = areas["layout"] - areas["inserted"] - areas["scan"]
+    netlist = areas["layout"] - areas["inserted"] - areas["scan"] - areas["spare"]
     return 100.0 * areas["layout"] / core_area, 100.0 * netlist / core_area, areas, counts, unknown
 
 
@@ -292,6 +300,18 @@ def main():
     placed = read_def(arguments.placed)
     failures = Failures()
 
+    # Spares, told by their connections
+    try:
+        library = spare_cells.Library(spare_cells.lef_paths(arguments.platform))
+        cells, ports = spare_cells.cells_from_nets(
+            {name.replace("\\", ""): component["master"] for name, component in placed["components"].items()},
+            placed["nets"], {name: pin["direction"] for name, pin in placed["pins"].items()})
+        spares = spare_cells.Spares(cells, library, ports)
+    except spare_cells.SpareError as error:
+        print(f"check_floorplan: FAIL: {arguments.placed}: {error}")
+        return 1
+    print(f"check_floorplan: {spares.summary()}")
+
     # Placed or final
     fill = sum(1 for component in placed["components"].values()
                if classes.get(component["master"]) == "CORE SPACER")
@@ -331,10 +351,11 @@ def main():
     # Starting utilization, from the synthesized netlist in its outline
     if final:
         filled, utilization, areas, counts, unknown = final_utilization(
-            placed["components"], sizes, classes, core_area)
+            placed["components"], sizes, classes, core_area, set(spares.spares) | set(spares.spare_ties))
         print(f"check_floorplan: the final layout's cells and macros fill {filled:.2f}% of the core without "
               f"fill and taps. Its starting utilization is estimated without the {counts['inserted']} inserted "
-              f"buffers ({areas['inserted']:.1f} um2) and with {counts['scan']} scan flops counted as plain "
+              f"buffers ({areas['inserted']:.1f} um2), without the {counts['spare']} spares and their tie cells "
+              f"({areas['spare']:.1f} um2), and with {counts['scan']} scan flops counted as plain "
               f"flops ({areas['scan']:.1f} um2 less)")
     else:
         floorplan = read_def(arguments.floorplan)
@@ -463,7 +484,7 @@ def main():
     for name, component in placed["components"].items():
         master = component["master"]
         name = name.replace("\\", "")
-        if not FLOP_MASTER.match(master):
+        if not FLOP_MASTER.match(master) or name in spares.spares:
             continue
         if SCAN_MASTER.match(master):
             scan_flops.add(name)
@@ -539,7 +560,8 @@ def main():
     print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um (ratio {ratio:.4f}, 4:3 is "
           f"{OUTLINE_RATIO:.4f}), core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
           f"{estimated}starting utilization {utilization:.2f}% (freeze figure {FREEZE_UTILIZATION:.2f}%), "
-          f"{len(macros)} macros, {signal_pins} signal pins, {scan} scan flops in chains of {lengths}, "
+          f"{len(macros)} macros, {signal_pins} signal pins, {scan} scan flops in chains of {lengths} "
+          f"and {sum(FLOP_MASTER.match(master) is not None for master in spares.spares.values())} spare flops apart, "
           f"{len(inferred)} inferred clock gates within {widest:.1f} um of their flops' mean place "
           f"(limit {GATE_REACH_UM:.0f} um)")
     if failures.messages:

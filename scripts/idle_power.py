@@ -412,6 +412,12 @@ def measure(args, out, results):
                 missing = sum(int(match.group(1)) for line in lines
                               if (match := re.match(r"^Found (\d+) (partially )?unannotated drivers", line)))
                 require(any(line.startswith("Found ") for line in lines), f"{log}: no parasitic annotation counts")
+                open_line = next((line for line in lines if line.startswith("idle power: open outputs ")), "")
+                require(re.fullmatch(r"idle power: open outputs \d+", open_line), f"{log}: no count of open outputs")
+                open_outputs = int(open_line.split()[-1])
+                require(open_outputs <= missing, f"{log}: {open_outputs} open outputs, but {missing} unannotated drivers")
+                missing -= open_outputs
+                results["open_outputs"] = open_outputs
                 results["drivers_without_parasitics"] = missing
                 require(missing <= 0.01 * logic_cells,
                         f"{missing} drivers have no or partial parasitics in {args.spef}, at most 1% of the cells may")

@@ -26,6 +26,18 @@ if {$::env(IDLE_SPEF) ne ""} {
     read_spef $::env(IDLE_SPEF)
     puts "idle power: parasitics: extracted, $::env(IDLE_SPEF)"
     report_parasitic_annotation
+
+    # Outputs on no net, such as those of spare cells, have no wire to
+    # annotate, and the annotation report counts them all the same.
+    set open_outputs 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+                incr open_outputs
+            }
+        }
+    }
+    puts "idle power: open outputs $open_outputs"
 } else {
     read_db $::env(IDLE_DATABASE)
     read_sdc $sdc_file

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import spare_cells
+
 # A chain runs from scan_in[k] through the SI pin and QN output of each SDFH
 # flop to an AND with scan_en, whose output reaches scan_out[k]. Buffers and
 # delay cells may sit on any link, and inverters would change the polarity.
@@ -65,7 +67,20 @@ class Netlist:
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
         self.clocks = {}
-        self.flops = sorted(name for name, (master, _) in self.cells.items() if SCAN_FLOP.match(master))
+
+        # Spares are told by their connections, and a spare flop is on no chain
+        # and on no clock. Once an edit wires one up it is held like any flop.
+        port_nets = {}
+        for name, (direction, width) in self.ports.items():
+            for net in ([f"{name}[{bit}]" for bit in range(width)] if width else [name]):
+                port_nets[net] = direction
+        try:
+            self.spares = spare_cells.Spares(self.cells, spare_cells.Library(), port_nets)
+        except spare_cells.SpareError as error:
+            raise ChainError(f"{path}: {error}")
+        self.spare_flops = sorted(name for name, master in self.spares.spares.items() if SCAN_FLOP.match(master))
+        self.flops = sorted(name for name, (master, _) in self.cells.items()
+                            if SCAN_FLOP.match(master) and name not in self.spares.spares)
         if not self.flops:
             raise ChainError(f"{path}: no SDFH scan flops")
 
@@ -309,13 +324,15 @@ def write_traced(path, netlist, chains):
                 file.write(f"{index}\t{netlist.clock(name)}\t{position}\t{escaped(name)}\t{load}\t{unload}\n")
 
 
-def check(netlist_path, table_path, report=None):
+def check(netlist_path, table_path, report=None, netlist=None):
     """Prints the comparison of a chain table with the chains of a netlist; returns whether they agree."""
-    netlist = Netlist(netlist_path)
+    netlist = netlist or Netlist(netlist_path)
     chains, problems = trace(netlist)
     lines, agree = compare(netlist, read_table(table_path), chains, problems)
     print(f"scan chains: {os.path.basename(netlist_path)} against {os.path.basename(table_path)}, "
-          f"{sum(len(chain.flops) for chain in chains.values())} of {len(netlist.flops)} scan flops traced")
+          f"{sum(len(chain.flops) for chain in chains.values())} of {len(netlist.flops)} scan flops traced, "
+          f"{len(netlist.spare_flops)} spare flops apart")
+    print(f"scan chains: {netlist.spares.summary()}")
     print("\n".join(lines))
     if report:
         write_traced(report, netlist, chains)

@@ -117,7 +117,8 @@ lengths = {chain: len(members) for chain, members in chains.items()}
 # and stops here.
 os.makedirs(args.out, exist_ok=True)
 try:
-    table_agrees = scan_chains.check(args.netlist, args.chains, os.path.join(args.out, "chains.tsv"))
+    traced = scan_chains.Netlist(args.netlist)
+    table_agrees = scan_chains.check(args.netlist, args.chains, os.path.join(args.out, "chains.tsv"), traced)
 except scan_chains.ChainError as error:
     fail(f"chain table: {error}")
 if args.capture and not table_agrees:
@@ -128,8 +129,10 @@ if args.capture and not table_agrees:
 # function and pins, so the copy names the RVT twin of every cell.
 with open(args.netlist) as file:
     netlist = file.read()
+# Spares, told by their connections, are on no chain and no clock and shift nothing.
+spares = set(traced.spares.spares)
 scan_flops = {name.lstrip("\\") for name in
-              re.findall(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+(\S+)\s*\(", netlist, re.M)}
+              re.findall(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+(\S+)\s*\(", netlist, re.M)} - spares
 unknown = sorted(seen - scan_flops)
 if unknown:
     fail(f"{len(unknown)} instances of the table are not scan flops of the netlist, first {unknown[0]}")
@@ -157,8 +160,8 @@ with open(netlist_copy, "w") as file:
     file.write(netlist)
 
 
-def clock_sources(text):
-    """Clock gate (or clock port) of every flop, traced back through buffers and inverters."""
+def clock_sources(text, spares):
+    """Clock gate (or clock port) of every flop but the spares, traced back through buffers and inverters."""
     drivers = {}
     sinks = {}
     for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
@@ -168,7 +171,7 @@ def clock_sources(text):
             drivers[pins.get("GCLK")] = ("gate", name)
         elif re.match(r"(BUF|HB\d|INV|CKINV)", cell) and "Y" in pins and "A" in pins:
             drivers[pins["Y"]] = ("net", pins["A"])
-        if cell.startswith("SDFH"):
+        if cell.startswith("SDFH") and name not in spares:
             sinks[name] = pins.get("CLK")
     sources = {}
     for flop, net in sinks.items():
@@ -189,7 +192,7 @@ def clock_sources(text):
 # A gate that no load can open is reported with the results, so that the run
 # still shows what every other gate did.
 if args.capture:
-    sources = clock_sources(netlist)
+    sources = clock_sources(netlist, spares)
     start = time.monotonic()
     try:
         cubes, chosen, members, changing = capture_loads.solve(
@@ -354,7 +357,7 @@ if args.capture:
     chosen_count = len(chosen)
     target = {name: number for number, names in enumerate(members, start=random_count + 1) for name in names}
     print(f"{check}: {os.path.basename(args.netlist)}, {random_count} random and {chosen_count} chosen patterns, "
-          f"capture every {capture + 1} edges, {len(RANDOM_INPUTS)} inputs random, "
+          f"capture every {capture + 1} edges, {len(RANDOM_INPUTS)} inputs random, {len(spares)} spares apart, "
           f"loads solved in {solve_seconds:.0f} s, simulated in {seconds:.0f} s")
     print(f"{'clock gate':<32} {'flops':>6} {'changed':>8} {'share':>7} {'random':>9} {'chosen':>9}")
     problems = []
@@ -418,7 +421,7 @@ if args.capture:
 # length is measured on its own as the smallest delay, with either polarity,
 # at which the whole response matches the stream.
 failed = 0
-print(f"scan-sim: {os.path.basename(args.netlist)}, {cycles} shift cycles, {seconds:.0f} s")
+print(f"scan-sim: {os.path.basename(args.netlist)}, {cycles} shift cycles, {len(spares)} spares apart, {seconds:.0f} s")
 for chain in sorted(CLOCKS):
     length = lengths[chain]
     stream = ["".join(str(bit ^ invert) for bit in streams[chain]) for invert in (0, 1)]
