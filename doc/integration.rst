@@ -639,9 +639,13 @@ Hand-off package
 ----------------
 
 ``make handoff`` gathers the package in ``build/handoff/`` after ``make
-signoff`` and rebuilds nothing. The layout and the views come from the final
-routed database (``build/pnr/6_final.odb``), and the reports from the last
-whole sign-off run and the project's own checks on the same layout. The
+signoff``. It rebuilds nothing and only draws the drop map, from the pin
+voltages of the sign-off run that it packages. The layout and the views come
+from the final routed database (``build/pnr/6_final.odb``), and the reports
+from the last whole sign-off run and the project's own checks on the same
+layout. ``make eco-handoff`` does the same for release 1.2, and the manifest
+names the targets of the package's own release (``make eco-final`` for the
+layout of release 1.2, for example). The
 target stops if sign-off did not pass, if the GDS or DEF differs from the
 one that sign-off judged, if the commit holds other sources than sign-off
 judged, or if a view or report was made from other content than that
@@ -700,8 +704,12 @@ judged DEF where the generator records no hash.
    * - ``grid/power_grid.rst``
      - the grid description (*Sweetpea-SCE power grid*)
    * - ``grid/drop_map.png``
-     - map of the drop of both rails over the die, beside the grid
-       description that shows it
+     - map of the drop of both rails over the die, drawn from the pin
+       voltages of the package's sign-off run
+   * - ``grid/measured_drop.txt``
+     - the worst static drop of each rail and the power it was taken at,
+       from the package's sign-off report (the grid description gives
+       release 1.1's)
    * - ``grid/bump_map.csv``, ``grid/bump_map.png``
      - the twelve bumps with their rails, pads and straps
    * - ``grid/bumps.toml``
@@ -718,7 +726,8 @@ judged DEF where the generator records no hash.
        layout
    * - ``MANIFEST.txt``, ``manifest.json``
      - every file of the package with its size, SHA-256 and the target
-       that made it, and the commit, the run and sign-off's verdict
+       that made it, and the release, the commit, the run and sign-off's
+       verdict
 
 The small views (the LEF, the Liberty at SS and FF and the SDC of each
 mode) are also committed under ``views/``. ``make signoff`` builds the views

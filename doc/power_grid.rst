@@ -322,12 +322,19 @@ peak window's, both from that one script, corner and parasitics source, so
 the difference does not enter it.
 
 On VSS the drop is highest along the top rows, below the line banks, and
-beside the east result bank. The map below was drawn by ``make drop-map``
-(``scripts/drop_map.py``) from the per-pin voltages of run record-1.1, on
-release 1.1's layout. Black
-areas hold no cell pins, such as the line-bank band along the north edge and
-the result banks.
+beside the east result bank. The map below shows release 1.1. It was drawn
+by ``make drop-map`` (``scripts/drop_map.py``) from the per-pin voltages of
+run record-1.1, and release 1.1's sign-off in run release-1.2 gives the same
+drop in every square. Black areas hold no cell pins, such as the line-bank band along the
+north edge and the result banks.
 
 .. image:: drop_map.png
    :width: 640
    :alt: static drop of VDD and VSS over the die
+
+The figures of this section are release 1.1's. Release 1.2 keeps the grid
+and the bumps, and its sign-off (run release-1.2) took the drop at
+71.70 mW: 9.41 mV (1.49%) on VDD and 11.4 mV (1.82%) on VSS, at the same two
+macros. Each hand-off package carries the drop of its own release in
+``grid/measured_drop.txt`` and ``grid/drop_map.png``, both made from that
+release's sign-off run.

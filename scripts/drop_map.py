@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import hashlib
+import json
 import os
 import subprocess
 import sys
@@ -13,6 +15,8 @@ parser.add_argument("--ir", default="build/signoff/sweetpea/ir", help="folder wi
 parser.add_argument("--supply", type=float, default=0.63, help="supply at the sign-off's power corner, V")
 parser.add_argument("--bin", type=float, default=2.0, help="square of the map, um")
 parser.add_argument("--out", default="doc/drop_map.png")
+parser.add_argument("--label", default="", help="text put before the caption, such as the release")
+parser.add_argument("--record", help="JSON with the hashes of the pin voltages, the worst drops and the picture's hash")
 args = parser.parse_args()
 
 
@@ -34,12 +38,22 @@ def read_drops(path, ground):
     return drops
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        while block := handle.read(1 << 22):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 # Worst drop in each square of the map
 rails = {}
+inputs = {}
 for net, ground in (("VDD", False), ("VSS", True)):
     path = os.path.join(args.ir, f"{net}.voltage.csv")
     if not os.path.isfile(path):
         fail(f"{path} is missing")
+    inputs[path] = sha256(path)
     rails[net] = read_drops(path, ground)
 
 width = max(x for drops in rails.values() for x, _, _ in drops)
@@ -61,6 +75,10 @@ def colour(fraction):
 
 scale = 4
 panels = []
+caption = f"peak workload, blue 0 to red {worst * 1000:.1f} mV, {args.bin:g} um squares"
+if args.label:
+    caption = f"{args.label}, {caption}"
+os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
 with tempfile.TemporaryDirectory() as scratch:
     for net, drops in rails.items():
         grid = [[None] * columns for _ in range(rows)]
@@ -88,10 +106,28 @@ with tempfile.TemporaryDirectory() as scratch:
         if result.returncode != 0:
             fail(f"convert failed: {result.stderr.strip()}")
         panels.append(panel)
-    result = subprocess.run(["convert", *panels, "+append", "-gravity", "south", "-background", "white",
+    # The PNG is written without its date chunks, so that the same pin
+    # voltages give the same file.
+    result = subprocess.run(["convert", *panels, "+append", "+repage", "-gravity", "south", "-background", "white",
                              "-splice", "0x22", "-font", "DejaVu-Sans", "-pointsize", "14", "-annotate", "+0+3",
-                             f"peak workload, blue 0 to red {worst * 1000:.1f} mV, {args.bin:g} um squares", args.out], capture_output=True, text=True)
+                             caption, "-define", "png:exclude-chunks=date,time", args.out],
+                            capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"convert failed: {result.stderr.strip()}")
+
+if args.record:
+    record = {
+        "ir": args.ir,
+        "supply_v": args.supply,
+        "bin_um": args.bin,
+        "inputs": inputs,
+        "worst_mv": {net: 1000 * max(drop for _, _, drop in drops) for net, drops in rails.items()},
+        "worst_pct": {net: 100 * max(drop for _, _, drop in drops) / args.supply for net, drops in rails.items()},
+        "picture": args.out,
+        "picture_sha256": sha256(args.out),
+    }
+    with open(args.record, "w") as handle:
+        json.dump(record, handle, indent=2)
+        handle.write("\n")
 
 print(f"drop_map: {args.out}, {columns} x {rows} squares, worst {worst * 1000:.1f} mV")

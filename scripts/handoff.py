@@ -10,10 +10,24 @@ import re
 import shutil
 import subprocess
 import sys
+import textwrap
 
 import scan_chains
 
+# Targets that made each release's files. The ECO and the spare cells run
+# release 1.1's own checks with their own variables.
+RELEASES = {
+    "1.1": {"final": "make final", "gds": "make gds", "views": "make views", "chains": "make cts",
+            "checks": ""},
+    "1.2": {"final": "make eco-final", "gds": "make eco-gds", "views": "make eco-views", "chains": "make eco-final",
+            "checks": " with ECO_CHECK_VARS"},
+    "1.3": {"final": "make spares-final", "gds": "make spares-gds", "views": "make spares-views",
+            "chains": "make spares-final", "checks": " with SPARE_CHECK_VARS"},
+}
+
 parser = argparse.ArgumentParser()
+parser.add_argument("--release", required=True, choices=sorted(RELEASES),
+                    help="the release, which selects the targets named as makers in the manifest")
 parser.add_argument("--run", required=True, help="name of the run the package belongs to")
 parser.add_argument("--pnr", required=True, help="layout results (6_final.*)")
 parser.add_argument("--signoff", required=True, help="the whole sign-off run of the final layout")
@@ -21,6 +35,7 @@ parser.add_argument("--views", required=True, help="results of make views")
 parser.add_argument("--idle", required=True, help="results of make idle-power")
 parser.add_argument("--power", required=True, help="results of make power-breakdown")
 parser.add_argument("--skew", required=True, help="results of make clock-skew")
+parser.add_argument("--drop", required=True, help="drop_map.png and drop_map.json of make drop-map on the sign-off run")
 parser.add_argument("--stamps", default="build/stamps", help="the build's stage stamps")
 parser.add_argument("--synth", default="build/synth/sweetpea.v",
                     help="the synthesized netlist of the layout, as sign-off's inputs name it")
@@ -30,6 +45,11 @@ args = parser.parse_args()
 
 partial = args.out.rstrip("/") + ".partial"
 chain_path = args.chains or os.path.join(args.pnr, "scan_chains_cts.tsv")
+made = RELEASES[args.release]
+
+
+def check_target(name):
+    return f"make {name}{made['checks']}"
 
 
 def fail(message):
@@ -66,32 +86,33 @@ roots = {
     "idle": args.idle,
     "power": args.power,
     "skew": args.skew,
+    "drop": args.drop,
     "chains": os.path.dirname(chain_path) or ".",
     "project": ".",
 }
 
 # Deliverables
 # A row gives the package path, the root and path of the source, the
-# requirement items served and the target that made it. The row without a
-# root is written here from sign-off's report.
+# requirement items served and the target that made it. The rows without a
+# root are written here from sign-off's report.
 deliverables = [
-    ("layout/sweetpea.gds", "pnr", "6_final.gds", ["GDS"], "make gds"),
-    ("layout/sweetpea.odb", "pnr", "6_final.odb", ["routed database"], "make final"),
-    ("layout/sweetpea.def", "pnr", "6_final.def", ["routed database"], "make final"),
-    ("layout/sweetpea.lef", "views", "sweetpea.lef", ["LEF"], "make views"),
-    ("netlist/sweetpea.v", "views", "sweetpea.v", ["netlist", "netlist with parasitics"], "make views"),
-    ("netlist/sweetpea_pg.v", "views", "sweetpea_pg.v", ["netlist"], "make views"),
+    ("layout/sweetpea.gds", "pnr", "6_final.gds", ["GDS"], made["gds"]),
+    ("layout/sweetpea.odb", "pnr", "6_final.odb", ["routed database"], made["final"]),
+    ("layout/sweetpea.def", "pnr", "6_final.def", ["routed database"], made["final"]),
+    ("layout/sweetpea.lef", "views", "sweetpea.lef", ["LEF"], made["views"]),
+    ("netlist/sweetpea.v", "views", "sweetpea.v", ["netlist", "netlist with parasitics"], made["views"]),
+    ("netlist/sweetpea_pg.v", "views", "sweetpea_pg.v", ["netlist"], made["views"]),
 ]
 for corner in CORNERS:
     name = f"sweetpea_{corner.lower()}"
     deliverables.append((f"netlist/{name}.spef", "views", f"{name}.spef",
-                         ["SPEF", "netlist with parasitics"], "make views"))
+                         ["SPEF", "netlist with parasitics"], made["views"]))
 for corner in CORNERS:
     name = f"sweetpea_{corner.lower()}.lib"
-    deliverables.append((f"timing/{name}", "views", name, ["Liberty"], "make views"))
+    deliverables.append((f"timing/{name}", "views", name, ["Liberty"], made["views"]))
 for mode in MODES:
     name = f"sweetpea_{mode}.sdc"
-    deliverables.append((f"timing/{name}", "views", name, ["SDC"], "make views"))
+    deliverables.append((f"timing/{name}", "views", name, ["SDC"], made["views"]))
 
 deliverables.append(("timing/summary.txt", None, None, ["peak-workload timing reports"], "sign-off, extracted"))
 for mode in MODES:
@@ -102,38 +123,43 @@ for mode in MODES:
                                  ["peak-workload timing reports"], "sign-off"))
 for corner in CORNERS:
     deliverables.append((f"timing/clock_skew_{corner.lower()}.log", "skew", f"clock_skew_{corner}.log",
-                         ["peak-workload timing reports"], "make clock-skew"))
+                         ["peak-workload timing reports"], check_target("clock-skew")))
 deliverables.append(("signoff/report.json", "signoff", "report.json",
                      ["peak-workload timing reports", "peak-workload power and drop reports"], "sign-off"))
 
 for suffix in ["txt", "csv"]:
     deliverables.append((f"power/breakdown.{suffix}", "power", f"breakdown.{suffix}",
-                         ["peak-workload power and drop reports"], "make power-breakdown"))
+                         ["peak-workload power and drop reports"], check_target("power-breakdown")))
 deliverables.append(("power/instances.tsv", "signoff", "power/instances.tsv",
                      ["peak-workload power and drop reports"], "sign-off"))
 for rail in RAILS:
     for suffix in ["log", "voltage.csv"]:
         deliverables.append((f"power/drop_{rail}.{suffix}", "signoff", f"ir/{rail}.{suffix}",
                              ["peak-workload power and drop reports"], "sign-off"))
-deliverables.append(("grid/drop_map.png", "project", "doc/drop_map.png",
-                     ["peak-workload power and drop reports"], "make drop-map"))
+deliverables.append(("grid/drop_map.png", "drop", "drop_map.png", ["peak-workload power and drop reports"],
+                     f"make drop-map DROP_SIGNOFF={args.signoff}"))
+deliverables.append(("grid/measured_drop.txt", None, None,
+                     ["peak-workload power and drop reports", "grid description and bump map"], "sign-off, extracted"))
 
 deliverables += [
     ("grid/power_grid.rst", "project", "doc/power_grid.rst", ["grid description and bump map"], "committed"),
     ("grid/bump_map.csv", "project", "doc/bump_map.csv", ["grid description and bump map"], "make bumps"),
     ("grid/bump_map.png", "project", "doc/bump_map.png", ["grid description and bump map"], "make bumps"),
     ("grid/bumps.toml", "project", "signoff/bumps.toml", ["grid description and bump map"], "make bumps"),
-    ("idle/idle_power.json", "idle", "idle_power.json", ["measured idle ratio"], "make idle-power"),
+    ("idle/idle_power.json", "idle", "idle_power.json", ["measured idle ratio"], check_target("idle-power")),
     ("doc/integration.rst", "project", "doc/integration.rst", ["integration notes"], "committed"),
     ("doc/interface.rst", "project", "doc/interface.rst", ["integration notes"], "committed"),
     ("doc/specification.rst", "project", "doc/specification.rst", ["integration notes"], "committed"),
     ("test/scan_chains.tsv", "chains", os.path.basename(chain_path), ["integration notes"],
-     "given with --chains" if args.chains else "make cts"),
+     made["chains"] if os.path.normpath(chain_path) == os.path.join(os.path.normpath(args.pnr), "scan_chains_cts.tsv")
+     else "given with --chains"),
 ]
+if args.release == "1.3":
+    deliverables.append(("spares/spare_table.tsv", "pnr", "spare_table.tsv", ["integration notes"], made["final"]))
 for window in ["peak", "idle"]:
     for name in ["power.json", "highest.rpt"]:
         deliverables.append((f"idle/{window}/{name}", "idle", f"{window}/{name}",
-                             ["measured idle ratio"], "make idle-power"))
+                             ["measured idle ratio"], check_target("idle-power")))
 
 unserved = [item for item in REQUIREMENTS if not any(item in row[3] for row in deliverables)]
 unknown = sorted({item for row in deliverables for item in row[3]} - set(REQUIREMENTS))
@@ -251,6 +277,7 @@ def_path = os.path.join(args.pnr, "6_final.def")
 units = None
 die = None
 components = {}
+component_places = {}
 pins = {}
 nets = {}
 wired = set()
@@ -300,6 +327,8 @@ with open(def_path) as file:
             fail(f"{def_path}: cannot read {' '.join(words[:4])!r} in {section}")
         if section == "COMPONENTS":
             components[plain(words[1])] = words[2]
+            if place := re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", text):
+                component_places[plain(words[1])] = (int(place.group(1)), int(place.group(2)))
             continue
         name = plain(words[1])
         direction = re.search(r"\+ DIRECTION (\S+)", text)
@@ -582,6 +611,27 @@ if not chains_agree:
 ties["test/scan_chains.tsv"] = (f"its {len(chained)} positions are the chains traced in netlist/sweetpea.v, with "
                                 "their order, clocks and polarity, and every flop is an instance of the judged DEF")
 
+# The spare table names the judged DEF's spare and tie cells at their places
+if args.release == "1.3":
+    table_path = os.path.join(args.pnr, "spare_table.tsv")
+    rows = 0
+    for line in lines_of(table_path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 8:
+            fail(f"{table_path}: cannot read {line.strip()!r}")
+        cell, master, x, y = fields[2], fields[3], fields[4], fields[5]
+        place = component_places.get(cell)
+        if components.get(cell) != master or place is None or \
+                (round(float(x) * units), round(float(y) * units)) != place:
+            fail(f"{table_path}: {cell} ({master} at {x}, {y}) is not so in the judged DEF")
+        rows += 1
+    if not rows:
+        fail(f"{table_path} lists no cell")
+    ties["spares/spare_table.tsv"] = (f"its {rows} spare and tie cells are instances of the judged DEF with "
+                                      "their masters and places")
+
 # Sign-off's timing reports name the layout's instances and masters
 for row in deliverables:
     if row[1] == "signoff" and row[2].endswith(".rpt"):
@@ -810,6 +860,75 @@ for mode in MODES:
                          f"{1e3 * float(match.group(1)):>10.1f} {1e3 * float(match.group(2)):>7.1f}")
 summary_text = "\n".join(lines) + "\n"
 
+# Drop map: drawn from the packaged pin voltages, with the report's worst drop
+drop_record_path = os.path.join(args.drop, "drop_map.json")
+picture_path = os.path.join(args.drop, "drop_map.png")
+try:
+    with open(drop_record_path) as file:
+        drop_record = json.load(file)
+    drawn = {os.path.basename(path): digest for path, digest in drop_record["inputs"].items()}
+    map_mv = {rail: float(drop_record["worst_mv"][rail]) for rail in RAILS}
+    map_pct = {rail: float(drop_record["worst_pct"][rail]) for rail in RAILS}
+    picture_hash = drop_record["picture_sha256"]
+except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+    fail(f"cannot read the inputs, drops and picture hash of {drop_record_path} ({error!r}); "
+         "run make drop-map with DROP_RECORD")
+if picture_hash != hash_of(picture_path):
+    fail(f"{picture_path} is not the picture that {drop_record_path} records")
+for rail in RAILS:
+    voltage_path = os.path.join(args.signoff, "ir", f"{rail}.voltage.csv")
+    if drawn.get(f"{rail}.voltage.csv") != hash_of(voltage_path):
+        fail(f"{picture_path} was drawn from other pin voltages than {voltage_path}")
+
+# Measured drop of this release, from sign-off's IR check, held to the map and
+# to the IR logs
+drop_pattern = re.compile(r"^(-?[0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (.+)$")
+drops = {}
+for rail in RAILS:
+    entry = item("ir", f"drop/{rail}")
+    match = drop_pattern.match(entry["text"])
+    if not match:
+        fail(f"cannot read ir/drop/{rail}: {entry['text']!r}")
+    percent, limit, where = float(match.group(1)), match.group(2), match.group(4)
+    if abs(percent - map_pct[rail]) > 1e-3:
+        fail(f"{drop_record_path}: worst {rail} drop {map_pct[rail]:.4f}%, {report_path} gives {percent}%")
+    log_path = os.path.join(args.signoff, "ir", f"{rail}.log")
+    logged = re.search(r"^Percentage drop\s*:\s*(\S+) %", "\n".join(lines_of(log_path)), re.M)
+    if not logged or abs(float(logged.group(1)) - percent) > 6e-3:
+        fail(f"{log_path} does not give the {percent}% drop of {report_path}")
+    drops[rail] = (map_mv[rail], percent, limit, where)
+power_entry = item("power", "total")
+power_match = re.match(r"^[0-9.]+ mW (on .+)$", power_entry["text"])
+if not power_match:
+    fail(f"cannot read power/total: {power_entry['text']!r}")
+drop_lines = [
+    f"Static drop of release {args.release}, run {args.run}, from the whole sign-off of {signoff['name']} "
+    f"(sign-off {signoff['version']}, SIGNOFF {signoff['verdict']})",
+    "",
+    textwrap.fill(f"Sign-off took the drop at {report['figures']['power_mw']:.2f} mW, its power {power_match.group(1)}, "
+                  "from ideal supplies at the feed points of grid/bumps.toml.", 78),
+    "",
+    f"{'rail':<5} {'worst drop':>10} {'of supply':>10} {'limit':>6}  at",
+]
+for rail, (millivolts, percent, limit, where) in drops.items():
+    drop_lines.append(f"{rail:<5} {millivolts:>7.2f} mV {percent:>9.4f}% {limit:>5}%  {where}")
+drop_lines += [
+    "",
+    textwrap.fill("grid/drop_map.png is drawn from the pin voltages of the same run (power/drop_VDD.voltage.csv and "
+                  "power/drop_VSS.voltage.csv). The section \"Measured drop\" of grid/power_grid.rst gives the "
+                  "figures of the release and run that it names.", 78),
+]
+drop_text = "\n".join(drop_lines) + "\n"
+ties["grid/drop_map.png"] = (f"drawn from the packaged power/drop_VDD.voltage.csv and power/drop_VSS.voltage.csv, "
+                             f"whose hashes {drop_record_path} records with the picture's; its worst drops are "
+                             f"{report_path}'s")
+ties["grid/measured_drop.txt"] = (f"written here from {report_path}'s IR and power checks, which agree with "
+                                  "ir/*.log and the drop map's record")
+generated = {
+    "timing/summary.txt": (summary_text, f"{report_path}, timing/*/*/sta.tsv"),
+    "grid/measured_drop.txt": (drop_text, f"{report_path}, {drop_record_path}"),
+}
+
 # Idle figures for the manifest
 idle_path = os.path.join(args.idle, "idle_power.json")
 try:
@@ -881,8 +1000,6 @@ for row in deliverables:
             fail(f"{row[2]} is not in commit {commit[:12]}")
         state = "equals" if at_commit == hash_of(row[2]) else "DIFFERS FROM"
         ties[row[0]] = f"committed file, {state} its copy at the commit"
-        if row[2] == "doc/drop_map.png":
-            ties[row[0]] += "; nothing records which pin voltages it was drawn from"
 untied = [row[0] for row in deliverables if row[0] not in ties]
 if untied:
     fail(f"no tie for {', '.join(untied)}")
@@ -897,11 +1014,11 @@ for row in deliverables:
     os.makedirs(os.path.dirname(target), exist_ok=True)
     digest = hashlib.sha256()
     if row[1] is None:
-        data = summary_text.encode()
+        data = generated[row[0]][0].encode()
         digest.update(data)
         with open(target, "wb") as file:
             file.write(data)
-        source = f"{report_path}, timing/*/*/sta.tsv"
+        source = generated[row[0]][1]
     else:
         source = source_of(row)
         with open(source, "rb") as reader, open(target, "wb") as writer:
@@ -934,6 +1051,7 @@ notes = [
 ]
 manifest = {
     "design": "sweetpea",
+    "release": args.release,
     "run": args.run,
     "commit": commit,
     "dirty": dirty,
@@ -955,6 +1073,7 @@ width = max(len(entry["path"]) for entry in files)
 text = [
     "Sweetpea-SCE hand-off package",
     "",
+    f"release   {args.release}",
     f"run       {args.run}",
     f"commit    {commit}{' (dirty)' if dirty else ''}",
     f"sign-off  configuration {signoff['name']}, version {signoff['version']}, SIGNOFF {signoff['verdict']}",

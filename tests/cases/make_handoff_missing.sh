@@ -1,5 +1,5 @@
 #!/bin/sh
-# Hand-off inputs that are missing, empty, stale or made from another layout than sign-off judged; make handoff must refuse each
+# Hand-off inputs that are missing, empty, stale or made from another layout or run than sign-off judged; the hand-off must refuse each
 # Usage, from the project root: make_handoff_missing.sh [OUT]
 out=${1:-build/handoff-trial/missing}
 idle=${HANDOFF_IDLE:-build/idle}
@@ -19,8 +19,8 @@ refused() {
     name=$1
     message=$2
     shift 2
-    if make --no-print-directory handoff RUN=bad-input HANDOFF_OUT="$out/$name/package" "$@" \
-            > "$out/$name.log" 2>&1; then
+    if make --no-print-directory handoff RUN=bad-input HANDOFF_OUT="$out/$name/package" \
+            HANDOFF_DROP="$out/$name/drop" "$@" > "$out/$name.log" 2>&1; then
         echo "$name: the package was made, see $out/$name.log"
         status=1
     elif ! grep "^handoff: FAIL: .*$message" "$out/$name.log"; then
@@ -128,5 +128,28 @@ other=$(sed 's/"verdict": "PASS"/"verdict": "FAIL"/' build/signoff/sweetpea/repo
 sed "s|^\(input .*report.json sha256 \)[0-9a-f]*|\1$other|" "$power/breakdown.txt" \
     > "$out/other_breakdown/power/breakdown.txt"
 refused other_breakdown "breakdown.txt was made from another report.json" HANDOFF_POWER="$out/other_breakdown/power"
+
+# A drop map drawn from pin voltages other than the packaged run's. make
+# handoff always draws the map afresh, so the script is called directly.
+name=other_drop_map
+mkdir -p "$out/$name/ir"
+ln -s "$PWD/build/signoff/sweetpea/ir/VSS.voltage.csv" "$out/$name/ir/VSS.voltage.csv"
+awk -F, -v OFS=, 'NR == 2 { $6 = sprintf("%.6f", $6 - 0.0001) } { print }' \
+    build/signoff/sweetpea/ir/VDD.voltage.csv > "$out/$name/ir/VDD.voltage.csv"
+python3 scripts/drop_map.py --ir "$out/$name/ir" --out "$out/$name/drop/drop_map.png" \
+    --record "$out/$name/drop/drop_map.json" > "$out/$name.log" 2>&1 || exit 1
+if python3 scripts/handoff.py --release 1.1 --run bad-input --pnr build/pnr --signoff build/signoff/sweetpea \
+        --views build/views --idle "$idle" --power "$power" --skew build/skew --drop "$out/$name/drop" \
+        --chains build/pnr/scan_chains_cts.tsv --out "$out/$name/package" >> "$out/$name.log" 2>&1; then
+    echo "$name: the package was made, see $out/$name.log"
+    status=1
+elif ! grep "^handoff: FAIL: .*drop_map.png was drawn from other pin voltages than .*VDD.voltage.csv" \
+        "$out/$name.log"; then
+    echo "$name: handoff.py failed for another reason, see $out/$name.log"
+    status=1
+elif [ -e "$out/$name/package" ]; then
+    echo "$name: a package was left in $out/$name/package"
+    status=1
+fi
 
 exit $status
