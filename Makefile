@@ -33,6 +33,12 @@ ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
 ECO_PNR := $(ECO_DIR)/pnr
 ECO_ENV := ECO_RESULTS_DIR=$(ECO_PNR) SYNTH_NETLIST=$(ECO_SYNTH) RELEASE_DIR=$(PNR_DIR)
 
+# Release 1.3: spare cells in release 1.2's final layout, under build/spares
+SPARE_DIR := build/spares
+SPARE_PNR := $(SPARE_DIR)/pnr
+SPARE_SIGNOFF = signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_ARGS)
+SPARE_ENV := SPARE_RESULTS_DIR=$(SPARE_PNR) SYNTH_NETLIST=$(ECO_SYNTH) RELEASE_DIR=$(ECO_PNR)
+
 # Stages rerun when the content of an input changes, not its date. Each input
 # stands behind a checksum file, which is rewritten only when the sum differs.
 # A new checksum file is dated 1970, so that results built before it stand.
@@ -48,7 +54,7 @@ $(STAMPS)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: eco-handoff timer-gap eco-frozen eco-views eco-views-commit eco-src eco-bench eco-synth eco-equiv eco-cones eco-patch eco-place eco-route eco-repair eco-final eco-gds signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco recover final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
+.PHONY: eco-handoff spares-handoff worst-paths timer-gap eco-frozen eco-views eco-views-commit eco-src eco-bench eco-synth eco-equiv eco-cones eco-patch eco-place eco-route eco-repair eco-final eco-gds signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco recover final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
 
 # synthesis
 synth: build/synth/$(TOP).v
@@ -348,9 +354,12 @@ views-commit:
 	cp $(addprefix build/views/,$(COMMITTED_VIEWS)) views/
 
 # Hand-off package of the final layout, gathered after make signoff from the
-# layout, the sign-off run, the views and the own checks' reports. Nothing is
-# rebuilt here. RUN names the run in the manifest (make handoff RUN=release-1.0).
+# layout, the sign-off run, the views and the own checks' reports. Only the
+# drop map is drawn here, from the pin voltages of the packaged sign-off run.
+# RUN names the run in the manifest (make handoff RUN=release-1.0), and
+# HANDOFF_RELEASE selects the targets that the manifest names as makers.
 RUN ?= $(shell git describe --always --dirty 2>/dev/null)
+HANDOFF_RELEASE ?= 1.1
 HANDOFF_OUT ?= build/handoff
 HANDOFF_PNR ?= $(PNR_DIR)
 HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
@@ -358,25 +367,53 @@ HANDOFF_VIEWS ?= build/views
 HANDOFF_IDLE ?= $(CHECK_DIR)/idle
 HANDOFF_POWER ?= $(CHECK_DIR)/power
 HANDOFF_SKEW ?= $(CHECK_DIR)/skew
+HANDOFF_DROP ?= $(CHECK_DIR)/drop
 
 HANDOFF_SYNTH ?= build/synth/$(TOP).v
 HANDOFF_CHAINS ?= $(HANDOFF_PNR)/scan_chains_cts.tsv
 
 handoff:
-	python3 scripts/handoff.py --run "$(RUN)" --pnr $(HANDOFF_PNR) --signoff $(HANDOFF_SIGNOFF) \
-		--views $(HANDOFF_VIEWS) --idle $(HANDOFF_IDLE) --power $(HANDOFF_POWER) --skew $(HANDOFF_SKEW) \
-		--synth $(HANDOFF_SYNTH) --chains $(HANDOFF_CHAINS) --out $(HANDOFF_OUT)
+	$(DRY_RUN) $(MAKE) --no-print-directory drop-map DROP_SIGNOFF=$(HANDOFF_SIGNOFF) DROP_MAP=$(HANDOFF_DROP)/drop_map.png \
+		DROP_RECORD=$(HANDOFF_DROP)/drop_map.json DROP_LABEL="release $(HANDOFF_RELEASE)"
+	python3 scripts/handoff.py --release $(HANDOFF_RELEASE) --run "$(RUN)" --pnr $(HANDOFF_PNR) \
+		--signoff $(HANDOFF_SIGNOFF) --views $(HANDOFF_VIEWS) --idle $(HANDOFF_IDLE) --power $(HANDOFF_POWER) \
+		--skew $(HANDOFF_SKEW) --drop $(HANDOFF_DROP) --synth $(HANDOFF_SYNTH) --chains $(HANDOFF_CHAINS) \
+		--out $(HANDOFF_OUT)
 
 # the package of release 1.2, from the ECO's layout, sign-off and own checks
 ECO_HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_eco
 
 eco-handoff:
-	$(DRY_RUN) $(MAKE) --no-print-directory handoff HANDOFF_PNR=$(ECO_PNR) HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF) \
-		HANDOFF_VIEWS=$(ECO_DIR)/views CHECK_DIR=$(ECO_DIR) HANDOFF_SYNTH=$(ECO_SYNTH) HANDOFF_OUT=$(ECO_DIR)/handoff
+	$(DRY_RUN) $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.2 HANDOFF_PNR=$(ECO_PNR) \
+		HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF) HANDOFF_VIEWS=$(ECO_DIR)/views CHECK_DIR=$(ECO_DIR) \
+		HANDOFF_SYNTH=$(ECO_SYNTH) HANDOFF_OUT=$(ECO_DIR)/handoff
 
-# map of the static drop from the last whole sign-off run's pin voltages
+# the package of release 1.3, from the spare layout, its sign-off and own checks
+SPARES_HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_spares
+
+spares-handoff:
+	$(DRY_RUN) $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.3 HANDOFF_PNR=$(SPARE_DIR)/pnr \
+		HANDOFF_SIGNOFF=$(SPARES_HANDOFF_SIGNOFF) HANDOFF_VIEWS=$(SPARE_DIR)/views CHECK_DIR=$(SPARE_DIR) \
+		HANDOFF_SYNTH=$(ECO_SYNTH) HANDOFF_OUT=$(SPARE_DIR)/handoff
+
+# Map of the static drop from a sign-off run's pin voltages. By default it
+# redraws the committed picture from release 1.1's run. DROP_RECORD keeps the
+# hashes of the voltages it was drawn from, which the hand-off checks.
+DROP_SIGNOFF ?= build/signoff/$(TOP)
+DROP_MAP ?= doc/drop_map.png
+DROP_RECORD ?=
+DROP_LABEL ?=
+
 drop-map:
-	python3 scripts/drop_map.py --ir build/signoff/$(TOP)/ir --out doc/drop_map.png
+	python3 scripts/drop_map.py --ir $(DROP_SIGNOFF)/ir --out $(DROP_MAP) $(if $(DROP_RECORD),--record $(DROP_RECORD)) \
+		$(if $(DROP_LABEL),--label "$(DROP_LABEL)")
+
+# worst setup and hold endpoint of every mode and corner of a sign-off run, as
+# an RST table for the run records
+WORST_SIGNOFF ?= build/signoff/$(TOP)
+
+worst-paths:
+	@python3 scripts/worst_paths.py --signoff $(WORST_SIGNOFF)
 
 # sign-off's power figure in parts, beside the idle check's peak window
 POWER_REPORT ?= build/signoff/$(TOP)
@@ -422,24 +459,47 @@ ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR) FINAL_DB=$(ECO_PNR)/6_final.odb FINAL_NETL
 	POWER_REPORT=build/signoff/$(TOP)_eco RESET_RTL_DIR=$(ECO_SRC)/rtl DESIGN=$(ECO_SRC)/design.json \
 	FLOORPLAN_ARGS="$(ECO_FLOORPLAN_ARGS)"
 
-signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views
-	@status=0; \
-	$(DRY_RUN) $(SIGNOFF) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	    echo "=== $$check"; \
-	    $(DRY_RUN) $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
-	        CHAINS=$(PNR_DIR)/scan_chains_cts.tsv \
-	        || { status=1; echo "=== $$check failed"; }; \
-	done; \
-	$(DRY_RUN) $(ECO_SIGNOFF) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	    echo "=== eco $$check"; \
-	    $(DRY_RUN) $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) \
-	        || { status=1; echo "=== eco $$check failed"; }; \
-	done; \
-	echo "sign-off reports: build/signoff/$(TOP)/report.json, build/signoff/$(TOP)_eco/report.json"; \
-	echo "own checks: build/skew, build/vt, build/idle, build/power, build/sim-scan, build/sim-reset, and under build/eco"; \
-	echo "layouts: $(PNR_DIR)/6_final.gds, $(ECO_PNR)/6_final.gds"; \
+# Each release's sign-off and own checks, as a target of its own so that the
+# three run side by side. Every check runs even after a failure, and the
+# target fails if any of them failed.
+define release_signoff
+@status=0; \
+$(DRY_RUN) $(1) -j $(SIGNOFF_CORES) || status=1; \
+for check in $(2); do \
+    echo "=== $(4) $$check"; \
+    $(DRY_RUN) $(MAKE) --no-print-directory $$check $(3) \
+        || { status=1; echo "=== $(4) $$check failed"; }; \
+done; \
+exit $$status
+endef
+
+SIGNOFF_CORES ?= 5
+SPARE_FLOORPLAN_ARGS = --mode final --layout $(SPARE_PNR)/6_final.def --chains $(SPARE_PNR)/scan_chains_cts.tsv
+SPARE_CHECK_VARS = CHECK_DIR=$(SPARE_DIR) FINAL_DB=$(SPARE_PNR)/6_final.odb FINAL_NETLIST=$(SPARE_PNR)/6_final.v \
+	NETLIST=$(SPARE_PNR)/6_final.v RESET_NETLIST=$(SPARE_PNR)/6_final.v CHAINS=$(SPARE_PNR)/scan_chains_cts.tsv \
+	POWER_REPORT=build/signoff/$(TOP)_spares RESET_RTL_DIR=$(ECO_SRC)/rtl DESIGN=$(ECO_SRC)/design.json \
+	FLOORPLAN_ARGS="$(SPARE_FLOORPLAN_ARGS)"
+SPARE_OWN_CHECKS := $(OWN_CHECKS) spare-check
+
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3
+
+signoff-1.1:
+	$(call release_signoff,$(SIGNOFF),$(OWN_CHECKS),NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
+		CHAINS=$(PNR_DIR)/scan_chains_cts.tsv,1.1)
+
+signoff-1.2:
+	$(call release_signoff,$(ECO_SIGNOFF),$(OWN_CHECKS),$(ECO_CHECK_VARS),1.2)
+
+signoff-1.3:
+	$(call release_signoff,$(SPARE_SIGNOFF),$(SPARE_OWN_CHECKS),$(SPARE_CHECK_VARS),1.3)
+
+signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views $(SPARE_PNR)/6_final.gds spares-views
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-1.1 signoff-1.2 signoff-1.3; status=$$?; \
+	echo "sign-off reports: build/signoff/$(TOP)/report.json, build/signoff/$(TOP)_eco/report.json," \
+	    "build/signoff/$(TOP)_spares/report.json"; \
+	echo "own checks: build/skew, build/vt, build/idle, build/power, build/sim-scan, build/sim-reset, and the same" \
+	    "under build/eco and build/spares"; \
+	echo "layouts: $(PNR_DIR)/6_final.gds, $(ECO_PNR)/6_final.gds, $(SPARE_PNR)/6_final.gds"; \
 	exit $$status
 
 # continuous integration: sources and bench (release 1.1's and the patched
@@ -596,9 +656,80 @@ eco-equiv: $(ECO_SYNTH)
 scan-chains:
 	python3 scripts/scan_chains.py check --netlist $(NETLIST) --chains $(CHAINS)
 
+# Spare groups of release 1.3 on release 1.2's final layout: their ties, the
+# clock nets, the distance from every logic cell to each spare type, and
+# release 1.2 unchanged around them
+.PHONY: spare-check
+SPARE_NETLIST ?= build/spares/pnr/6_final.v
+SPARE_DEF ?= build/spares/pnr/6_final.def
+SPARE_TABLE ?= build/spares/pnr/spare_table.tsv
+SPARE_RELEASE_DEF ?= $(ECO_PNR)/6_final.def
+
+spare-check:
+	python3 scripts/spare_check.py --netlist $(SPARE_NETLIST) --def $(SPARE_DEF) --release-def $(SPARE_RELEASE_DEF) \
+		--table $(SPARE_TABLE)
+
 # every bad input of tests/cases against its check, in build/cases
 bad-inputs:
 	python3 tests/run_cases.py --router '$(PNR)' --threads $(THREADS)
 
 clean:
-	rm -rf build/stamps build/synth build/equiv build/sim build/pnr build/pnr-bad build/signoff build/ci build/latency build/views build/idle build/power build/skew build/vt build/sim-scan build/sim-reset build/trial-gates build/handoff build/cases build/eco build/timer-gap
+	rm -rf build/stamps build/synth build/equiv build/sim build/pnr build/pnr-bad build/signoff build/ci build/latency build/views build/idle build/power build/skew build/vt build/sim-scan build/sim-reset build/trial-gates build/handoff build/drop build/cases build/eco build/spares build/timer-gap
+
+# Release 1.3: spare cell groups in release 1.2's final layout, under
+# build/spares. The plan takes filler gaps only; the stages place the groups,
+# route their tie nets and check the result against release 1.2.
+SPARE_COMMON := flow/spare_common.tcl $(ECO_COMMON)
+
+.PHONY: spares-plan spares-place spares-route spares-final spares-gds spares-views spares-views-commit
+
+spares-plan: $(SPARE_PNR)/spare_plan.tsv
+spares-place: $(SPARE_PNR)/spare_1_place.odb
+spares-route: $(SPARE_PNR)/spare_2_route.odb
+spares-final: $(SPARE_PNR)/6_final.odb
+spares-gds: $(SPARE_PNR)/6_final.gds
+
+$(SPARE_PNR)/spare_plan.tsv $(SPARE_PNR)/spare_fillers.txt &: $(call sums,$(ECO_PNR)/6_final.def scripts/spare_plan.py)
+	@mkdir -p $(SPARE_PNR)
+	python3 scripts/spare_plan.py --def $(ECO_PNR)/6_final.def $(addprefix --lef ,$(CELL_LEFS)) \
+		--plan $(SPARE_PNR)/spare_plan.tsv --fillers $(SPARE_PNR)/spare_fillers.txt --report $(SPARE_PNR)/spare_plan.json
+
+$(SPARE_PNR)/spare_1_place.odb: $(call sums,$(SPARE_PNR)/spare_plan.tsv $(SPARE_PNR)/spare_fillers.txt \
+		$(ECO_PNR)/6_final.odb flow/spare_place.tcl $(SPARE_COMMON))
+	$(SPARE_ENV) $(PNR) -log $(SPARE_PNR)/spare_1_place.log flow/spare_place.tcl
+
+$(SPARE_PNR)/spare_2_route.odb: $(call sums,$(SPARE_PNR)/spare_1_place.odb flow/spare_route.tcl $(SPARE_COMMON))
+	$(SPARE_ENV) $(PNR) -log $(SPARE_PNR)/spare_2_route.log flow/spare_route.tcl
+
+$(SPARE_PNR)/6_final.odb $(SPARE_PNR)/6_final.def $(SPARE_PNR)/6_final.v $(SPARE_PNR)/scan_chains_cts.tsv \
+		$(SPARE_PNR)/spare_table.tsv &: \
+		$(call sums,$(SPARE_PNR)/spare_2_route.odb flow/spare_final.tcl $(ECO_PNR)/scan_chains_cts.tsv $(SPARE_COMMON))
+	$(SPARE_ENV) $(PNR) -log $(SPARE_PNR)/6_final.log flow/spare_final.tcl
+
+$(SPARE_PNR)/6_final.gds: $(call sums,$(SPARE_PNR)/6_final.def flow/gds.py)
+	klayout -zz -r flow/gds.py -rd def_file=$(SPARE_PNR)/6_final.def -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='fakeram_.*'
+
+# hand-off views of release 1.3, one corner a session
+spares-views:
+	@mkdir -p $(SPARE_DIR)/views
+	DB_FILE=$(SPARE_PNR)/6_final.odb CORNER=SS PARASITICS=extract VIEWS_DIR=$(SPARE_DIR)/views SYNTH_NETLIST=$(ECO_SYNTH) \
+		$(PNR) -log $(SPARE_DIR)/views/views_SS.log flow/views.tcl
+	DB_FILE=$(SPARE_PNR)/6_final.odb CORNER=FF PARASITICS=extract VIEWS_DIR=$(SPARE_DIR)/views SYNTH_NETLIST=$(ECO_SYNTH) \
+		$(PNR) -log $(SPARE_DIR)/views/views_FF.log flow/views.tcl
+
+spares-views-commit:
+	@mkdir -p views/spares
+	@for view in $(COMMITTED_VIEWS); do \
+	    test -s $(SPARE_DIR)/views/$$view || { echo "spares-views-commit: $(SPARE_DIR)/views/$$view is missing or empty"; exit 1; }; \
+	    head -1 $(SPARE_DIR)/views/$$view | grep -q "Generated by flow/views.tcl" \
+	        || { echo "spares-views-commit: $(SPARE_DIR)/views/$$view has no generated mark"; exit 1; }; \
+	done
+	cp $(addprefix $(SPARE_DIR)/views/,$(COMMITTED_VIEWS)) views/spares/
+
+# release 1.3's routed layout without wires, its spare and tie cells drawn in red
+$(SPARE_PNR)/routed_spares.png: $(call sums,$(SPARE_PNR)/6_final.def $(SPARE_PNR)/spare_table.tsv flow/spare_picture.tcl)
+	SPARE_RESULTS_DIR=$(SPARE_PNR) SYNTH_NETLIST=$(ECO_SYNTH) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/spare_picture.tcl
+	convert $(SPARE_PNR)/routed.png -fill red -stroke red -strokewidth 3 \
+		-draw "$$(tr '\n' ' ' < $(SPARE_PNR)/spare_boxes.txt)" $@

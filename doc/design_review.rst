@@ -8,7 +8,9 @@ A second review was made once the specification and the interface
 description were written. Its cases, too, came from reading the plan and the
 requirements (rows S1 to S6). The plan's section on release 1.1, the
 power recovery, was reviewed in the same way (rows P11 to P15), and so was
-its section on release 1.2, the functional ECO (rows P16 to P20). Every fix
+its section on release 1.2, the functional ECO (rows P16 to P20), and its
+sections on releases 1.3 and 1.4, the spare cells and the metal-only ECO
+(rows P21 to P25). Every fix
 below is now part of the specification or the interface description. The
 last column names the run that must show the fault gone. The bench runs are
 ``test=NAME`` runs of the top-level testbench.
@@ -318,6 +320,67 @@ last column names the run that must show the fault gone. The bench runs are
        the flag (specification, section "Second-best cost (release 1.2)").
      - the patched bench's single-position, tie, back-to-back and reset
        cases against the patched model, run release-1.2
+   * - P21
+     - About 60 SDFHx1 spares with CLK, SI and SE tied low and in no chain:
+       the chain trace and the floorplan check report scan flops on no
+       chain, and the capture simulation stops because a spare's clock
+       traces to a tie net.
+     - high
+     - The own checks recognize a spare by its connections (every input
+       on a tie net, every output open), count spares apart and hold every
+       other flop to the chain and clock rules (specification, section
+       "Spare checks").
+     - chain trace, floorplan check, shift and capture simulations on
+       release 1.3's netlist in run release-1.3; cases
+       ``spare_chained_flop`` and ``spare_untied_input``
+   * - P22
+     - Keeping logic allows only sizes, buffers, inverter pairs, cloned
+       gates and swaps of like pins, so 600 NAND, NOR, AOI, OAI and XOR
+       spares and 60 flops fail it. Release 1.4 changes the function and
+       adds a clock sink, so it cannot keep logic, nor the clock tree
+       without an exception.
+     - high
+     - Release 1.3's configuration lists ``spare_g*`` under the exceptions
+       with the reason. Release 1.4 keeps ports, pins, pin order, outline,
+       placement and base layers, keeps the clock tree with the used spare
+       flop excepted, and leaves logic to the equivalence check.
+     - sign-off's frozen check of release 1.3 in run release-1.3; release
+       1.4 is not built yet
+   * - P23
+     - The incremental global and detailed route moves neighbours of the
+       touched nets (1,302 touched nets gave 2,011 rerouted in release
+       1.2), so a bound of no rerouted net of release 1.2 cannot be met,
+       and tie nets threaded through the rows would move clock wires.
+     - medium
+     - Each group's tie cell stands beside its spares, and nets rerouted is
+       bounded by the tie nets plus the neighbours that the router was
+       measured to move (specification, section "Bounds of release 1.3").
+       Hold and skew are timed again on the layout with spares.
+     - sign-off's nets_rerouted goal, timing and the skew check in run
+       release-1.3
+   * - P24
+     - The stall flag of release 1.4 reads ``result_ready``. Hung on a leaf
+       by the register file, it is a port register clocked outside the
+       port-register window, and with no new cells no repair can move it.
+       Reading the pin ahead of its input buffer failed sign-off's port
+       buffer check in release 1.2's second attempt.
+     - medium
+     - A group is doubled at the result skid control, whose flop the flag
+       will take, on the leaf of the ``result_ready`` port registers,
+       reading the port behind its buffer through a spare buffer.
+     - the doubled group at the result skid control in release 1.3's
+       spare table; the flag itself is release 1.4's
+   * - P25
+     - At the centre of a 20 um grid square the nearest group is 14.1 um
+       away on its grid point, groups shift to free gaps, and rows just
+       under the line-bank band are up to 15 um from the nearest group
+       row, so a 15 um bound fails.
+     - medium
+     - A staggered grid about 20 um apart with a row of groups along the
+       band's lower edge, and a bound of 20 um from every placed logic
+       cell to a spare of each type.
+     - ``make spare-check`` in run release-1.3 (largest distance as a
+       figure); case ``spare_group_gone``
 
 The reviews also checked, and found sound, the 24-bit cost (a SAD of 64
 differences needs 18 bits), the line-bank read and write rates of an 8 x 4

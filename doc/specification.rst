@@ -1578,6 +1578,178 @@ most 24.07 mW of standard cells at the peak window and 2.02 mW idle, skew
 within 80 ps, SLVT at most 28%, at most 62,505 placed cells, and the
 floorplan, chain, shift, capture and reset checks on the ECO's layout.
 
+Release 1.3 spare cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds spare cell groups to release 1.2's final layout, so that a
+fix found after the base masks are made can be done in metal alone. The
+function, release 1.2's cells and places, nets, clock tree, scan chains,
+pins, outline, macros and grid stay as they are. The stages run on release
+1.2's ``6_final.odb`` in ``build/spares/pnr`` after make has rebuilt releases
+1.1 and 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - plan
+     - ``scripts/spare_plan.py``
+     - picks the grid points and, for each group, filler gaps near its point,
+       and lists the fillers under them
+   * - ``spare_1_place``
+     - ``flow/spare_place.tcl``
+     - removes those fillers, places the spares and tie cells and ties every
+       spare input to its group's tie net
+   * - ``spare_2_route``
+     - ``flow/spare_route.tcl``
+     - routes the tie nets around the wires that stand
+   * - ``6_final``
+     - ``flow/spare_final.tcl``
+     - checks release 1.2's cells against their record, writes the spare
+       table, the netlist and the SPEF
+
+Each group holds two INVx2, one BUFx4f, two NAND2xp5, two NOR2xp33, one
+AOI22xp5, one OAI22xp5, one XOR2xp5, one scan flop SDFHx1 and one TIELOx1,
+all RVT. The mix covers the usual control fixes: an inverter pair or buffer
+for a delay or a polarity, two-input gates for a qualifier, the AOI and OAI
+for a select, the XOR for a compare bit, and the flop for a new state bit.
+RVT is used because the spares never switch and only leak. Every spare input
+(the flop's CLK, D, SI and SE included) is on the group's tie net, driven by
+the group's TIELOx1, and every output is open. A spare flop is therefore in
+no chain and on no clock net, and adds no clock sink.
+
+The groups stand on a staggered grid with a pitch of 20 um along the rows.
+Six rows of groups run from 1 um under the line-bank band (the band row) down
+to 4 um above the lowest cell row, 19.4 um apart, and every other row is
+shifted by half a pitch. A grid point on or within 2 um of a macro is
+dropped. Three more groups are placed at the mean place of the register
+file's flops, of the result skid control's (``skid_count``,
+``result_valid_q``, ``stage_valid`` and ``beat_credits`` of the result unit)
+and of the post unit's, where control fixes land. After that the plan adds
+a group at the logic cell farthest from a spare of some type, until every
+logic cell is within 18 um of a spare of each type, 2 um under the bound of
+the check below.
+
+A group's flop and tie cell go side by side into the filler gap nearest the
+grid point, and the other spares into the gaps nearest the tie cell, within
+4 um, else 8 or 12 um. A spare takes a place only where every site under it
+is a filler and both its edges fall on filler edges, so that no filler is
+cut and none has to be added. A place is refused when a routed M1 shape
+would lie inside the spare, or when an input pin has no M2 track over it
+that is free of other nets' wires and vias, since the router could not
+reach it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+   * - grid points
+     - 60 on the grid, 3 doubled
+   * - points dropped
+     - 6 on macros, 1 without a free gap (the south-west corner)
+   * - groups
+     - 60: 9 on the band row, 44 on the grid, 3 doubled, 4 added for reach
+   * - spare cells
+     - 660, with 60 tie cells
+   * - share of placed cells
+     - 720 of 61,364 (1.2%)
+   * - share of cell area
+     - 70.9 um2 of about 9,456 um2 (0.75%)
+   * - fillers removed
+     - 2,460
+   * - places refused by the plan
+     - 115, each for a blocked input pin
+   * - largest distance from a logic cell to a spare of some type
+     - 14.65 um in the plan
+
+Spares are found by their connections, never by their names: a cell whose
+outputs are all open and whose every input is on a net driven only by a tie
+cell. The own checks count them apart and hold every other cell to the chain,
+clock and floorplan rules as before. Subsection "Spare checks" below lists
+the checks of the spares themselves.
+
+Spare checks
+^^^^^^^^^^^^
+
+``scripts/spare_cells.py`` finds the spares for every own check. A tie net
+is a net driven only by one tie cell (its LEF class), a spare is a cell whose
+every input is on a tie net and whose every output is open, and the spares on
+one tie net form a group. Names are never read, so the flops of the tile
+input that carry ``spare`` in their names are ordinary flops. The chain
+trace, the floorplan check and the shift and capture simulations leave the
+spares out and print their count, and hold every other flop to a chain and
+to a clock from a port or a gate as before. A spare flop whose output drives
+a load is no longer a spare and must be on a chain.
+
+``make spare-check`` (``scripts/spare_check.py``) adds four checks on
+release 1.3's netlist and DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - ties
+     - a cell has every output open and an input that is not on a tie net,
+       or a tie net of spares reaches anything but spares
+   * - clock
+     - a spare, or any cell with every output open, has an input on a net
+       of the ``clk`` or ``ring_clk`` tree (traced through buffers,
+       inverters and clock gates)
+   * - distance
+     - a logic cell is more than 20 um (centre to centre) from the nearest
+       spare of some type of the mix, or a group of the spare table is not
+       in the layout at its recorded places; the largest distance is
+       printed
+   * - unchanged
+     - a component of release 1.2 changed master, place or orientation or
+       is gone without a spare over it, a net of release 1.2 changed its
+       connections, or a new component or net is not a spare, tie cell or
+       tie net
+
+It also compares the spares found in the netlist with those in the DEF, and
+the pins and die area with release 1.2's. Each check is seen to fail on a
+bad input of ``tests/cases/``: a spare flop stitched into a chain, a spare
+with one input untied, a spare flop clocked from a leaf, a group taken out
+of the layout (the largest distance then rises to 20.87 um) and a cell of
+release 1.2 moved.
+
+Bounds of release 1.3
+^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's configuration of release 1.3 keeps ports, pins, pin order,
+outline, placement, clock tree and logic of release 1.2's final DEF, with the
+spares, tie cells and tie nets (``spare_g*``) under the exceptions. Its
+frozen figures are bounded as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - cells moved, resized, removed
+     - 0
+     - spares take filler sites only, and fillers are not compared
+   * - cells added
+     - exactly 720
+     - 60 groups of 11 spares and a tie cell
+   * - nets rerouted
+     - 180
+     - the 60 tie nets, and up to two neighbours for each that the detailed
+       router moves aside (measured: 38 neighbours for 60 tie nets, against
+       709 for 1,302 touched nets in release 1.2)
+
+Every target of release 1.2 holds for release 1.3 as well, re-timed and
+re-measured on the layout with spares: setup of at least +20 ps at SS and
+hold of at least +5 ps at both corners in every mode, at most 24.07 mW of
+standard cells at the peak window and 2.02 mW idle, skew within 80 ps, SLVT
+at most 28%, at most 62,505 placed cells, static drop within 3%, and the
+floorplan, chain, shift, capture and reset checks.
+
 Names
 -----
 

@@ -20,6 +20,8 @@ parser.add_argument("--threads", default="4")
 parser.add_argument("--out", default="build/cases")
 parser.add_argument("--only", action="append", default=[], metavar="CASE", help="run only this case (repeatable)")
 parser.add_argument("--skip-good", action="store_true", help="leave out the runs on the good inputs")
+parser.add_argument("--good", action="append", default=[], metavar="NAME",
+                    help="run only the good input of this name (repeatable), also with --only")
 parser.add_argument("--timeout", type=int, default=3600, help="seconds a command")
 args = parser.parse_args()
 
@@ -128,10 +130,16 @@ bad = {
     "capture_shut_gate": folder("capture_shut_gate", "shut_gate.v"),
     "macro_table_missing": folder("macro_table_missing", "6_final_nine_macros.def"),
     "gap_cut_table": folder("gap_cut_table", "signoff"),
+    "worst_paths_missing_report": folder("worst_paths_missing_report", "signoff"),
     "eco_unclocked_flop": folder("eco_unclocked_flop", "eco_edits.tcl"),
     "eco_moved_cell": folder("eco_moved_cell", "eco_release_places.txt"),
     "eco_broken_chain": folder("eco_broken_chain", "eco_4_repair.odb"),
     "eco_register_gone": folder("eco_register_gone", "patched.v"),
+    "spare_chained_flop": folder("spare_chained_flop", "chained_flop.v"),
+    "spare_untied_input": folder("spare_untied_input", "untied_input.v"),
+    "spare_on_clock": folder("spare_on_clock", "on_clock.v"),
+    "spare_group_gone": folder("spare_group_gone", "6_final_group_gone.def"),
+    "spare_moved_cell": folder("spare_moved_cell", "6_final_moved_cell.def"),
 }
 
 ECO_PNR = "build/eco/pnr"
@@ -141,6 +149,15 @@ CELL_LEFS = [os.path.join(LEF_DIR, name) for name in
              ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
               "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef")]
 ECO_ENV = {"RELEASE_DIR": os.path.abspath(PNR), "SYNTH_NETLIST": os.path.abspath("build/eco/synth/sweetpea.v")}
+
+# Release 1.3's spare groups on release 1.2's final layout
+SPARE_PNR = "build/spares/pnr"
+SPARE_TABLE = f"{SPARE_PNR}/spare_table.tsv"
+SPARE_CHAINS = f"{SPARE_PNR}/scan_chains_cts.tsv"
+
+
+def spare_check(**variables):
+    return make("spare-check", SPARE_PNR=SPARE_PNR, **variables)
 
 CASES = [
     # The ECO's own checks, each stage run in the case folder on copies of the
@@ -179,6 +196,44 @@ CASES = [
                  ECO_RESULTS_DIR=os.path.abspath(folder("eco_moved_cell")), **ECO_ENV)],
          [r"eco final: 1 cells of release 1.1 changed, \S+ moved first"],
          produces=[bad["eco_moved_cell"]]),
+
+    # Release 1.3: each bad copy of the spare layout refused by the check that
+    # owns the rule, the other inputs left as they are
+    Case("spare_chained_flop", "scan chain table", "a spare flop stitched into chain 2",
+         [command("python3", "tests/cases/make_spare_chained_flop.py", f"{SPARE_PNR}/6_final.v", SPARE_CHAINS,
+                  SPARE_TABLE, bad["spare_chained_flop"])],
+         [make("scan-chains", NETLIST=bad["spare_chained_flop"], CHAINS=SPARE_CHAINS)],
+         [r"(?m)^  chain 2 .*FAIL  1 flops on the netlist's chain are not in the table's, first \S+"],
+         produces=[bad["spare_chained_flop"]]),
+
+    Case("spare_untied_input", "spare ties", "a spare NAND2 with input B open",
+         [command("python3", "tests/cases/make_spare_untied_input.py", f"{SPARE_PNR}/6_final.v", SPARE_TABLE,
+                  bad["spare_untied_input"])],
+         [spare_check(SPARE_NETLIST=bad["spare_untied_input"])],
+         [r"(?m)^ties: FAIL: \S+ \(NAND2\w+\) has every output open, but B on nothing and no tie net"],
+         produces=[bad["spare_untied_input"]]),
+
+    Case("spare_on_clock", "spare clock", "a spare flop on a clock leaf",
+         [command("python3", "tests/cases/make_spare_on_clock.py", f"{SPARE_PNR}/6_final.v", SPARE_CHAINS,
+                  SPARE_TABLE, bad["spare_on_clock"])],
+         [spare_check(SPARE_NETLIST=bad["spare_on_clock"])],
+         [r"(?m)^clock: FAIL: cell with every output open \S+ \(SDFH\w+\) has CLK on clock net \S+"],
+         produces=[bad["spare_on_clock"]]),
+
+    Case("spare_group_gone", "spare distance", "a group of the table missing from the layout",
+         [command("python3", "tests/cases/make_spare_group_gone.py", f"{SPARE_PNR}/6_final.def", SPARE_TABLE,
+                  bad["spare_group_gone"])],
+         [spare_check(SPARE_DEF=bad["spare_group_gone"])],
+         [r"(?m)^distance: FAIL: group g\d+ of the spare table is not in the layout: \d+ of its \d+ cells are missing"],
+         produces=[bad["spare_group_gone"]]),
+
+    Case("spare_moved_cell", "spare layout unchanged", "a scan flop of release 1.2 one site to the left",
+         [command("python3", "tests/cases/make_spare_moved_cell.py", f"{SPARE_PNR}/6_final.def", SPARE_TABLE,
+                  bad["spare_moved_cell"])],
+         [spare_check(SPARE_DEF=bad["spare_moved_cell"])],
+         [r"(?m)^unchanged: FAIL: 1 components of release 1.2 changed master, place or orientation, first \S+: "
+          r"SDFH\w+ at \([\d.]+, [\d.]+\) \w+ in release 1\.2, now SDFH\w+ at"],
+         produces=[bad["spare_moved_cell"]]),
 
     Case("bumps_bare_pad", "bump map", "pads of A1 (VDD) cover no M9 strap",
          [command("sh", "tests/cases/make_bumps_bare_pad.sh", f"{PNR}/2_pdn.def", bad["bumps_bare_pad"])],
@@ -362,6 +417,12 @@ CASES = [
          [r"timer_gap: FAIL: \S+/timing/func/FF/sta\.tsv:\d+: unparsed line"],
          produces=[os.path.join(bad["gap_cut_table"], "timing", "func", "FF", "sta.tsv")]),
 
+    Case("worst_paths_missing_report", "worst paths", "hold report of shift at FF missing",
+         [command("sh", "tests/cases/make_worst_paths_missing_report.sh", SIGNOFF, bad["worst_paths_missing_report"])],
+         [make("worst-paths", WORST_SIGNOFF=bad["worst_paths_missing_report"])],
+         [r"worst_paths: FAIL: \S+/timing/shift/FF/hold\.rpt is missing"],
+         produces=[os.path.join(bad["worst_paths_missing_report"], "report.json")]),
+
     Case("macro_table_missing", "macro table", "nine macros",
          [command("sh", "tests/cases/make_macro_table_missing.sh", f"{PNR}/6_final.def", bad["macro_table_missing"])],
          [make("macro-table", MACRO_DEF=bad["macro_table_missing"])],
@@ -384,7 +445,7 @@ CASES = [
          [r"standard cells against the target: [\d.]+ mW \(at most 24\.07 mW\): FAIL"],
          produces=[folder("power_over_target", "inputs", "report.json")]),
 
-    Case("handoff_missing", "hand-off package", "eleven inputs refused",
+    Case("handoff_missing", "hand-off package", "twelve inputs refused",
          [],
          [command("sh", "tests/cases/make_handoff_missing.sh", folder("handoff_missing", "trial"), THREADS=args.threads)],
          [r"handoff: FAIL: .*sweetpea_ff\.lib is empty", r"handoff: FAIL: .*ir/VSS\.log is missing",
@@ -396,7 +457,8 @@ CASES = [
           r"handoff: FAIL: .*idle_power\.json was made from a netlist other than the 6_final\.v",
           r"handoff: FAIL: .*scan_chains_cts\.tsv differs from the chains traced in .*sweetpea\.v: .*FAIL",
           r"handoff: FAIL: .*views_FF\.log records no hash of the database it read",
-          r"handoff: FAIL: .*breakdown\.txt was made from another report\.json"],
+          r"handoff: FAIL: .*breakdown\.txt was made from another report\.json",
+          r"handoff: FAIL: .*drop_map\.png was drawn from other pin voltages than .*VDD\.voltage\.csv"],
          self_driving=True),
 
     Case("latency_register", "bench latency", "figures over goal; three runs refused",
@@ -437,6 +499,12 @@ GOOD = [
                                     GAP_CORNERS="FF")], r"timer_gap: PASS"),
     ("hand-off package", [make("handoff", RUN="cases-good", HANDOFF_OUT=folder("good", "handoff"))],
      r"handoff: \d+ files"),
+    ("worst paths", [make("worst-paths")], r"worst_paths: 12 worst endpoints"),
+    ("spare check", [spare_check()], r"(?m)^spare_check: PASS$"),
+    ("scan chains, spares", [make("scan-chains", NETLIST=f"{SPARE_PNR}/6_final.v", CHAINS=SPARE_CHAINS)],
+     r"scan chains: pass"),
+    ("floorplan and chains, spares", [floorplan("--mode", "final", "--layout", f"{SPARE_PNR}/6_final.def",
+                                                "--chains", SPARE_CHAINS)], r"check_floorplan: PASS"),
 ]
 
 
@@ -529,10 +597,13 @@ def run_good(name, steps, pattern, index):
     return True, first_line(text, pattern)
 
 
-cases = [case for case in CASES if not args.only or case.name in args.only]
+cases = [case for case in CASES if case.name in args.only or not (args.only or args.good)]
 unknown = set(args.only) - {case.name for case in CASES}
 if unknown:
     sys.exit(f"run_cases: no case {', '.join(sorted(unknown))}")
+unknown = set(args.good) - {name for name, _, _ in GOOD}
+if unknown:
+    sys.exit(f"run_cases: no good input {', '.join(sorted(unknown))}")
 os.makedirs(OUT, exist_ok=True)
 summary = open(os.path.join(OUT, "summary.txt"), "w")
 
@@ -557,11 +628,14 @@ for case in cases:
         report(f"    {reason}")
 
 good_failed = 0
-if not args.skip_good and not args.only:
+good = [entry for entry in GOOD if not args.good or entry[0] in args.good]
+if not args.skip_good and (not args.only or args.good):
     shutil.rmtree(folder("good"), ignore_errors=True)
     shutil.rmtree("build/sim-reset/cases-rtl", ignore_errors=True)
     os.makedirs(folder("good"), exist_ok=True)
     for index, (name, steps, pattern) in enumerate(GOOD, 1):
+        if args.good and name not in args.good:
+            continue
         start = time.time()
         ok, detail = run_good(name, steps, pattern, index)
         good_failed += not ok
@@ -569,7 +643,8 @@ if not args.skip_good and not args.only:
         report(f"    {detail}")
 
 report(f"{refused} of {len(cases)} cases refused"
-       + ("" if args.skip_good or args.only else f", {len(GOOD) - good_failed} of {len(GOOD)} good inputs passed")
+       + ("" if args.skip_good or (args.only and not args.good) else
+          f", {len(good) - good_failed} of {len(good)} good inputs passed")
        + f", {time.time() - begin:.0f} s")
 summary.close()
 sys.exit(0 if refused == len(cases) and not good_failed else 1)
