@@ -681,7 +681,7 @@ clean:
 # route their tie nets and check the result against release 1.2.
 SPARE_COMMON := flow/spare_common.tcl $(ECO_COMMON)
 
-.PHONY: spares-plan spares-place spares-route spares-final spares-gds spares-views spares-views-commit
+.PHONY: spares-plan spares-place spares-route spares-final spares-gds spares-views spares-views-commit view-changes
 
 spares-plan: $(SPARE_PNR)/spare_plan.tsv
 spares-place: $(SPARE_PNR)/spare_1_place.odb
@@ -733,3 +733,7 @@ $(SPARE_PNR)/routed_spares.png: $(call sums,$(SPARE_PNR)/6_final.def $(SPARE_PNR
 		openroad -no_init -no_splash -exit flow/spare_picture.tcl
 	convert $(SPARE_PNR)/routed.png -fill red -stroke red -strokewidth 3 \
 		-draw "$$(tr '\n' ' ' < $(SPARE_PNR)/spare_boxes.txt)" $@
+
+# Liberty of release 1.3 against release 1.2's, table by table
+view-changes:
+	python3 scripts/view_changes.py --before views/eco --after views/spares
