@@ -7,10 +7,50 @@ SoC places two of them, one in each camera pipe. The die is 200.502 x
 150.390 um with a core of 196.182 x 146.070 um, 2.16 um in from every die
 edge, fixed at RTL freeze. What the ports mean and how the registers
 behave is in the interface description (*Sweetpea-SCE interface*). The
-current release is 1.2. Its section below gives what changed against release
-1.1 and the figures that moved, and the other figures below are those of
-release 1.1 (run release-1.1), whose layout is byte for byte that of run
-signoff-5. Pin positions and macro places are the same as in release 1.0.
+current release is 1.3. Its section and that of release 1.2 below give what
+changed against the release before and the figures that moved, and the other
+figures below are those of release 1.1 (run release-1.1), whose layout is
+byte for byte that of run signoff-5. Pin positions and macro places are the
+same as in release 1.0.
+
+Release 1.3
+-----------
+
+Release 1.3 adds 60 groups of spare cells to release 1.2's final layout,
+so that a fix found after the base masks are made can be done in metal
+alone. Each group holds two INVx2, one BUFx4f, two NAND2xp5, two NOR2xp33,
+one AOI22xp5, one OAI22xp5, one XOR2xp5 and one SDFHx1, all RVT, with every
+input tied low by the group's TIELOx1 and every output open. Their places
+are in the package's spare table (``spares/spare_table.tsv``), and every
+placed logic cell has a spare of each type within 20 um (14.65 um at most).
+
+Nothing changes at the ports or in the function: the pins, their places and
+layers, the outline, the macros, the grid, the bump map, the scan chains and
+every cell of release 1.2 with its place are as they were. The spares took
+filler sites only, and 98 nets were rerouted, 60 of them the new tie nets.
+The timing views of release 1.3 are in ``views/spares/`` and in its package
+(``make spares-handoff``). Against release 1.2's, no Liberty table moved by
+more than 0.58 ps at SS or 0.26 ps at FF, the largest pin capacitance
+change is 0.0045 fF on ``scan_en``, and the area grows by the spares' 70.9
+um2 (``make view-changes``). The mean ``clk`` arrival at the registers is
+236.18 ps at SS as before. A spare flop is on no clock and in no chain, so
+scan, the clock tree and the port budgets are those of release 1.2.
+
+.. list-table:: Figures of release 1.3 that moved (run release-1.3)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - placed logic cells; cell area
+     - 60,644; 9,384.9 um2
+     - 61,364; 9,455.7 um2
+   * - idle check
+     - 1.955 mW
+     - 1.956 mW
+   * - sign-off's clock skew
+     - 23.4 ps
+     - 23.5 ps
 
 Release 1.2
 -----------
@@ -643,9 +683,10 @@ signoff``. It rebuilds nothing and only draws the drop map, from the pin
 voltages of the sign-off run that it packages. The layout and the views come
 from the final routed database (``build/pnr/6_final.odb``), and the reports
 from the last whole sign-off run and the project's own checks on the same
-layout. ``make eco-handoff`` does the same for release 1.2, and the manifest
-names the targets of the package's own release (``make eco-final`` for the
-layout of release 1.2, for example). The
+layout. ``make eco-handoff`` and ``make spares-handoff`` do the same for
+releases 1.2 and 1.3, and the manifest names the targets of the package's own
+release (``make eco-final`` for the layout of release 1.2, for example). The
+package of release 1.3 also holds its spare table. The
 target stops if sign-off did not pass, if the GDS or DEF differs from the
 one that sign-off judged, if the commit holds other sources than sign-off
 judged, or if a view or report was made from other content than that
@@ -724,6 +765,9 @@ judged DEF where the generator records no hash.
    * - ``test/scan_chains.tsv``
      - every scan flop with its chain and position, as stitched in this
        layout
+   * - ``spares/spare_table.tsv``
+     - release 1.3 only: every spare and tie cell with its group, master,
+       place, orientation and tie net, which a metal-only ECO reads
    * - ``MANIFEST.txt``, ``manifest.json``
      - every file of the package with its size, SHA-256 and the target
        that made it, and the release, the commit, the run and sign-off's

@@ -49,3 +49,28 @@ sweetpea_eco,setup_slack_ns,0.030922
 sweetpea_eco,synth_cells,53335
 sweetpea_eco,timed_endpoints,70521
 sweetpea_eco,wire_length_um,420910
+sweetpea_spares,bench_best_update_cycles,1
+sweetpea_spares,bench_idle_end_ns,16478.2
+sweetpea_spares,bench_idle_start_ns,13788.2
+sweetpea_spares,bench_kernel_cycles_per_output,1
+sweetpea_spares,bench_kernel_tile_overhead_cycles,3
+sweetpea_spares,bench_peak_end_ns,13078.9
+sweetpea_spares,bench_peak_start_ns,900.094
+sweetpea_spares,bench_row_cycles_per_step,1
+sweetpea_spares,bench_sad_cycles_per_candidate,2
+sweetpea_spares,bench_sad_tile_overhead_cycles,7
+sweetpea_spares,bench_steer_latency_cycles,7
+sweetpea_spares,bench_steer_position_cycles,12
+sweetpea_spares,cell_area_um2,9455.73
+sweetpea_spares,core_area_um2,20022.3
+sweetpea_spares,die_area_um2,30153.5
+sweetpea_spares,excepted_endpoints,11056
+sweetpea_spares,exceptions,17
+sweetpea_spares,hold_slack_ns,0.011173
+sweetpea_spares,max_delays_ns,10.943
+sweetpea_spares,period_ns,0.943
+sweetpea_spares,power_mw,71.7037
+sweetpea_spares,setup_slack_ns,0.030922
+sweetpea_spares,synth_cells,53335
+sweetpea_spares,timed_endpoints,70521
+sweetpea_spares,wire_length_um,421317
