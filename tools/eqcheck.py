@@ -20,6 +20,8 @@ parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE 
 parser.add_argument("--remove-port", action="append", default=[], help="an output left out of both designs")
 parser.add_argument("--drop-cell", action="append", default=[],
                     help="start of the name of a physical cell (taps, fill) taken out of the netlist copy")
+parser.add_argument("--reset", action="append", default=[], help="PORT=VALUE: the proof starts from this reset")
+parser.add_argument("--reset-cycles", type=int, default=2, help="ticks for which the reset is held")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--budget", type=int, default=3600, help="wall-clock seconds")
 parser.add_argument("rtl", nargs="+")
@@ -138,6 +140,12 @@ job += needed
 # Two clocks: glitches and crossings are left to the crossing check of sign-off.
 if len(args.clock) > 1:
     job.append("control_rule: off")
+# Without a reset each power-up of the netlist must act as one of the RTL,
+# so a change that only the reset hides cannot be proved.
+if args.reset:
+    pairs = ", ".join(f"{port}: {value}" for port, value in (item.split("=") for item in args.reset))
+    job.append(f"reset: {{{pairs}}}")
+    job.append(f"reset_cycles: {args.reset_cycles}")
 if args.constant:
     pairs = ", ".join(f"{port}: {value}" for port, value in (item.split("=") for item in args.constant))
     job.append(f"constants: {{{pairs}}}")

@@ -35,9 +35,14 @@ LINT = $(SYNTH) lint --rules chip --top $(TOP) --clock clk --reset rst_n \
 # netlist takes under a minute, so the budget is a guard against a search that never ends.
 EQUIV_BUDGET ?= 900
 EQUIV_HINTS ?= $(SYNTH_DIR)/hints
+# EQUIV_FROM_RESET=1 starts the proof from both resets held low for two ticks, with
+# test_mode at 0 as in functional use. Without it every power-up state of the netlist
+# must act as one of the RTL.
+EQUIV_FROM_RESET ?=
+EQUIV_RESET = $(if $(EQUIV_FROM_RESET),--reset rst_n=0 --reset ring_rst_n=0 --reset-cycles 2 --constant test_mode=0)
 EQUIV = python3 tools/eqcheck.py --name $(EQUIV_NAME) --netlist $(EQUIV_NETLIST) \
 	--stages $(EQUIV_HINTS) --top $(TOP) --clock clk --clock ring_clk \
-	--constant scan_en=0 --remove-port scan_out \
+	--constant scan_en=0 --remove-port scan_out $(EQUIV_RESET) \
 	--drop-cell TAPCELL --drop-cell FILLER --drop-cell DECAP --threads $(THREADS) --budget $(EQUIV_BUDGET) $(RTL)
 
 # gate-level and reset simulations (poppy, four states, from X)
