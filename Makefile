@@ -652,6 +652,74 @@ pictures: $(PNR_DIR)/placed.png $(ECO_PNR)/routed_eco.png $(SPARE_PNR)/routed_sp
 eco-equiv: $(ECO_SYNTH)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_SYNTH) RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth
 
+# Hand mutants of the second-best cost that no bench input tells apart from
+# the design. The compare mutant is proved equal to the patched RTL both ways
+# by the equivalence checker: its netlist against the patched RTL, and the
+# patched netlist against its RTL. The mask mutant differs from the design
+# only in states that no reset reaches, and the checker gives no answer on it
+# with or without a reset. The formal tool proves by induction on the post
+# unit that no record is offered from such a state, and it must refuse the
+# leak mutant, which breaks that. Only a proof, or the expected refusal, passes.
+MUTANT_DIR := build/mutants
+EQUIV_MUTANTS := compare
+RTL_NAMES := $(notdir $(RTL))
+MUTANT_FILES := $(foreach mutant,compare mask leak,$(MUTANT_DIR)/$(mutant)/src/sweetpea_post.v \
+	$(MUTANT_DIR)/$(mutant)/synth/$(TOP).v)
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@status=0; \
+	for mutant in $(EQUIV_MUTANTS); do \
+	    for side in netlist rtl; do \
+	        echo "=== $$mutant, $$side"; \
+	        $(DRY_RUN) $(MAKE) --no-print-directory mutant-$$mutant-$$side \
+	            || { status=1; echo "=== $$mutant, $$side failed"; }; \
+	    done; \
+	done; \
+	echo "=== mask, induction"; \
+	$(DRY_RUN) $(MAKE) --no-print-directory mutant-mask-induction || { status=1; echo "=== mask, induction failed"; }; \
+	echo "=== leak, induction must fail"; \
+	$(DRY_RUN) $(MAKE) --no-print-directory mutant-leak-induction; \
+	$(DRY_RUN) grep -q "DONE (FAIL, rc=2)" $(MUTANT_DIR)/formal/leak/sby.log \
+	    && $(DRY_RUN) grep -q "Assert failed in second_record" $(MUTANT_DIR)/formal/leak/sby.log \
+	    || { status=1; echo "=== leak was not refused by its assertion"; }; \
+	exit $$status
+
+# kept after the proofs, since make would remove them as intermediate files
+.SECONDARY: $(MUTANT_FILES)
+
+$(MUTANT_DIR)/%/src/sweetpea_post.v: $(ECO_SRC)/design.json $(call sums,tests/cases/make_second_mutants.py)
+	python3 tests/cases/make_second_mutants.py $* $(@D)
+
+# the mutant synthesized with the frozen script and settings, as make eco-synth does
+$(MUTANT_DIR)/%/synth/$(TOP).v: SYNTH_DIR = $(MUTANT_DIR)/$*/synth
+$(MUTANT_DIR)/%/synth/$(TOP).v: RTL = $(addprefix $(MUTANT_DIR)/$*/src/,$(RTL_NAMES))
+$(MUTANT_DIR)/%/synth/$(TOP).v: $(MUTANT_DIR)/%/src/sweetpea_post.v \
+		$(call sums,$(SDC) constraints/ungated_registers.txt tools/synth.tcl)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE)
+
+mutant-%-netlist: EQUIV_NAME = mutant-$*-netlist
+mutant-%-netlist: EQUIV_NETLIST = $(MUTANT_DIR)/$*/synth/$(TOP).v
+mutant-%-netlist: EQUIV_HINTS = $(MUTANT_DIR)/$*/synth/hints
+mutant-%-netlist: RTL = $(ECO_RTL)
+mutant-%-netlist: $(MUTANT_DIR)/%/synth/$(TOP).v
+	$(EQUIV)
+
+mutant-%-rtl: EQUIV_NAME = mutant-$*-rtl
+mutant-%-rtl: EQUIV_NETLIST = $(ECO_SYNTH)
+mutant-%-rtl: EQUIV_HINTS = $(ECO_DIR)/synth/hints
+mutant-%-rtl: RTL = $(addprefix $(MUTANT_DIR)/$*/src/,$(RTL_NAMES))
+mutant-%-rtl: $(ECO_SYNTH) $(MUTANT_DIR)/%/src/sweetpea_post.v
+	$(EQUIV)
+
+mutant-%-induction: $(MUTANT_DIR)/%/src/sweetpea_post.v
+	@rm -rf $(MUTANT_DIR)/formal/$* && mkdir -p $(MUTANT_DIR)/formal/$*
+	@cp $< tests/formal/second_record.sv tests/formal/second_record.sby $(MUTANT_DIR)/formal/$*/
+	@cd $(MUTANT_DIR)/formal/$* && sby -f second_record.sby > sby.log 2>&1; status=$$?; \
+	grep -E "summary: .*(returned|failed assertion|successful)|DONE" sby.log; exit $$status
+
 # scan chains traced in a netlist against a chain table, without simulating
 .PHONY: scan-chains
 

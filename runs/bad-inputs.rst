@@ -300,3 +300,38 @@ two checks. The final stage's comparison with release 1.1's record, which
 ``eco_moved_cell`` refuses, and sign-off's frozen check cover the same
 property on the whole layout.
 
+
+Run cases-4 (the ECO's placement and repair)
+--------------------------------------------
+
+The place and repair stages of the ECO each compare release 1.1's cells
+with their places and masters from the start of the stage. Two cases now
+provoke those checks, on copies of the stage's input database in which one
+tap cell of release 1.1 (``PHY_EDGE_ROW_1_1_Right_0``) is SUGGESTED instead
+of LOCKED, under a placement blockage of its own size. The stages lock only
+PLACED cells, and the blockage makes the cell's site illegal, so the
+detailed placer moves it. An inverter made SUGGESTED and shifted off its
+site served for placement, but extraction at the start of the repair stage
+refused it, because a cell in that state has no placed pins on its routed
+nets. A tap cell has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - check
+     - message seen
+   * - ``eco_place_loose_cell`` (new)
+     - ECO placement
+     - eco place: 1 cells of release 1.1 moved
+   * - ``eco_repair_loose_cell`` (new)
+     - ECO repair
+     - eco repair: 1 cells of release 1.1 moved or resized
+
+Run cases-4 ran these two cases alone (``tests/run_cases.py --only``) at
+commit e40b3a0 with the cases uncommitted, four threads, on copies of the
+release 1.2 ECO's stage databases. Both were refused, in 5 s and 75 s. The
+repair case reached its check after two kept rounds of repair (157 and 5
+buffers, setup +23.5 ps and hold +11.2 ps in the router's timer), the
+scan-hold check and a route without violations. The other cases and the
+good inputs were not run again.

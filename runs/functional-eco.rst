@@ -128,6 +128,78 @@ release 1.1's nets from loads. The idle power rose by 0.06 mW, 3% below its
 target: the new cells are LVT and SLVT as synthesis mapped them, the taps
 SLVT, and the ECO recovers no threshold.
 
+Surviving hand mutants
+----------------------
+
+Two of the nine hand mutants made on the patched RTL survive the bench.
+``tests/cases/make_second_mutants.py`` makes them again as copies of the
+patched sources, and ``make mutant-proofs`` holds each one to the design.
+Run mutants-eco-1 was made at commit e40b3a0 with these changes
+uncommitted, on the patched sources and their synthesis in
+``build/eco``, with four threads. The checker's lines are in the tools' log
+excerpts.
+
+The compare mutant (``<=`` in place of ``<`` against the second) reloads the
+value that the second already holds when a cost equals it, so it leaves
+every register as it is. Synthesized with the frozen script (52,739 cells
+against 53,335), its netlist was proved equal to the patched RTL in 31 s,
+and the patched netlist equal to its RTL in 27 s. The claim stands with
+these two proofs.
+
+The mask mutant (``res_record_second`` without the mask by the flag) gave
+the equivalence checker no answer either way. Without a reset it stopped
+after 771 s and 773 s and asked for the reset, since from power-up the
+mutant can offer a record with the flag clear and a nonzero second. With
+both resets held low for two ticks and ``test_mode`` at 0, as in functional
+use, it found no relation between the registers, once within a budget of
+900 s (the mutant's netlist against the patched RTL) and then both ways
+within 3,600 s, where it gave up after 2,430 s. With the registers paired by
+name it found 48 points that differ, the next values of ``bank_record_0``
+bits 34 to 37 among them, but no run that reached a difference at a port.
+So the claim does not stand on the checker.
+
+It stands on an induction instead. The result unit reads the second only
+while ``res_record_valid`` is high (into a bank's record at ``bank_close``,
+and into the record being sent on the direct path), and
+``res_record_valid`` rises only at an edge where the last position also
+updates the second, which either sets the flag or clears both. The formal
+tool proves this on the mutant's post unit (``tests/formal/second_record.sv``)
+with every input free after a reset at the first edge: no record is offered
+with the flag clear and a nonzero second. It is proved by k-induction at
+depth 3 in under a second. The mutant therefore loads every register with
+the value that the design loads, in every run from reset, so no bench test
+can kill it. The leak mutant, which also keeps the first position's cost in
+the second, fails the same proof at step 2, and the bench kills it in
+``test=second_best``, where a one-position tile's record carries its own
+cost in bits 87:64.
+
+.. list-table:: Hand mutants of the second-best cost (run mutants-eco-1)
+   :header-rows: 1
+
+   * - mutant
+     - equivalence checker, both ways
+     - induction of the post unit
+     - patched bench, 12 runs
+   * - compare
+     - equal, 31 s and 27 s
+     - not run
+     - 12 pass
+   * - mask
+     - no answer: 771 s and 773 s; from reset 900 s (one way), then
+       2,430 s each way
+     - proved
+     - 12 pass
+   * - leak
+     - not run
+     - refused at step 2
+     - 11 pass, ``test=second_best`` fails
+
+The bench ran through the simulator's bench runner on each copy, from a
+scratch folder that held the patched ``design.json``, because the runner
+reads the design's description from its working folder. The induction
+assumes that the post unit's gated clock stops only in cycles without an
+update of the best cost, which the gate's enable gives by reading.
+
 Not checked
 -----------
 
@@ -136,8 +208,7 @@ every boundary net, including those of release 1.1 that had slack to
 spare. The worst legalization move (23.6 um) comes from the full rows
 around the post unit. The new gates lie within 6.2 um of the mean place of
 their flops (eco-3: 13.0 um), against 2.1 um for release 1.1's gates on its
-final layout. Two of the nine
-hand mutants made on the patched RTL survive, because no input can tell
-them apart from the design: the record's mask through the flag (the first position
-loads 0 as it clears the flag) and a non-strict compare for the second
-(an equal cost reloads the same value).
+final layout. The two hand
+mutants that survive the bench are held to the design in section
+"Surviving hand mutants", the mask mutant by an induction of the post unit
+alone, because the equivalence checker gave no answer on it.

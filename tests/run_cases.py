@@ -135,6 +135,8 @@ bad = {
     "eco_moved_cell": folder("eco_moved_cell", "eco_release_places.txt"),
     "eco_broken_chain": folder("eco_broken_chain", "eco_4_repair.odb"),
     "eco_register_gone": folder("eco_register_gone", "patched.v"),
+    "eco_place_loose_cell": folder("eco_place_loose_cell", "eco_1_patch.odb"),
+    "eco_repair_loose_cell": folder("eco_repair_loose_cell", "eco_3_route.odb"),
     "spare_chained_flop": folder("spare_chained_flop", "chained_flop.v"),
     "spare_untied_input": folder("spare_untied_input", "untied_input.v"),
     "spare_on_clock": folder("spare_on_clock", "on_clock.v"),
@@ -178,6 +180,24 @@ CASES = [
                  ECO_RESULTS_DIR=os.path.abspath(folder("eco_broken_chain")), **ECO_ENV)],
          [r"eco final: \d+ flops in chains, \d+ scan flops"],
          produces=[bad["eco_broken_chain"]]),
+
+    # Placement and repair on a database whose release 1.1 tap cell stands
+    # SUGGESTED under a placement blockage, so that legalization moves it
+    Case("eco_place_loose_cell", "ECO placement", "a cell of release 1.1 left movable",
+         [router("tests/cases/make_eco_loose_cell.tcl", folder("eco_place_loose_cell", "make.log"),
+                 ECO_STAGE="eco_1_patch", BAD_DIR=os.path.abspath(folder("eco_place_loose_cell")))],
+         [router("flow/eco_place.tcl", folder("eco_place_loose_cell", "eco_2_place.log"),
+                 ECO_RESULTS_DIR=os.path.abspath(folder("eco_place_loose_cell")), **ECO_ENV)],
+         [r"eco place: 1 cells of release 1\.1 moved"],
+         produces=[bad["eco_place_loose_cell"]]),
+
+    Case("eco_repair_loose_cell", "ECO repair", "a cell of release 1.1 left movable",
+         [router("tests/cases/make_eco_loose_cell.tcl", folder("eco_repair_loose_cell", "make.log"),
+                 ECO_STAGE="eco_3_route", BAD_DIR=os.path.abspath(folder("eco_repair_loose_cell")))],
+         [router("flow/eco_repair.tcl", folder("eco_repair_loose_cell", "eco_4_repair.log"),
+                 ECO_RESULTS_DIR=os.path.abspath(folder("eco_repair_loose_cell")), **ECO_ENV)],
+         [r"eco repair: 1 cells of release 1\.1 moved or resized"],
+         produces=[bad["eco_repair_loose_cell"]]),
 
     Case("eco_register_gone", "ECO cones", "a register of release 1.1 missing from the patched netlist",
          [command("python3", "tests/cases/make_eco_register_gone.py", "build/eco/synth/sweetpea.v",
