@@ -93,3 +93,108 @@ release-1.1's 1.877 mW and 21.99 mW.
      - steer 7, best update 1 cycle
 
 Every target of the release is met, so there is no signoff/pending.
+
+Worst paths
+-----------
+
+The worst setup and hold endpoint of every mode and corner of release 1.2,
+from run release-1.2's sign-off of the ECO configuration (``make worst-paths
+WORST_SIGNOFF=build/signoff/sweetpea_eco``, run after the release at commit
+8bcd8e8 on that run's folder). Functional and MBIST modes share their
+paths. Setup in shift mode is bound by a ring port path at both corners,
+and hold in every mode by the same scan link.
+
+.. list-table:: Worst setup and hold endpoints, sign-off of sweetpea_eco (1.6d, SIGNOFF PASS)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - slack (ns)
+     - endpoint
+     - startpoint
+     - clocks
+   * - func
+     - SS
+     - setup
+     - 0.0309
+     - ``u_engine.u_tree.combined_q[0][18]$_DFFE_PP_/D``
+     - ``u_engine.u_tree.level_q[1][0]$_DFF_P_/QN``
+     - clk to clk
+   * - func
+     - SS
+     - hold
+     - 0.0296
+     - ``u_engine.g_row[6].g_lane[2].u_lane.value_q[20]$_DFF_P_/SI``
+     - ``u_engine.g_row[6].u_row_reduce.row_value_q[1]$_DFF_P_/QN``
+     - clk to clk
+   * - func
+     - FF
+     - setup
+     - 0.2213
+     - ``u_result.skid_entry_1[36]$_DFFE_PP_/D``
+     - ``result_ready``
+     - clk to clk
+   * - func
+     - FF
+     - hold
+     - 0.0112
+     - ``u_engine.g_row[6].g_lane[2].u_lane.value_q[20]$_DFF_P_/SI``
+     - ``u_engine.g_row[6].u_row_reduce.row_value_q[1]$_DFF_P_/QN``
+     - clk to clk
+   * - shift
+     - SS
+     - setup
+     - 4.6500
+     - ``u_ring_node.read_data_q[30]$_DFFE_PP_/D``
+     - ``ring_in_valid``
+     - ring_clk to ring_clk
+   * - shift
+     - SS
+     - hold
+     - 0.0296
+     - ``u_engine.g_row[6].g_lane[2].u_lane.value_q[20]$_DFF_P_/SI``
+     - ``u_engine.g_row[6].u_row_reduce.row_value_q[1]$_DFF_P_/QN``
+     - clk to clk
+   * - shift
+     - FF
+     - setup
+     - 5.0650
+     - ``u_ring_node.read_data_q[30]$_DFFE_PP_/D``
+     - ``ring_in_valid``
+     - ring_clk to ring_clk
+   * - shift
+     - FF
+     - hold
+     - 0.0112
+     - ``u_engine.g_row[6].g_lane[2].u_lane.value_q[20]$_DFF_P_/SI``
+     - ``u_engine.g_row[6].u_row_reduce.row_value_q[1]$_DFF_P_/QN``
+     - clk to clk
+   * - mbist
+     - SS
+     - setup
+     - 0.0309
+     - ``u_engine.u_tree.combined_q[0][18]$_DFFE_PP_/D``
+     - ``u_engine.u_tree.level_q[1][0]$_DFF_P_/QN``
+     - clk to clk
+   * - mbist
+     - SS
+     - hold
+     - 0.0296
+     - ``u_engine.g_row[6].g_lane[2].u_lane.value_q[20]$_DFF_P_/SI``
+     - ``u_engine.g_row[6].u_row_reduce.row_value_q[1]$_DFF_P_/QN``
+     - clk to clk
+   * - mbist
+     - FF
+     - setup
+     - 0.2213
+     - ``u_result.skid_entry_1[36]$_DFFE_PP_/D``
+     - ``result_ready``
+     - clk to clk
+   * - mbist
+     - FF
+     - hold
+     - 0.0112
+     - ``u_engine.g_row[6].g_lane[2].u_lane.value_q[20]$_DFF_P_/SI``
+     - ``u_engine.g_row[6].u_row_reduce.row_value_q[1]$_DFF_P_/QN``
+     - clk to clk

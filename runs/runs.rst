@@ -364,3 +364,59 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - n/a
      - 33 of 33 cases refused, 12 of 12 good inputs passed; ci 11 of 11
      - Release 1.2
+   * - spares-1
+     - uncommitted, before 1d4cfc6
+     - spare groups placed, tie nets routed, sign-off of the spares
+       configuration
+     - +20.4 (router)
+     - 0
+     - +25.7 at SS (router)
+     - 0
+     - n/a
+     - 720 spare and tie cells; sign-off's netlist reader refused a tie
+       cell named like its net, and the idle check failed
+     - Spare cells in release 1.2's layout
+   * - spares-2
+     - 1d4cfc6
+     - the same with the tie cells renamed, sign-off's whole run at four
+       cores
+     - +30.9
+     - 0
+     - +11.2
+     - 0
+     - DRC and LVS clean
+     - 30 checks passed, record missing; 98 nets rerouted, 720 cells
+       added; idle 1.956 mW
+     - Spare cells in release 1.2's layout
+   * - record-1.3
+     - 180339b
+     - ``signoff run signoff/sweetpea_spares.toml --record`` on the layout
+       of spares-2, eight cores
+     - +30.9
+     - 0
+     - +11.2
+     - 0
+     - DRC and LVS clean
+     - SIGNOFF PASS, 25 figures written to ``runs/signoff.csv``
+     - Spare cells in release 1.2's layout
+   * - mutants-eco-1
+     - uncommitted, before 06aca53
+     - ``make mutant-proofs`` on the patched sources of release 1.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - compare mutant proved equal both ways; mask mutant undecided by the
+       checker, proved by induction; leak mutant refused
+     - Functional ECO on release 1.1
+   * - cases-4
+     - uncommitted, before 06aca53
+     - the two new cases of the ECO's place and repair stages alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2 of 2 refused
+     - Bad inputs
