@@ -1621,9 +1621,10 @@ the group's TIELOx1, and every output is open. A spare flop is therefore in
 no chain and on no clock net, and adds no clock sink.
 
 The groups stand on a staggered grid with a pitch of 20 um along the rows.
-Six rows of groups run from 1 um under the line-bank band (the band row) down
-to 4 um above the lowest cell row, 19.4 um apart, and every other row is
-shifted by half a pitch. A grid point on or within 2 um of a macro is
+Six rows of groups run 19.4 um apart, from 1 um under the top edge of the
+cell rows, which end 2 um below the line-bank band (the band row), down to
+4 um above the lowest cell row, and every other row is shifted by half a
+pitch. A grid point on or within 2 um of a macro is
 dropped. Three more groups are placed at the mean place of the register
 file's flops, of the result skid control's (``skid_count``,
 ``result_valid_q``, ``stage_valid`` and ``beat_credits`` of the result unit)
