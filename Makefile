@@ -459,9 +459,10 @@ ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR) FINAL_DB=$(ECO_PNR)/6_final.odb FINAL_NETL
 	POWER_REPORT=build/signoff/$(TOP)_eco RESET_RTL_DIR=$(ECO_SRC)/rtl DESIGN=$(ECO_SRC)/design.json \
 	FLOORPLAN_ARGS="$(ECO_FLOORPLAN_ARGS)"
 
-# Each release's sign-off and own checks, as a target of its own so that the
-# three run side by side. Every check runs even after a failure, and the
-# target fails if any of them failed.
+# Each release's sign-off and own checks, as a target of its own so that they
+# run side by side, two at a time: three whole sign-off runs at once took
+# more than the machine's 47 GB, and one was killed. Every check runs even
+# after a failure, and the target fails if any of them failed.
 define release_signoff
 @status=0; \
 $(DRY_RUN) $(1) -j $(SIGNOFF_CORES) || status=1; \
@@ -473,7 +474,7 @@ done; \
 exit $$status
 endef
 
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 7
 SPARE_FLOORPLAN_ARGS = --mode final --layout $(SPARE_PNR)/6_final.def --chains $(SPARE_PNR)/scan_chains_cts.tsv
 SPARE_CHECK_VARS = CHECK_DIR=$(SPARE_DIR) FINAL_DB=$(SPARE_PNR)/6_final.odb FINAL_NETLIST=$(SPARE_PNR)/6_final.v \
 	NETLIST=$(SPARE_PNR)/6_final.v RESET_NETLIST=$(SPARE_PNR)/6_final.v CHAINS=$(SPARE_PNR)/scan_chains_cts.tsv \
@@ -494,7 +495,7 @@ signoff-1.3:
 	$(call release_signoff,$(SPARE_SIGNOFF),$(SPARE_OWN_CHECKS),$(SPARE_CHECK_VARS),1.3)
 
 signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views $(SPARE_PNR)/6_final.gds spares-views
-	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-1.1 signoff-1.2 signoff-1.3; status=$$?; \
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1.1 signoff-1.2 signoff-1.3; status=$$?; \
 	echo "sign-off reports: build/signoff/$(TOP)/report.json, build/signoff/$(TOP)_eco/report.json," \
 	    "build/signoff/$(TOP)_spares/report.json"; \
 	echo "own checks: build/skew, build/vt, build/idle, build/power, build/sim-scan, build/sim-reset, and the same" \
