@@ -335,3 +335,54 @@ repair case reached its check after two kept rounds of repair (157 and 5
 buffers, setup +23.5 ps and hold +11.2 ps in the router's timer), the
 scan-hold check and a route without violations. The other cases and the
 good inputs were not run again.
+
+Run cases-5 (release 1.3)
+-------------------------
+
+The five spare cases were first run alone (``tests/run_cases.py --only``) on
+the layout of run spares-2 at commit fb51056, and were refused in 122 s.
+Run cases-5 then ran ``make bad-inputs`` whole in the clean clone of run
+release-1.3 at commit 8062c8d, four threads, on that run's layouts and the
+sign-off and own checks of releases 1.1 and 1.2, while release 1.3's
+sign-off ran beside it. Release 1.3 added eight cases and changed one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - check
+     - message seen
+   * - ``spare_chained_flop`` (new)
+     - scan chain table
+     - chain 2: 1 flop on the netlist's chain is not in the table's,
+       ``spare_g00_flop0``
+   * - ``spare_untied_input`` (new)
+     - spare ties
+     - ``spare_g00_nand0`` has every output open, but B on no tie net
+   * - ``spare_on_clock`` (new)
+     - spare clock
+     - a cell with every output open has CLK on a clock leaf
+   * - ``spare_group_gone`` (new)
+     - spare distance
+     - group g33 of the spare table is not in the layout
+   * - ``spare_moved_cell`` (new)
+     - spare layout unchanged
+     - 1 component of release 1.2 moved, ``u_coef.beat_index[0]`` one
+       site to the left
+   * - ``eco_place_loose_cell``, ``eco_repair_loose_cell`` (new, run
+       cases-4)
+     - ECO placement and repair
+     - 1 cells of release 1.1 moved (or resized)
+   * - ``worst_paths_missing_report`` (new)
+     - worst paths
+     - the hold report of shift at FF is missing
+   * - ``handoff_missing`` (changed)
+     - hand-off package
+     - twelve forged packages refused, a drop map drawn from other pin
+       voltages among them
+
+All 41 cases were refused with their messages and the 16 good inputs
+passed, the spare check, the chain trace and the floorplan check on release
+1.3's layout among them, in 1,460 s. The hand-off's new tie of the bump
+map to the judged layout has no case in this run; it was seen to refuse an
+edited bump map by hand in the same clone (record *Release 1.3*).

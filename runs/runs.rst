@@ -420,3 +420,48 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - n/a
      - 2 of 2 refused
      - Bad inputs
+   * - release-1.3-1
+     - fb51056
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone, three
+       sign-offs side by side
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the three DEFs as before; release 1.2's sign-off killed for memory,
+       run stopped
+     - Release 1.3
+   * - release-1.3
+     - 8062c8d
+     - ``make signoff SIGNOFF_ARGS=--release`` and ``make spares-handoff``
+       from a clean clone, two sign-offs at a time
+     - +26.9 (1.1), +30.9 (1.2), +30.9 (1.3)
+     - 0
+     - +8.8, +11.2, +11.2
+     - 0
+     - DRC and LVS clean
+     - DEFs identical to release-1.1's, eco-4's and spares-2's; SIGNOFF PASS
+       in all three configurations; 52-file package
+     - Release 1.3
+   * - cases-5
+     - 8062c8d
+     - every bad input of ``tests/cases/`` against its check, on
+       release-1.3's build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 41 of 41 cases refused, 16 of 16 good inputs passed
+     - Bad inputs refused
+   * - ci-16
+     - 8062c8d
+     - ``bash .ci/run`` in a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 11 passed in 762 s
+     - Release 1.3
