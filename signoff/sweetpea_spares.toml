@@ -171,7 +171,7 @@ max = 720
 
 [[goal]]
 figure = "nets_rerouted"
-max = 240
+max = 180
 
 [frozen]
 start = "build/eco/pnr/6_final.def"
