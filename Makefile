@@ -39,6 +39,17 @@ SPARE_PNR := $(SPARE_DIR)/pnr
 SPARE_SIGNOFF = signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_ARGS)
 SPARE_ENV := SPARE_RESULTS_DIR=$(SPARE_PNR) SYNTH_NETLIST=$(ECO_SYNTH) RELEASE_DIR=$(ECO_PNR)
 
+# Release 1.4: a metal-only ECO on release 1.3's final layout, under
+# build/metal. Its sources are the release 1.2 copy with the patches of
+# eco/metal applied after release 1.2's.
+METAL_DIR := build/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+METAL_SIGNOFF = signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_ARGS)
+METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
+METAL_SYNTH := $(METAL_DIR)/synth/$(TOP).v
+METAL_PNR := $(METAL_DIR)/pnr
+
 # Stages rerun when the content of an input changes, not its date. Each input
 # stands behind a checksum file, which is rewritten only when the sum differs.
 # A new checksum file is dated 1970, so that results built before it stand.
@@ -54,7 +65,7 @@ $(STAMPS)/%.sum: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: eco-handoff spares-handoff worst-paths timer-gap eco-frozen eco-views eco-views-commit eco-src eco-bench eco-synth eco-equiv eco-cones eco-patch eco-place eco-route eco-repair eco-final eco-gds signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco recover final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
+.PHONY: eco-handoff spares-handoff metal-handoff worst-paths timer-gap eco-frozen eco-views eco-views-commit eco-src eco-bench eco-synth eco-equiv eco-cones eco-patch eco-place eco-route eco-repair eco-final eco-gds signoff drop-map idle-power power-breakdown synth equiv equiv-placed lint sim scan-sim scan-capture reset-sim reset-sim-gates bumps clock-skew vt-share views views-ss views-ff views-commit handoff floorplan pdn scan global stitch place cts grt route eco recover final gds picture check-floorplan bench latency-faults early ci bad-inputs clean
 
 # synthesis
 synth: build/synth/$(TOP).v
@@ -482,7 +493,14 @@ SPARE_CHECK_VARS = CHECK_DIR=$(SPARE_DIR) FINAL_DB=$(SPARE_PNR)/6_final.odb FINA
 	FLOORPLAN_ARGS="$(SPARE_FLOORPLAN_ARGS)"
 SPARE_OWN_CHECKS := $(OWN_CHECKS) spare-check
 
-.PHONY: signoff-1.1 signoff-1.2 signoff-1.3
+METAL_FLOORPLAN_ARGS = --mode final --layout $(METAL_PNR)/6_final.def --chains $(METAL_PNR)/scan_chains_cts.tsv
+METAL_CHECK_VARS = CHECK_DIR=$(METAL_DIR) FINAL_DB=$(METAL_PNR)/6_final.odb FINAL_NETLIST=$(METAL_PNR)/6_final.v \
+	NETLIST=$(METAL_PNR)/6_final.v RESET_NETLIST=$(METAL_PNR)/6_final.v CHAINS=$(METAL_PNR)/scan_chains_cts.tsv \
+	POWER_REPORT=build/signoff/$(TOP)_metal RESET_RTL_DIR=$(METAL_SRC)/rtl DESIGN=$(METAL_SRC)/design.json \
+	FLOORPLAN_ARGS="$(METAL_FLOORPLAN_ARGS)"
+METAL_OWN_CHECKS := $(OWN_CHECKS) metal-spare-check metal-gds-layers metal-verify
+
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 
 signoff-1.1:
 	$(call release_signoff,$(SIGNOFF),$(OWN_CHECKS),NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
@@ -494,19 +512,24 @@ signoff-1.2:
 signoff-1.3:
 	$(call release_signoff,$(SPARE_SIGNOFF),$(SPARE_OWN_CHECKS),$(SPARE_CHECK_VARS),1.3)
 
-signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views $(SPARE_PNR)/6_final.gds spares-views
-	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1.1 signoff-1.2 signoff-1.3; status=$$?; \
+signoff-1.4:
+	$(call release_signoff,$(METAL_SIGNOFF),$(METAL_OWN_CHECKS),$(METAL_CHECK_VARS),1.4)
+
+signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views $(SPARE_PNR)/6_final.gds spares-views \
+		$(METAL_PNR)/6_final.gds $(METAL_PNR)/scan_chains_cts.tsv metal-views
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4; \
+	status=$$?; \
 	echo "sign-off reports: build/signoff/$(TOP)/report.json, build/signoff/$(TOP)_eco/report.json," \
-	    "build/signoff/$(TOP)_spares/report.json"; \
+	    "build/signoff/$(TOP)_spares/report.json, build/signoff/$(TOP)_metal/report.json"; \
 	echo "own checks: build/skew, build/vt, build/idle, build/power, build/sim-scan, build/sim-reset, and the same" \
-	    "under build/eco and build/spares"; \
-	echo "layouts: $(PNR_DIR)/6_final.gds, $(ECO_PNR)/6_final.gds, $(SPARE_PNR)/6_final.gds"; \
+	    "under build/eco, build/spares and build/metal"; \
+	echo "layouts: $(PNR_DIR)/6_final.gds, $(ECO_PNR)/6_final.gds, $(SPARE_PNR)/6_final.gds, $(METAL_PNR)/6_final.gds"; \
 	exit $$status
 
-# continuous integration: sources and bench (release 1.1's and the patched
-# copy's), the flow through placement, the placed netlist against the RTL,
+# continuous integration: sources and bench (release 1.1's and the two patched
+# copies'), the flow through placement, the placed netlist against the RTL,
 # early sign-off and the floorplan targets
-CI_STEPS := bench eco-bench latency-faults synth place equiv-placed early check-floorplan scan-sim scan-capture reset-sim
+CI_STEPS := bench eco-bench metal-bench latency-faults synth place equiv-placed early check-floorplan scan-sim scan-capture reset-sim
 
 ci:
 	@passed=0; failed=0; \
@@ -721,6 +744,44 @@ mutant-%-induction: $(MUTANT_DIR)/%/src/sweetpea_post.v
 	@cd $(MUTANT_DIR)/formal/$* && sby -f second_record.sby > sby.log 2>&1; status=$$?; \
 	grep -E "summary: .*(returned|failed assertion|successful)|DONE" sby.log; exit $$status
 
+# The patched bench on each hand mutant's copy. The compare and mask mutants
+# must pass every run, and the leak mutant must fail test=second_best alone,
+# with the bench's own verdict.
+# The bench runner reads design.json from its working folder, so it runs in
+# the copy beside the patched description and is called by its full path.
+MUTANT_SIMULATE = $(subst tools/sim.py,$(CURDIR)/tools/sim.py,$(SIMULATE))
+
+define mutant_bench
+echo "=== $(1): $(if $(2),test=$(2) must fail,every run must pass)"; \
+rm -rf $(MUTANT_DIR)/$(1)/src/sim; \
+cp $(ECO_SRC)/design.json $(MUTANT_DIR)/$(1)/src/design.json; \
+(cd $(MUTANT_DIR)/$(1)/src && $(MUTANT_SIMULATE) --copy .) > $(MUTANT_DIR)/$(1)/bench.log 2>&1; code=$$?; \
+cat $(MUTANT_DIR)/$(1)/bench.log; \
+ran=$$(grep -cE "^(pass|FAIL)  " $(MUTANT_DIR)/$(1)/bench.log); \
+failed=$$(sed -n "s/^FAIL  test=\([^ ,]*\).*/\1/p" $(MUTANT_DIR)/$(1)/bench.log | tr "\n" " " | sed "s/ $$//"); \
+if test "$$ran" != "$$runs"; then echo "=== $(1): $$ran of $$runs runs reported"; status=1; \
+elif test "$$failed" != "$(2)"; then echo "=== $(1): runs failed: $${failed:-none}, expected: $(or $(2),none)"; status=1; \
+$(if $(2),\
+elif test $$code -ne 0 && grep -q "^BENCH FAIL" $(MUTANT_DIR)/$(1)/src/sim/test=$(2)*/run.log; then \
+    echo "=== $(1) killed by test=$(2) with $$((ran - 1)) of $$runs runs passing"; \
+    grep -h -m 1 "^ERROR " $(MUTANT_DIR)/$(1)/src/sim/test=$(2)*/run.log; \
+    grep -h "^BENCH FAIL" $(MUTANT_DIR)/$(1)/src/sim/test=$(2)*/run.log; \
+else echo "=== $(1): test=$(2) failed without the bench's verdict"; status=1; fi;,\
+elif test $$code -eq 0; then echo "=== $(1) survives, $$ran of $$runs runs pass"; \
+else echo "=== $(1): the runner failed (exit $$code)"; status=1; fi;)
+endef
+
+.PHONY: mutant-benches
+
+mutant-benches: SIM_MODELS := $(abspath $(SIM_MODELS))
+mutant-benches: $(foreach mutant,compare mask leak,$(MUTANT_DIR)/$(mutant)/src/sweetpea_post.v)
+	@status=0; \
+	runs=$$(python3 -c 'import json; print(len(json.load(open("$(ECO_SRC)/design.json"))["bench"]["plusargs"]))'); \
+	$(call mutant_bench,compare,) \
+	$(call mutant_bench,mask,) \
+	$(call mutant_bench,leak,second_best) \
+	exit $$status
+
 # scan chains traced in a netlist against a chain table, without simulating
 .PHONY: scan-chains
 
@@ -739,6 +800,25 @@ SPARE_RELEASE_DEF ?= $(ECO_PNR)/6_final.def
 spare-check:
 	python3 scripts/spare_check.py --netlist $(SPARE_NETLIST) --def $(SPARE_DEF) --release-def $(SPARE_RELEASE_DEF) \
 		--table $(SPARE_TABLE)
+
+# Release 1.4's metal-only ECO against release 1.3: the edit table's pins and
+# nets, release 1.3's cells in place, the spares left and their ties, and the
+# GDS changed in the top cell's wiring only
+.PHONY: metal-spare-check metal-gds-layers
+METAL_RELEASE_PNR ?= build/spares/pnr
+METAL_CHECK_PNR ?= build/metal/pnr
+METAL_GDS_REPORT ?= $(METAL_CHECK_PNR)/gds_layers.json
+# set empty to leave the nets of the changed wires unchecked
+METAL_GDS_EDITS ?= $(METAL_CHECK_PNR)/metal_edits.tsv
+
+metal-spare-check:
+	python3 scripts/spare_check.py --edits $(METAL_CHECK_PNR)/metal_edits.tsv --netlist $(METAL_CHECK_PNR)/6_final.v \
+		--def $(METAL_CHECK_PNR)/6_final.def --release-def $(METAL_RELEASE_PNR)/6_final.def \
+		--table $(METAL_RELEASE_PNR)/spare_table.tsv
+
+metal-gds-layers:
+	python3 scripts/gds_layers.py --before $(METAL_RELEASE_PNR)/6_final.gds --after $(METAL_CHECK_PNR)/6_final.gds \
+		$(if $(METAL_GDS_EDITS),--edits $(METAL_GDS_EDITS)) --report $(METAL_GDS_REPORT)
 
 # every bad input of tests/cases against its check, in build/cases
 bad-inputs:
@@ -776,6 +856,8 @@ $(SPARE_PNR)/6_final.odb $(SPARE_PNR)/6_final.def $(SPARE_PNR)/6_final.v $(SPARE
 		$(SPARE_PNR)/spare_table.tsv &: \
 		$(call sums,$(SPARE_PNR)/spare_2_route.odb flow/spare_final.tcl $(ECO_PNR)/scan_chains_cts.tsv $(SPARE_COMMON))
 	$(SPARE_ENV) $(PNR) -log $(SPARE_PNR)/6_final.log flow/spare_final.tcl
+	@# the stage copies release 1.2's chain table with its old date, which would make this rule run every time
+	@touch $(SPARE_PNR)/scan_chains_cts.tsv
 
 $(SPARE_PNR)/6_final.gds: $(call sums,$(SPARE_PNR)/6_final.def flow/gds.py)
 	klayout -zz -r flow/gds.py -rd def_file=$(SPARE_PNR)/6_final.def -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
@@ -808,3 +890,131 @@ $(SPARE_PNR)/routed_spares.png: $(call sums,$(SPARE_PNR)/6_final.def $(SPARE_PNR
 # Liberty of release 1.3 against release 1.2's, table by table
 view-changes:
 	python3 scripts/view_changes.py --before views/eco --after views/spares
+
+# Release 1.4: metal-only ECO on release 1.3's final layout, under build/metal
+.PHONY: metal-src metal-bench metal-synth metal-equiv
+
+metal-src: $(METAL_SRC)/design.json
+
+$(METAL_SRC)/design.json: $(call sums,$(ECO_PATCHES) $(METAL_PATCHES) $(RTL) design.json $(wildcard tb/*.v tb/*.sv) \
+		model/sweetpea_model.sv scripts/eco_source.py)
+	python3 scripts/eco_source.py --out $(METAL_SRC) $(ECO_PATCHES) $(METAL_PATCHES)
+
+metal-bench: $(METAL_SRC)/design.json
+	$(METAL_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/metal-bench
+
+# the twice-patched RTL, synthesized with the frozen script and settings
+metal-synth: $(METAL_SYNTH)
+
+$(METAL_SYNTH): SYNTH_DIR = $(METAL_DIR)/synth
+$(METAL_SYNTH): RTL = $(METAL_RTL)
+$(METAL_SYNTH): $(METAL_SRC)/design.json $(call sums,$(ECO_PATCHES) $(METAL_PATCHES) $(RTL) $(SDC) \
+		constraints/ungated_registers.txt tools/synth.tcl)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE)
+	@cat $(SYNTH_DIR)/cells.txt
+
+metal-equiv: $(METAL_SYNTH)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(METAL_SYNTH) RTL="$(METAL_RTL)" SYNTH_DIR=$(METAL_DIR)/synth
+
+# Metal-only ECO stages on release 1.3's final layout. The changed registers
+# come from a comparison of next-state functions, the edits are mapped onto
+# spares, and the changed nets are routed with every other wire held.
+METAL_COMMON := flow/metal_common.tcl $(ECO_COMMON)
+METAL_ENV := METAL_RESULTS_DIR=$(METAL_PNR) SYNTH_NETLIST=$(METAL_SYNTH) RELEASE_DIR=$(SPARE_PNR)
+
+.PHONY: metal-diff metal-map metal-edit metal-route metal-final metal-gds
+
+metal-diff: $(METAL_PNR)/metal_diff.json
+metal-map: $(METAL_PNR)/metal_edits.tsv
+metal-edit: $(METAL_PNR)/metal_1_edit.odb
+metal-route: $(METAL_PNR)/metal_3_routed.odb
+metal-final: $(METAL_PNR)/6_final.odb
+metal-gds: $(METAL_PNR)/6_final.gds
+
+$(METAL_PNR)/metal_diff.json: $(call sums,$(METAL_SYNTH) $(SPARE_PNR)/6_final.v scripts/metal_diff.py scripts/logic_sim.py)
+	@mkdir -p $(METAL_PNR)
+	python3 scripts/metal_diff.py --before $(SPARE_PNR)/6_final.v --after $(METAL_SYNTH) --report $@
+
+$(METAL_PNR)/metal_edits.tsv $(METAL_PNR)/metal_edits.tcl &: $(call sums,$(METAL_PNR)/metal_diff.json \
+		$(SPARE_PNR)/6_final.def $(SPARE_PNR)/6_final.v $(SPARE_PNR)/spare_table.tsv scripts/metal_map.py \
+		scripts/logic_sim.py)
+	python3 scripts/metal_map.py --def $(SPARE_PNR)/6_final.def --netlist $(SPARE_PNR)/6_final.v \
+		--spare-table $(SPARE_PNR)/spare_table.tsv --diff $(METAL_PNR)/metal_diff.json $(addprefix --lef ,$(CELL_LEFS)) \
+		--table $(METAL_PNR)/metal_edits.tsv --tcl $(METAL_PNR)/metal_edits.tcl --report $(METAL_PNR)/metal_map.json
+
+$(METAL_PNR)/metal_1_edit.odb $(METAL_PNR)/metal_1_edit.def $(METAL_PNR)/metal_nets.txt &: \
+		$(call sums,$(METAL_PNR)/metal_edits.tcl $(SPARE_PNR)/6_final.odb flow/metal_edit.tcl $(METAL_COMMON))
+	$(METAL_ENV) $(PNR) -log $(METAL_PNR)/metal_1_edit.log flow/metal_edit.tcl
+
+$(METAL_PNR)/metal_2_scratch.def: $(call sums,$(METAL_PNR)/metal_1_edit.def $(METAL_PNR)/metal_nets.txt \
+		flow/metal_route.tcl $(METAL_COMMON))
+	$(METAL_ENV) $(PNR) -log $(METAL_PNR)/metal_2_route.log flow/metal_route.tcl
+
+$(METAL_PNR)/metal_3_routed.def: $(call sums,$(METAL_PNR)/metal_2_scratch.def $(SPARE_PNR)/6_final.def \
+		scripts/def_splice.py)
+	python3 scripts/def_splice.py splice --edit $(METAL_PNR)/metal_1_edit.def --scratch $(METAL_PNR)/metal_2_scratch.def \
+		--nets $(METAL_PNR)/metal_nets.txt --out $@
+	python3 scripts/def_splice.py compare --release $(SPARE_PNR)/6_final.def --routed $@ \
+		--nets $(METAL_PNR)/metal_nets.txt || { rm -f $@; exit 1; }
+
+$(METAL_PNR)/metal_3_routed.odb: $(call sums,$(METAL_PNR)/metal_3_routed.def flow/metal_check.tcl $(METAL_COMMON))
+	$(METAL_ENV) $(PNR) -log $(METAL_PNR)/metal_3_check.log flow/metal_check.tcl
+
+$(METAL_PNR)/6_final.odb $(METAL_PNR)/6_final.def $(METAL_PNR)/6_final.v &: \
+		$(call sums,$(METAL_PNR)/metal_3_routed.odb flow/metal_final.tcl $(METAL_COMMON))
+	$(METAL_ENV) $(PNR) -log $(METAL_PNR)/6_final.log flow/metal_final.tcl
+	python3 scripts/def_splice.py compare --release $(SPARE_PNR)/6_final.def --routed $(METAL_PNR)/6_final.def \
+		--nets $(METAL_PNR)/metal_nets.txt || { rm -f $(METAL_PNR)/6_final.odb; exit 1; }
+
+# the chain table, traced in the final netlist, since the flag joins a chain
+$(METAL_PNR)/scan_chains_cts.tsv: $(call sums,$(METAL_PNR)/6_final.v scripts/scan_chains.py)
+	python3 scripts/scan_chains.py write --netlist $(METAL_PNR)/6_final.v --chains $@
+
+$(METAL_PNR)/6_final.gds: $(call sums,$(METAL_PNR)/6_final.def flow/gds.py)
+	klayout -zz -r flow/gds.py -rd def_file=$(METAL_PNR)/6_final.def -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='fakeram_.*'
+
+# hand-off views of release 1.4, one corner a session
+.PHONY: metal-views metal-views-commit
+metal-views:
+	@mkdir -p $(METAL_DIR)/views
+	DB_FILE=$(METAL_PNR)/6_final.odb CORNER=SS PARASITICS=extract VIEWS_DIR=$(METAL_DIR)/views SYNTH_NETLIST=$(METAL_SYNTH) \
+		$(PNR) -log $(METAL_DIR)/views/views_SS.log flow/views.tcl
+	DB_FILE=$(METAL_PNR)/6_final.odb CORNER=FF PARASITICS=extract VIEWS_DIR=$(METAL_DIR)/views SYNTH_NETLIST=$(METAL_SYNTH) \
+		$(PNR) -log $(METAL_DIR)/views/views_FF.log flow/views.tcl
+
+metal-views-commit:
+	@mkdir -p views/metal
+	@for view in $(COMMITTED_VIEWS); do \
+	    test -s $(METAL_DIR)/views/$$view || { echo "metal-views-commit: $(METAL_DIR)/views/$$view is missing or empty"; exit 1; }; \
+	    head -1 $(METAL_DIR)/views/$$view | grep -q "Generated by flow/views.tcl" \
+	        || { echo "metal-views-commit: $(METAL_DIR)/views/$$view has no generated mark"; exit 1; }; \
+	done
+	cp $(addprefix $(METAL_DIR)/views/,$(COMMITTED_VIEWS)) views/metal/
+
+# the final netlist of release 1.4 against the patched synthesis, register by
+# register, with the used spare flop taken as the stall flag
+.PHONY: metal-verify
+METAL_VERIFY_NETLIST ?= $(METAL_PNR)/6_final.v
+METAL_VERIFY_REPORT ?= $(METAL_PNR)/metal_verify.json
+
+metal-verify:
+	python3 scripts/metal_diff.py --before $(METAL_VERIFY_NETLIST) --after $(METAL_SYNTH) --fail-on-change \
+		--same-from $(METAL_PNR)/metal_map.json --report $(METAL_VERIFY_REPORT)
+
+METAL_HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_metal
+
+metal-handoff:
+	$(DRY_RUN) $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.4 HANDOFF_PNR=$(METAL_PNR) \
+		HANDOFF_SIGNOFF=$(METAL_HANDOFF_SIGNOFF) HANDOFF_VIEWS=$(METAL_DIR)/views CHECK_DIR=$(METAL_DIR) \
+		HANDOFF_SYNTH=$(METAL_SYNTH) HANDOFF_OUT=$(METAL_DIR)/handoff
+
+# release 1.4's routed layout without wires, the spares that the edits use
+# ringed in red
+$(METAL_PNR)/routed_metal.png: $(call sums,$(METAL_PNR)/6_final.def $(METAL_PNR)/metal_edits.tsv flow/metal_picture.tcl \
+		$(METAL_COMMON))
+	METAL_RESULTS_DIR=$(METAL_PNR) SYNTH_NETLIST=$(METAL_SYNTH) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/metal_picture.tcl
+	convert $(METAL_PNR)/routed.png -fill none -stroke red -strokewidth 3 \
+		-draw "$$(tr '\n' ' ' < $(METAL_PNR)/routed_boxes.txt)" $@

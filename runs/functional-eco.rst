@@ -200,6 +200,29 @@ reads the design's description from its working folder. The induction
 assumes that the post unit's gated clock stops only in cycles without an
 update of the best cost, which the gate's enable gives by reading.
 
+Those bench runs were made by hand, so we put them behind
+``make mutant-benches``. The target makes the three copies as
+``make mutant-proofs`` does, puts the patched ``design.json`` in each copy
+under ``build/mutants`` and runs every run of the patched bench there through
+the simulator's bench runner. It fails unless compare and mask pass every run
+and leak fails ``test=second_best`` alone, with a ``BENCH FAIL`` line of the
+bench rather than a crash. Run mutant-benches-1 was made at commit 95eb344
+with the target uncommitted, on a fresh ``make eco-src`` with four threads,
+and took 46 s. It gave the same outcome as the table above::
+
+    === compare survives, 12 of 12 runs pass
+    === mask survives, 12 of 12 runs pass
+    FAIL  test=second_best,seed=12  (./sim/test=second_best,seed=12/run.log:        Time: 2636157  Scope: sweetpea_tb.finish_fail)
+    === leak killed by test=second_best with 11 of 12 runs passing
+    ERROR cycle 715 time 674717: result beat 11: got 80000000000000070000000000000007 last 1, expected 80000000000000000000000000000007 last 1
+    BENCH FAIL too many errors (test second_best, cycle 2795, 2636157)
+
+In the first error the record's cost of 7 comes again in bits 87:64, where
+the design sends 0. With the expectations of compare and leak swapped in a
+scratch copy of the ``Makefile``, the target failed on both with
+``runs failed: none, expected: second_best`` and
+``runs failed: second_best, expected: none``.
+
 Not checked
 -----------
 

@@ -23,6 +23,8 @@ RELEASES = {
             "checks": " with ECO_CHECK_VARS"},
     "1.3": {"final": "make spares-final", "gds": "make spares-gds", "views": "make spares-views",
             "chains": "make spares-final", "checks": " with SPARE_CHECK_VARS"},
+    "1.4": {"final": "make metal-final", "gds": "make metal-gds", "views": "make metal-views",
+            "chains": "make metal-final", "checks": " with METAL_CHECK_VARS"},
 }
 
 parser = argparse.ArgumentParser()
@@ -40,6 +42,8 @@ parser.add_argument("--stamps", default="build/stamps", help="the build's stage 
 parser.add_argument("--synth", default="build/synth/sweetpea.v",
                     help="the synthesized netlist of the layout, as sign-off's inputs name it")
 parser.add_argument("--chains", help="chain table of the layout (default PNR/scan_chains_cts.tsv)")
+parser.add_argument("--bump-map", default="doc/bump_map.csv", help="bump map to check and hand over")
+parser.add_argument("--feed-points", default="signoff/bumps.toml", help="feed points to check and hand over")
 parser.add_argument("--out", required=True, help="package folder")
 args = parser.parse_args()
 
@@ -143,9 +147,9 @@ deliverables.append(("grid/measured_drop.txt", None, None,
 
 deliverables += [
     ("grid/power_grid.rst", "project", "doc/power_grid.rst", ["grid description and bump map"], "committed"),
-    ("grid/bump_map.csv", "project", "doc/bump_map.csv", ["grid description and bump map"], "make bumps"),
+    ("grid/bump_map.csv", "project", args.bump_map, ["grid description and bump map"], "make bumps"),
     ("grid/bump_map.png", "project", "doc/bump_map.png", ["grid description and bump map"], "make bumps"),
-    ("grid/bumps.toml", "project", "signoff/bumps.toml", ["grid description and bump map"], "make bumps"),
+    ("grid/bumps.toml", "project", args.feed_points, ["grid description and bump map"], "make bumps"),
     ("idle/idle_power.json", "idle", "idle_power.json", ["measured idle ratio"], check_target("idle-power")),
     ("doc/integration.rst", "project", "doc/integration.rst", ["integration notes"], "committed"),
     ("doc/interface.rst", "project", "doc/interface.rst", ["integration notes"], "committed"),
@@ -156,6 +160,10 @@ deliverables += [
 ]
 if args.release == "1.3":
     deliverables.append(("spares/spare_table.tsv", "pnr", "spare_table.tsv", ["integration notes"], made["final"]))
+if args.release == "1.4":
+    deliverables.append(("metal/metal_edits.tsv", "pnr", "metal_edits.tsv", ["integration notes"], "make metal-map"))
+    deliverables.append(("metal/gds_layers.json", "pnr", "gds_layers.json", ["integration notes"],
+                         check_target("metal-gds-layers")))
 for window in ["peak", "idle"]:
     for name in ["power.json", "highest.rpt"]:
         deliverables.append((f"idle/{window}/{name}", "idle", f"{window}/{name}",
@@ -632,6 +640,36 @@ if args.release == "1.3":
     ties["spares/spare_table.tsv"] = (f"its {rows} spare and tie cells are instances of the judged DEF with "
                                       "their masters and places")
 
+# The edit table's pins are on their new nets in the judged DEF, and the
+# mask list compares release 1.3's GDS with the packaged one
+if args.release == "1.4":
+    table_path = os.path.join(args.pnr, "metal_edits.tsv")
+    rows = 0
+    for line in lines_of(table_path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 7:
+            fail(f"{table_path}: cannot read {line.strip()!r}")
+        edit, kind, cell, master, pin, old, new = fields
+        if components.get(cell) != master:
+            fail(f"{table_path}: {cell} ({master}) is not so in the judged DEF")
+        if new != "-" and (cell, pin) not in nets.get(new, set()):
+            fail(f"{table_path}: {cell}/{pin} is not on {new} in the judged DEF")
+        rows += 1
+    if not rows:
+        fail(f"{table_path} lists no pin")
+    ties["metal/metal_edits.tsv"] = (f"its {rows} pins are on their new nets in the judged DEF, on instances with "
+                                     "their masters")
+    layers_path = os.path.join(args.pnr, "gds_layers.json")
+    layers = json.load(open(layers_path))
+    gds_path = os.path.join(args.pnr, "6_final.gds")
+    if layers.get("result") != "PASS" or layers.get("after_sha256") != sha256(gds_path):
+        fail(f"{layers_path} is no passing comparison of {gds_path} as packaged")
+    ties["metal/gds_layers.json"] = (f"compares release 1.3's GDS with layout/sweetpea.gds (the same sha256): "
+                                     f"{len(layers['layers'])} layers changed, "
+                                     f"{', '.join(row['layer'] for row in layers['layers'])}")
+
 # Sign-off's timing reports name the layout's instances and masters
 for row in deliverables:
     if row[1] == "signoff" and row[2].endswith(".rpt"):
@@ -1003,7 +1041,7 @@ result = subprocess.run([sys.executable, "scripts/bump_map.py", "--def", def_pat
                         capture_output=True, text=True)
 if result.returncode != 0:
     fail(f"the bump map could not be derived from {def_path}: {(result.stdout + result.stderr).strip()[-300:]}")
-for name, committed_path in [("bump_map.csv", "doc/bump_map.csv"), ("bumps.toml", "signoff/bumps.toml")]:
+for name, committed_path in [("bump_map.csv", args.bump_map), ("bumps.toml", args.feed_points)]:
     ours = [line for line in lines_of(committed_path) if not line.startswith("# Generated by")]
     again = [line for line in lines_of(os.path.join(derived, name)) if not line.startswith("# Generated by")]
     if ours != again:

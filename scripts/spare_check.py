@@ -365,17 +365,344 @@ def check_unchanged(verdicts, release, layout, layout_spares, library):
                                 f"as they were, {len(added)} new components all spares and their tie cells")
 
 
+# Release 1.4: the metal-only ECO on release 1.3's layout
+
+EDIT_HEADER = ["edit", "kind", "cell", "master", "pin", "old_net", "new_net"]
+EDIT_KINDS = ("spare", "rewire")
+
+
+def read_edits(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise spare_cells.SpareError(f"cannot read {path}: {error.strerror}")
+    if not lines or not lines[0].startswith("#") or lines[0].lstrip("#").split() != EDIT_HEADER:
+        raise spare_cells.SpareError(f"{path}:1: the header is not # {' '.join(EDIT_HEADER)}")
+    rows = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(EDIT_HEADER) or not all(field.strip() for field in fields) \
+                or fields[1] not in EDIT_KINDS:
+            raise spare_cells.SpareError(f"{path}:{number}: cannot read {line!r}")
+        row = dict(zip(EDIT_HEADER, (field.strip() for field in fields)))
+        row["cell"] = spare_cells.plain(row["cell"])
+        for side in ("old_net", "new_net"):
+            if row[side] != "-":
+                row[side] = spare_cells.plain(row[side])
+        row["line"] = number
+        rows.append(row)
+    if not rows:
+        raise spare_cells.SpareError(f"{path}: no rows")
+    return rows
+
+
+def pin_nets(design):
+    """{cell: {pin: net}} of a DEF, block pins left out."""
+    pins = {name: {} for name in design["components"]}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance != "PIN":
+                if instance not in pins:
+                    raise spare_cells.SpareError(f"net {net} names {instance}, which is no component")
+                pins[instance][pin] = net
+    return pins
+
+
+def check_edits(verdicts, edits, table, release, release_pins, library):
+    spares = {row["cell"]: row for row in table if not library.tie(row["master"])}
+    components = release["components"]
+
+    # Table against release 1.3
+    missing = [row["cell"] for row in table if row["cell"] not in components
+               or components[row["cell"]][0] != row["master"]]
+    if missing:
+        verdicts.fail("edits", f"{len(missing)} cells of the spare table are not in release 1.3's DEF with their "
+                               f"master, first {first(missing)}")
+
+    # Each row on a cell of release 1.3, spares only under kind spare
+    for row in edits:
+        where = f"line {row['line']}, {row['cell']} {row['pin']}"
+        if row["cell"] not in components:
+            verdicts.fail("edits", f"{where}: no such cell in release 1.3")
+            continue
+        master = components[row["cell"]][0]
+        if master != row["master"]:
+            verdicts.fail("edits", f"{where}: master {row['master']}, release 1.3 has {master}")
+        elif not library.known(master):
+            verdicts.fail("edits", f"{where}: {master} is not in the LEF")
+        elif row["pin"] not in library.inputs[master] | library.outputs[master]:
+            verdicts.fail("edits", f"{where}: {master} has no signal pin {row['pin']}")
+        if row["kind"] == "spare" and row["cell"] not in spares:
+            verdicts.fail("edits", f"{where}: a gate on a cell that is not a spare ({master}, edit {row['edit']})")
+        if row["kind"] == "rewire" and row["cell"] in spares:
+            verdicts.fail("edits", f"{where}: a spare listed as rewire (edit {row['edit']})")
+        if row["old_net"] == row["new_net"]:
+            verdicts.fail("edits", f"{where}: old and new net are both {row['old_net']}")
+        if row["old_net"] != "-" and row["old_net"] != release_pins[row["cell"]].get(row["pin"]):
+            verdicts.fail("edits", f"{where}: old net {row['old_net']}, release 1.3 has it on "
+                                   f"{release_pins[row['cell']].get(row['pin']) or 'no net'}")
+
+    # Every spare under one edit, every pin once
+    labels = {}
+    pins = {}
+    for row in edits:
+        if row["kind"] == "spare":
+            labels.setdefault(row["cell"], set()).add(row["edit"])
+        pins.setdefault((row["cell"], row["pin"]), []).append(row["line"])
+    for cell, names in sorted(labels.items()):
+        if len(names) > 1:
+            verdicts.fail("edits", f"a spare used twice: {cell} under edits {', '.join(sorted(names))}")
+    for (cell, pin), lines in sorted(pins.items()):
+        if len(lines) > 1:
+            verdicts.fail("edits", ("a spare used twice: " if cell in spares else "")
+                                   + f"{cell} {pin} on lines {', '.join(map(str, lines))}")
+
+    used = sorted(cell for cell in labels if cell in spares)
+    by_type = {}
+    for cell in used:
+        by_type[spares[cell]["master"]] = by_type.get(spares[cell]["master"], 0) + 1
+    rewired = sum(row["kind"] == "rewire" for row in edits)
+    verdicts.close("edits", f"{len(edits)} rows in {len({row['edit'] for row in edits})} edits, {len(used)} spares "
+                            f"used (" + ", ".join(f"{count} {master}" for master, count in sorted(by_type.items()))
+                   + f"), {rewired} pins of other cells rewired, each spare under one edit and each pin once")
+    return set(used)
+
+
+def check_cells(verdicts, release, layout):
+    if release["die"] != layout["die"]:
+        verdicts.fail("cells", f"die {layout['die']} differs from release 1.3's {release['die']}")
+    pins = {side: {name: (design["pins"][name], design["pin_places"][name]) for name in design["pins"]}
+            for side, design in (("release", release), ("layout", layout))}
+    if pins["release"] != pins["layout"]:
+        changed = sorted(set(pins["release"]) ^ set(pins["layout"]) |
+                         {name for name in set(pins["release"]) & set(pins["layout"])
+                          if pins["release"][name] != pins["layout"][name]})
+        verdicts.fail("cells", f"{len(changed)} block pins differ from release 1.3's, first {first(changed)}")
+    old, new = release["components"], layout["components"]
+    added = sorted(set(new) - set(old))
+    gone = sorted(set(old) - set(new))
+    moved = sorted(name for name in set(old) & set(new) if old[name] != new[name])
+    if added:
+        verdicts.fail("cells", f"{len(added)} cells are not in release 1.3, first "
+                               f"{first(f'{name} ({new[name][0]})' for name in added)}")
+    if gone:
+        verdicts.fail("cells", f"{len(gone)} cells of release 1.3 are gone, first "
+                               f"{first(f'{name} ({old[name][0]})' for name in gone)}")
+    if moved:
+        name = moved[0]
+        verdicts.fail("cells", f"{len(moved)} cells of release 1.3 changed master, place or orientation, first "
+                               f"{name}: {describe(old[name])} in release 1.3, now {describe(new[name])}")
+    verdicts.close("cells", f"{len(old)} cells of release 1.3 with their masters, places and orientations, "
+                            f"no cell added, die and {len(pins['release'])} block pins as they were")
+
+
+def check_nets(verdicts, edits, release, layout, release_pins, layout_pins, spares, used):
+    old, new = release["nets"], layout["nets"]
+    changed = {net for net in set(old) | set(new) if sorted(old.get(net, ())) != sorted(new.get(net, ()))}
+    listed = {row[side] for row in edits for side in ("old_net", "new_net")} - {"-"}
+    unlisted = sorted(changed - listed)
+    still = sorted(listed - changed)
+    if unlisted:
+        verdicts.fail("nets", f"{len(unlisted)} nets changed connections but are not in the edit table, first "
+                              f"{first(unlisted)}")
+    if still:
+        verdicts.fail("nets", f"{len(still)} nets of the edit table kept their connections, first {first(still)}")
+    strange = sorted(net for net in set(new) - set(old) if not net.startswith("metal_"))
+    if strange:
+        verdicts.fail("nets", f"{len(strange)} new nets are not named metal_*, first {first(strange)}")
+
+    # Pin by pin against the rows
+    rows = {(row["cell"], row["pin"]): row for row in edits}
+    unlisted_pins = []
+    missing_spares = {}
+    for cell in sorted(set(release_pins) & set(layout_pins)):
+        before, after = release_pins[cell], layout_pins[cell]
+        for pin in sorted(set(before) | set(after)):
+            if before.get(pin) == after.get(pin) or (cell, pin) in rows:
+                continue
+            text = f"{cell} {pin} on {after.get(pin) or 'no net'}, in release 1.3 on {before.get(pin) or 'no net'}"
+            if cell in spares:
+                missing_spares.setdefault(cell, []).append(text)
+            else:
+                unlisted_pins.append(text)
+    for cell, texts in sorted(missing_spares.items()):
+        verdicts.fail("nets", (f"used spare {cell} has pins moved without a row: " if cell in used else
+                               f"a used spare missing from the edit table: ") + first(texts, 2))
+    if unlisted_pins:
+        verdicts.fail("nets", f"{len(unlisted_pins)} pins changed net without a row, first {first(unlisted_pins, 2)}")
+    for row in edits:
+        if row["cell"] not in layout_pins:
+            continue
+        before = release_pins.get(row["cell"], {}).get(row["pin"]) or "-"
+        after = layout_pins[row["cell"]].get(row["pin"]) or "-"
+        if (before, after) != (row["old_net"], row["new_net"]):
+            verdicts.fail("nets", f"line {row['line']}: {row['cell']} {row['pin']} is on {before} in release 1.3 "
+                                  f"and on {after} now, the row has {row['old_net']} and {row['new_net']}")
+    verdicts.close("nets", f"{len(changed)} nets changed ({len(set(new) - set(old))} new), exactly those of the "
+                           f"edit table, and {len(rows)} pins moved as their rows give")
+    return set(missing_spares)
+
+
+def check_netlist(verdicts, netlist, layout_pins, layout, library):
+    ports, cells = netlist
+    only_netlist = sorted(set(cells) - set(layout_pins))
+    only_layout = sorted(set(layout_pins) - set(cells))
+    if only_netlist or only_layout:
+        verdicts.fail("netlist", f"{len(only_netlist)} cells only in the netlist, {len(only_layout)} only in the DEF, "
+                                 f"first {first(only_netlist + only_layout)}")
+    differ = []
+    for name in sorted(set(cells) & set(layout_pins)):
+        master, pins = cells[name]
+        if master != layout["components"][name][0]:
+            differ.append(f"{name} is {master} in the netlist")
+            continue
+        nets = {}
+        for pin, net in pins.items():
+            for bit, bit_net in library.bits(master, pin, net):
+                if bit_net and not spare_cells.constant(bit_net):
+                    nets[bit] = bit_net
+        wanted = {pin: net for pin, net in layout_pins[name].items() if pin not in library.supplies[master]}
+        if nets != wanted:
+            pin = sorted(pin for pin in set(nets) | set(wanted) if nets.get(pin) != wanted.get(pin))[0]
+            differ.append(f"{name} {pin} on {nets.get(pin) or 'no net'} in the netlist, "
+                          f"{wanted.get(pin) or 'no net'} in the DEF")
+    if differ:
+        verdicts.fail("netlist", f"{len(differ)} cells connect otherwise than in the DEF, first {first(differ, 2)}")
+    verdicts.close("netlist", f"{len(cells)} cells of the netlist on the DEF's nets, pin by pin")
+
+
+def check_spare_ties(verdicts, table, layout, layout_pins, used, edits, library):
+    nets = layout["nets"]
+    rows = {(row["cell"], row["pin"]) for row in edits}
+    groups = {}
+    for row in table:
+        groups.setdefault(row["net"], set()).add(row["cell"])
+    ties = {row["net"]: row["cell"] for row in table if library.tie(row["master"])}
+    count = 0
+    for row in table:
+        cell, master = row["cell"], row["master"]
+        if library.tie(master) or cell not in layout_pins:
+            continue
+        count += 1
+        pins = layout_pins[cell]
+        state = "used" if cell in used else "unused"
+        for pin in sorted(library.inputs[master]):
+            if (cell, pin) not in rows and pins.get(pin) != row["net"]:
+                verdicts.fail("ties", f"{state} spare {cell} ({master}) has {pin} on {pins.get(pin) or 'no net'}, "
+                                      f"not on its tie net {row['net']}")
+        for pin in sorted(library.outputs[master]):
+            net = pins.get(pin)
+            if (cell, pin) not in rows and net and len(nets.get(net, ())) > 1:
+                verdicts.fail("ties", f"{state} spare {cell} ({master}) drives {net} from {pin}")
+
+    # Tie nets feed their own group only
+    for net, tie in sorted(ties.items()):
+        connections = nets.get(net, ())
+        strays = [f"{instance} {pin}" for instance, pin in connections if instance not in groups[net]]
+        if not any(instance == tie for instance, _ in connections):
+            strays.append(f"no pin of its tie cell {tie}")
+        if strays:
+            verdicts.fail("ties", f"tie net {net} has {first(strays)}, which are no cells of its group")
+    verdicts.close("ties", f"{count - len(used)} spares left with every input on their tie net and every output "
+                           f"open, {len(used)} used with the pins of no row as they were, {len(ties)} tie nets "
+                           f"feeding their own groups only")
+
+
+def check_left(verdicts, layout, table, used, library, limit):
+    components = layout["components"]
+    group_cells = {row["cell"] for row in table}
+    spares = {row["cell"]: row["master"] for row in table if not library.tie(row["master"])}
+    logic = []
+    for name, (master, x, y, orient) in components.items():
+        if x is None or name in group_cells or library.physical(master) or library.tie(master) \
+                or library.macro(master):
+            continue
+        logic.append((name, centre(library, (master, x, y, orient))))
+    if not logic:
+        verdicts.fail("distance", "no placed logic cell in the layout")
+    figures = []
+    for master in sorted(set(spares.values())):
+        points = [centre(library, components[name]) + (name,) for name, spare in spares.items()
+                  if spare == master and name not in used and components.get(name, (None, None))[1] is not None]
+        total = sum(spare == master for spare in spares.values())
+        if not points:
+            verdicts.fail("distance", f"no spare of type {master} left")
+            continue
+        index = Nearest(points)
+        worst = (0.0, None)
+        far = []
+        for name, (x, y) in logic:
+            distance, _ = index.query(x, y)
+            if distance > worst[0]:
+                worst = (distance, name)
+            if distance > limit:
+                far.append(name)
+        print(f"distance: {master}: largest {worst[0]:.2f} um, from {worst[1]}, {len(points)} of {total} left")
+        figures.append(worst[0])
+        if far:
+            verdicts.fail("distance", f"{len(far)} logic cells lie more than {limit:g} um from the nearest "
+                                      f"{master} left, first {far[0]}")
+    verdicts.close("distance", f"every one of {len(logic)} logic cells within {limit:g} um of a spare left of each "
+                               f"of {len(figures)} types, largest {max(figures, default=0.0):.2f} um")
+
+
+def check_metal(arguments):
+    print(f"spare_check: {arguments.netlist}, {arguments.layout} against release 1.3's {arguments.release_def}, "
+          f"table {arguments.table}, edits {arguments.edits}")
+    try:
+        for path in (arguments.netlist, arguments.layout, arguments.release_def, arguments.table, arguments.edits):
+            if not os.path.isfile(path):
+                raise spare_cells.SpareError(f"{path} is missing")
+        library = spare_cells.Library(spare_cells.lef_paths(arguments.platform))
+        table = read_table(arguments.table)
+        edits = read_edits(arguments.edits)
+        netlist = spare_cells.read_netlist(arguments.netlist)
+        netlist_spares = spare_cells.Spares(netlist[1], library, netlist[0])
+        layout = spare_cells.read_def(arguments.layout)
+        release = spare_cells.read_def(arguments.release_def)
+        layout_pins = pin_nets(layout)
+        release_pins = pin_nets(release)
+    except spare_cells.SpareError as error:
+        print(f"spare_check: FAIL: {error}")
+        return 1
+    print(f"spare_check: netlist {netlist_spares.summary()}")
+
+    verdicts = Verdicts()
+    try:
+        used = check_edits(verdicts, edits, table, release, release_pins, library)
+        check_cells(verdicts, release, layout)
+        # A spare wired without a row is no spare left either
+        touched = check_nets(verdicts, edits, release, layout, release_pins, layout_pins,
+                             {row["cell"] for row in table if not library.tie(row["master"])}, used)
+        check_netlist(verdicts, netlist, layout_pins, layout, library)
+        check_spare_ties(verdicts, table, layout, layout_pins, used, edits, library)
+        check_clock(verdicts, netlist_spares, library)
+        check_left(verdicts, layout, table, used | touched, library, arguments.limit)
+    except (spare_cells.SpareError, KeyError) as error:
+        verdicts.fail("spare_check", f"the checks stopped on {type(error).__name__} {error}")
+    if verdicts.failures:
+        print(f"spare_check: FAIL ({', '.join(verdicts.failures)})")
+        return 1
+    print("spare_check: PASS")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="final netlist with the spares")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF with the spares")
-    parser.add_argument("--release-def", required=True, help="final DEF of the release that the spares were added to")
+    parser.add_argument("--release-def", required=True, help="final DEF of the release that the spares were added to, "
+                                                              "or with --edits the one the ECO was made on")
     parser.add_argument("--table", required=True, help="spare table, one row a placed spare or tie cell")
+    parser.add_argument("--edits", help="edit table of a metal-only ECO that uses the spares of --release-def")
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--limit", type=float, default=20.0,
                         help="largest distance in um from a logic cell to the nearest spare of each type")
     arguments = parser.parse_args()
+    if arguments.edits:
+        return check_metal(arguments)
 
     print(f"spare_check: {arguments.netlist}, {arguments.layout} against {arguments.release_def}, "
           f"table {arguments.table}")

@@ -142,6 +142,17 @@ bad = {
     "spare_on_clock": folder("spare_on_clock", "on_clock.v"),
     "spare_group_gone": folder("spare_group_gone", "6_final_group_gone.def"),
     "spare_moved_cell": folder("spare_moved_cell", "6_final_moved_cell.def"),
+    "metal_gds_moved_cell": folder("metal_gds_moved_cell", "6_final.gds"),
+    "metal_gds_front_end": folder("metal_gds_front_end", "6_final.gds"),
+    "metal_gds_other_net": folder("metal_gds_other_net", "6_final.gds"),
+    "metal_unlisted_net": folder("metal_unlisted_net", "metal_edits.tsv"),
+    "metal_missing_spare": folder("metal_missing_spare", "metal_edits.tsv"),
+    "metal_not_spare": folder("metal_not_spare", "metal_edits.tsv"),
+    "metal_spare_used_twice": folder("metal_spare_used_twice", "metal_edits.tsv"),
+    "metal_unrouted_scratch": folder("metal_unrouted_scratch", "metal_2_scratch.def"),
+    "metal_moved_wire": folder("metal_moved_wire", "6_final.def"),
+    "metal_stale_wire": folder("metal_stale_wire", "metal_3_routed.def"),
+    "metal_undone_edit": folder("metal_undone_edit", "6_final.v"),
 }
 
 ECO_PNR = "build/eco/pnr"
@@ -160,6 +171,40 @@ SPARE_CHAINS = f"{SPARE_PNR}/scan_chains_cts.tsv"
 
 def spare_check(**variables):
     return make("spare-check", SPARE_PNR=SPARE_PNR, **variables)
+
+
+# Release 1.4's metal-only ECO, on stand-ins made from release 1.3's layout
+def gds_layers(after, report, edits=""):
+    return make("metal-gds-layers", METAL_RELEASE_PNR=SPARE_PNR, METAL_CHECK_PNR=after, METAL_GDS_REPORT=report,
+                METAL_GDS_EDITS=edits)
+
+
+def gds_edit(edit, out):
+    return command("python3", "tests/cases/make_metal_gds_edit.py", f"{SPARE_PNR}/6_final.gds", out, edit)
+
+
+def metal_layout(out, *bad):
+    return command("python3", "tests/cases/make_metal_spare_edit.py", f"{SPARE_PNR}/6_final.def",
+                   f"{SPARE_PNR}/6_final.v", SPARE_TABLE, out, *bad)
+
+
+def metal_gds_case(name, edit, message, pattern, edits=""):
+    return Case(name, "GDS layers", message, [gds_edit(edit, bad[name])],
+                [gds_layers(folder(name), folder(name, "gds_layers.json"), edits)], [pattern], produces=[bad[name]])
+
+
+METAL_PNR = "build/metal/pnr"
+METAL_NETS = f"{METAL_PNR}/metal_nets.txt"
+
+
+def splice(*options):
+    return command("python3", "scripts/def_splice.py", *options)
+
+
+def metal_spare_case(name, kind, message, pattern):
+    return Case(name, "metal spare check", message, [metal_layout(folder(name), "--bad", kind)],
+                [make("metal-spare-check", METAL_RELEASE_PNR=SPARE_PNR, METAL_CHECK_PNR=folder(name))], [pattern],
+                produces=[bad[name]])
 
 CASES = [
     # The ECO's own checks, each stage run in the case folder on copies of the
@@ -254,6 +299,57 @@ CASES = [
          [r"(?m)^unchanged: FAIL: 1 components of release 1.2 changed master, place or orientation, first \S+: "
           r"SDFH\w+ at \([\d.]+, [\d.]+\) \w+ in release 1\.2, now SDFH\w+ at"],
          produces=[bad["spare_moved_cell"]]),
+
+    # Release 1.4: bad copies of release 1.3's GDS, and of its DEF and netlist
+    # with one spare NAND2 and one spare inverter wired and their edit table
+    metal_gds_case("metal_gds_moved_cell", "moved-cell", "a logic cell one site to the left",
+                   r"gds_layers: FAIL: 2 instances of sweetpea other than vias differ, "
+                   r"first \w+ r0 [\d,]+ in before only"),
+    metal_gds_case("metal_gds_front_end", "front-end", "a gate box added in the top cell",
+                   r"gds_layers: FAIL: Gate drawing \(7/0\) changed in sweetpea and lies below M1"),
+    metal_gds_case("metal_gds_other_net", "other-net", "an M3 box on a net the edit table leaves alone",
+                   r"gds_layers: FAIL: wires of 1 nets outside the edit table changed, first \S+",
+                   edits=folder("metal_gds_other_net", "metal_edits.tsv")),
+    metal_spare_case("metal_unlisted_net", "unlisted-net", "a logic cell's input cut off without a row",
+                     r"(?m)^nets: FAIL: 1 nets changed connections but are not in the edit table, first \S+"),
+    metal_spare_case("metal_missing_spare", "missing-spare", "the spare inverter's row left out",
+                     r"(?m)^nets: FAIL: a used spare missing from the edit table: spare_g30_inv0 A on metal_test"),
+    metal_spare_case("metal_not_spare", "not-spare", "a row of kind spare on a logic cell",
+                     r"(?m)^edits: FAIL: line 5, \S+ A: a gate on a cell that is not a spare"),
+    metal_spare_case("metal_spare_used_twice", "used-twice", "the spare NAND2 under two edits",
+                     r"(?m)^edits: FAIL: a spare used twice: spare_g30_nand0 under edits test, test2"),
+
+    # Release 1.4's own layout: the splice, the comparison with release 1.3,
+    # the routed DEF read back, and the final netlist against the patched
+    # synthesis
+    Case("metal_unrouted_scratch", "metal splice", "a new net left unrouted in the router's DEF",
+         [command("python3", "tests/cases/make_metal_unrouted_scratch.py", f"{METAL_PNR}/metal_2_scratch.def",
+                  "metal_flag_n", bad["metal_unrouted_scratch"])],
+         [splice("splice", "--edit", f"{METAL_PNR}/metal_1_edit.def", "--scratch", bad["metal_unrouted_scratch"],
+                 "--nets", METAL_NETS, "--out", folder("metal_unrouted_scratch", "metal_3_routed.def"))],
+         [r"def_splice: .*metal_flag_n is not routed in the scratch DEF"], produces=[bad["metal_unrouted_scratch"]]),
+    Case("metal_moved_wire", "metal comparison", "a wire of an unchanged net one track higher",
+         [command("python3", "tests/cases/make_metal_moved_wire.py", f"{METAL_PNR}/6_final.def", METAL_NETS,
+                  bad["metal_moved_wire"])],
+         [splice("compare", "--release", f"{SPARE_PNR}/6_final.def", "--routed", bad["metal_moved_wire"],
+                 "--nets", METAL_NETS)],
+         [r"def_splice: differing nets are not the changed list: 1 not listed \(\S+\)"],
+         produces=[bad["metal_moved_wire"]]),
+    Case("metal_stale_wire", "metal read-back", "a tie net given back its release 1.3 wires",
+         [command("python3", "tests/cases/make_metal_stale_wire.py", f"{METAL_PNR}/metal_3_routed.def",
+                  f"{METAL_PNR}/metal_1_edit.def", "spare_g43_tie", bad["metal_stale_wire"])],
+         [router("flow/metal_check.tcl", folder("metal_stale_wire", "metal_check.log"),
+                 METAL_RESULTS_DIR=folder("metal_stale_wire"), METAL_ROUTED_DEF=bad["metal_stale_wire"],
+                 METAL_NETS=METAL_NETS, METAL_ROUTED_DB=folder("metal_stale_wire", "metal_3_routed.odb"))],
+         [r"metal check: spare_g43_tie touches spare_g43_\w+/\w+",
+          r"metal check: the routed DEF has \d+ faults"], produces=[bad["metal_stale_wire"]]),
+    Case("metal_undone_edit", "metal netlist comparison", "the first rewired pin back on its release 1.3 net",
+         [command("python3", "tests/cases/make_metal_undone_edit.py", f"{METAL_PNR}/6_final.v",
+                  f"{METAL_PNR}/metal_edits.tsv", bad["metal_undone_edit"])],
+         [make("metal-verify", METAL_VERIFY_NETLIST=bad["metal_undone_edit"],
+               METAL_VERIFY_REPORT=folder("metal_undone_edit", "metal_verify.json"))],
+         [r"metal diff: changed u_regs\.rdata_q\[0\]\S* \(",
+          r"metal diff: FAIL: 1 registers differ and 0 are added"], produces=[bad["metal_undone_edit"]]),
 
     Case("bumps_bare_pad", "bump map", "pads of A1 (VDD) cover no M9 strap",
          [command("sh", "tests/cases/make_bumps_bare_pad.sh", f"{PNR}/2_pdn.def", bad["bumps_bare_pad"])],
@@ -481,6 +577,14 @@ CASES = [
           r"handoff: FAIL: .*drop_map\.png was drawn from other pin voltages than .*VDD\.voltage\.csv"],
          self_driving=True),
 
+    Case("handoff_moved_bump", "hand-off bump map", "a bump and a feed point moved",
+         [],
+         [command("sh", "tests/cases/make_handoff_moved_bump.sh", folder("handoff_moved_bump", "trial"))],
+         [r"handoff: FAIL: \S+/moved_bump/bump_map\.csv differs from the one derived from the judged DEF's M9 straps",
+          r"handoff: FAIL: \S+/moved_feed_point/bumps\.toml differs from the one derived from the judged DEF's M9 "
+          r"straps"],
+         self_driving=True),
+
     Case("latency_register", "bench latency", "figures over goal; three runs refused",
          [],
          [make("latency-faults", LATENCY_DIR=folder("latency_register"))],
@@ -525,6 +629,16 @@ GOOD = [
      r"scan chains: pass"),
     ("floorplan and chains, spares", [floorplan("--mode", "final", "--layout", f"{SPARE_PNR}/6_final.def",
                                                 "--chains", SPARE_CHAINS)], r"check_floorplan: PASS"),
+    ("GDS layers, release 1.3 against itself", [gds_layers(SPARE_PNR, folder("good", "gds_layers_same.json"))],
+     r"gds_layers: PASS: no layer changed"),
+    ("GDS layers, an M3 box added", [command("mkdir", "-p", folder("good", "gds-m3")),
+                                     gds_edit("m3", folder("good", "gds-m3", "6_final.gds")),
+                                     gds_layers(folder("good", "gds-m3"), folder("good", "gds-m3", "gds_layers.json"))],
+     r"gds_layers: PASS: 1 layers changed in sweetpea \(M3 drawing\)"),
+    ("metal spare check", [metal_layout(folder("good", "metal")),
+                           make("metal-spare-check", METAL_RELEASE_PNR=SPARE_PNR,
+                                METAL_CHECK_PNR=folder("good", "metal"))],
+     r"(?m)^spare_check: PASS$"),
 ]
 
 
