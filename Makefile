@@ -666,12 +666,14 @@ $(ECO_PNR)/routed_eco.png: $(call sums,$(ECO_PNR)/6_final.def flow/eco_picture.t
 
 # the copies made afresh, since a committed copy is newer than a new
 # checksum file and would otherwise stand; doc/routed.png is release 1.2's
-# with its ECO cells, doc/routed_spares.png release 1.3's with its spares
+# with its ECO cells, doc/routed_spares.png release 1.3's with its spares,
+# doc/routed_metal.png release 1.4's with the spares that its edits use
 .PHONY: pictures
-pictures: $(PNR_DIR)/placed.png $(ECO_PNR)/routed_eco.png $(SPARE_PNR)/routed_spares.png
+pictures: $(PNR_DIR)/placed.png $(ECO_PNR)/routed_eco.png $(SPARE_PNR)/routed_spares.png $(METAL_PNR)/routed_metal.png
 	convert $(PNR_DIR)/placed.png -resize 800x -colors 64 doc/placed.png
 	convert $(ECO_PNR)/routed_eco.png -resize 800x -colors 64 doc/routed.png
 	convert $(SPARE_PNR)/routed_spares.png -resize 800x -colors 64 doc/routed_spares.png
+	convert $(METAL_PNR)/routed_metal.png -resize 800x -colors 64 doc/routed_metal.png
 
 eco-equiv: $(ECO_SYNTH)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_SYNTH) RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth

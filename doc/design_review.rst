@@ -10,7 +10,8 @@ requirements (rows S1 to S6). The plan's section on release 1.1, the
 power recovery, was reviewed in the same way (rows P11 to P15), and so was
 its section on release 1.2, the functional ECO (rows P16 to P20), and its
 sections on releases 1.3 and 1.4, the spare cells and the metal-only ECO
-(rows P21 to P25). Every fix
+(rows P21 to P25). Before release 1.4 was built, its section was reviewed
+once more against release 1.3 as built (rows P26 to P29). Every fix
 below is now part of the specification or the interface description. The
 last column names the run that must show the fault gone. The bench runs are
 ``test=NAME`` runs of the top-level testbench.
@@ -344,8 +345,8 @@ last column names the run that must show the fault gone. The bench runs are
        with the reason. Release 1.4 keeps ports, pins, pin order, outline,
        placement and base layers, keeps the clock tree with the used spare
        flop excepted, and leaves logic to the equivalence check.
-     - sign-off's frozen check of release 1.3 in run release-1.3; release
-       1.4 is not built yet
+     - sign-off's frozen check of release 1.3 in run release-1.3, and of
+       release 1.4 in run release-1.4
    * - P23
      - The incremental global and detailed route moves neighbours of the
        touched nets (1,302 touched nets gave 2,011 rerouted in release
@@ -369,7 +370,8 @@ last column names the run that must show the fault gone. The bench runs are
        will take, on the leaf of the ``result_ready`` port registers,
        reading the port behind its buffer through a spare buffer.
      - the doubled group at the result skid control in release 1.3's
-       spare table; the flag itself is release 1.4's
+       spare table; sign-off's port-register and setup checks of release
+       1.4 in run release-1.4, and the bench's stall cases
    * - P25
      - At the centre of a 20 um grid square the nearest group is 14.1 um
        away on its grid point, groups shift to free gaps, and rows just
@@ -381,6 +383,57 @@ last column names the run that must show the fault gone. The bench runs are
        cell to a spare of each type.
      - ``make spare-check`` in run release-1.3 (largest distance as a
        figure); case ``spare_group_gone``
+
+   * - P26
+     - The registers that read ``result_ready`` sit under two gates. On a
+       ``result_clk`` leaf the flag misses its clear: a stalled tile drains,
+       ``result_clk`` stops, and a second read of ``STATUS`` returns 1 again
+       with no stall since. Equivalence fails too, since the RTL clocks the
+       flag from ``clk_free``.
+     - high
+     - The flag hangs on the ``clk_free`` leaf of ``skid_count`` and
+       ``result_valid_q`` (specification, section "Release 1.4 metal-only
+       ECO").
+     - the bench's drained-and-idle case (two ``STATUS`` reads after 400
+       idle cycles); sign-off's equivalence and RTL checks of release 1.4
+       in run release-1.4
+   * - P27
+     - A cone tool that looks for new registers misses ``ID[0]``, whose
+       change is a constant, and for ``rdata_q[5]`` it copies the 13-source
+       read mux and the address decode, about 30 gates against one AOI22 a
+       group.
+     - medium
+     - Changed registers are found by comparing next-state functions of
+       release 1.3's netlist and the patched synthesis, and each is edited
+       by difference from existing decode nets; the edits are listed in the
+       specification.
+     - ``make metal-diff`` (``rdata_q[0]`` found only by the uneven
+       passes); the bench's ``ID`` read; ``make metal-verify``; sign-off's
+       equivalence in run release-1.4
+   * - P28
+     - Release 1.3's spare check fails a layout that uses spares: a used
+       flop drives a load, and the scan link, the clock leaf and the data
+       nets change connections. Using both NOR2 of a group is like taking
+       the group away for that type (20.87 um against 20 um in a case).
+     - medium
+     - The check's release 1.4 form compares with release 1.3's DEF, reads
+       the used spares from the edit table, allows exactly its changed nets
+       and prints the largest distance to a spare left; the map refuses a
+       spare whose use would break the bound.
+     - ``make metal-spare-check`` in run release-1.4; cases
+       ``metal_unlisted_net`` and ``metal_missing_spare``
+   * - P29
+     - The clock leaf that takes the flag is a changed net, so an
+       incremental route redraws it and pushes neighbours. With every other
+       net held, a spare whose output lies under a held wire has no access
+       point, and release 1.3 tested free tracks over inputs only.
+     - medium
+     - The changed nets are routed with every other net held as special
+       wiring and spliced back; the leaf keeps its wires and gains a branch.
+       A spare is used only if every pin the edit uses, outputs included,
+       has a free M2 track.
+     - sign-off's nets_rerouted goal and frozen check, the GDS comparison
+       by layer, and skew and hold in run release-1.4
 
 The reviews also checked, and found sound, the 24-bit cost (a SAD of 64
 differences needs 18 bits), the line-bank read and write rates of an 8 x 4

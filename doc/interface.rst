@@ -375,8 +375,9 @@ and answer ``OK``. All registers are reset by the core reset.
    * - 0x00
      - ``ID``
      - RO
-     - 0x53500100
-     - block identifier
+     - 0x53500101
+     - block identifier; [7:0] metal revision, 0x00 in releases 1.0 to 1.3
+       and 0x01 in release 1.4 (0x53500100 before release 1.4)
    * - 0x01
      - ``OP``
      - RW
@@ -423,7 +424,9 @@ and answer ``OK``. All registers are reset by the core reset.
      - 0
      - [0] shadow full, [1] engine busy (a tile is buffered or in
        flight), [2] ``mbist_done``, [3] ``mbist_fail``, [4] a ring
-       coefficient write was ignored (cleared by reading ``STATUS``)
+       coefficient write was ignored (cleared by reading ``STATUS``), [5]
+       result stall since the last read (release 1.4; cleared by reading
+       ``STATUS``, reads 0 in earlier releases)
    * - 0x22
      - ``MBIST_FAIL``
      - RO
@@ -452,6 +455,44 @@ during such a write are undefined. Software changes them only while
 ``STATUS.busy`` is low. Note that ``STATUS.busy`` stays high until the last
 result beat has been sent. The ``OP`` register reads 0x01000000 after reset,
 because its span resets to 1.
+
+``STATUS[5]`` is set at the end of every core cycle in which
+``result_valid`` is high and ``result_ready`` is low, so firmware can see
+whether the writeback port has pushed back since it last looked. A ring
+read of ``STATUS`` returns the flag as it was before the clock edge at which
+the core performs the read, and clears it at that edge, like ``STATUS[4]``.
+A stall in that same cycle sets it again, because the set wins over the
+clear. The flag is core state, so the core reset clears it and a ring reset
+alone leaves it. It is clocked by the free-running core clock and keeps its
+value while the engine is idle. Some examples, reading ``STATUS`` twice with
+no stall between the reads unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - first read, bit 5
+     - second read, bit 5
+   * - ``result_ready`` held low for some cycles while ``result_valid`` is
+       high, then released
+     - 1
+     - 0
+   * - a stall in the cycle in which the first read is performed, and
+       none before
+     - 0
+     - 1
+   * - a stall tile drained and the engine idle for 400 cycles
+     - 1
+     - 0
+   * - the flag set, then a core reset alone
+     - 0
+     - 0
+   * - the flag set, then a ring reset alone
+     - 1
+     - 0
+   * - a run with ``result_ready`` held high
+     - 0
+     - 0
 
 A swap copies the shadow coefficients into the active copy and leaves the
 shadow copy as it was, so ring ``COEF`` writes after a swap change only the

@@ -1751,6 +1751,272 @@ standard cells at the peak window and 2.02 mW idle, skew within 80 ps, SLVT
 at most 28%, at most 62,505 placed cells, static drop within 3%, and the
 floorplan, chain, shift, capture and reset checks.
 
+Release 1.4 metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes two register fields, and only the metal masks are made
+again. ``ID[7:0]`` becomes the metal revision, so ``ID`` reads 0x53500101,
+and ``STATUS[5]`` is a sticky result-stall flag. The interface (section
+"Registers") defines both, with examples. Every cell, filler and tap of
+release 1.3 keeps its master, place and orientation, the edits rewire pins
+onto release 1.3's spare cells, and only the nets whose pins change are
+routed again, with every other wire held.
+
+The flag's register is a spare scan flop, which has no reset pin. Its data
+input is therefore gated with the synchronized core reset, and the flag is
+cleared at every ``clk`` edge while the core is in reset. The synchronizer
+holds that reset for two ``clk`` edges after ``rst_n`` rises, so the flag is
+clear when the logic leaves reset even if the clock was stopped while
+``rst_n`` was low. No ring access can read ``STATUS`` during the reset, and
+``result_valid`` is forced low then.
+
+The change is a second set of patches in ``eco/metal`` (RTL, model and
+bench), applied after release 1.2's to a copy under ``build/metal/src``. The
+RTL adds ``stall_q`` to the register file, set by ``result_valid_q`` and
+``~result_ready``, and the new ``ID`` constant. The bench adds the test
+``metal_revision``, which runs after the memory self-test in the same run,
+because the bench has the twelve runs that sign-off allows. The stages run on
+release 1.3's ``6_final.odb`` in ``build/metal/pnr`` after make has rebuilt
+releases 1.1 to 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - compare
+     - ``scripts/metal_diff.py``
+     - the next-state function of every register of release 1.3's netlist
+       against the patched synthesis
+   * - map
+     - ``scripts/metal_map.py``
+     - finds the tap nets by their function, maps each gate of the edits
+       onto a spare and writes the edit table
+   * - ``metal_1_edit``
+     - ``flow/metal_edit.tcl``
+     - moves each pin of the edit table from its old net to its new one
+   * - ``metal_2_route``
+     - ``flow/metal_route.tcl``, ``scripts/def_splice.py``
+     - routes the changed nets with every other net held, and splices their
+       wiring into the edited DEF
+   * - ``metal_3_routed``
+     - ``flow/metal_check.tcl``
+     - reads the spliced DEF back and traces every changed net pin to pin
+   * - ``6_final``
+     - ``flow/metal_final.tcl``
+     - checks release 1.3's cells and the edits, writes the netlist and
+       SPEF; make then writes the chain table from the netlist
+
+Changed registers
+^^^^^^^^^^^^^^^^^
+
+A tool that looks for new registers in a cone misses the ``ID`` change,
+because a new constant adds no register to ``rdata_q[0]``'s cone. The
+compare stage therefore simulates the next state of every register of both
+netlists from the same values of every register, input and macro output, in
+five passes of 8,192 patterns (ones at even odds, in 1/8 and 1/32 of the
+patterns, and zeros in 1/8 and 1/32), with ``scan_en`` and ``test_mode`` at
+0. The uneven passes reach decodes such as the all-zero address, which even
+odds hit in 1 of about 4,000 patterns. It found ``rdata_q[0]`` (36
+differing patterns, all in the uneven passes) and ``rdata_q[5]`` (3) changed
+and ``stall_q`` added, of 11,202 registers. A simulation cannot prove that
+the other registers are unchanged, but the same comparison of release 1.4's
+final netlist with the patched synthesis (``make metal-verify``, with the
+used spare flop taken as ``stall_q``) finds no register differing, and
+sign-off's equivalence and RTL checks prove the final netlist.
+
+Edits
+^^^^^
+
+Each change is made by difference at the gates ahead of the register,
+through an input that arrives early. The path from the access decode and the
+reset into ``rdata_q`` is the block's slowest, and a gate after the
+existing ones lost 107 ps there at the slow corner in the first attempt (see
+the record of the ECO). The register loads when ``L = read & ~rst`` is high.
+Write ``T_id = read & select_id`` and ``T_st = read & select_status &
+flag``.
+
+* ``rdata_q[0]`` reads ``~((A1 | A2) & B)`` of an OAI21, whose ``B`` is an
+  AO32 ``P | ~L``, with ``P`` the product of its A inputs. ANDing ``P``'s
+  first input with ``~select_id`` gives ``D | (L & select_id)``, the new
+  bit 0.
+* ``rdata_q[5]`` reads an inverter of an OA332 ``(~L | A2 | A3) & (B1 | B2 |
+  B3) & (C1 | C2)``. ANDing ``A2`` and ``A3`` with ``~T_st`` gives ``D |
+  (L & select_status & flag)``.
+* Neither term needs the reset, because ``~L`` is high while the core is in
+  reset.
+* The flag's next state is ``~rst & (stall | flag & ~(read &
+  select_status))`` with ``stall = result_valid_q & ~result_ready``, so a
+  stall in the read's cycle sets it again.
+
+.. list-table:: Edits of release 1.4, generated by ``scripts/metal_map.py``
+   :header-rows: 1
+
+   * - edit
+     - gate
+     - spare
+     - inputs
+     - output
+   * - ``ID``
+     - INVx2
+     - ``spare_g31_inv0``
+     - ``_027834_`` (the AO32's first product input)
+     - ``metal_id_product_n``
+   * - ``ID``
+     - NOR2xp33
+     - ``spare_g31_nor1``
+     - ``metal_id_product_n``, ``_026757_`` (``select_id``)
+     - ``metal_id_product``, to the AO32's ``A1``
+   * - ``STATUS``
+     - NAND2xp5
+     - ``spare_g31_nand0``
+     - ``_026760_`` (``read``), ``_027715_`` (``select_status``)
+     - ``metal_status_read_n``
+   * - ``STATUS``
+     - NOR2xp33
+     - ``spare_g39_nor1``
+     - ``metal_flag_n``, ``metal_status_read_n``
+     - ``metal_status_term`` (``T_st``)
+   * - ``STATUS``
+     - INVx2
+     - ``spare_g39_inv0``
+     - ``_046851_`` (the OA332's ``A2`` and ``A3``)
+     - ``metal_status_value_n``
+   * - ``STATUS``
+     - NOR2xp33
+     - ``spare_g39_nor0``
+     - ``metal_status_value_n``, ``metal_status_term``
+     - ``metal_status_value``, to the OA332's ``A2`` and ``A3``
+   * - flag
+     - BUFx4f
+     - ``spare_g43_buf0``
+     - ``net4289`` (``result_ready`` behind its input buffer)
+     - ``metal_ready``
+   * - flag
+     - NOR2xp33
+     - ``spare_g43_nor1``
+     - ``_008827_`` (``~result_valid_q``), ``metal_ready``
+     - ``metal_stall``
+   * - flag
+     - INVx2
+     - ``spare_g43_inv0``
+     - ``metal_flag_n``
+     - ``metal_flag``
+   * - flag
+     - AOI22xp5
+     - ``spare_g43_aoi0``
+     - ``metal_flag``, ``metal_status_read_n``; ``metal_stall`` twice
+     - ``metal_flag_hold_n``
+   * - flag
+     - NOR2xp33
+     - ``spare_g43_nor0``
+     - ``net8546`` (``rst``), ``metal_flag_hold_n``
+     - ``metal_flag_d``
+   * - flag
+     - SDFHx1
+     - ``spare_g43_flop0``
+     - ``CLK`` on ``clknet_leaf_29__011743_``, ``D`` on ``metal_flag_d``,
+       ``SE`` on ``net2275`` (``scan_en``), ``SI`` on ``_008827_``
+     - ``QN`` on ``metal_flag_n``
+
+Besides the spares' pins, four pins of release 1.3's cells move: the AO32's
+``A1`` and the OA332's ``A2`` and ``A3`` to the new nets above, and the
+``SI`` of ``u_result.beat_credits[0]`` to ``metal_flag_n``, which puts the
+flag into chain 4 right behind ``result_valid_q`` on the same leaf. The
+edit table ``build/metal/pnr/metal_edits.tsv`` lists all 40 pins. The map
+finds each tap net by simulating every net whose support lies within the
+request registers, the address, the reset synchronizer and ``rst_n`` over
+all 8,192 values of those, and takes a net equal to the function named.
+Where several nets qualify (31 for ``rst``) it takes the one nearest the
+spare.
+
+Each gate takes the nearest spare of its type, from the edit's anchor (the
+AO32, the OA332 or ``result_valid_q``), whose every used pin, outputs
+included, has an M2 track over it free of wires that stay, and whose use
+still leaves every logic cell within 20 um of a spare left of its type. The
+flag's flop is on the ungated leaf of ``result_valid_q`` and ``skid_count``,
+which reads ``result_ready`` too, so it is a port register inside the
+port-register window and keeps its clear while ``result_clk`` is stopped.
+Used spares' unused inputs stay on their tie net.
+
+Routing with every other wire held
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The detailed router moves neighbours of the nets it routes, clock trunks
+included, even where their wires are marked fixed. The route stage therefore
+starts a scratch session from the edited DEF, turns every net outside the
+changed list into special wiring with its shapes as they are, and routes the
+changed nets alone between them. A changed net of release 1.3 keeps its
+wires, and the router adds a branch to a new pin and trims the stub of a pin
+that left. The clock leaf ``clknet_leaf_29__011743_`` thus keeps all 116 of
+its routing lines and gains 4 for the flag's ``CLK``. The changed nets'
+entries are then spliced into the edited DEF, and every other line of it is
+release 1.3's. The splice fails if a changed net is unrouted, and a
+comparison with release 1.3's DEF fails unless exactly the changed nets
+differ.
+
+Checks of release 1.4
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - ``make metal-spare-check`` (``scripts/spare_check.py --edits``)
+     - a row of the edit table names a cell that is no spare of release 1.3,
+       a spare is used under two edits, a cell of release 1.3 changed,
+       the nets whose connections changed are not exactly the table's, a
+       spare left is no longer tied, or a logic cell is more than 20 um from
+       a spare left of some type (the largest distance is printed)
+   * - ``make metal-gds-layers`` (``scripts/gds_layers.py``)
+     - any cell's layout or any instance other than a via changed against
+       release 1.3's GDS, a layer below M1 changed, or a wire of a net outside
+       the edit table changed; it lists the changed layers and their area
+   * - ``make metal-verify``
+     - a register's next state in the final netlist differs from the
+       patched synthesis
+   * - splice and comparison (``scripts/def_splice.py``)
+     - a changed net is not routed, or a net outside the list differs from
+       release 1.3's DEF
+   * - read-back (``flow/metal_check.tcl``)
+     - a changed net is open, or its wire touches another cell's pin
+
+Each is seen to fail on a bad input of ``tests/cases/``: a gate on a cell
+that is not a spare, a spare used twice, a used spare missing from the
+table, an unlisted changed net, a moved cell and a front-end shape in the
+GDS, a wire of another net in the GDS, an unrouted net, a wire of an
+unchanged net moved, a stale tie-net wire, and an edit undone in the
+netlist.
+
+Bounds of release 1.4
+^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's configuration of release 1.4 keeps ports, pins, pin order,
+outline, placement and base layers of release 1.3's final DEF, and the clock
+tree with the flag's flop under the exceptions, since it is a new clock
+sink. Logic is not kept, because the function changes, and equivalence with
+the patched RTL covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - cells moved, resized, added, removed
+     - 0
+     - the edits only rewire pins
+   * - nets rerouted
+     - 25
+     - the nets whose pins the edits change: 13 of release 1.3 (3 tie nets,
+       the clock leaf, a ``scan_en`` net, the 2 nets that lose the rewired
+       pins and 6 tapped nets) and 12 new ones
+
+Every target of release 1.3 holds for release 1.4, re-timed and re-measured
+on its layout, and the largest distance to a spare left stays within 20 um.
+
 Names
 -----
 
