@@ -7,11 +7,70 @@ SoC places two of them, one in each camera pipe. The die is 200.502 x
 150.390 um with a core of 196.182 x 146.070 um, 2.16 um in from every die
 edge, fixed at RTL freeze. What the ports mean and how the registers
 behave is in the interface description (*Sweetpea-SCE interface*). The
-current release is 1.3. Its section and that of release 1.2 below give what
-changed against the release before and the figures that moved, and the other
-figures below are those of release 1.1 (run release-1.1), whose layout is
-byte for byte that of run signoff-5. Pin positions and macro places are the
-same as in release 1.0.
+current release is 1.4. Its section and those of releases 1.3 and 1.2 below
+give what changed against the release before and the figures that moved, and
+the other figures below are those of release 1.1 (run release-1.1), whose
+layout is byte for byte that of run signoff-5. Pin positions and macro
+places are the same as in release 1.0.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only ECO on release 1.3: every cell, filler and tap
+keeps its place and master, and only the masks M1 to M7 and V1 to V6 are
+made again (the package's ``metal/gds_layers.json`` lists them with the
+changed area). Two register fields change, as the interface description's
+section "Registers" gives:
+
+* ``ID`` reads 0x53500101. Its bits 7:0 are the metal revision, 0x00 in
+  releases 1.0 to 1.3 and 0x01 now. Software that checks the block by
+  ``ID`` should compare bits 31:8 (0x535001) and read the revision apart.
+* ``STATUS[5]`` is set at the end of every core cycle in which
+  ``result_valid`` is high and ``result_ready`` is low, and is cleared by a
+  ring read of ``STATUS``, like bit 4. It tells firmware whether the
+  writeback port has pushed back since it last looked. It is core state:
+  the core reset clears it, a ring reset alone does not. In releases 1.0 to
+  1.3 the bit reads 0.
+
+The flag's register is a spare flop without a reset pin, cleared at every
+``clk`` edge while the synchronized core reset is asserted. The reset
+synchronizer holds the core in reset for two ``clk`` edges after ``rst_n``
+rises, so the clock must run through those edges, as it must already for
+the synchronizer itself. The flag joins scan chain 4 right behind
+``result_valid_q``, which grows from 1,553 to 1,554 flops, so a bit
+shifted through chain 4 now leaves ``scan_out[4]`` as it went in rather
+than inverted, and every position behind the flag leaves inverted against
+release 1.3. Test patterns of release 1.3 do not fit release 1.4; the chain
+table of its package is written from its netlist.
+
+The pins, their places and layers, the outline, the macros, the grid and
+the bump map are release 1.3's. The timing views of release 1.4 are in
+``views/metal/`` and in its package (``make metal-handoff``), and must be
+used: the flag reads ``result_ready`` through a short path, and the port's
+hold requirement rose by up to 26.1 ps at SS and 15.5 ps at FF. The block
+meets its own input budget there with +24.9 ps of hold at FF, but a SoC
+that drives ``result_ready`` from a late clock or with no logic should check
+it. The spares used are listed in the package's ``metal/metal_edits.tsv``,
+and 648 spares remain, every logic cell within 17.98 um of one of each type.
+
+.. list-table:: Figures of release 1.4 that moved (run release-1.4)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - setup at SS, func and mbist
+     - +30.9 ps
+     - +26.8 ps, on the paths from ``result_ready``
+   * - idle check
+     - 1.956 mW
+     - 1.958 mW
+   * - sign-off's total
+     - 71.70 mW
+     - 71.71 mW
+   * - wire length
+     - 421,317 um
+     - 421,434 um
 
 Release 1.3
 -----------
@@ -370,7 +429,7 @@ first byte equals it. The two instances need different values, and no
 other node on the same ring may use either.
 
 Over the ring the block offers its identifier (``ID`` at 0x00, which reads
-0x53500100), the operation settings (``OP``, ``CLAMP``, ``UPSTEP`` and
+0x53500101 in release 1.4 and 0x53500100 before), the operation settings (``OP``, ``CLAMP``, ``UPSTEP`` and
 ``SLOT0`` to ``SLOT4``), the coefficient registers, ``STATUS``, the
 self-test result (``MBIST_FAIL``), the last best-candidate record
 (``BEST_COST``, ``BEST_POS``) and a count of finished tiles (``TILES``).
@@ -487,14 +546,17 @@ and capture simulations hold both high.
      - ``scan_in`` as shifted in
    * - 1 to 6
      - ``clk``
-     - 1,553 each; chain 5 has 1,653 in release 1.2
-     - ``scan_in`` inverted
+     - 1,553 each; chain 5 has 1,653 from release 1.2 on, chain 4 1,554 in
+       release 1.4
+     - ``scan_in`` inverted; in release 1.4 chain 4 gives ``scan_in`` as
+       shifted in
    * - 7
      - ``ring_clk``
      - 224
      - ``scan_in`` as shifted in
 
-That is 11,094 scan flops. The eight left out are the five with an
+That is 11,094 scan flops in release 1.1, 11,194 in releases 1.2 and 1.3
+and 11,195 in release 1.4. The eight left out are the five with an
 asynchronous set or reset (the two reset synchronizers and the first flop
 of the ring side's core-reset flag) and the first stages of the three bit
 synchronizers.
@@ -512,8 +574,9 @@ only while ``scan_en`` is high.
 The flops of each chain are ordered by their placement, and after the
 clock tree the order is changed so that neighbours share a clock leaf. The
 order therefore changes with any new layout, and test patterns must be made
-from the netlist and ``test/scan_chains.tsv`` of the same package. A full load takes 1,553 shift cycles, 15.5 us
-at 100 MHz.
+from the netlist and ``test/scan_chains.tsv`` of the same package. A full
+load takes as many shift cycles as the longest chain has flops: 1,553
+(15.5 us at 100 MHz) in release 1.1 and 1,653 (16.5 us) from release 1.2 on.
 
 Memory self-test
 ----------------
@@ -683,10 +746,12 @@ signoff``. It rebuilds nothing and only draws the drop map, from the pin
 voltages of the sign-off run that it packages. The layout and the views come
 from the final routed database (``build/pnr/6_final.odb``), and the reports
 from the last whole sign-off run and the project's own checks on the same
-layout. ``make eco-handoff`` and ``make spares-handoff`` do the same for
-releases 1.2 and 1.3, and the manifest names the targets of the package's own
-release (``make eco-final`` for the layout of release 1.2, for example). The
-package of release 1.3 also holds its spare table. The
+layout. ``make eco-handoff``, ``make spares-handoff`` and ``make
+metal-handoff`` do the same for releases 1.2, 1.3 and 1.4, and the manifest
+names the targets of the package's own release (``make eco-final`` for the
+layout of release 1.2, for example). The package of release 1.3 also holds
+its spare table, and that of release 1.4 the edit table and the list of the
+masks that changed. The
 target stops if sign-off did not pass, if the GDS or DEF differs from the
 one that sign-off judged, if the commit holds other sources than sign-off
 judged, or if a view or report was made from other content than that

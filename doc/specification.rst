@@ -1831,8 +1831,9 @@ Edits
 
 Each change is made by difference at the gates ahead of the register,
 through an input that arrives early. The path from the access decode and the
-reset into ``rdata_q`` is the block's slowest, and a gate after the
-existing ones lost 107 ps there at the slow corner in the first attempt (see
+reset into ``rdata_q`` is among the block's slowest in the router's timing,
+which leaves ``test_mode`` free. A gate after the existing ones lost 30 ps
+there at the slow corner, and a term that carried the reset lost 107 ps (see
 the record of the ECO). The register loads when ``L = read & ~rst`` is high.
 Write ``T_id = read & select_id`` and ``T_st = read & select_status &
 flag``.

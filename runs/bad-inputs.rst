@@ -386,3 +386,68 @@ passed, the spare check, the chain trace and the floorplan check on release
 1.3's layout among them, in 1,460 s. The hand-off's new tie of the bump
 map to the judged layout has no case in this run; it was seen to refuse an
 edited bump map by hand in the same clone (record *Release 1.3*).
+
+Run cases-6 (release 1.4)
+-------------------------
+
+Run cases-6 ran ``make bad-inputs`` whole in the development build at four
+threads, on release 1.4's layout of run metal-4 and the layouts, sign-offs
+and own checks of releases 1.1 to 1.3, while release 1.4's first sign-off
+ran beside it. The tree held the changes of commit ad2def5, not yet
+committed. Release 1.4 added twelve cases and three good inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - check
+     - message seen
+   * - ``metal_gds_moved_cell``
+     - GDS layers
+     - 2 instances of sweetpea other than vias differ, an INVx1 one site
+       to the left
+   * - ``metal_gds_front_end``
+     - GDS layers
+     - Gate drawing (7/0) changed in sweetpea and lies below M1
+   * - ``metal_gds_other_net``
+     - GDS layers
+     - wires of 1 nets outside the edit table changed, ``_000856_``
+   * - ``metal_unlisted_net``
+     - spare check, used spares
+     - 1 nets changed connections but are not in the edit table
+   * - ``metal_missing_spare``
+     - spare check, used spares
+     - a used spare missing from the edit table: ``spare_g30_inv0`` A on
+       ``metal_test``
+   * - ``metal_not_spare``
+     - spare check, used spares
+     - a gate on a cell that is not a spare (an OR2x2)
+   * - ``metal_spare_used_twice``
+     - spare check, used spares
+     - a spare used twice: ``spare_g30_nand0`` under two edits
+   * - ``metal_unrouted_scratch``
+     - splice
+     - ``metal_flag_n`` is not routed in the scratch DEF
+   * - ``metal_moved_wire``
+     - comparison with release 1.3
+     - differing nets are not the changed list: 1 not listed
+       (``_000001_``)
+   * - ``metal_stale_wire``
+     - read-back
+     - ``spare_g43_tie`` touches ``spare_g43_aoi0``/A1
+   * - ``metal_undone_edit``
+     - final netlist against the patched synthesis
+     - changed ``u_regs.rdata_q[0]``, 1 registers differ
+   * - ``handoff_moved_bump``
+     - hand-off bump map
+     - the moved bump's map and the moved feed point's file each differ
+       from the ones derived from the judged DEF's M9 straps
+
+The spare cases edit release 1.3's DEF and netlist as text into a small
+stand-in edit (one spare NAND2 and one spare inverter), and the GDS cases
+edit release 1.3's GDS. The good inputs add the GDS comparison of release
+1.3 with itself and with one M3 box added, and the spare check's new form on
+the stand-in. All 53 cases were refused with their messages and the 19 good
+inputs passed, in 2,079 s::
+
+    53 of 53 cases refused, 19 of 19 good inputs passed, 2079 s

@@ -465,3 +465,100 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - n/a
      - 11 of 11 passed in 762 s
      - Release 1.3
+   * - mutant-benches-1
+     - 95eb344 with the target uncommitted
+     - ``make mutant-benches``: the patched bench of release 1.2 on the
+       three hand mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - compare and mask survive 12 of 12 runs; leak killed by
+       ``test=second_best``
+     - Functional ECO on release 1.1
+   * - metal-diff-trial
+     - uncommitted, before 11ca04a
+     - the equivalence checker on release 1.3's netlist against the RTL of
+       release 1.4, to find the changed registers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no answer after 769 s; 10,780 points differing, registers unpaired
+     - Metal-only ECO on release 1.3
+   * - metal-edit-1
+     - uncommitted, before ad2def5
+     - edits ORed in after the last gate ahead of each register, routed
+     - -29.6 (router)
+     - -40.3
+     - +23.2 at SS (router)
+     - 0
+     - 0 (router)
+     - path from ``test_mode`` through the load enable into ``rdata_q[5]``
+     - Metal-only ECO on release 1.3
+   * - metal-edit-2
+     - uncommitted, before ad2def5
+     - terms with the reset into early inputs of the last gates
+     - -106.7 (router)
+     - -106.7
+     - +23.8 at SS (router)
+     - 0
+     - 0 (router)
+     - the reset carried through three spare gates
+     - Metal-only ECO on release 1.3
+   * - metal-edit-3
+     - uncommitted, before ad2def5
+     - terms without the reset; only the clock leaf keeps its wires
+     - +18.7 (router)
+     - 0
+     - +23.8 at SS (router)
+     - 0
+     - 0 (router)
+     - 13 layers changed; worst path from ``result_ready``
+     - Metal-only ECO on release 1.3
+   * - metal-4
+     - uncommitted, before ad2def5
+     - every changed net keeps its wires, M2 to M7
+     - +20.4 (router)
+     - 0
+     - +23.3 at SS (router)
+     - 0
+     - 0 (router)
+     - clock leaf 116 lines kept, 4 added; 25 nets changed; 13 layers
+     - Metal-only ECO on release 1.3
+   * - metal-signoff-1
+     - ad2def5 (run on the uncommitted tree before it)
+     - sign-off's whole run of ``signoff/sweetpea_metal.toml`` on metal-4,
+       seven cores
+     - +26.8
+     - 0
+     - +11.2
+     - 0
+     - DRC and LVS clean
+     - 30 checks passed, record missing; 25 nets rerouted, 0 cells added,
+       removed, moved or resized
+     - Metal-only ECO on release 1.3
+   * - metal-record
+     - a03ac5d
+     - ``signoff run signoff/sweetpea_metal.toml --record`` on metal-4,
+       seven cores
+     - +26.8
+     - 0
+     - +11.2
+     - 0
+     - DRC and LVS clean
+     - rows of release 1.4 written to ``runs/signoff.csv``
+     - Metal-only ECO on release 1.3
+   * - cases-6
+     - ad2def5 (uncommitted tree before it)
+     - every bad input of ``tests/cases/`` against its check, in the
+       development build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53 of 53 cases refused, 19 of 19 good inputs passed
+     - Bad inputs refused

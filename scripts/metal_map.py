@@ -306,9 +306,9 @@ def driver_of(net, prefix):
 
 
 # Each new term enters through an early input of the gates ahead of the
-# register. A gate after them would lengthen the path from the access decode
-# and the reset, the block's slowest, and the first attempt lost 107 ps at
-# the slow corner that way. The register's load is ~L = ~(read & ~reset).
+# register. A gate after them lengthens the path from the access decode and
+# the reset, which the router times with test_mode free, by 30 ps at the
+# slow corner, and a term that carries the reset by 107 ps. The register's load is ~L = ~(read & ~reset).
 # ID: D = ~((A1 | A2) & B), B = P | ~L with P = A1 & A2 & A3 of an AO32, so
 # P & ~select_id gives D | (L & select_id). STATUS: the register reads the
 # inverse of (~L | A2 | A3) & (B1 | B2 | B3) & (C1 | C2), so A2 and A3 ANDed
