@@ -49,6 +49,31 @@ sweetpea_eco,setup_slack_ns,0.030922
 sweetpea_eco,synth_cells,53335
 sweetpea_eco,timed_endpoints,70521
 sweetpea_eco,wire_length_um,420910
+sweetpea_metal,bench_best_update_cycles,1
+sweetpea_metal,bench_idle_end_ns,16478.2
+sweetpea_metal,bench_idle_start_ns,13788.2
+sweetpea_metal,bench_kernel_cycles_per_output,1
+sweetpea_metal,bench_kernel_tile_overhead_cycles,3
+sweetpea_metal,bench_peak_end_ns,13078.9
+sweetpea_metal,bench_peak_start_ns,900.094
+sweetpea_metal,bench_row_cycles_per_step,1
+sweetpea_metal,bench_sad_cycles_per_candidate,2
+sweetpea_metal,bench_sad_tile_overhead_cycles,7
+sweetpea_metal,bench_steer_latency_cycles,7
+sweetpea_metal,bench_steer_position_cycles,12
+sweetpea_metal,cell_area_um2,9455.73
+sweetpea_metal,core_area_um2,20022.3
+sweetpea_metal,die_area_um2,30153.5
+sweetpea_metal,excepted_endpoints,11064
+sweetpea_metal,exceptions,17
+sweetpea_metal,hold_slack_ns,0.011173
+sweetpea_metal,max_delays_ns,10.943
+sweetpea_metal,period_ns,0.943
+sweetpea_metal,power_mw,71.7053
+sweetpea_metal,setup_slack_ns,0.026833
+sweetpea_metal,synth_cells,52789
+sweetpea_metal,timed_endpoints,70527
+sweetpea_metal,wire_length_um,421434
 sweetpea_spares,bench_best_update_cycles,1
 sweetpea_spares,bench_idle_end_ns,16478.2
 sweetpea_spares,bench_idle_start_ns,13788.2
