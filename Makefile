@@ -529,7 +529,7 @@ signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views $(SPARE_P
 # continuous integration: sources and bench (release 1.1's and the two patched
 # copies'), the flow through placement, the placed netlist against the RTL,
 # early sign-off and the floorplan targets
-CI_STEPS := bench eco-bench metal-bench latency-faults synth place equiv-placed early check-floorplan scan-sim scan-capture reset-sim
+CI_STEPS := bench eco-bench metal-bench metal-mutant-benches latency-faults synth place equiv-placed early check-floorplan scan-sim scan-capture reset-sim
 
 ci:
 	@passed=0; failed=0; \
@@ -1020,3 +1020,26 @@ $(METAL_PNR)/routed_metal.png: $(call sums,$(METAL_PNR)/6_final.def $(METAL_PNR)
 		openroad -no_init -no_splash -exit flow/metal_picture.tcl
 	convert $(METAL_PNR)/routed.png -fill none -stroke red -strokewidth 3 \
 		-draw "$$(tr '\n' ' ' < $(METAL_PNR)/routed_boxes.txt)" $@
+
+# The release 1.4 bench on hand mutants of its register changes: each must
+# fail some run with the bench's own verdict
+METAL_MUTANT_DIR := build/metal-mutants
+METAL_MUTANTS := clear_wins no_reset clear_any_read clear_on_write read_after_edge stall_on_transfer old_id
+
+.PHONY: metal-mutant-benches
+
+metal-mutant-benches: SIM_MODELS := $(abspath $(SIM_MODELS))
+metal-mutant-benches: $(METAL_SRC)/design.json
+	@status=0; \
+	for mutant in $(METAL_MUTANTS); do \
+	    folder=$(METAL_MUTANT_DIR)/$$mutant/src; \
+	    python3 tests/cases/make_metal_mutants.py $$mutant $$folder > /dev/null || { status=1; continue; }; \
+	    cp $(METAL_SRC)/design.json $$folder/design.json; \
+	    (cd $$folder && $(MUTANT_SIMULATE) --copy .) > $(METAL_MUTANT_DIR)/$$mutant/bench.log 2>&1; \
+	    failed=$$(sed -n "s/^FAIL  test=\([^ ]*\)  .*/\1/p" $(METAL_MUTANT_DIR)/$$mutant/bench.log | tr "\n" " "); \
+	    if grep -q "^BENCH FAIL" $$folder/sim/*/run.log 2>/dev/null; then \
+	        echo "=== $$mutant killed by $$failed"; \
+	        grep -h -m 1 "^ERROR " $$folder/sim/*/run.log | head -1; \
+	    else echo "=== $$mutant survives the bench, or the bench did not run"; status=1; fi; \
+	done; \
+	exit $$status
