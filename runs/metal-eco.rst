@@ -97,6 +97,39 @@ ir, gatesim and mutants, and only the record check failed, as the
 configuration had no rows in ``runs/signoff.csv`` yet. metal-record: the
 same layout with ``--record``.
 
+Hand mutants
+------------
+
+Sign-off's mutant draw put none of its 50 mutants into the changed RTL, so
+seven hand mutants of the register changes stand behind ``make
+metal-mutant-benches`` (``tests/cases/make_metal_mutants.py``): the read's
+clear winning over a stall, no core reset on the flag, any read or a write
+of ``STATUS`` clearing it, the read returning the flag after the edge, a
+transfer setting it instead of a stall, and the old ``ID``. The target runs
+every run of the bench on each and fails unless each fails a run with the
+bench's own verdict.
+
+metal-mutant-benches-1, at 178b0a0 before the target was committed, ran on
+a copy of the sources made before ``eco/metal/bench.patch`` existed, so
+without ``test=metal_revision``. Four mutants survived (clear wins, no
+reset, any read clears, read after the edge) and the target failed. A new
+patch file adds an input whose checksum file make dates 1970, so that
+results built before it stand, and the copy was not made again. The same
+stale copy served the bench of runs metal-signoff-1 and metal-record, whose
+bench figures equal the release run's. metal-mutant-benches-2, on a fresh
+``make metal-src``, killed all seven, six of them in the run ``test=mbist
++then=metal_revision``:
+
+.. code-block:: text
+
+   === clear_wins killed by mbist,then=metal_revision
+   === no_reset killed by mbist,then=metal_revision
+   === clear_any_read killed by mbist,then=metal_revision
+   === clear_on_write killed by core_reset,seed=6 mbist,then=metal_revision
+   === read_after_edge killed by mbist,then=metal_revision
+   === stall_on_transfer killed by workload mbist,then=metal_revision
+   === old_id killed by workload core_reset,seed=6 ring_reset,seed=7 ring_regs,seed=8 mbist,then=metal_revision
+
 Masks
 -----
 

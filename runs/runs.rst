@@ -562,3 +562,68 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - n/a
      - 53 of 53 cases refused, 19 of 19 good inputs passed
      - Bad inputs refused
+   * - metal-mutant-benches-1
+     - 178b0a0 with the target uncommitted
+     - release 1.4's bench on seven hand mutants, on a stale copy without
+       the bench patch
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3 of 7 killed; the target failed on the four that survived
+     - Metal-only ECO on release 1.3
+   * - metal-mutant-benches-2
+     - 178b0a0 with the target uncommitted
+     - the same on a fresh copy of the sources
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7 of 7 killed
+     - Metal-only ECO on release 1.3
+   * - ci-18
+     - 963bf2b
+     - ``bash .ci/run`` in a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 passed in 946 s, beside the build of release-1.4
+     - Release 1.4
+   * - release-1.4-1
+     - 963bf2b
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone, two
+       sign-offs at a time
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the four DEFs as in the development build; cut off by a restart of
+       the machine during the sign-offs of releases 1.1 and 1.2
+     - Release 1.4
+   * - release-1.4
+     - 963bf2b
+     - ``make signoff SIGNOFF_ARGS=--release`` and ``make metal-handoff``
+       from a clean clone, two sign-offs at a time
+     - +26.9 (1.1), +30.9 (1.2), +30.9 (1.3), +26.8 (1.4)
+     - 0
+     - +8.8, +11.2, +11.2, +11.2
+     - 0
+     - DRC and LVS clean
+     - DEFs identical to release-1.3's and metal-4's; SIGNOFF PASS in all
+       four configurations in 169 minutes; 53-file package
+     - Release 1.4
+   * - ci-19
+     - 38054b4
+     - ``bash .ci/run`` in a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 passed in 1,394 s, beside the build of release-1.4
+     - Release 1.4
