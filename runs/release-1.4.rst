@@ -45,6 +45,8 @@ Runs
   are ci-18's with ``make metal-mutant-benches`` added.
 * ci-18: a clean clone of 963bf2b passed 12 of 12 in 946 s, in the same
   way.
+* ci-20: a clean clone of 62e0119, which adds this record, passed 13 of 13
+  in 1,224 s, on an otherwise idle machine.
 
 Before and after
 ----------------

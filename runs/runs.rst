@@ -627,3 +627,13 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - n/a
      - 13 of 13 passed in 1,394 s, beside the build of release-1.4
      - Release 1.4
+   * - ci-20
+     - 62e0119
+     - ``bash .ci/run`` in a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 passed in 1,224 s
+     - Release 1.4
