@@ -50,17 +50,28 @@ METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
 METAL_SYNTH := $(METAL_DIR)/synth/$(TOP).v
 METAL_PNR := $(METAL_DIR)/pnr
 
-# Stages rerun when the content of an input changes, not its date. Each input
-# stands behind a checksum file, which is rewritten only when the sum differs.
-# A new checksum file is dated 1970, so that results built before it stand.
+# Stages rerun when the content of an input changes, not its date, and when the
+# set of its inputs changes. Each input stands behind a checksum file, which is
+# rewritten only when the sum differs. A new checksum file is dated 1970, so that
+# results built before it stand. The names of a stage's inputs stand in a list
+# file of the stage's own, written when make reads this file and rewritten only
+# when the set differs, so that an input added to a stage or taken from it makes
+# the list newer than the stage's results. $(call inputs,STAGE,FILES) gives both.
 STAMPS := build/stamps
 sums = $(patsubst %,$(STAMPS)/%.sum,$(1))
+inputs = $(call sums,$(2)) $(call input_list,$(1),$(2))
+input_list = $(shell list='$(STAMPS)/inputs/$(strip $(1)).list'; new="$$list.$$$$.new"; mkdir -p "$${list%/*}" \
+	&& printf '%s\n' $(sort $(2)) > "$$new" \
+	&& { if cmp -s "$$new" "$$list"; then rm "$$new"; else mv "$$new" "$$list"; fi; } \
+	&& echo "$$list")
 
+# Each writer takes a scratch file of its own, since two makes side by side
+# (as in make ci) can check the same input at once.
 $(STAMPS)/%.sum: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if test ! -f $@; then mv $@.new $@; touch -d @0 $@; \
-	elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $< > $$new; \
+	if test ! -f $@; then mv $$new $@; touch -d @0 $@; \
+	elif cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -70,7 +81,7 @@ FORCE:
 # synthesis
 synth: build/synth/$(TOP).v
 
-build/synth/$(TOP).v: $(call sums,$(RTL) $(SDC) constraints/ungated_registers.txt tools/synth.tcl)
+build/synth/$(TOP).v: $(call inputs,build/synth/$(TOP).v,$(RTL) $(SDC) constraints/ungated_registers.txt tools/synth.tcl)
 	@mkdir -p build/synth
 	$(SYNTHESIZE)
 	@cat $(SYNTH_DIR)/cells.txt
@@ -102,41 +113,41 @@ eco: $(PNR_DIR)/5_3_eco.odb
 recover: $(PNR_DIR)/5_4_recover.odb
 final: $(PNR_DIR)/6_final.odb
 
-$(PNR_DIR)/1_floorplan.odb: $(call sums,build/synth/$(TOP).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(PNR_COMMON))
+$(PNR_DIR)/1_floorplan.odb: $(call inputs,$(PNR_DIR)/1_floorplan.odb,build/synth/$(TOP).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(PNR_COMMON))
 	@mkdir -p $(PNR_DIR)
 	$(PNR) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl
 
-$(PNR_DIR)/2_pdn.odb: $(call sums,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_COMMON))
+$(PNR_DIR)/2_pdn.odb: $(call inputs,$(PNR_DIR)/2_pdn.odb,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/2_pdn.log flow/pdn.tcl
 
-$(PNR_DIR)/3_scan.odb: $(call sums,$(PNR_DIR)/2_pdn.odb flow/scan.tcl $(PNR_COMMON))
+$(PNR_DIR)/3_scan.odb: $(call inputs,$(PNR_DIR)/3_scan.odb,$(PNR_DIR)/2_pdn.odb flow/scan.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/3_scan.log flow/scan.tcl
 
-$(PNR_DIR)/4_1_global.odb: $(call sums,$(PNR_DIR)/3_scan.odb flow/place.tcl $(PNR_COMMON))
+$(PNR_DIR)/4_1_global.odb: $(call inputs,$(PNR_DIR)/4_1_global.odb,$(PNR_DIR)/3_scan.odb flow/place.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/4_1_global.log flow/place.tcl
 
-$(PNR_DIR)/4_2_stitched.odb $(PNR_DIR)/scan_chains.tsv &: $(call sums,$(PNR_DIR)/4_1_global.odb flow/stitch.tcl $(PNR_COMMON))
+$(PNR_DIR)/4_2_stitched.odb $(PNR_DIR)/scan_chains.tsv &: $(call inputs,$(PNR_DIR)/4_2_stitched.odb,$(PNR_DIR)/4_1_global.odb flow/stitch.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/4_2_stitched.log flow/stitch.tcl
 
-$(PNR_DIR)/4_placed.odb $(PNR_DIR)/4_placed.v &: $(call sums,$(PNR_DIR)/4_2_stitched.odb flow/detail.tcl $(PNR_COMMON))
+$(PNR_DIR)/4_placed.odb $(PNR_DIR)/4_placed.v &: $(call inputs,$(PNR_DIR)/4_placed.odb,$(PNR_DIR)/4_2_stitched.odb flow/detail.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/4_placed.log flow/detail.tcl
 
-$(PNR_DIR)/5_cts.odb $(PNR_DIR)/scan_chains_cts.tsv &: $(call sums,$(PNR_DIR)/4_placed.odb flow/cts.tcl flow/scan_links.tcl $(PNR_COMMON))
+$(PNR_DIR)/5_cts.odb $(PNR_DIR)/scan_chains_cts.tsv &: $(call inputs,$(PNR_DIR)/5_cts.odb,$(PNR_DIR)/4_placed.odb flow/cts.tcl flow/scan_links.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/5_cts.log flow/cts.tcl
 
-$(PNR_DIR)/5_1_grt.odb: $(call sums,$(PNR_DIR)/5_cts.odb flow/route.tcl $(PNR_COMMON))
+$(PNR_DIR)/5_1_grt.odb: $(call inputs,$(PNR_DIR)/5_1_grt.odb,$(PNR_DIR)/5_cts.odb flow/route.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/5_1_grt.log flow/route.tcl
 
-$(PNR_DIR)/5_2_route.odb: $(call sums,$(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl $(PNR_COMMON))
+$(PNR_DIR)/5_2_route.odb: $(call inputs,$(PNR_DIR)/5_2_route.odb,$(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
 
-$(PNR_DIR)/5_3_eco.odb: $(call sums,$(PNR_DIR)/5_2_route.odb flow/eco.tcl flow/scan_links.tcl $(PNR_COMMON))
+$(PNR_DIR)/5_3_eco.odb: $(call inputs,$(PNR_DIR)/5_3_eco.odb,$(PNR_DIR)/5_2_route.odb flow/eco.tcl flow/scan_links.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/5_3_eco.log flow/eco.tcl
 
-$(PNR_DIR)/5_4_recover.odb: $(call sums,$(PNR_DIR)/5_3_eco.odb flow/recover.tcl $(PNR_COMMON))
+$(PNR_DIR)/5_4_recover.odb: $(call inputs,$(PNR_DIR)/5_4_recover.odb,$(PNR_DIR)/5_3_eco.odb flow/recover.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/5_4_recover.log flow/recover.tcl
 
-$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(call sums,$(PNR_DIR)/5_4_recover.odb flow/final.tcl $(PNR_COMMON))
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(call inputs,$(PNR_DIR)/6_final.odb,$(PNR_DIR)/5_4_recover.odb flow/final.tcl $(PNR_COMMON))
 	$(PNR) -log $(PNR_DIR)/6_final.log flow/final.tcl
 
 # GDS: the routed DEF with the kit's cell layouts merged in (KLayout)
@@ -147,26 +158,26 @@ GDS_CELLS := $(foreach vt,$(ASAP7_VTS),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 gds: $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/6_final.gds: $(call sums,$(PNR_DIR)/6_final.def flow/gds.py)
+$(PNR_DIR)/6_final.gds: $(call inputs,$(PNR_DIR)/6_final.gds,$(PNR_DIR)/6_final.def flow/gds.py)
 	klayout -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='fakeram_.*'
 
 # placement picture (power straps hidden)
 picture: $(PNR_DIR)/placed.png
 
-$(PNR_DIR)/placed.png: $(call sums,$(PNR_DIR)/4_placed.odb flow/picture.tcl)
+$(PNR_DIR)/placed.png: $(call inputs,$(PNR_DIR)/placed.png,$(PNR_DIR)/4_placed.odb flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
 # routed layout, supply straps hidden
-$(PNR_DIR)/routed.png: $(call sums,$(PNR_DIR)/6_final.def flow/picture.tcl)
+$(PNR_DIR)/routed.png: $(call inputs,$(PNR_DIR)/routed.png,$(PNR_DIR)/6_final.def flow/picture.tcl)
 	DEF_FILE=$(PNR_DIR)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
 # the README's copies, scaled down (ImageMagick)
-doc/placed.png: $(call sums,$(PNR_DIR)/placed.png)
+doc/placed.png: $(call inputs,doc/placed.png,$(PNR_DIR)/placed.png)
 	convert $(PNR_DIR)/placed.png -resize 800x -colors 64 $@
 
-doc/routed.png: $(call sums,$(PNR_DIR)/routed.png)
+doc/routed.png: $(call inputs,doc/routed.png,$(PNR_DIR)/routed.png)
 	convert $(PNR_DIR)/routed.png -resize 800x -colors 64 $@
 
 
@@ -579,7 +590,7 @@ timer-gap:
 
 eco-src: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: $(call sums,$(ECO_PATCHES) $(RTL) design.json $(wildcard tb/*.v tb/*.sv) \
+$(ECO_SRC)/design.json: $(call inputs,$(ECO_SRC)/design.json,$(ECO_PATCHES) $(RTL) design.json $(wildcard tb/*.v tb/*.sv) \
 		model/sweetpea_model.sv scripts/eco_source.py)
 	python3 scripts/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES)
 
@@ -592,7 +603,7 @@ eco-synth: $(ECO_SYNTH)
 
 $(ECO_SYNTH): SYNTH_DIR = $(ECO_DIR)/synth
 $(ECO_SYNTH): RTL = $(ECO_RTL)
-$(ECO_SYNTH): $(ECO_SRC)/design.json $(call sums,$(ECO_PATCHES) $(RTL) $(SDC) constraints/ungated_registers.txt \
+$(ECO_SYNTH): $(ECO_SRC)/design.json $(call inputs,$(ECO_SYNTH),$(ECO_PATCHES) $(RTL) $(SDC) constraints/ungated_registers.txt \
 		tools/synth.tcl)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE)
@@ -610,29 +621,29 @@ eco-repair: $(ECO_PNR)/eco_4_repair.odb
 eco-final: $(ECO_PNR)/6_final.odb
 eco-gds: $(ECO_PNR)/6_final.gds
 
-$(ECO_PNR)/eco_edits.tcl: $(call sums,$(ECO_SYNTH) build/synth/$(TOP).v $(PNR_DIR)/6_final.v scripts/eco_cones.py)
+$(ECO_PNR)/eco_edits.tcl: $(call inputs,$(ECO_PNR)/eco_edits.tcl,$(ECO_SYNTH) build/synth/$(TOP).v $(PNR_DIR)/6_final.v scripts/eco_cones.py)
 	@mkdir -p $(ECO_PNR)
 	python3 scripts/eco_cones.py --patched $(ECO_SYNTH) --frozen build/synth/$(TOP).v --final $(PNR_DIR)/6_final.v \
 		$(addprefix --lef ,$(CELL_LEFS)) --tcl $@ --report $(ECO_PNR)/eco_cones.json
 
-$(ECO_PNR)/eco_1_patch.odb: $(call sums,$(ECO_PNR)/eco_edits.tcl $(PNR_DIR)/6_final.odb flow/eco_patch.tcl $(ECO_COMMON))
+$(ECO_PNR)/eco_1_patch.odb: $(call inputs,$(ECO_PNR)/eco_1_patch.odb,$(ECO_PNR)/eco_edits.tcl $(PNR_DIR)/6_final.odb flow/eco_patch.tcl $(ECO_COMMON))
 	$(ECO_ENV) $(PNR) -log $(ECO_PNR)/eco_1_patch.log flow/eco_patch.tcl
 
-$(ECO_PNR)/eco_2_place.odb: $(call sums,$(ECO_PNR)/eco_1_patch.odb flow/eco_place.tcl $(ECO_COMMON))
+$(ECO_PNR)/eco_2_place.odb: $(call inputs,$(ECO_PNR)/eco_2_place.odb,$(ECO_PNR)/eco_1_patch.odb flow/eco_place.tcl $(ECO_COMMON))
 	$(ECO_ENV) $(PNR) -log $(ECO_PNR)/eco_2_place.log flow/eco_place.tcl
 
-$(ECO_PNR)/eco_3_route.odb: $(call sums,$(ECO_PNR)/eco_2_place.odb flow/eco_route.tcl $(ECO_COMMON))
+$(ECO_PNR)/eco_3_route.odb: $(call inputs,$(ECO_PNR)/eco_3_route.odb,$(ECO_PNR)/eco_2_place.odb flow/eco_route.tcl $(ECO_COMMON))
 	$(ECO_ENV) $(PNR) -log $(ECO_PNR)/eco_3_route.log flow/eco_route.tcl
 
-$(ECO_PNR)/eco_4_repair.odb: $(call sums,$(ECO_PNR)/eco_3_route.odb flow/eco_repair.tcl flow/scan_links.tcl \
+$(ECO_PNR)/eco_4_repair.odb: $(call inputs,$(ECO_PNR)/eco_4_repair.odb,$(ECO_PNR)/eco_3_route.odb flow/eco_repair.tcl flow/scan_links.tcl \
 		$(ECO_COMMON))
 	$(ECO_ENV) $(PNR) -log $(ECO_PNR)/eco_4_repair.log flow/eco_repair.tcl
 
 $(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.v $(ECO_PNR)/scan_chains_cts.tsv &: \
-		$(call sums,$(ECO_PNR)/eco_4_repair.odb flow/eco_final.tcl $(PNR_DIR)/scan_chains_cts.tsv $(ECO_COMMON))
+		$(call inputs,$(ECO_PNR)/6_final.odb,$(ECO_PNR)/eco_4_repair.odb flow/eco_final.tcl $(PNR_DIR)/scan_chains_cts.tsv $(ECO_COMMON))
 	$(ECO_ENV) $(PNR) -log $(ECO_PNR)/6_final.log flow/eco_final.tcl
 
-$(ECO_PNR)/6_final.gds: $(call sums,$(ECO_PNR)/6_final.def flow/gds.py)
+$(ECO_PNR)/6_final.gds: $(call inputs,$(ECO_PNR)/6_final.gds,$(ECO_PNR)/6_final.def flow/gds.py)
 	klayout -zz -r flow/gds.py -rd def_file=$(ECO_PNR)/6_final.def -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='fakeram_.*'
 
@@ -658,7 +669,7 @@ eco-views-commit:
 	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) views/eco/
 
 # the ECO's routed layout without wires, its new cells drawn in red
-$(ECO_PNR)/routed_eco.png: $(call sums,$(ECO_PNR)/6_final.def flow/eco_picture.tcl)
+$(ECO_PNR)/routed_eco.png: $(call inputs,$(ECO_PNR)/routed_eco.png,$(ECO_PNR)/6_final.def flow/eco_picture.tcl)
 	RESULTS_DIR=$(ECO_PNR) SYNTH_NETLIST=$(ECO_SYNTH) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/eco_picture.tcl
 	convert $(ECO_PNR)/routed.png -fill red -stroke red -strokewidth 2 \
@@ -842,26 +853,26 @@ spares-route: $(SPARE_PNR)/spare_2_route.odb
 spares-final: $(SPARE_PNR)/6_final.odb
 spares-gds: $(SPARE_PNR)/6_final.gds
 
-$(SPARE_PNR)/spare_plan.tsv $(SPARE_PNR)/spare_fillers.txt &: $(call sums,$(ECO_PNR)/6_final.def scripts/spare_plan.py)
+$(SPARE_PNR)/spare_plan.tsv $(SPARE_PNR)/spare_fillers.txt &: $(call inputs,$(SPARE_PNR)/spare_plan.tsv,$(ECO_PNR)/6_final.def scripts/spare_plan.py)
 	@mkdir -p $(SPARE_PNR)
 	python3 scripts/spare_plan.py --def $(ECO_PNR)/6_final.def $(addprefix --lef ,$(CELL_LEFS)) \
 		--plan $(SPARE_PNR)/spare_plan.tsv --fillers $(SPARE_PNR)/spare_fillers.txt --report $(SPARE_PNR)/spare_plan.json
 
-$(SPARE_PNR)/spare_1_place.odb: $(call sums,$(SPARE_PNR)/spare_plan.tsv $(SPARE_PNR)/spare_fillers.txt \
+$(SPARE_PNR)/spare_1_place.odb: $(call inputs,$(SPARE_PNR)/spare_1_place.odb,$(SPARE_PNR)/spare_plan.tsv $(SPARE_PNR)/spare_fillers.txt \
 		$(ECO_PNR)/6_final.odb flow/spare_place.tcl $(SPARE_COMMON))
 	$(SPARE_ENV) $(PNR) -log $(SPARE_PNR)/spare_1_place.log flow/spare_place.tcl
 
-$(SPARE_PNR)/spare_2_route.odb: $(call sums,$(SPARE_PNR)/spare_1_place.odb flow/spare_route.tcl $(SPARE_COMMON))
+$(SPARE_PNR)/spare_2_route.odb: $(call inputs,$(SPARE_PNR)/spare_2_route.odb,$(SPARE_PNR)/spare_1_place.odb flow/spare_route.tcl $(SPARE_COMMON))
 	$(SPARE_ENV) $(PNR) -log $(SPARE_PNR)/spare_2_route.log flow/spare_route.tcl
 
 $(SPARE_PNR)/6_final.odb $(SPARE_PNR)/6_final.def $(SPARE_PNR)/6_final.v $(SPARE_PNR)/scan_chains_cts.tsv \
 		$(SPARE_PNR)/spare_table.tsv &: \
-		$(call sums,$(SPARE_PNR)/spare_2_route.odb flow/spare_final.tcl $(ECO_PNR)/scan_chains_cts.tsv $(SPARE_COMMON))
+		$(call inputs,$(SPARE_PNR)/6_final.odb,$(SPARE_PNR)/spare_2_route.odb flow/spare_final.tcl $(ECO_PNR)/scan_chains_cts.tsv $(SPARE_COMMON))
 	$(SPARE_ENV) $(PNR) -log $(SPARE_PNR)/6_final.log flow/spare_final.tcl
 	@# the stage copies release 1.2's chain table with its old date, which would make this rule run every time
 	@touch $(SPARE_PNR)/scan_chains_cts.tsv
 
-$(SPARE_PNR)/6_final.gds: $(call sums,$(SPARE_PNR)/6_final.def flow/gds.py)
+$(SPARE_PNR)/6_final.gds: $(call inputs,$(SPARE_PNR)/6_final.gds,$(SPARE_PNR)/6_final.def flow/gds.py)
 	klayout -zz -r flow/gds.py -rd def_file=$(SPARE_PNR)/6_final.def -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='fakeram_.*'
 
@@ -883,7 +894,7 @@ spares-views-commit:
 	cp $(addprefix $(SPARE_DIR)/views/,$(COMMITTED_VIEWS)) views/spares/
 
 # release 1.3's routed layout without wires, its spare and tie cells drawn in red
-$(SPARE_PNR)/routed_spares.png: $(call sums,$(SPARE_PNR)/6_final.def $(SPARE_PNR)/spare_table.tsv flow/spare_picture.tcl)
+$(SPARE_PNR)/routed_spares.png: $(call inputs,$(SPARE_PNR)/routed_spares.png,$(SPARE_PNR)/6_final.def $(SPARE_PNR)/spare_table.tsv flow/spare_picture.tcl)
 	SPARE_RESULTS_DIR=$(SPARE_PNR) SYNTH_NETLIST=$(ECO_SYNTH) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/spare_picture.tcl
 	convert $(SPARE_PNR)/routed.png -fill red -stroke red -strokewidth 3 \
@@ -898,7 +909,7 @@ view-changes:
 
 metal-src: $(METAL_SRC)/design.json
 
-$(METAL_SRC)/design.json: $(call sums,$(ECO_PATCHES) $(METAL_PATCHES) $(RTL) design.json $(wildcard tb/*.v tb/*.sv) \
+$(METAL_SRC)/design.json: $(call inputs,$(METAL_SRC)/design.json,$(ECO_PATCHES) $(METAL_PATCHES) $(RTL) design.json $(wildcard tb/*.v tb/*.sv) \
 		model/sweetpea_model.sv scripts/eco_source.py)
 	python3 scripts/eco_source.py --out $(METAL_SRC) $(ECO_PATCHES) $(METAL_PATCHES)
 
@@ -910,7 +921,7 @@ metal-synth: $(METAL_SYNTH)
 
 $(METAL_SYNTH): SYNTH_DIR = $(METAL_DIR)/synth
 $(METAL_SYNTH): RTL = $(METAL_RTL)
-$(METAL_SYNTH): $(METAL_SRC)/design.json $(call sums,$(ECO_PATCHES) $(METAL_PATCHES) $(RTL) $(SDC) \
+$(METAL_SYNTH): $(METAL_SRC)/design.json $(call inputs,$(METAL_SYNTH),$(ECO_PATCHES) $(METAL_PATCHES) $(RTL) $(SDC) \
 		constraints/ungated_registers.txt tools/synth.tcl)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE)
@@ -934,11 +945,11 @@ metal-route: $(METAL_PNR)/metal_3_routed.odb
 metal-final: $(METAL_PNR)/6_final.odb
 metal-gds: $(METAL_PNR)/6_final.gds
 
-$(METAL_PNR)/metal_diff.json: $(call sums,$(METAL_SYNTH) $(SPARE_PNR)/6_final.v scripts/metal_diff.py scripts/logic_sim.py)
+$(METAL_PNR)/metal_diff.json: $(call inputs,$(METAL_PNR)/metal_diff.json,$(METAL_SYNTH) $(SPARE_PNR)/6_final.v scripts/metal_diff.py scripts/logic_sim.py)
 	@mkdir -p $(METAL_PNR)
 	python3 scripts/metal_diff.py --before $(SPARE_PNR)/6_final.v --after $(METAL_SYNTH) --report $@
 
-$(METAL_PNR)/metal_edits.tsv $(METAL_PNR)/metal_edits.tcl &: $(call sums,$(METAL_PNR)/metal_diff.json \
+$(METAL_PNR)/metal_edits.tsv $(METAL_PNR)/metal_edits.tcl &: $(call inputs,$(METAL_PNR)/metal_edits.tsv,$(METAL_PNR)/metal_diff.json \
 		$(SPARE_PNR)/6_final.def $(SPARE_PNR)/6_final.v $(SPARE_PNR)/spare_table.tsv scripts/metal_map.py \
 		scripts/logic_sim.py)
 	python3 scripts/metal_map.py --def $(SPARE_PNR)/6_final.def --netlist $(SPARE_PNR)/6_final.v \
@@ -946,34 +957,34 @@ $(METAL_PNR)/metal_edits.tsv $(METAL_PNR)/metal_edits.tcl &: $(call sums,$(METAL
 		--table $(METAL_PNR)/metal_edits.tsv --tcl $(METAL_PNR)/metal_edits.tcl --report $(METAL_PNR)/metal_map.json
 
 $(METAL_PNR)/metal_1_edit.odb $(METAL_PNR)/metal_1_edit.def $(METAL_PNR)/metal_nets.txt &: \
-		$(call sums,$(METAL_PNR)/metal_edits.tcl $(SPARE_PNR)/6_final.odb flow/metal_edit.tcl $(METAL_COMMON))
+		$(call inputs,$(METAL_PNR)/metal_1_edit.odb,$(METAL_PNR)/metal_edits.tcl $(SPARE_PNR)/6_final.odb flow/metal_edit.tcl $(METAL_COMMON))
 	$(METAL_ENV) $(PNR) -log $(METAL_PNR)/metal_1_edit.log flow/metal_edit.tcl
 
-$(METAL_PNR)/metal_2_scratch.def: $(call sums,$(METAL_PNR)/metal_1_edit.def $(METAL_PNR)/metal_nets.txt \
+$(METAL_PNR)/metal_2_scratch.def: $(call inputs,$(METAL_PNR)/metal_2_scratch.def,$(METAL_PNR)/metal_1_edit.def $(METAL_PNR)/metal_nets.txt \
 		flow/metal_route.tcl $(METAL_COMMON))
 	$(METAL_ENV) $(PNR) -log $(METAL_PNR)/metal_2_route.log flow/metal_route.tcl
 
-$(METAL_PNR)/metal_3_routed.def: $(call sums,$(METAL_PNR)/metal_2_scratch.def $(SPARE_PNR)/6_final.def \
+$(METAL_PNR)/metal_3_routed.def: $(call inputs,$(METAL_PNR)/metal_3_routed.def,$(METAL_PNR)/metal_2_scratch.def $(SPARE_PNR)/6_final.def \
 		scripts/def_splice.py)
 	python3 scripts/def_splice.py splice --edit $(METAL_PNR)/metal_1_edit.def --scratch $(METAL_PNR)/metal_2_scratch.def \
 		--nets $(METAL_PNR)/metal_nets.txt --out $@
 	python3 scripts/def_splice.py compare --release $(SPARE_PNR)/6_final.def --routed $@ \
 		--nets $(METAL_PNR)/metal_nets.txt || { rm -f $@; exit 1; }
 
-$(METAL_PNR)/metal_3_routed.odb: $(call sums,$(METAL_PNR)/metal_3_routed.def flow/metal_check.tcl $(METAL_COMMON))
+$(METAL_PNR)/metal_3_routed.odb: $(call inputs,$(METAL_PNR)/metal_3_routed.odb,$(METAL_PNR)/metal_3_routed.def flow/metal_check.tcl $(METAL_COMMON))
 	$(METAL_ENV) $(PNR) -log $(METAL_PNR)/metal_3_check.log flow/metal_check.tcl
 
 $(METAL_PNR)/6_final.odb $(METAL_PNR)/6_final.def $(METAL_PNR)/6_final.v &: \
-		$(call sums,$(METAL_PNR)/metal_3_routed.odb flow/metal_final.tcl $(METAL_COMMON))
+		$(call inputs,$(METAL_PNR)/6_final.odb,$(METAL_PNR)/metal_3_routed.odb flow/metal_final.tcl $(METAL_COMMON))
 	$(METAL_ENV) $(PNR) -log $(METAL_PNR)/6_final.log flow/metal_final.tcl
 	python3 scripts/def_splice.py compare --release $(SPARE_PNR)/6_final.def --routed $(METAL_PNR)/6_final.def \
 		--nets $(METAL_PNR)/metal_nets.txt || { rm -f $(METAL_PNR)/6_final.odb; exit 1; }
 
 # the chain table, traced in the final netlist, since the flag joins a chain
-$(METAL_PNR)/scan_chains_cts.tsv: $(call sums,$(METAL_PNR)/6_final.v scripts/scan_chains.py)
+$(METAL_PNR)/scan_chains_cts.tsv: $(call inputs,$(METAL_PNR)/scan_chains_cts.tsv,$(METAL_PNR)/6_final.v scripts/scan_chains.py)
 	python3 scripts/scan_chains.py write --netlist $(METAL_PNR)/6_final.v --chains $@
 
-$(METAL_PNR)/6_final.gds: $(call sums,$(METAL_PNR)/6_final.def flow/gds.py)
+$(METAL_PNR)/6_final.gds: $(call inputs,$(METAL_PNR)/6_final.gds,$(METAL_PNR)/6_final.def flow/gds.py)
 	klayout -zz -r flow/gds.py -rd def_file=$(METAL_PNR)/6_final.def -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='fakeram_.*'
 
@@ -1014,7 +1025,7 @@ metal-handoff:
 
 # release 1.4's routed layout without wires, the spares that the edits use
 # ringed in red
-$(METAL_PNR)/routed_metal.png: $(call sums,$(METAL_PNR)/6_final.def $(METAL_PNR)/metal_edits.tsv flow/metal_picture.tcl \
+$(METAL_PNR)/routed_metal.png: $(call inputs,$(METAL_PNR)/routed_metal.png,$(METAL_PNR)/6_final.def $(METAL_PNR)/metal_edits.tsv flow/metal_picture.tcl \
 		$(METAL_COMMON))
 	METAL_RESULTS_DIR=$(METAL_PNR) SYNTH_NETLIST=$(METAL_SYNTH) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/metal_picture.tcl
