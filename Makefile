@@ -9,7 +9,9 @@ RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["f
 ifeq ($(strip $(RTL)),)
 RTL := $(wildcard rtl/*.v)
 endif
-SDC := $(wildcard constraints/*.sdc)
+# the base grade's constraints; the fast grade's (sweetpea_fast_*) stand beside them
+SDC := $(filter-out constraints/sweetpea_fast_%,$(wildcard constraints/*.sdc))
+FAST_SDC := $(wildcard constraints/sweetpea_fast_*.sdc)
 SIM_MODELS := tb/fakeram_256x64.v
 
 # netlist for the equivalence check, e.g. EQUIV_NETLIST=build/pnr/4_placed.v for the placed one
@@ -393,6 +395,7 @@ HANDOFF_DROP ?= $(CHECK_DIR)/drop
 
 HANDOFF_SYNTH ?= build/synth/$(TOP).v
 HANDOFF_CHAINS ?= $(HANDOFF_PNR)/scan_chains_cts.tsv
+HANDOFF_ARGS ?=
 
 handoff:
 	$(DRY_RUN) $(MAKE) --no-print-directory drop-map DROP_SIGNOFF=$(HANDOFF_SIGNOFF) DROP_MAP=$(HANDOFF_DROP)/drop_map.png \
@@ -400,7 +403,7 @@ handoff:
 	python3 scripts/handoff.py --release $(HANDOFF_RELEASE) --run "$(RUN)" --pnr $(HANDOFF_PNR) \
 		--signoff $(HANDOFF_SIGNOFF) --views $(HANDOFF_VIEWS) --idle $(HANDOFF_IDLE) --power $(HANDOFF_POWER) \
 		--skew $(HANDOFF_SKEW) --drop $(HANDOFF_DROP) --synth $(HANDOFF_SYNTH) --chains $(HANDOFF_CHAINS) \
-		--out $(HANDOFF_OUT)
+		--out $(HANDOFF_OUT) $(HANDOFF_ARGS)
 
 # the package of release 1.2, from the ECO's layout, sign-off and own checks
 ECO_HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_eco
@@ -440,12 +443,13 @@ worst-paths:
 # sign-off's power figure in parts, beside the idle check's peak window
 POWER_REPORT ?= build/signoff/$(TOP)
 POWER_IDLE ?= $(CHECK_DIR)/idle/idle_power.json
+POWER_ARGS ?=
 
 power-breakdown:
 	@mkdir -p $(CHECK_DIR)/power
 	python3 scripts/power_breakdown.py --report $(POWER_REPORT)/report.json \
 		--instances $(POWER_REPORT)/power/instances.tsv --limits signoff/$(TOP).limits.toml \
-		--idle $(POWER_IDLE) --out $(CHECK_DIR)/power/breakdown
+		--idle $(POWER_IDLE) --out $(CHECK_DIR)/power/breakdown $(POWER_ARGS)
 
 # idle against peak standard-cell power, from the workload run on a netlist
 # Extracted parasitics are used where a SPEF lies beside the netlist, otherwise
@@ -526,31 +530,78 @@ signoff-1.3:
 signoff-1.4:
 	$(call release_signoff,$(METAL_SIGNOFF),$(METAL_OWN_CHECKS),$(METAL_CHECK_VARS),1.4)
 
-signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views $(SPARE_PNR)/6_final.gds spares-views \
-		$(METAL_PNR)/6_final.gds $(METAL_PNR)/scan_chains_cts.tsv metal-views
-	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4; \
+# The base grade's layouts are built one after another, and the fast grade's
+# beside them. Each chain runs in a make of its own with one job, since the
+# views name no database as a prerequisite.
+BASE_LAYOUTS := $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views $(SPARE_PNR)/6_final.gds spares-views \
+	$(METAL_PNR)/6_final.gds $(METAL_PNR)/scan_chains_cts.tsv metal-views
+FAST_LAYOUTS = $(FAST_SPARE_PNR)/6_final.gds fast-views
+
+.PHONY: layouts-base layouts-fast
+
+layouts-base:
+	$(DRY_RUN) $(MAKE) --no-print-directory -j 1 $(BASE_LAYOUTS)
+
+layouts-fast:
+	$(DRY_RUN) $(MAKE) --no-print-directory -j 1 $(FAST_LAYOUTS)
+
+signoff:
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target layouts-base layouts-fast || exit 1
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1.5 signoff-1.1 signoff-1.2 signoff-1.3 \
+	    signoff-1.4; \
 	status=$$?; \
 	echo "sign-off reports: build/signoff/$(TOP)/report.json, build/signoff/$(TOP)_eco/report.json," \
-	    "build/signoff/$(TOP)_spares/report.json, build/signoff/$(TOP)_metal/report.json"; \
+	    "build/signoff/$(TOP)_spares/report.json, build/signoff/$(TOP)_metal/report.json," \
+	    "build/signoff/$(TOP)_fast/report.json"; \
 	echo "own checks: build/skew, build/vt, build/idle, build/power, build/sim-scan, build/sim-reset, and the same" \
-	    "under build/eco, build/spares and build/metal"; \
-	echo "layouts: $(PNR_DIR)/6_final.gds, $(ECO_PNR)/6_final.gds, $(SPARE_PNR)/6_final.gds, $(METAL_PNR)/6_final.gds"; \
+	    "under build/eco, build/spares, build/metal and build/fast"; \
+	echo "layouts: $(PNR_DIR)/6_final.gds, $(ECO_PNR)/6_final.gds, $(SPARE_PNR)/6_final.gds, $(METAL_PNR)/6_final.gds," \
+	    "$(FAST_SPARE_PNR)/6_final.gds"; \
 	exit $$status
 
-# continuous integration: sources and bench (release 1.1's and the two patched
-# copies'), the flow through placement, the placed netlist against the RTL,
-# early sign-off and the floorplan targets
+# Continuous integration in three lanes side by side. The base grade's: sources
+# and bench (release 1.1's and the two patched copies'), the flow through
+# placement, the placed netlist against the RTL, early sign-off and the
+# floorplan targets. The fast grade's: its bench and the grade field on
+# release 1.4's RTL, its flow through placement, the placed netlist against
+# its RTL, early sign-off and the floorplan check. The third runs the fast
+# grade's bench on the hand mutants of its RTL. A lane stops at its first
+# failure.
 CI_STEPS := bench eco-bench metal-bench metal-mutant-benches latency-faults synth place equiv-placed early check-floorplan scan-sim scan-capture reset-sim
+CI_FAST_STEPS := fast-bench fast-grade-base fast-place fast-equiv-placed fast-early fast-check-floorplan
+CI_MUTANT_STEPS := ci-mutant-source fast-mutant-benches
+# the mutant lane's own copy of the fast grade's sources, so that the two fast
+# lanes never write the same folder
+CI_MUTANT_SOURCE := build/ci-mutants/src
+
+define ci_lane
+@passed=0; failed=0; \
+for step in $(2); do \
+    echo "=== $(1) $$step"; \
+    if $(DRY_RUN) $(MAKE) --no-print-directory -j 1 $$step $(3); then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); echo "=== $(1) $$step failed"; break; fi; \
+done; \
+echo "$(1): $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+.PHONY: ci-base ci-fast ci-mutants ci-mutant-source
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(DRY_RUN) $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "=== $$step failed"; break; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-base ci-fast ci-mutants
+
+ci-base:
+	$(call ci_lane,base,$(CI_STEPS))
+
+ci-fast:
+	$(call ci_lane,fast,$(CI_FAST_STEPS))
+
+ci-mutants:
+	$(call ci_lane,mutants,$(CI_MUTANT_STEPS),FAST_MUTANT_SOURCE=$(CI_MUTANT_SOURCE) \
+		FAST_MUTANT_DIR=build/ci-mutants)
+
+ci-mutant-source:
+	python3 scripts/eco_source.py --out $(CI_MUTANT_SOURCE) $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES)
 
 equiv-placed: $(PNR_DIR)/4_placed.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/4_placed.v
@@ -838,7 +889,8 @@ bad-inputs:
 	python3 tests/run_cases.py --router '$(PNR)' --threads $(THREADS)
 
 clean:
-	rm -rf build/stamps build/synth build/equiv build/sim build/pnr build/pnr-bad build/signoff build/ci build/latency build/views build/idle build/power build/skew build/vt build/sim-scan build/sim-reset build/trial-gates build/handoff build/drop build/cases build/eco build/spares build/timer-gap
+	rm -rf build/stamps build/synth build/equiv build/sim build/pnr build/pnr-bad build/signoff build/ci build/latency build/views build/idle build/power build/skew build/vt build/sim-scan build/sim-reset build/trial-gates build/handoff build/drop build/cases build/eco build/spares build/timer-gap \
+		build/metal build/metal-mutants build/fast build/fast-base build/fast-mutants build/ci-mutants
 
 # Release 1.3: spare cell groups in release 1.2's final layout, under
 # build/spares. The plan takes filler gaps only; the stages place the groups,
@@ -1051,6 +1103,279 @@ metal-mutant-benches: $(METAL_SRC)/design.json
 	    if grep -q "^BENCH FAIL" $$folder/sim/*/run.log 2>/dev/null; then \
 	        echo "=== $$mutant killed by $$failed"; \
 	        grep -h -m 1 "^ERROR " $$folder/sim/*/run.log | head -1; \
+	    else echo "=== $$mutant survives the bench, or the bench did not run"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Fast grade (release 1.5): release 1.4's function at 1.17 GHz (855 ps), a new
+# full-layer layout under build/fast. Its sources are release 1.4's copy with
+# the patches of eco/fast applied after release 1.2's and release 1.4's. The
+# stage scripts are release 1.1's, with the sources, the constraints (and so
+# the period) and the results folder given as parameters. Release 1.3's spare
+# stages then place the spare groups in its final layout.
+FAST_DIR := build/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
+FAST_SIGNOFF = signoff run signoff/$(TOP)_fast.toml $(SIGNOFF_ARGS)
+FAST_RTL := $(patsubst rtl/%,$(FAST_SRC)/rtl/%,$(RTL))
+FAST_SYNTH := $(FAST_DIR)/synth/$(TOP).v
+FAST_PNR := $(FAST_DIR)/pnr
+FAST_SPARE_PNR := $(FAST_DIR)/spares
+FAST_SDC_FUNC := constraints/sweetpea_fast_func.sdc
+FAST_COMMON := flow/settings.tcl $(FAST_SDC)
+FAST_ENV := RESULTS_DIR=$(FAST_PNR) SYNTH_NETLIST=$(FAST_SYNTH) SDC_FILE=$(FAST_SDC_FUNC)
+# release 1.4's pins, box for box, from the committed table (make pin-places)
+FAST_PIN_PLACES := flow/pin_places.tsv
+
+.PHONY: fast-src fast-bench fast-synth fast-equiv fast-equiv-placed fast-floorplan fast-place fast-cts fast-grt \
+	fast-route fast-final fast-gds fast-early fast-check-floorplan
+
+fast-src: $(FAST_SRC)/design.json
+
+$(FAST_SRC)/design.json: $(call inputs,$(FAST_SRC)/design.json,$(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES) $(RTL) \
+		design.json $(wildcard tb/*.v tb/*.sv) model/sweetpea_model.sv scripts/eco_source.py)
+	python3 scripts/eco_source.py --out $(FAST_SRC) $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES)
+
+fast-bench: $(FAST_SRC)/design.json
+	$(FAST_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/fast-bench
+
+# the fast grade's RTL, synthesized with the same script at 855 ps
+fast-synth: $(FAST_SYNTH)
+
+$(FAST_SYNTH): SYNTH_DIR = $(FAST_DIR)/synth
+$(FAST_SYNTH): RTL = $(FAST_RTL)
+$(FAST_SYNTH): SYNTH_SDC = $(FAST_SDC_FUNC)
+$(FAST_SYNTH): $(FAST_SRC)/design.json $(call inputs,$(FAST_SYNTH),$(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES) \
+		$(RTL) $(SDC) $(FAST_SDC) constraints/ungated_registers.txt tools/synth.tcl)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE)
+	@cat $(SYNTH_DIR)/cells.txt
+
+fast-equiv: $(FAST_SYNTH)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FAST_SYNTH) RTL="$(FAST_RTL)" SYNTH_DIR=$(FAST_DIR)/synth
+
+fast-equiv-placed: $(FAST_PNR)/4_placed.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FAST_PNR)/4_placed.v RTL="$(FAST_RTL)" SYNTH_DIR=$(FAST_DIR)/synth
+
+# layout stages of release 1.1 at 855 ps, in build/fast/pnr
+fast-floorplan: $(FAST_PNR)/1_floorplan.odb
+fast-place: $(FAST_PNR)/4_placed.odb
+fast-cts: $(FAST_PNR)/5_cts.odb
+fast-grt: $(FAST_PNR)/5_1_grt.odb
+fast-route: $(FAST_PNR)/5_2_route.odb
+fast-final: $(FAST_PNR)/6_final.odb
+
+$(FAST_PNR)/1_floorplan.odb: $(call inputs,$(FAST_PNR)/1_floorplan.odb,$(FAST_SYNTH) flow/floorplan.tcl flow/macros.tcl \
+		flow/pin_places.tcl $(FAST_PIN_PLACES) $(FAST_COMMON))
+	@mkdir -p $(FAST_PNR)
+	$(FAST_ENV) PIN_PLACES=$(FAST_PIN_PLACES) $(PNR) -log $(FAST_PNR)/1_floorplan.log flow/floorplan.tcl
+
+$(FAST_PNR)/2_pdn.odb: $(call inputs,$(FAST_PNR)/2_pdn.odb,$(FAST_PNR)/1_floorplan.odb flow/pdn.tcl $(FAST_COMMON))
+	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/2_pdn.log flow/pdn.tcl
+
+$(FAST_PNR)/3_scan.odb: $(call inputs,$(FAST_PNR)/3_scan.odb,$(FAST_PNR)/2_pdn.odb flow/scan.tcl $(FAST_COMMON))
+	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/3_scan.log flow/scan.tcl
+
+$(FAST_PNR)/4_1_global.odb: $(call inputs,$(FAST_PNR)/4_1_global.odb,$(FAST_PNR)/3_scan.odb flow/place.tcl $(FAST_COMMON))
+	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/4_1_global.log flow/place.tcl
+
+$(FAST_PNR)/4_2_stitched.odb $(FAST_PNR)/scan_chains.tsv &: $(call inputs,$(FAST_PNR)/4_2_stitched.odb, \
+		$(FAST_PNR)/4_1_global.odb flow/stitch.tcl $(FAST_COMMON))
+	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/4_2_stitched.log flow/stitch.tcl
+
+$(FAST_PNR)/4_placed.odb $(FAST_PNR)/4_placed.v &: $(call inputs,$(FAST_PNR)/4_placed.odb,$(FAST_PNR)/4_2_stitched.odb \
+		flow/detail.tcl $(FAST_COMMON))
+	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/4_placed.log flow/detail.tcl
+
+$(FAST_PNR)/5_cts.odb $(FAST_PNR)/scan_chains_cts.tsv &: $(call inputs,$(FAST_PNR)/5_cts.odb,$(FAST_PNR)/4_placed.odb \
+		flow/cts.tcl flow/scan_links.tcl $(FAST_COMMON))
+	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/5_cts.log flow/cts.tcl
+
+$(FAST_PNR)/5_1_grt.odb: $(call inputs,$(FAST_PNR)/5_1_grt.odb,$(FAST_PNR)/5_cts.odb flow/route.tcl $(FAST_COMMON))
+	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/5_1_grt.log flow/route.tcl
+
+$(FAST_PNR)/5_2_route.odb: $(call inputs,$(FAST_PNR)/5_2_route.odb,$(FAST_PNR)/5_1_grt.odb flow/detail_route.tcl \
+		$(FAST_COMMON))
+	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/5_2_route.log flow/detail_route.tcl
+
+$(FAST_PNR)/5_3_eco.odb: $(call inputs,$(FAST_PNR)/5_3_eco.odb,$(FAST_PNR)/5_2_route.odb flow/eco.tcl flow/scan_links.tcl \
+		$(FAST_COMMON))
+	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/5_3_eco.log flow/eco.tcl
+
+$(FAST_PNR)/5_4_recover.odb: $(call inputs,$(FAST_PNR)/5_4_recover.odb,$(FAST_PNR)/5_3_eco.odb flow/recover.tcl \
+		$(FAST_COMMON))
+	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/5_4_recover.log flow/recover.tcl
+
+$(FAST_PNR)/6_final.odb $(FAST_PNR)/6_final.def $(FAST_PNR)/6_final.v &: $(call inputs,$(FAST_PNR)/6_final.odb, \
+		$(FAST_PNR)/5_4_recover.odb flow/final.tcl $(FAST_COMMON))
+	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/6_final.log flow/final.tcl
+
+# The table of release 1.4's pin places, written again from its final DEF.
+# Sign-off's frozen check holds the fast grade's pins to that DEF.
+.PHONY: pin-places
+pin-places: $(METAL_PNR)/6_final.def
+	python3 scripts/pin_places.py --def $(METAL_PNR)/6_final.def --out $(FAST_PIN_PLACES) \
+		--source "release 1.4's final DEF ($(METAL_PNR)/6_final.def)"
+
+# sign-off's early checks on the fast grade's placed layout, and its floorplan
+# and chains held as release 1.1's are
+fast-early: $(FAST_PNR)/4_placed.odb
+	$(FAST_SIGNOFF) --early $(FAST_PNR)/4_placed.def
+
+fast-check-floorplan: $(FAST_PNR)/4_placed.odb
+	python3 scripts/check_floorplan.py --placed $(FAST_PNR)/4_placed.def --floorplan $(FAST_PNR)/1_floorplan.def \
+		--chains $(FAST_PNR)/scan_chains.tsv
+
+# Release 1.3's spare groups in the fast grade's final layout, under
+# build/fast/spares, placed by the same plan and stages
+FAST_SPARE_COMMON := flow/spare_common.tcl flow/eco_common.tcl $(FAST_COMMON)
+FAST_SPARE_ENV := SPARE_RESULTS_DIR=$(FAST_SPARE_PNR) SYNTH_NETLIST=$(FAST_SYNTH) RELEASE_DIR=$(FAST_PNR) \
+	SDC_FILE=$(FAST_SDC_FUNC)
+
+.PHONY: fast-spares fast-views fast-views-commit fast-handoff signoff-1.5
+
+fast-spares: $(FAST_SPARE_PNR)/6_final.odb
+fast-gds: $(FAST_SPARE_PNR)/6_final.gds
+
+$(FAST_SPARE_PNR)/spare_plan.tsv $(FAST_SPARE_PNR)/spare_fillers.txt &: $(call inputs,$(FAST_SPARE_PNR)/spare_plan.tsv, \
+		$(FAST_PNR)/6_final.def scripts/spare_plan.py)
+	@mkdir -p $(FAST_SPARE_PNR)
+	python3 scripts/spare_plan.py --def $(FAST_PNR)/6_final.def $(addprefix --lef ,$(CELL_LEFS)) \
+		--plan $(FAST_SPARE_PNR)/spare_plan.tsv --fillers $(FAST_SPARE_PNR)/spare_fillers.txt \
+		--report $(FAST_SPARE_PNR)/spare_plan.json
+
+$(FAST_SPARE_PNR)/spare_1_place.odb: $(call inputs,$(FAST_SPARE_PNR)/spare_1_place.odb,$(FAST_SPARE_PNR)/spare_plan.tsv \
+		$(FAST_SPARE_PNR)/spare_fillers.txt $(FAST_PNR)/6_final.odb flow/spare_place.tcl $(FAST_SPARE_COMMON))
+	$(FAST_SPARE_ENV) $(PNR) -log $(FAST_SPARE_PNR)/spare_1_place.log flow/spare_place.tcl
+
+$(FAST_SPARE_PNR)/spare_2_route.odb: $(call inputs,$(FAST_SPARE_PNR)/spare_2_route.odb,$(FAST_SPARE_PNR)/spare_1_place.odb \
+		flow/spare_route.tcl $(FAST_SPARE_COMMON))
+	$(FAST_SPARE_ENV) $(PNR) -log $(FAST_SPARE_PNR)/spare_2_route.log flow/spare_route.tcl
+
+$(FAST_SPARE_PNR)/6_final.odb $(FAST_SPARE_PNR)/6_final.def $(FAST_SPARE_PNR)/6_final.v \
+		$(FAST_SPARE_PNR)/scan_chains_cts.tsv $(FAST_SPARE_PNR)/spare_table.tsv &: \
+		$(call inputs,$(FAST_SPARE_PNR)/6_final.odb,$(FAST_SPARE_PNR)/spare_2_route.odb flow/spare_final.tcl \
+		$(FAST_PNR)/scan_chains_cts.tsv $(FAST_SPARE_COMMON))
+	$(FAST_SPARE_ENV) $(PNR) -log $(FAST_SPARE_PNR)/6_final.log flow/spare_final.tcl
+	@# the stage copies the chain table with its old date, which would make this rule run every time
+	@touch $(FAST_SPARE_PNR)/scan_chains_cts.tsv
+
+$(FAST_SPARE_PNR)/6_final.gds: $(call inputs,$(FAST_SPARE_PNR)/6_final.gds,$(FAST_SPARE_PNR)/6_final.def flow/gds.py)
+	klayout -zz -r flow/gds.py -rd def_file=$(FAST_SPARE_PNR)/6_final.def -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='fakeram_.*'
+
+# hand-off views of release 1.5 at 855 ps, one corner a session
+fast-views:
+	@mkdir -p $(FAST_DIR)/views
+	DB_FILE=$(FAST_SPARE_PNR)/6_final.odb CORNER=SS PARASITICS=extract VIEWS_DIR=$(FAST_DIR)/views \
+		SYNTH_NETLIST=$(FAST_SYNTH) SDC_FILE=$(FAST_SDC_FUNC) CONSTRAINTS_PREFIX=sweetpea_fast_ \
+		$(PNR) -log $(FAST_DIR)/views/views_SS.log flow/views.tcl
+	DB_FILE=$(FAST_SPARE_PNR)/6_final.odb CORNER=FF PARASITICS=extract VIEWS_DIR=$(FAST_DIR)/views \
+		SYNTH_NETLIST=$(FAST_SYNTH) SDC_FILE=$(FAST_SDC_FUNC) CONSTRAINTS_PREFIX=sweetpea_fast_ \
+		$(PNR) -log $(FAST_DIR)/views/views_FF.log flow/views.tcl
+
+fast-views-commit:
+	@mkdir -p views/fast
+	@for view in $(COMMITTED_VIEWS); do \
+	    test -s $(FAST_DIR)/views/$$view || { echo "fast-views-commit: $(FAST_DIR)/views/$$view is missing or empty"; exit 1; }; \
+	    head -1 $(FAST_DIR)/views/$$view | grep -q "Generated by flow/views.tcl" \
+	        || { echo "fast-views-commit: $(FAST_DIR)/views/$$view has no generated mark"; exit 1; }; \
+	done
+	cp $(addprefix $(FAST_DIR)/views/,$(COMMITTED_VIEWS)) views/fast/
+
+# Own checks on the fast grade's final layout. Idle power is measured at
+# 855 ps and again at 943 ps, since a preview may run the fast grade at the
+# base clock; the figures against which power is held are the fast grade's,
+# derived in the specification (section "Fast grade power").
+FAST_CELLS_TARGET_MW := 26.97
+FAST_IDLE_TARGET_MW := 2.65
+FAST_IDLE_TARGET_943_MW := 2.47
+FAST_FLOORPLAN_ARGS = --mode final --layout $(FAST_SPARE_PNR)/6_final.def --chains $(FAST_SPARE_PNR)/scan_chains_cts.tsv
+FAST_CHECK_VARS = CHECK_DIR=$(FAST_DIR) FINAL_DB=$(FAST_SPARE_PNR)/6_final.odb FINAL_NETLIST=$(FAST_SPARE_PNR)/6_final.v \
+	NETLIST=$(FAST_SPARE_PNR)/6_final.v RESET_NETLIST=$(FAST_SPARE_PNR)/6_final.v \
+	CHAINS=$(FAST_SPARE_PNR)/scan_chains_cts.tsv POWER_REPORT=build/signoff/$(TOP)_fast RESET_RTL_DIR=$(FAST_SRC)/rtl \
+	DESIGN=$(FAST_SRC)/design.json FLOORPLAN_ARGS="$(FAST_FLOORPLAN_ARGS)" SDC_FILE=$(FAST_SDC_FUNC) \
+	IDLE_ARGS="--idle-target-mw $(FAST_IDLE_TARGET_MW)" POWER_ARGS="--cells-target-mw $(FAST_CELLS_TARGET_MW)" \
+	SPARE_NETLIST=$(FAST_SPARE_PNR)/6_final.v SPARE_DEF=$(FAST_SPARE_PNR)/6_final.def \
+	SPARE_RELEASE_DEF=$(FAST_PNR)/6_final.def SPARE_TABLE=$(FAST_SPARE_PNR)/spare_table.tsv
+FAST_OWN_CHECKS := $(OWN_CHECKS) idle-power-base-clock spare-check
+
+# idle and peak power of the fast grade's layout at the base grade's 943 ps
+.PHONY: idle-power-base-clock
+idle-power-base-clock:
+	$(MAKE) --no-print-directory idle-power IDLE_OUT=$(CHECK_DIR)/idle-943 SDC_FILE=constraints/sweetpea_func.sdc \
+		IDLE_ARGS="--period-ns 0.943 --idle-target-mw $(FAST_IDLE_TARGET_943_MW)"
+
+signoff-1.5:
+	$(call release_signoff,$(FAST_SIGNOFF),$(FAST_OWN_CHECKS),$(FAST_CHECK_VARS),1.5)
+
+FAST_HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_fast
+
+fast-handoff:
+	$(DRY_RUN) $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.5 HANDOFF_PNR=$(FAST_SPARE_PNR) \
+		HANDOFF_SIGNOFF=$(FAST_HANDOFF_SIGNOFF) HANDOFF_VIEWS=$(FAST_DIR)/views CHECK_DIR=$(FAST_DIR) \
+		HANDOFF_SYNTH=$(FAST_SYNTH) HANDOFF_OUT=$(FAST_DIR)/handoff \
+		HANDOFF_ARGS="--idle-base-clock $(FAST_DIR)/idle-943"
+
+# release 1.5's routed layout without wires, its spare and tie cells drawn in
+# red, and the README's copy
+.PHONY: fast-picture
+$(FAST_SPARE_PNR)/routed_fast.png: $(call inputs,$(FAST_SPARE_PNR)/routed_fast.png,$(FAST_SPARE_PNR)/6_final.def \
+		$(FAST_SPARE_PNR)/spare_table.tsv flow/spare_picture.tcl)
+	SPARE_RESULTS_DIR=$(FAST_SPARE_PNR) SYNTH_NETLIST=$(FAST_SYNTH) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/spare_picture.tcl
+	convert $(FAST_SPARE_PNR)/routed.png -fill red -stroke red -strokewidth 3 \
+		-draw "$$(tr '\n' ' ' < $(FAST_SPARE_PNR)/spare_boxes.txt)" $@
+
+fast-picture: $(FAST_SPARE_PNR)/routed_fast.png
+	convert $(FAST_SPARE_PNR)/routed_fast.png -resize 800x -colors 64 doc/routed_fast.png
+
+# The fast grade's bench case of GRADE on release 1.4's RTL: the bench and
+# model patches of eco/fast on release 1.2's and release 1.4's patches,
+# without the fast grade's RTL and clock. The case's run expects grade 0
+# there, and it runs alone at the base grade's period.
+FAST_BASE_DIR ?= build/fast-base
+FAST_BASE_SRC = $(abspath $(FAST_BASE_DIR))/src
+FAST_BENCH_PATCHES := $(wildcard eco/fast/bench.patch eco/fast/model.patch)
+FAST_GRADE_RUN := +then=grade +grade=1
+
+.PHONY: fast-grade-base fast-mutant-benches
+
+fast-grade-base: SIM_MODELS := $(abspath $(SIM_MODELS))
+fast-grade-base:
+	python3 scripts/eco_source.py --out $(FAST_BASE_SRC) $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_BENCH_PATCHES)
+	@grep -q -- '$(FAST_GRADE_RUN)"' $(FAST_BASE_SRC)/design.json \
+	    || { echo "fast-grade-base: no run with $(FAST_GRADE_RUN) in $(FAST_BASE_SRC)/design.json"; exit 1; }
+	@sed -i 's/$(FAST_GRADE_RUN)"/$(subst grade=1,grade=0,$(FAST_GRADE_RUN))"/' $(FAST_BASE_SRC)/design.json
+	@cd $(FAST_BASE_SRC) && { $(MUTANT_SIMULATE) --copy . --only then=grade; status=$$?; \
+	    grep -h -E "^(grade: |ERROR |BENCH )" sim/*then=grade*/run.log; exit $$status; }
+
+# The fast grade's bench on hand mutants of its RTL changes, each on a copy
+# of the whole fast copy with one fault: each must fail some run with the
+# bench's own verdict. FAST_MUTANT_SOURCE names a patched copy made elsewhere.
+FAST_MUTANT_DIR ?= build/fast-mutants
+FAST_MUTANT_SOURCE ?= $(FAST_SRC)
+FAST_MUTANTS := grade_zero grade_two grade_high_bits grade_address grade_alias grade_written grade_busy \
+	id_revision head_takes_push write_always read_stuck push_ignores_head push_always count_no_pop valid_drops \
+	last_not_loaded last_from_push gate_no_valid
+
+fast-mutant-benches: SIM_MODELS := $(abspath $(SIM_MODELS))
+fast-mutant-benches: $(FAST_MUTANT_SOURCE)/design.json
+	@status=0; \
+	runs=$$(python3 -c 'import json; print(len(json.load(open("$(FAST_MUTANT_SOURCE)/design.json"))["bench"]["plusargs"]))'); \
+	for mutant in $(FAST_MUTANTS); do \
+	    folder=$(FAST_MUTANT_DIR)/$$mutant/src; \
+	    python3 tests/cases/make_fast_mutants.py --source $(FAST_MUTANT_SOURCE) $$mutant $$folder > /dev/null \
+	        || { status=1; continue; }; \
+	    cp $(FAST_MUTANT_SOURCE)/design.json $$folder/design.json; \
+	    (cd $$folder && $(MUTANT_SIMULATE) --copy .) > $(FAST_MUTANT_DIR)/$$mutant/bench.log 2>&1; \
+	    ran=$$(grep -cE "^(pass|FAIL)  " $(FAST_MUTANT_DIR)/$$mutant/bench.log); \
+	    killed=$$(grep -l "^BENCH FAIL" $$folder/sim/*/run.log 2>/dev/null | sed "s|^$$folder/sim/||; s|/run.log$$||" \
+	        | tr "\n" " " | sed "s/ $$//"); \
+	    if test "$$ran" != "$$runs"; then echo "=== $$mutant: $$ran of $$runs runs reported"; status=1; \
+	    elif test -n "$$killed"; then \
+	        echo "=== $$mutant killed by $$killed"; \
+	        grep -h -m 1 -E "^(ERROR|BENCH FAIL) " "$$folder/sim/$${killed%% *}/run.log"; \
 	    else echo "=== $$mutant survives the bench, or the bench did not run"; status=1; fi; \
 	done; \
 	exit $$status

@@ -11,7 +11,9 @@ power recovery, was reviewed in the same way (rows P11 to P15), and so was
 its section on release 1.2, the functional ECO (rows P16 to P20), and its
 sections on releases 1.3 and 1.4, the spare cells and the metal-only ECO
 (rows P21 to P25). Before release 1.4 was built, its section was reviewed
-once more against release 1.3 as built (rows P26 to P29). Every fix
+once more against release 1.3 as built (rows P26 to P29), and the plan's
+section on release 1.5, the speed grade at 1.17 GHz, was reviewed against
+the project as built through release 1.4 (rows P30 to P34). Every fix
 below is now part of the specification or the interface description. The
 last column names the run that must show the fault gone. The bench runs are
 ``test=NAME`` runs of the top-level testbench.
@@ -434,6 +436,61 @@ last column names the run that must show the fault gone. The bench runs are
        has a free M2 track.
      - sign-off's nets_rerouted goal and frozen check, the GDS comparison
        by layer, and skew and hold in run release-1.4
+   * - P30
+     - A registered ``result_ready`` halves the result stream. With beat A
+       shown and taken in cycle t, the next value of the output word cannot
+       depend on that ready, so cycle t+1 can only drop ``result_valid``:
+       one-row steps and the best update would read 2 cycles against goals
+       of 1.
+     - high
+     - ``result_ready`` is never registered. It reaches only the output
+       word's load enable, the skid's count and pointers, the credits and
+       ``result_valid_q``, and every data select comes from registered state
+       (specification, section "Result skid").
+     - the bench's throughput and latency figures on the fast grade's RTL
+       (``row_cycles_per_step`` 1.0, ``best_update_cycles`` 1) and its
+       netlist through sign-off's gate-level runs; sign-off's setup on the
+       paths from ``result_ready`` at 855 ps; seven skid mutants of ``make
+       fast-mutant-benches``
+   * - P31
+     - The flow leaves ``scan_en`` and ``test_mode`` free at the core period
+       with a 40% input delay, which at 855 ps makes them the worst paths
+       and stops the threshold recovery, though sign-off never times them
+       at the core period. Holding them hides the scan-input hold paths.
+     - medium
+     - The fast grade's flow gives their paths the shift period's 11 core
+       cycles, with the reason beside the setting; SI hold stays timed and
+       is padded by the scan-link pass.
+     - run fast-free-inputs-1 (both inputs free: +19.7 and +21.1 ps after
+       the tree) against runs fast-flow-1 and fast-flow-4 in the record
+       *Fast grade at 855 ps*; the recovery stage's log; sign-off's hold and
+       slew checks in every mode
+   * - P32
+     - The outline's 53.02% starting utilization leaves about 3% of cell
+       area, so a faster synthesis that upsizes would fail the floorplan
+       check.
+     - medium
+     - The fast grade's netlist is held to 53.02%; closure comes from
+       thresholds, placement and the skid change.
+     - the trial synthesis record; ``make fast-check-floorplan`` in CI and
+       ``make check-floorplan`` on the final layout
+   * - P33
+     - A grade in ``ID[15:8]`` breaks the identity rule of the integration
+       notes, which compare ``ID[31:8]`` with 0x535001.
+     - medium
+     - ``ID`` stays 0x53500101 and the grade is the new read-only
+       ``GRADE`` at 0x26, which reads 0 on the base grade.
+     - the bench case ``grade`` on the fast grade's RTL and netlist; ``make
+       fast-grade-base`` on release 1.4's RTL, which reads 0 at 0x26
+   * - P34
+     - Stages 4 to 7 of the tree each missed 855 ps by 42 to 47 ps in
+       release 1.0, and no stage has time to give to another.
+     - low
+     - No rebalancing; the flow's repair takes SLVT cells and stronger
+       repeaters on the late paths, counted in the 28%.
+     - the worst-path tables at placement, after the tree and at sign-off
+       in the record *Fast grade at 855 ps*; ``make vt-share`` on the final
+       netlist
 
 The reviews also checked, and found sound, the 24-bit cost (a SAD of 64
 differences needs 18 bits), the line-bank read and write rates of an 8 x 4

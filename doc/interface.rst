@@ -377,7 +377,8 @@ and answer ``OK``. All registers are reset by the core reset.
      - RO
      - 0x53500101
      - block identifier; [7:0] metal revision, 0x00 in releases 1.0 to 1.3
-       and 0x01 in release 1.4 (0x53500100 before release 1.4)
+       and 0x01 in release 1.4 and in the fast grade (0x53500100 before
+       release 1.4)
    * - 0x01
      - ``OP``
      - RW
@@ -447,6 +448,13 @@ and answer ``OK``. All registers are reset by the core reset.
      - RO
      - 0
      - [15:0] tiles completed since reset, wrapping
+   * - 0x26
+     - ``GRADE``
+     - RO
+     - 0x00000001
+     - [7:0] speed grade, 0x01 in the fast grade (release 1.5, ``clk`` at
+       855 ps); unused in the base grade, where it reads 0 (``clk`` at
+       943 ps)
 
 ``OP``, ``CLAMP``, ``UPSTEP`` and the ``SLOT`` registers are read by the
 engine while a tile runs, and every tile in flight uses the same values. A

@@ -2018,6 +2018,191 @@ the patched RTL covers it.
 Every target of release 1.3 holds for release 1.4, re-timed and re-measured
 on its layout, and the largest distance to a spare left stays within 20 um.
 
+Release 1.5 fast grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fast grade is a speed grade of release 1.4 for the SoC's high-frame-rate
+part, with ``clk`` at 855 ps (1.17 GHz). It has release 1.4's function,
+registers and cycle counts at every port, and release 1.1's outline, pin
+places, pin order, macro places and grid, so it takes the base grade's place
+in the SoC floorplan. It is a new layout on every layer under the sign-off
+level ``sweetpea_fast``, whose limits are the base grade's with the core
+clock at 855 ps in ``func`` and ``mbist``. The port budgets stay 380 ps, 470
+ps and 4.5 ns, since they stand for the SoC's wiring and the neighbouring
+blocks. The base grade (releases 1.1 to 1.4) is built as before.
+
+Grade field
+^^^^^^^^^^^
+
+Software told by the integration notes compares ``ID[31:8]`` with 0x535001,
+so a driver for the base grade must accept the fast grade, which has the
+same function and registers. ``ID`` therefore reads 0x53500101 on the fast
+grade as on release 1.4, and ``ID[7:0]`` = 0x01 still says that
+``STATUS[5]`` is there. The grade is a read-only register of its own,
+``GRADE`` at address 0x26, whose bits 7:0 read 0x01 on the fast grade. On
+the base grade the address is unused and reads 0, so ``GRADE`` = 0 names the
+base grade (943 ps). Writes to ``GRADE`` are no-ops, like writes to any
+read-only register.
+
+Sources
+^^^^^^^
+
+The fast grade's patches stand in ``eco/fast`` and are applied after release
+1.2's and release 1.4's to a copy under ``build/fast/src``.
+``design.patch`` sets the core clock of the design description to 855 ps
+and names the fast grade's functional constraints in it, ``rtl.patch``
+adds ``GRADE`` and restructures the result skid (below), and the bench and
+model patches add the test ``grade``. The netlist is synthesized from the
+copy with the same script at 855 ps (``constraints/sweetpea_fast_func.sdc``),
+and release 1.1's stage scripts lay it out under ``build/fast/pnr`` with the
+sources, the constraints and the results folder as parameters. Release 1.3's
+spare stages then place the spare groups in its final layout under
+``build/fast/spares``, which is the layout that sign-off judges.
+
+Result skid
+^^^^^^^^^^^
+
+A trial synthesis of release 1.4's RTL at 855 ps left ``result_ready``
+239 ps short at the skid's entries (run record *Fast grade at 855 ps*).
+The port reached every entry's select through a 132-load gate and a
+105-load buffer, because a push went to the entry that the count minus this
+cycle's pop gave, and a pop shifted all three entries. ``result_ready``
+cannot be registered instead, because ``result_data`` is the skid's first
+entry: a register that cannot see this cycle's ready can only drop
+``result_valid`` in the next one, which gives one beat every two cycles.
+
+The fast grade's skid is therefore an output word (the head) with a queue of
+two entries behind it. ``result_ready`` reaches only the head's load
+enable, the queue's count and pointers, the credits and ``result_valid_q``,
+and every data select comes from registered state. While the queue holds a
+beat the head takes the oldest one, otherwise it takes the push itself. A
+push is written into the queue entry at the registered write pointer in
+every cycle, and the pointer moves on only where the head did not take the
+push. The head is valid whenever the queue holds a beat, so head and queue
+hold at most the three beats that the credits allow. The order of the beats,
+``result_valid`` and every cycle count at the port are those of release 1.4.
+The stall flag ``STATUS[5]`` still reads ``result_ready`` directly.
+
+Timing at 855 ps
+^^^^^^^^^^^^^^^^
+
+The terms are those of section "Stage timing" at the shorter period. The 5%
+derate is 43 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - calculation (ps)
+     - left for wire and logic
+   * - register to register
+     - 855 - 28 - 43 - 93 - 35
+     - 656 ps (740 ps at 943 ps)
+   * - tile stream input to its flop
+     - 855 - 380 - 28 - 43 - 35
+     - 369 ps
+   * - flop to result stream output
+     - 855 - 470 - 28 - 43 - 93
+     - 221 ps
+   * - ``result_ready`` to its registers
+     - 855 - 470 - 28 - 43 - 35
+     - 279 ps
+
+LVT may be used everywhere and SLVT on at most 28% of the cells. The flow's
+repair may use both, and the threshold recovery of release 1.1 then swaps
+LVT cells back to RVT wherever every path keeps 23 ps of setup at SS, as in
+the base grade. Synthesis is held to the outline's starting utilization of
+53.02%, so that closure comes from thresholds, placement and the skid
+change rather than from upsizing. The fast grade's netlist has 7,853.3 um2
+of cells, which with the macros' 7,022.4 um2 fills the core's 28,656.3 um2
+to 51.91%.
+
+The flow times ``test_mode`` and ``scan_en`` as sign-off does. Sign-off holds
+both at 0 in the functional and self-test modes, which every functional use
+of the block keeps, and times them only in shift, where the tester's clocks
+run at 10 ns. Left free at the core period with the test ports' 40% input
+delay, which no mode times, their paths are the worst of the whole layout
+after the tree at 855 ps (+19.7 ps for ``scan_en`` and +21.1 ps for
+``test_mode``, where the same netlist and floorplan with the two held read
++40.0 ps, record *Fast grade at 855 ps*), and repair and the threshold
+recovery would work for them. The fast grade's functional and self-test
+constraints therefore give the paths from the two inputs 11 core cycles in
+the flow (9.4 ns, within the shift period), with the hold check kept at the
+launch edge, and sign-off reads the same files with both held at 0. Holding
+them by case analysis in the flow as well was tried first, and a held net
+gets no design-rule repair: 76 scan-enable pins came out at 0.329 ns of slew
+at SS against the 0.32 ns limit. Cutting the paths instead leaves the
+scan-enable pins unconstrained, which the placement stage refuses. The hold
+checks at the scan inputs stay in place either way, and the flow's scan-link
+pass pads every SI pin under 8 ps at either corner as in the base grade.
+``mbist_en`` stays free in the flow, so that one scene covers both modes.
+
+Power and size
+^^^^^^^^^^^^^^
+
+Dynamic power rises with the clock by 943 / 855 = 1.103, and leakage does
+not. Release 1.1's targets are 24.07 mW of standard cells at the peak window
+and 2.02 mW idle, of which about 0.27 mW is leakage at SS. At SS an SLVT
+cell leaks about six times an LVT cell and forty times an RVT cell (INVx2:
+77.6, 12.3 and 1.9 nW), which is about 45 uW for each 1% of the cells in
+SLVT. We allow 10% of the cells in SLVT for the late paths, 0.45 mW. The
+fast grade's targets are therefore
+
+* standard cells at the peak window: (24.07 - 0.27) x 1.103 + 0.27 + 0.45 =
+  26.97 mW, held by ``make power-breakdown``;
+* idle at 855 ps: (2.02 - 0.27) x 1.103 + 0.27 + 0.45 = 2.65 mW, with the
+  15% ratio, held by ``make idle-power``;
+* idle at 943 ps, for a preview that runs the fast grade at the base clock:
+  2.02 - 0.27 + 0.27 + 0.45 = 2.47 mW, held by ``make idle-power-base-clock``.
+
+The spare groups add 720 cells, as in release 1.3. Release 1.1's bound of
+62,505 placed cells also bounded releases 1.3 and 1.4 with their spares, and
+the fast grade keeps it. At 855 ps the SRAMs keep their 2.0 mW each, and
+the grid is release 1.1's, whose drop at the fast grade's peak power must
+stay within the locked 2.4%.
+
+Bounds and targets of release 1.5
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's configuration (``signoff/sweetpea_fast.toml``) keeps the ports,
+pins, pin order and outline of release 1.4's final DEF, and the floorplan
+check holds the macro places, orientations and keep-outs. Everything inside
+the outline is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+     - held by
+   * - setup at SS, every mode
+     - at least +20 ps
+     - sign-off's goals
+   * - hold at SS and FF, every mode
+     - at least +5 ps
+     - sign-off's goals
+   * - placed cells
+     - at most 62,505
+     - sign-off's goals
+   * - starting utilization
+     - at most 53.02%
+     - ``make check-floorplan``
+   * - SLVT share
+     - at most 28%, given as a figure
+     - ``make vt-share``
+   * - clock skew over all core sinks, SS and FF
+     - within 80 ps
+     - ``make clock-skew``
+   * - standard cells, idle
+     - 26.97 mW, 2.65 mW and 15% at 855 ps
+     - ``make power-breakdown``, ``make idle-power``
+   * - spare coverage
+     - within 20 um of every logic cell, for each type
+     - ``make spare-check``
+   * - every limit of the fast grade's specification limits
+     - as locked
+     - sign-off
+
 Names
 -----
 

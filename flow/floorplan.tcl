@@ -75,7 +75,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source [file join $flow_dir macros.tcl]
-source [file join $flow_dir pins.tcl]
+
+# PIN_PLACES names a table of pin places to take instead of placing the pins.
+set pin_places [env_or PIN_PLACES ""]
+if {$pin_places eq ""} {
+    source [file join $flow_dir pins.tcl]
+} else {
+    source [file join $flow_dir pin_places.tcl]
+}
 
 # Taps
 # Row pieces narrower than 14 um would get no tap, so they are dropped. That

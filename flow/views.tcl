@@ -67,6 +67,8 @@ proc load_parasitics {} {
 load_parasitics
 
 # Constraints after the tree, as sign-off reads them
+# The fast grade's are constraints/sweetpea_fast_MODE.sdc.
+set constraints_prefix [env_or CONSTRAINTS_PREFIX sweetpea_]
 unset -nocomplain ::sweetpea_flow
 set ::clock_tree_built 1
 
@@ -79,7 +81,7 @@ set dropped_drivers 0
 proc set_driving_cell {args} {
     incr ::dropped_drivers
 }
-read_sdc [file join $project_dir constraints sweetpea_func.sdc]
+read_sdc [file join $project_dir constraints ${constraints_prefix}func.sdc]
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 puts "views: $dropped_drivers set_driving_cell commands left out of the timing model"
@@ -114,7 +116,7 @@ if {$corner eq "SS"} {
         set_mode $mode
         define_scene $mode -mode $mode -liberty $corner_libs
         load_parasitics
-        read_sdc [file join $project_dir constraints sweetpea_$mode.sdc]
+        read_sdc [file join $project_dir constraints $constraints_prefix$mode.sdc]
         set sdc_file [file join $views_dir sweetpea_$mode.sdc]
         write_sdc $sdc_file
         lappend written $sdc_file

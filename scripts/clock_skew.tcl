@@ -49,7 +49,7 @@ if {$spef_file ne ""} {
 # held by case analysis here too, and the port budgets follow the tree.
 unset -nocomplain ::sweetpea_flow
 set ::clock_tree_built 1
-read_sdc [file join $project_dir constraints sweetpea_func.sdc]
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 puts "clock_skew: corner $corner, database $db_file, parasitics $parasitics"

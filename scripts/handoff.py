@@ -25,6 +25,8 @@ RELEASES = {
             "chains": "make spares-final", "checks": " with SPARE_CHECK_VARS"},
     "1.4": {"final": "make metal-final", "gds": "make metal-gds", "views": "make metal-views",
             "chains": "make metal-final", "checks": " with METAL_CHECK_VARS"},
+    "1.5": {"final": "make fast-spares", "gds": "make fast-gds", "views": "make fast-views",
+            "chains": "make fast-spares", "checks": " with FAST_CHECK_VARS"},
 }
 
 parser = argparse.ArgumentParser()
@@ -35,6 +37,8 @@ parser.add_argument("--pnr", required=True, help="layout results (6_final.*)")
 parser.add_argument("--signoff", required=True, help="the whole sign-off run of the final layout")
 parser.add_argument("--views", required=True, help="results of make views")
 parser.add_argument("--idle", required=True, help="results of make idle-power")
+parser.add_argument("--idle-base-clock", default=None,
+                    help="results of make idle-power-base-clock, the fast grade's idle power at 943 ps")
 parser.add_argument("--power", required=True, help="results of make power-breakdown")
 parser.add_argument("--skew", required=True, help="results of make clock-skew")
 parser.add_argument("--drop", required=True, help="drop_map.png and drop_map.json of make drop-map on the sign-off run")
@@ -88,6 +92,7 @@ roots = {
     "signoff": args.signoff,
     "views": args.views,
     "idle": args.idle,
+    "idle-943": args.idle_base_clock,
     "power": args.power,
     "skew": args.skew,
     "drop": args.drop,
@@ -158,8 +163,13 @@ deliverables += [
      made["chains"] if os.path.normpath(chain_path) == os.path.join(os.path.normpath(args.pnr), "scan_chains_cts.tsv")
      else "given with --chains"),
 ]
-if args.release == "1.3":
+if args.release in ("1.3", "1.5"):
     deliverables.append(("spares/spare_table.tsv", "pnr", "spare_table.tsv", ["integration notes"], made["final"]))
+if args.release == "1.5":
+    if not args.idle_base_clock:
+        fail("release 1.5 needs --idle-base-clock")
+    deliverables.append(("idle/base_clock/idle_power.json", "idle-943", "idle_power.json", ["measured idle ratio"],
+                         check_target("idle-power-base-clock")))
 if args.release == "1.4":
     deliverables.append(("metal/metal_edits.tsv", "pnr", "metal_edits.tsv", ["integration notes"], "make metal-map"))
     deliverables.append(("metal/gds_layers.json", "pnr", "gds_layers.json", ["integration notes"],
@@ -209,7 +219,7 @@ if signoff["verdict"] != "PASS":
 # describe. A stale build/views would hand over the timing of another tree.
 final_time = os.path.getmtime(os.path.join(args.pnr, "6_final.odb"))
 stale = sorted({source_of(row) for row in deliverables
-                if row[1] in ("views", "idle", "skew") and os.path.getmtime(source_of(row)) < final_time})
+                if row[1] in ("views", "idle", "idle-943", "skew") and os.path.getmtime(source_of(row)) < final_time})
 if stale:
     fail(f"older than {os.path.join(args.pnr, '6_final.odb')}: {', '.join(stale)}")
 report_time = os.path.getmtime(report_path)
@@ -620,7 +630,7 @@ ties["test/scan_chains.tsv"] = (f"its {len(chained)} positions are the chains tr
                                 "their order, clocks and polarity, and every flop is an instance of the judged DEF")
 
 # The spare table names the judged DEF's spare and tie cells at their places
-if args.release == "1.3":
+if args.release in ("1.3", "1.5"):
     table_path = os.path.join(args.pnr, "spare_table.tsv")
     rows = 0
     for line in lines_of(table_path):

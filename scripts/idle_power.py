@@ -267,6 +267,8 @@ def main():
                         help="the simulator's options for a random start state of the cells, with {seed}; "
                              "empty to start from unknown")
     parser.add_argument("--out", default="build/idle")
+    parser.add_argument("--period-ns", type=float, default=None,
+                        help="core clock period of the runs (default: the design's)")
     parser.add_argument("--peak", default="peak_start_ns:peak_end_ns", help="FIGUREs that bound the peak window")
     parser.add_argument("--idle", default="idle_start_ns:idle_end_ns", help="FIGUREs that bound the idle window")
     parser.add_argument("--limit-pct", type=float, default=15.0)
@@ -300,7 +302,9 @@ def measure(args, out, results):
     bench = design["bench"]
     workload = [entry for entry in bench["plusargs"] if "+test=workload" in entry.split()]
     require(workload, f"{args.design} lists no workload run")
-    period_ns = design["clocks"][0]["period_ns"]
+    period_ns = args.period_ns or design["clocks"][0]["period_ns"]
+    results["period_ns"] = period_ns
+    print(f"core clock period: {period_ns} ns")
     top = design["top"]
     scope = [bench["top"], "dut"]
 

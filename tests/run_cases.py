@@ -112,6 +112,7 @@ bad = {
     "chains_synchronizer": folder("chains_synchronizer", "scan_chains_synchronizer.tsv"),
     "final_loose_supply": folder("final_loose_supply", "5_4_recover.odb"),
     "floorplan_grown": folder("floorplan_grown", "1_floorplan_grown.def"),
+    "pin_table_missing": folder("pin_table_missing", "pin_places_missing.tsv"),
     "floorplan_gate_far": folder("floorplan_gate_far", "4_placed_gate_far.def"),
     "floorplan_final_gate_far": folder("floorplan_final_gate_far", "6_final_gate_far.def"),
     "floorplan_r90": folder("floorplan_r90", "4_placed_r90.def"),
@@ -381,6 +382,15 @@ CASES = [
          [r"FAIL: starting utilization [\d.]+% is above the freeze figure 53\.02%"],
          produces=[bad["floorplan_grown"]]),
 
+    # The fast grade's floorplan stage on a pin table that leaves out a port
+    Case("pin_table_missing", "fast grade floorplan pins", "a port left out of the pin table",
+         [command("sh", "tests/cases/make_pin_table_missing.sh", "flow/pin_places.tsv", bad["pin_table_missing"])],
+         [router("flow/floorplan.tcl", folder("pin_table_missing", "1_floorplan.log"),
+                 RESULTS_DIR=os.path.abspath(folder("pin_table_missing")), SYNTH_NETLIST="build/fast/synth/sweetpea.v",
+                 SDC_FILE="constraints/sweetpea_fast_func.sdc", PIN_PLACES=bad["pin_table_missing"])],
+         [r"pins: 1 ports have no place in \S+, such as clk"],
+         produces=[bad["pin_table_missing"]]),
+
     Case("floorplan_gate_far", "floorplan and chains", "inferred clock gate far from its flops",
          [command("sh", "tests/cases/make_floorplan_gate_far.sh", f"{PNR}/4_placed.def", bad["floorplan_gate_far"])],
          [floorplan("--placed", bad["floorplan_gate_far"])],
@@ -598,6 +608,13 @@ CASES = [
 # Good inputs, each through the same check
 GOOD = [
     ("floorplan and chains", [floorplan()], r"check_floorplan: PASS"),
+    ("fast grade floorplan pins", [command("mkdir", "-p", folder("good", "pin-table")),
+                                   router("flow/floorplan.tcl", folder("good", "pin-table", "1_floorplan.log"),
+                                          RESULTS_DIR=os.path.abspath(folder("good", "pin-table")),
+                                          SYNTH_NETLIST="build/fast/synth/sweetpea.v",
+                                          SDC_FILE="constraints/sweetpea_fast_func.sdc",
+                                          PIN_PLACES="flow/pin_places.tsv")],
+     r"pins: 314 placed from flow/pin_places.tsv"),
     ("bump map", bump_map(f"{PNR}/2_pdn.def", folder("good", "bumps")), r"(?m)^A1 +VDD"),
     # a copy of the sources, as RESET_RTL_DIR=rtl would write over build/sim-reset/rtl
     ("reset, RTL", [command("mkdir", "-p", folder("good", "cases-rtl")),

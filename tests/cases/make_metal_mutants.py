@@ -2,11 +2,9 @@
 """Hand mutants of release 1.4's register changes, each a copy of the twice-patched sources with one fault."""
 
 import argparse
-import glob
-import os
-import re
-import shutil
 import sys
+
+from mutant_copy import write_mutant
 
 parser = argparse.ArgumentParser()
 parser.add_argument("mutant")
@@ -44,22 +42,4 @@ EDITS = {
 if args.mutant not in EDITS:
     sys.exit(f"make_metal_mutants: no mutant {args.mutant}; the mutants are {', '.join(EDITS)}")
 
-sources = sorted(glob.glob(os.path.join(args.source, "rtl", "*.v")))
-bench = sorted(glob.glob(os.path.join(args.source, "tb", "*")) + glob.glob(os.path.join(args.source, "model", "*")))
-if not sources or not bench:
-    sys.exit(f"make_metal_mutants: no patched sources under {args.source}, run make metal-src")
-shutil.rmtree(args.out, ignore_errors=True)
-os.makedirs(args.out)
-for source in sources + bench:
-    shutil.copy(source, args.out)
-
-for name, pattern, replacement in EDITS[args.mutant]:
-    target = os.path.join(args.out, name)
-    with open(target) as file:
-        text = file.read()
-    text, found = re.subn(pattern, lambda match: replacement, text)
-    if found != 1:
-        sys.exit(f"make_metal_mutants: {name}: {found} matches of {pattern!r}, expected 1")
-    with open(target, "w") as file:
-        file.write(text)
-print(args.out)
+write_mutant("make_metal_mutants", args.source, args.out, EDITS[args.mutant], "metal-src")

@@ -1,0 +1,34 @@
+"""A flat copy of a patched source folder with one hand mutant's edits."""
+
+import glob
+import os
+import re
+import shutil
+import sys
+
+
+def write_mutant(tool, source, out, edits, make_target):
+    """Copies the RTL, bench and model of source into out and applies edits.
+
+    Each edit is (file, pattern, replacement), and the pattern, a regular
+    expression, must match exactly once.
+    """
+    sources = sorted(glob.glob(os.path.join(source, "rtl", "*.v")))
+    bench = sorted(glob.glob(os.path.join(source, "tb", "*")) + glob.glob(os.path.join(source, "model", "*")))
+    if not sources or not bench:
+        sys.exit(f"{tool}: no patched sources under {source}, run make {make_target}")
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(out)
+    for path in sources + bench:
+        shutil.copy(path, out)
+
+    for name, pattern, replacement in edits:
+        target = os.path.join(out, name)
+        with open(target) as file:
+            text = file.read()
+        text, found = re.subn(pattern, lambda match: replacement, text)
+        if found != 1:
+            sys.exit(f"{tool}: {name}: {found} matches of {pattern!r}, expected 1")
+        with open(target, "w") as file:
+            file.write(text)
+    print(out)
