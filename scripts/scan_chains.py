@@ -19,6 +19,9 @@ SCAN_OUT_GATE = re.compile(r"^AND2x")
 HEADER = "# chain\tclock\tposition\tinstance"
 # Links longer than this many cells are not followed.
 DEPTH = 8
+# The scan-enable net reaches every scan flop, and repair can build its tree
+# twelve cells deep (the fast grade's), so it is followed further.
+ENABLE_DEPTH = 24
 
 
 class ChainError(Exception):
@@ -100,10 +103,10 @@ class Netlist:
             raise ChainError(f"{self.path}: {name} has nothing on {pin}")
         return net
 
-    def back(self, net):
+    def back(self, net, depth=DEPTH):
         """Net before the buffers and inverters that drive this one, with their inversions."""
         inversions = 0
-        for _ in range(DEPTH):
+        for _ in range(depth):
             driver = self.drivers.get(net)
             if driver is None:
                 break
@@ -158,7 +161,7 @@ def scan_out_gates(netlist):
         if gate is None or not SCAN_OUT_GATE.match(netlist.cells[gate][0]):
             problems.append(f"scan_out[{index}] is not driven by an AND with scan_en")
             continue
-        sources = {pin: netlist.back(netlist.pin(gate, pin)) for pin in ("A", "B")}
+        sources = {pin: netlist.back(netlist.pin(gate, pin), ENABLE_DEPTH) for pin in ("A", "B")}
         enables = [pin for pin, (source, inverted) in sources.items() if source == "scan_en" and not inverted % 2]
         if len(enables) != 1:
             problems.append(f"scan_out[{index}]: {gate} does not take scan_en, uninverted, on exactly one input")
