@@ -2113,9 +2113,9 @@ repair may use both, and the threshold recovery of release 1.1 then swaps
 LVT cells back to RVT wherever every path keeps 23 ps of setup at SS, as in
 the base grade. Synthesis is held to the outline's starting utilization of
 53.02%, so that closure comes from thresholds, placement and the skid
-change rather than from upsizing. The fast grade's netlist has 7,853.3 um2
+change rather than from upsizing. The fast grade's netlist has 7,849.2 um2
 of cells, which with the macros' 7,022.4 um2 fills the core's 28,656.3 um2
-to 51.91%.
+to 51.90%.
 
 The flow times ``test_mode`` and ``scan_en`` as sign-off does. Sign-off holds
 both at 0 in the functional and self-test modes, which every functional use

@@ -637,3 +637,144 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - n/a
      - 13 of 13 passed in 1,224 s
      - Release 1.4
+   * - fast-synth-1
+     - uncommitted, before 8bdabbe
+     - synthesis of release 1.4's RTL at 855 ps
+     - -239.0 (estimate)
+     - -57,203 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 7,882.4 um2, 52,509 cells, SLVT 9.2%; the worst paths all from ``result_ready``
+     - Fast grade at 855 ps
+   * - fast-synth-2
+     - uncommitted, before 8bdabbe
+     - synthesis of the fast grade's RTL at 855 ps
+     - -135.9 (estimate)
+     - -13,591 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 7,853.3 um2, 52,275 cells, SLVT 8.3%
+     - Fast grade at 855 ps
+   * - fast-flow-1
+     - uncommitted, before 8bdabbe
+     - release 1.1's stages at 855 ps with the spare stages, pins placed anew, test inputs held
+     - -44.7 placed, +40.0 tree, +35.3 global, +23.0 final
+     - 0 after the tree
+     - +0.9 tree, +9.1 FF final
+     - 0
+     - 0
+     - 51.91% starting; 50,614 cells to RVT
+     - Fast grade at 855 ps
+   * - fast-free-inputs-1
+     - uncommitted, before 8bdabbe
+     - fast-flow-1 through the tree with ``test_mode`` and ``scan_en`` free
+     - -47.1 placed, +19.8 tree
+     - 0 after the tree
+     - +3.4 tree
+     - n/a
+     - n/a
+     - test inputs' paths the worst after the tree (+19.7, +21.1)
+     - Fast grade at 855 ps
+   * - fast-signoff-1
+     - uncommitted, before 8bdabbe
+     - sign-off of fast-flow-1, stopped after its verdict was known
+     - +25.9 (func, mbist)
+     - 0
+     - +9.1 FF
+     - 0
+     - not reached
+     - FAIL frozen (285 pins moved), FAIL electrical (76 SE pins at 0.329 ns)
+     - Fast grade at 855 ps
+   * - fast-flow-2
+     - uncommitted, before 8bdabbe
+     - pins from the table, test inputs held; stopped in detailed routing
+     - +46.8 tree
+     - 0
+     - +5.1 tree
+     - n/a
+     - n/a
+     - 
+     - Fast grade at 855 ps
+   * - fast-flow-3
+     - uncommitted, before 8bdabbe
+     - test inputs cut in the flow
+     - stopped at global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,439 scan-enable and gate pins unconstrained
+     - Fast grade at 855 ps
+   * - fast-flow-4
+     - 8bdabbe
+     - the fast grade's flow: pins from the table, the test inputs' paths at 11 cycles
+     - -33.7 placed, +40.7 tree, +42.8 global, +23.0 final
+     - 0
+     - +6.2 tree, +8.3 FF final
+     - 0
+     - 0
+     - 51.90% starting; 50,963 cells to RVT; DEF 532ed377...
+     - Fast grade at 855 ps
+   * - fast-probe-1
+     - 8bdabbe
+     - sign-off's frozen and electrical groups on fast-flow-4, stopped before the electrical verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - frozen 4 of 4; worst slew 0.253 ns at SS
+     - Fast grade at 855 ps
+   * - fast-own-checks-1
+     - 8bdabbe
+     - own checks on fast-flow-4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all pass but scan shift and capture, refused by the tracer's depth
+     - Fast grade at 855 ps
+   * - fast-own-checks-2
+     - 832045e
+     - scan shift and capture on fast-flow-4 with the deeper enable trace
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8 chains shifted, 241 gates captured
+     - Fast grade at 855 ps
+   * - fast-mutant-benches-1
+     - 8bdabbe
+     - ``make fast-mutant-benches`` on a copy of the fast grade's sources
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18 of 18 hand mutants killed, 7 min 39 s
+     - Fast grade at 855 ps
+   * - cases-pins-1
+     - 8bdabbe
+     - ``tests/run_cases.py --only pin_table_missing`` and its good input
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 of 1 refused, 1 of 1 good input passed
+     - Fast grade at 855 ps
+   * - ci-21
+     - 832045e
+     - ``bash .ci/run`` in a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - base 13 of 13, fast 6 of 6, mutants 2 of 2, in 1,339 s beside the
+       layouts of release-1.5
+     - Fast grade at 855 ps

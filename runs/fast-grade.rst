@@ -1,0 +1,229 @@
+Fast grade at 855 ps
+====================
+
+The fast grade is release 1.4's function laid out afresh at 855 ps in
+release 1.1's outline (specification, section "Release 1.5 fast grade").
+The runs below were made on the development build with four threads for
+synthesis and the router. Trial folders were kept out of ``build/``, and
+each run names what it changed.
+
+Trial synthesis
+---------------
+
+Release 1.4's RTL was synthesized first with the same script and the fast
+grade's constraints (run fast-synth-1). The skid change of the fast grade's
+RTL patch followed from its worst paths (run fast-synth-2). Synthesis times
+with ideal clocks and estimated wires before any repair, so its slack is an
+estimate: at 943 ps it reads -320.0 ps for release 1.4, which the layout
+closed at +26.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 at 943 ps
+     - fast-synth-1, release 1.4's RTL at 855 ps
+     - fast-synth-2, the fast grade's RTL at 855 ps
+     - fast-flow-4's netlist
+   * - cells
+     - 52,789
+     - 52,509
+     - 52,275
+     - 52,187
+   * - cell area (um2)
+     - 7,859.7
+     - 7,882.4
+     - 7,853.3
+     - 7,849.2
+   * - SLVT share
+     - 5.1%
+     - 9.2%
+     - 8.3%
+     - 8.9%
+   * - worst slack, estimate (ps)
+     - -320.0, ``test_mode`` to the skid
+     - -239.0, ``result_ready`` to the skid
+     - -135.9, ``u_regs.shift_q`` to ``u_post.result_q``
+     - -79.0, ``u_regs.segment_q`` to ``u_tree.combined_q``
+
+In fast-synth-1 every path of the first 100 started at ``result_ready``.
+The port reached the skid's selects through a 132-load AND and a 105-load
+buffer:
+
+.. code-block:: text
+
+   470.0000   470.0000   input delay and latency
+    97.0018   682.5745 v    132   109.6765  _082940_/A -> Y (AND2x6_ASAP7_75t_SL)
+   174.0440   856.6185 ^     31    27.6596  _082941_/A -> Y (INVx1_ASAP7_75t_SL)
+   115.0271   971.6456 ^    105    92.4422  _082942_/A -> Y (BUFx12_ASAP7_75t_L)
+            1047.6740   arrival at u_result.skid_last[1]$_SDFFE_PP0P_/D
+             808.6611   required
+            -239.0128   slack (violated)
+
+The fast grade's skid (an output word with a two-entry queue whose selects
+come from registered state) took ``result_ready`` out of the first 100
+paths. The netlist of fast-flow-4 differs from fast-synth-2 only in the
+constraints of the test inputs, and it fills the outline to 51.90%
+against the freeze figure of 53.02%.
+
+Trial placement and the test inputs
+-----------------------------------
+
+fast-flow-1 ran release 1.1's stages at 855 ps on fast-synth-2's netlist
+with scan flops, clock gates, OCV and uncertainty in, and ``test_mode`` and
+``scan_en`` held at 0 by case analysis in the flow. fast-free-inputs-1 ran
+the same netlist through the tree with the two inputs left free, as the
+base grade's flow leaves them (a copy of the functional constraints at 855
+ps). The slack from each input is the worst path that starts at it, in
+the router's timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fast-flow-1, inputs held
+     - fast-free-inputs-1, inputs free
+   * - placed, worst setup (ps)
+     - -44.7
+     - -47.1
+   * - placed, from ``test_mode`` / ``scan_en`` (ps)
+     - not timed
+     - -17.7 / +4.1
+   * - after the tree, worst setup (ps)
+     - +40.0
+     - +19.8
+   * - after the tree, from ``test_mode`` / ``scan_en`` (ps)
+     - not timed
+     - +21.1 / +19.7
+   * - hold after the tree (ps)
+     - +0.9
+     - +3.4
+
+With the inputs free, their paths are the worst of the layout after the
+tree (``scan_en`` to ``scan_out[5]``, ``test_mode`` to the tile writer's
+gate enable), 20 ps under the rest. The placed worst paths of fast-flow-1
+are stage 4 of the tree, the lane values into the row reduction, which
+repair after the tree took to +40.0 ps:
+
+.. code-block:: text
+
+   placed   -44.7  u_engine.g_row[7].g_lane[2].u_lane.value_q[2] -> u_engine.g_row[7].u_row_reduce.row_value_q[5]
+   placed   -36.8  u_engine.g_row[5].g_lane[2].u_lane.value_q[2] -> u_engine.g_row[5].u_row_reduce.row_value_q[0]
+   tree     +40.0  u_engine.g_row[3].g_lane[3].u_lane.value_q[0] -> u_engine.g_row[3].u_row_reduce.row_value_q[14]
+   global   +35.3  u_engine.g_row[7].g_lane[0].u_lane.value_q[1] -> u_engine.g_row[7].u_row_reduce.row_value_q[18]
+   global   +36.1  u_engine.u_sequencer.magnitude_q[5] -> u_engine.u_tree.combined_q[5][1]
+   final    +23.0  u_engine.g_row[7].g_lane[0].u_lane.value_q[15] -> u_engine.g_row[7].u_row_reduce.row_value_q[24]
+
+fast-flow-1 routed with no overflow and 0 violations, and the threshold
+recovery ran to its 23 ps floor (50,614 cells to RVT). Its sign-off run
+(fast-signoff-1, stopped once its verdict was known) failed two groups:
+
+.. code-block:: text
+
+   FAIL  frozen       2 of 4 items passed, 434 s
+           fail pins: 285 changes: clk (was M5 103.008 150.306 103.032 150.39, is M5 97.536 150.306 97.56 150.39), ...
+           fail pin_order: 266 changes: ...
+   FAIL  electrical   16 of 19 items passed, 953 s
+           fail slew/func/SS: 76 pins over; worst u_engine.g_row[0].g_lane[3].u_lane.dif_b_q[11]$_DFFE_PP_/SE 0.3292 ns (at most 0.32), ...
+
+Its setup at SS was +25.9 ps in func and mbist and its hold +9.1 ps at FF,
+and the slack, corners, equivalence, LVS, crossings, RTL and bench groups
+passed.
+
+* Pins. The pin placer places the pins anew from its own netlist. The
+  floorplan now takes release 1.4's pins box for box from
+  ``flow/pin_places.tsv`` when ``PIN_PLACES`` is set (fast-flow-2 onwards),
+  and the frozen group passed 4 of 4 on fast-flow-4 (run fast-probe-1, a
+  sign-off run of the frozen and electrical groups alone).
+* Slew on ``scan_en``. Held by case analysis, the net was constant in the
+  router's timer, and repair left its tree alone. Cutting the paths from the
+  two inputs instead (fast-flow-3) stopped at global placement, whose own
+  check found 11,439 scan-enable and gate pins unconstrained. The flow now
+  gives the paths from the two inputs 11 core cycles (9.4 ns, the shift
+  period's), with the hold check at the launch edge (fast-flow-4). In
+  fast-probe-1 the worst slew at SS was 0.253 ns against 0.32 ns in every
+  mode (``timing/func/SS/max_slew.rpt``); the run was stopped before its
+  verdict, which the release run gives.
+
+fast-flow-2, with the pin table and the inputs still held, reached +46.8 ps
+after the tree and was stopped in detailed routing once fast-signoff-1 had
+shown the slew.
+
+The flow of release 1.5
+-----------------------
+
+fast-flow-4 is the layout of the release candidate (commit 8bdabbe, with
+the scan-chain tracer of 832045e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - other
+   * - placement
+     - -33.7
+     -
+     - 55,352 cells and 2,170 taps, starting utilization 51.90%
+   * - clock tree
+     - +40.7
+     - +6.2
+     - skew 17.8 ps by the tree builder; 323 scan-hold cells
+   * - global route
+     - +42.8
+     - +8.8
+     - no overflow
+   * - routed ECO
+     - +37.7
+     - +4.1 at FF
+     -
+   * - threshold recovery
+     - +23.0
+     - +8.3 at FF
+     - 50,963 cells to RVT; SLVT 1,185, LVT 6,915, RVT 50,963
+   * - spare cells
+     - +23.0
+     - +23.2 at SS
+     - 60 groups of release 1.3's plan
+
+The scan-enable tree that repair built at 855 ps is twelve cells deep from
+the port to the scan-out gates. The chain tracer followed eight, so ``make
+scan-sim`` refused the layout although all eight chains shifted (run
+fast-own-checks-1); it now follows the enable through up to 24 cells, and
+releases 1.2 to 1.4 trace as before.
+
+The own checks on fast-flow-4 (run fast-own-checks-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and chains
+     - pass, 51.96% estimated on the final layout
+   * - VT mix
+     - SLVT 1.98%, LVT 11.57%, RVT 86.45% of 59,783 logic cells
+   * - clock skew
+     - 32.5 ps at SS, 20.0 ps at FF
+   * - idle power at 855 ps
+     - 2.098 mW idle, 24.844 mW at the peak window, 8.4%
+   * - idle power at 943 ps
+     - 1.942 mW idle, 22.574 mW at the peak window, 8.6%
+   * - spare check
+     - pass, every logic cell within 20 um of a spare of each type
+   * - reset, RTL and netlist
+     - pass
+   * - scan shift and capture
+     - refused by the tracer's depth, as above; both passed after the fix
+       (run fast-own-checks-2: 8 chains shifted, 241 gates captured)
+
+What was not run
+----------------
+
+* No whole sign-off of fast-flow-4 was made on the development build. Its
+  frozen check passed alone (fast-probe-1), and the release run signs it
+  off from a fresh clone (record *Release 1.5*).
+* The stages were not rebalanced (finding 34 of the review): the tree's
+  stages 4 to 7 closed with the flow's repair alone, and SLVT stayed at
+  2% of the cells.
