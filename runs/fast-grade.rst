@@ -218,6 +218,43 @@ The own checks on fast-flow-4 (run fast-own-checks-1):
      - refused by the tracer's depth, as above; both passed after the fix
        (run fast-own-checks-2: 8 chains shifted, 241 gates captured)
 
+Grade field and bench
+---------------------
+
+The bench case ``grade`` reads ``ID``, ``GRADE`` and the unused address
+0x27 after reset, after writes to ``GRADE`` and its neighbour, while tiles
+stream, and after a core-only and a ring-only reset. It runs after
+``test=ring_regs`` and expects the grade that its run names (``+grade=1`` in
+the fast grade's description). ``make fast-grade-base`` runs the same case
+on release 1.4's RTL with ``+grade=0``; in run ci-21:
+
+.. code-block:: text
+
+   pass  test=ring_regs,seed=8,then=grade,grade=0  (./sim/test=ring_regs,seed=8,then=grade,grade=0/run.log: BENCH PASS)
+   grade: after reset, ID 53500101, GRADE 00000000, address 27 00000000
+   grade: while the engine runs, ID 53500101, GRADE 00000000, address 27 00000000
+   grade: after a core reset, ID 53500101, GRADE 00000000, address 27 00000000
+   grade: after a ring reset, ID 53500101, GRADE 00000000, address 27 00000000
+
+The fast grade's bench passed all 12 runs, with the throughput and latency
+figures of release 1.4 (``kernel_cycles_per_output`` 1.0,
+``sad_cycles_per_candidate`` 2.0, ``row_cycles_per_step`` 1.0,
+``steer_latency_cycles`` 7, ``best_update_cycles`` 1). In ci-21 sign-off's
+lock, design, bench, coverage and mutant checks of the fast configuration
+passed, and ``make fast-mutant-benches`` killed all 18 hand mutants: seven
+of the grade field and ``ID``, and eleven of the skid (the head taking the
+push while the queue holds a beat, the write pointer always moving, the read
+pointer stuck, a push ignoring the head, a push always written, a count
+that ignores the pop, ``result_valid`` dropping, the head's last flag not
+loaded or taken from the push, and the result clock gate without
+``result_valid_q``). Three changes to the skid that no bench can tell apart
+from the design were left out of the list rather than counted as
+survivors: entries written only on a queue push, the gate enabled by the
+queue's count instead of ``result_valid_q``, and the queue pop taken from
+the pop itself. That ``result_ready`` reaches only load enables is a
+timing property, which the simulations cannot show; sign-off's setup on the
+paths from the port shows it.
+
 What was not run
 ----------------
 

@@ -49,6 +49,31 @@ sweetpea_eco,setup_slack_ns,0.030922
 sweetpea_eco,synth_cells,53335
 sweetpea_eco,timed_endpoints,70521
 sweetpea_eco,wire_length_um,420910
+sweetpea_fast,bench_best_update_cycles,1
+sweetpea_fast,bench_idle_end_ns,15418.2
+sweetpea_fast,bench_idle_start_ns,12648.2
+sweetpea_fast,bench_kernel_cycles_per_output,1
+sweetpea_fast,bench_kernel_tile_overhead_cycles,3
+sweetpea_fast,bench_peak_end_ns,11942.2
+sweetpea_fast,bench_peak_start_ns,899.888
+sweetpea_fast,bench_row_cycles_per_step,1
+sweetpea_fast,bench_sad_cycles_per_candidate,2
+sweetpea_fast,bench_sad_tile_overhead_cycles,7
+sweetpea_fast,bench_steer_latency_cycles,7
+sweetpea_fast,bench_steer_position_cycles,12
+sweetpea_fast,cell_area_um2,9422.73
+sweetpea_fast,core_area_um2,20022.3
+sweetpea_fast,die_area_um2,30153.5
+sweetpea_fast,excepted_endpoints,10548
+sweetpea_fast,exceptions,17
+sweetpea_fast,hold_slack_ns,0.008078
+sweetpea_fast,max_delays_ns,10.855
+sweetpea_fast,period_ns,0.855
+sweetpea_fast,power_mw,76.8131
+sweetpea_fast,setup_slack_ns,0.026345
+sweetpea_fast,synth_cells,52187
+sweetpea_fast,timed_endpoints,70591
+sweetpea_fast,wire_length_um,427934
 sweetpea_metal,bench_best_update_cycles,1
 sweetpea_metal,bench_idle_end_ns,16478.2
 sweetpea_metal,bench_idle_start_ns,13788.2
