@@ -22,6 +22,10 @@ include tools/tools.mk
 
 # own checks write under CHECK_DIR: build for release 1.1, build/eco for the ECO
 CHECK_DIR ?= build
+# The functional constraints that the skew and power checks time with. They
+# reach the scripts as SDC_FILE in those recipes alone, since a variable given
+# on make's command line is exported to every recipe, a stage's too.
+CHECK_SDC ?= constraints/sweetpea_func.sdc
 
 # Release 1.2 ECO: the patched copy of the sources, its synthesis and its
 # layout stages, all under build/eco
@@ -299,7 +303,7 @@ SKEW_SPEF_SS ?= $(wildcard $(basename $(SKEW_DB)).spef)
 SKEW_SPEF_FF ?= $(SKEW_SPEF_SS)
 
 define skew_corner
-DB_FILE=$(SKEW_DB) SPEF_FILE=$(SKEW_SPEF_$(1)) CORNER=$(1) SKEW_DIR=$(CHECK_DIR)/skew \
+DB_FILE=$(SKEW_DB) SPEF_FILE=$(SKEW_SPEF_$(1)) CORNER=$(1) SKEW_DIR=$(CHECK_DIR)/skew SDC_FILE=$(CHECK_SDC) \
 	$(PNR) -log $(CHECK_DIR)/skew/clock_skew_$(1).log scripts/clock_skew.tcl || status=1;
 endef
 
@@ -463,7 +467,7 @@ DESIGN ?= design.json
 
 idle-power:
 	@mkdir -p $(IDLE_OUT)
-	$(IDLE_POWER) --netlist $(POWER_NETLIST) --design $(DESIGN) --out $(IDLE_OUT) \
+	SDC_FILE=$(CHECK_SDC) $(IDLE_POWER) --netlist $(POWER_NETLIST) --design $(DESIGN) --out $(IDLE_OUT) \
 		$(if $(strip $(POWER_SPEF)),--spef $(POWER_SPEF),--database $(POWER_DATABASE)) $(IDLE_ARGS)
 
 # Full sign-off: every stage from the sources to the GDS, the sign-off command,
@@ -1294,7 +1298,7 @@ FAST_FLOORPLAN_ARGS = --mode final --layout $(FAST_SPARE_PNR)/6_final.def --chai
 FAST_CHECK_VARS = CHECK_DIR=$(FAST_DIR) FINAL_DB=$(FAST_SPARE_PNR)/6_final.odb FINAL_NETLIST=$(FAST_SPARE_PNR)/6_final.v \
 	NETLIST=$(FAST_SPARE_PNR)/6_final.v RESET_NETLIST=$(FAST_SPARE_PNR)/6_final.v \
 	CHAINS=$(FAST_SPARE_PNR)/scan_chains_cts.tsv POWER_REPORT=build/signoff/$(TOP)_fast RESET_RTL_DIR=$(FAST_SRC)/rtl \
-	DESIGN=$(FAST_SRC)/design.json FLOORPLAN_ARGS="$(FAST_FLOORPLAN_ARGS)" SDC_FILE=$(FAST_SDC_FUNC) \
+	DESIGN=$(FAST_SRC)/design.json FLOORPLAN_ARGS="$(FAST_FLOORPLAN_ARGS)" CHECK_SDC=$(FAST_SDC_FUNC) \
 	IDLE_ARGS="--idle-target-mw $(FAST_IDLE_TARGET_MW)" POWER_ARGS="--cells-target-mw $(FAST_CELLS_TARGET_MW)" \
 	SPARE_NETLIST=$(FAST_SPARE_PNR)/6_final.v SPARE_DEF=$(FAST_SPARE_PNR)/6_final.def \
 	SPARE_RELEASE_DEF=$(FAST_PNR)/6_final.def SPARE_TABLE=$(FAST_SPARE_PNR)/spare_table.tsv
@@ -1303,7 +1307,7 @@ FAST_OWN_CHECKS := $(OWN_CHECKS) idle-power-base-clock spare-check
 # idle and peak power of the fast grade's layout at the base grade's 943 ps
 .PHONY: idle-power-base-clock
 idle-power-base-clock:
-	$(MAKE) --no-print-directory idle-power IDLE_OUT=$(CHECK_DIR)/idle-943 SDC_FILE=constraints/sweetpea_func.sdc \
+	$(MAKE) --no-print-directory idle-power IDLE_OUT=$(CHECK_DIR)/idle-943 CHECK_SDC=constraints/sweetpea_func.sdc \
 		IDLE_ARGS="--period-ns 0.943 --idle-target-mw $(FAST_IDLE_TARGET_943_MW)"
 
 signoff-1.5:
