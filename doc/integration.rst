@@ -7,11 +7,87 @@ SoC places two of them, one in each camera pipe. The die is 200.502 x
 150.390 um with a core of 196.182 x 146.070 um, 2.16 um in from every die
 edge, fixed at RTL freeze. What the ports mean and how the registers
 behave is in the interface description (*Sweetpea-SCE interface*). The
-current release is 1.4. Its section and those of releases 1.3 and 1.2 below
+current release of the base grade (943 ps) is 1.4, and the fast grade (855
+ps) is release 1.5, which has a section of its own. The sections of
+releases 1.4, 1.3 and 1.2 below
 give what changed against the release before and the figures that moved, and
 the other figures below are those of release 1.1 (run release-1.1), whose
 layout is byte for byte that of run signoff-5. Pin positions and macro
 places are the same as in release 1.0.
+
+Fast grade, release 1.5
+-----------------------
+
+The fast grade is a speed grade of release 1.4 for the high-frame-rate
+part of the SoC, rated for ``clk`` at 855 ps (1.17 GHz). It drops into the
+base grade's place: the outline, the pins with their places, layers and
+order, the macro places, the grid and the bump map are release 1.4's, and
+every other figure of these notes that is not listed here holds for it. Its
+layout is its own on every layer, so it takes its own GDS, netlist, timing
+views (``views/fast/``) and hand-off package (``make fast-handoff``).
+
+Function and registers are release 1.4's, with one addition:
+
+* ``ID`` reads 0x53500101 as in release 1.4, so a driver that compares
+  ``ID[31:8]`` with 0x535001 accepts either grade, and ``ID[7:0]`` = 0x01
+  still says that ``STATUS[5]`` is there.
+* ``GRADE`` at 0x26 reads 0x00000001 on the fast grade. On the base grade
+  the address is unused and reads 0. Software that needs the rated clock
+  reads ``GRADE`` and treats 0 as the base grade's 943 ps.
+
+The result stream keeps its protocol and cycle counts. Inside, the skid is
+an output word with two queued beats behind it, so ``result_ready`` now
+reaches only a few registers. In the fast grade's Liberty at SS its setup
+requirement is at most 119.9 ps (230.4 ps in release 1.4's) and its hold
+requirement at most 163.0 ps (166.1 ps), and ``result_valid`` is valid at
+most 693.4 ps after the clock at the block's pin (848.8 ps). ``result_data``
+is still undefined while ``result_valid`` is low.
+
+The scan chains are new: eight chains of 1,567 or 1,568 flops on ``clk``
+(224 on ``ring_clk``), 11,197 scan flops, with the package's chain table
+written from the fast grade's netlist. Test patterns of the base grade do
+not fit it. The spare groups are release 1.3's plan on the new layout, 60
+groups with the same cell mix, every logic cell within 14.65 um of a spare
+of each type.
+
+.. list-table:: The fast grade against release 1.4 (runs release-1.4 and fast-record-1)
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - fast grade
+   * - core clock in func and mbist
+     - 943 ps
+     - 855 ps
+   * - setup at SS, func and mbist
+     - +26.8 ps
+     - +26.3 ps (+31.6 ps on the paths from ``result_ready``)
+   * - hold at FF and at SS
+     - +11.2 ps, +29.6 ps
+     - +8.1 ps, +22.6 ps
+   * - mean ``clk`` arrival at the registers, SS and FF
+     - 236.19 ps, as in release 1.1
+     - 238.45 ps, 135.70 ps
+   * - sign-off's total power; standard cells
+     - 71.71 mW; 22.07 mW
+     - 76.81 mW; 24.26 mW
+   * - idle standard-cell power and ratio at 855 ps; at 943 ps
+     - 1.958 mW, 8.7% (943 ps only)
+     - 2.098 mW, 8.4%; 1.942 mW, 8.6%
+   * - static drop, VDD and VSS
+     - 1.49%, 1.82%
+     - 1.59%, 1.93%
+   * - threshold flavours of the logic cells
+     - SLVT 3.31%, LVT 10.27%, RVT 86.42%
+     - SLVT 1.98%, LVT 11.57%, RVT 86.45%
+   * - placed logic cells
+     - 61,364
+     - 59,783
+
+The block's own drop at the fast grade's peak power leaves the package 0.47%
+of the 2.4% at the workload's own power, against 0.58% for the base grade.
+A SoC that runs the fast grade at the base clock for a preview keeps every
+port budget, and its idle power is then 1.942 mW.
 
 Release 1.4
 -----------

@@ -338,3 +338,18 @@ and the bumps, and its sign-off (run release-1.2) took the drop at
 macros. Each hand-off package carries the drop of its own release in
 ``grid/measured_drop.txt`` and ``grid/drop_map.png``, both made from that
 release's sign-off run.
+
+The fast grade (release 1.5) has the same grid, straps, vias and bumps on a
+layout of its own. At 855 ps its peak workload draws 76.81 mW by sign-off's
+count (24.26 mW of standard cells), and the drop is 10.0 mV (1.59%) on VDD
+and 12.2 mV (1.93%) on VSS, within the 2.4% at the workload's own power
+(run fast-record-1). Scaled to 1.25 times that power, VSS would drop about
+2.4%, against the 3% of the requirement. The map below was drawn by ``make
+drop-map DROP_SIGNOFF=build/signoff/sweetpea_fast
+DROP_MAP=doc/drop_map_fast.png DROP_LABEL="release 1.5 (fast grade)"`` from
+that run's pin voltages. The drop is highest on VSS along the top rows,
+below the line banks, as in the base grade.
+
+.. image:: drop_map_fast.png
+   :width: 640
+   :alt: static drop of VDD and VSS over the die, fast grade

@@ -218,6 +218,132 @@ The own checks on fast-flow-4 (run fast-own-checks-1):
      - refused by the tracer's depth, as above; both passed after the fix
        (run fast-own-checks-2: 8 chains shifted, 241 gates captured)
 
+Sign-off of the candidate layout
+--------------------------------
+
+fast-record-1 ran sign-off's whole configuration of the fast grade with
+``--record`` on fast-flow-4, ten cores, on an otherwise quiet machine, in
+1,874 s. It wrote the fast grade's 25 rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 344 s
+   PASS  electrical   19 of 19 items passed, 428 s
+   PASS  slack        63 of 63 items passed, 474 s
+   PASS  drc          3 of 3 items passed, 1742 s
+   PASS  mutants      2 of 2 items passed, 1784 s
+   PASS  ir           2 of 2 items passed, 1874 s
+   PASS  goals        17 of 17 items passed, 0 s
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sweetpea_fast: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup at SS is +26.3 ps in func and mbist, at stage 6 of the tree
+(``combined_q``), and the worst path from ``result_ready`` has +31.6 ps
+(``u_result.beat_credits[1]``; the skid's head +48.5 ps). Hold is +8.1 ps
+at FF and +22.6 ps at SS, both on scan links in the skid. The standard
+cells draw 24.26 mW at the peak window (clock network 5.17, sequential
+11.16, combinational 7.93; ``make power-breakdown``, against 26.97 mW), the
+total is 76.81 mW, and the drop is 1.59% on VDD and 1.93% on VSS. The
+configuration's frozen figures against release 1.4 count 6,687 cells added
+and 8,268 removed, since every cell inside the outline is new; only ports,
+pins, pin order and outline are held.
+
+.. list-table:: Worst setup and hold endpoints, sign-off of sweetpea_fast (1.6d, SIGNOFF PASS)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - slack (ns)
+     - endpoint
+     - startpoint
+     - clocks
+   * - func
+     - SS
+     - setup
+     - 0.0263
+     - ``u_engine.u_tree.combined_q[5][26]$_DFFE_PP_/D``
+     - ``u_engine.u_sequencer.first_q[5]$_SDFFE_PP0P_/QN``
+     - clk to clk
+   * - func
+     - SS
+     - hold
+     - 0.0226
+     - ``u_result.skid_head[72]$_DFFE_PP_/SI``
+     - ``u_result.skid_head[81]$_DFFE_PP_/QN``
+     - clk to clk
+   * - func
+     - FF
+     - setup
+     - 0.1819
+     - ``u_result.beat_credits[1]$_SDFF_PP0_/D``
+     - ``result_ready``
+     - clk to clk
+   * - func
+     - FF
+     - hold
+     - 0.0081
+     - ``u_result.skid_head[115]$_DFFE_PP_/SI``
+     - ``u_result.skid_head[32]$_DFFE_PP_/QN``
+     - clk to clk
+   * - shift
+     - SS
+     - setup
+     - 4.6251
+     - ``u_ring_node.read_data_q[11]$_DFFE_PP_/D``
+     - ``ring_in_valid``
+     - ring_clk to ring_clk
+   * - shift
+     - SS
+     - hold
+     - 0.0226
+     - ``u_result.skid_head[72]$_DFFE_PP_/SI``
+     - ``u_result.skid_head[81]$_DFFE_PP_/QN``
+     - clk to clk
+   * - shift
+     - FF
+     - setup
+     - 5.0621
+     - ``u_ring_node.read_data_q[11]$_DFFE_PP_/D``
+     - ``ring_in_valid``
+     - ring_clk to ring_clk
+   * - shift
+     - FF
+     - hold
+     - 0.0081
+     - ``u_result.skid_head[115]$_DFFE_PP_/SI``
+     - ``u_result.skid_head[32]$_DFFE_PP_/QN``
+     - clk to clk
+   * - mbist
+     - SS
+     - setup
+     - 0.0263
+     - ``u_engine.u_tree.combined_q[5][26]$_DFFE_PP_/D``
+     - ``u_engine.u_sequencer.first_q[5]$_SDFFE_PP0P_/QN``
+     - clk to clk
+   * - mbist
+     - SS
+     - hold
+     - 0.0226
+     - ``u_result.skid_head[72]$_DFFE_PP_/SI``
+     - ``u_result.skid_head[81]$_DFFE_PP_/QN``
+     - clk to clk
+   * - mbist
+     - FF
+     - setup
+     - 0.1819
+     - ``u_result.beat_credits[1]$_SDFF_PP0_/D``
+     - ``result_ready``
+     - clk to clk
+   * - mbist
+     - FF
+     - hold
+     - 0.0081
+     - ``u_result.skid_head[115]$_DFFE_PP_/SI``
+     - ``u_result.skid_head[32]$_DFFE_PP_/QN``
+     - clk to clk
+
+
 Grade field and bench
 ---------------------
 
@@ -258,9 +384,13 @@ paths from the port shows it.
 What was not run
 ----------------
 
-* No whole sign-off of fast-flow-4 was made on the development build. Its
-  frozen check passed alone (fast-probe-1), and the release run signs it
-  off from a fresh clone (record *Release 1.5*).
 * The stages were not rebalanced (finding 34 of the review): the tree's
   stages 4 to 7 closed with the flow's repair alone, and SLVT stayed at
   2% of the cells.
+* The development build's base chain was rebuilt by accident while a fast
+  check ran with the fast grade's constraints in its environment (fixed in
+  6bdbc4a), and its base layouts are not used for any figure here. The base
+  grade's DEFs of a fresh clone of 832045e were release 1.4's to the byte.
+* The hand-off package of the fast grade was not built on the development
+  build, whose stage stamps no longer match the committed scripts. It is
+  built by the release run (record *Release 1.5*).

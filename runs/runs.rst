@@ -778,3 +778,41 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - base 13 of 13, fast 6 of 6, mutants 2 of 2, in 1,339 s beside the
        layouts of release-1.5
      - Fast grade at 855 ps
+   * - release-1.5-1
+     - 832045e
+     - ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone, stopped
+       after the layouts, since the fast grade's configuration had no rows in
+       ``runs/signoff.csv`` and its record check would fail
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not reached
+     - the four base DEFs bcdeb4d8..., bf9894e4..., 63690261...,
+       9ae53f1c..., release 1.4's; the fast grade's 532ed377..., fast-flow-4's;
+       24 rebuilt views equal to the committed ones
+     - Fast grade at 855 ps
+   * - base-checks-1
+     - 832045e
+     - the own checks of releases 1.1 to 1.4 on release-1.5-1's layouts, all
+       but the power breakdown, which needs a sign-off report
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every check passed with release 1.4's figures (skew 31.0/17.4, 40.3 or
+       40.4/20.1 ps; idle 1.896 to 1.958 mW; spares 14.65 and 17.98 um)
+     - Fast grade at 855 ps
+   * - fast-record-1
+     - 832045e (rows committed in 7ccf430)
+     - ``signoff run signoff/sweetpea_fast.toml --record`` on fast-flow-4,
+       ten cores
+     - +26.3
+     - 0
+     - +8.1
+     - 0
+     - DRC and LVS clean
+     - SIGNOFF PASS, 30 passed, goals 17 of 17; 76.81 mW, drop 1.93%;
+       59,783 placed cells
+     - Fast grade at 855 ps
