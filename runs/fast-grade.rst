@@ -46,23 +46,15 @@ closed at +26.8 ps.
      - -135.9, ``u_regs.shift_q`` to ``u_post.result_q``
      - -79.0, ``u_regs.segment_q`` to ``u_tree.combined_q``
 
-In fast-synth-1 every path of the first 100 started at ``result_ready``.
+In fast-synth-1 the four worst paths of the report started at
+``result_ready``.
 The port reached the skid's selects through a 132-load AND and a 105-load
-buffer:
-
-.. code-block:: text
-
-   470.0000   470.0000   input delay and latency
-    97.0018   682.5745 v    132   109.6765  _082940_/A -> Y (AND2x6_ASAP7_75t_SL)
-   174.0440   856.6185 ^     31    27.6596  _082941_/A -> Y (INVx1_ASAP7_75t_SL)
-   115.0271   971.6456 ^    105    92.4422  _082942_/A -> Y (BUFx12_ASAP7_75t_L)
-            1047.6740   arrival at u_result.skid_last[1]$_SDFFE_PP0P_/D
-             808.6611   required
-            -239.0128   slack (violated)
+buffer, and the path arrived 239.0 ps late (the report's lines are in
+``tools/log-excerpts.rst`` under fast-synth-1).
 
 The fast grade's skid (an output word with a two-entry queue whose selects
-come from registered state) took ``result_ready`` out of the first 100
-paths. The netlist of fast-flow-4 differs from fast-synth-2 only in the
+come from registered state) took ``result_ready`` out of the report's four
+worst paths. The netlist of fast-flow-4 differs from fast-synth-2 only in the
 constraints of the test inputs, and it fills the outline to 51.90%
 against the freeze figure of 53.02%.
 
