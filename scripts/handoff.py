@@ -750,6 +750,22 @@ else:
     fail(f"{idle_json_path} estimated its wires on a database other than {odb_path}")
 ties["idle/idle_power.json"] = (f"records the hashes of its inputs: the netlist that 6_final.log wrote with "
                                 f"the judged DEF, and {parasitics_tie}")
+
+# The fast grade's idle check at the base clock: the same inputs, at 943 ps
+if args.release == "1.5":
+    base_clock_path = os.path.join(args.idle_base_clock, "idle_power.json")
+    try:
+        with open(base_clock_path) as file:
+            base_clock_record = json.load(file)
+        base_clock_inputs = base_clock_record["inputs"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"{base_clock_path} records no input hashes ({error!r}); run make idle-power-base-clock again")
+    if base_clock_inputs != idle_inputs:
+        fail(f"{base_clock_path} was made from other inputs than {idle_json_path}")
+    if base_clock_record.get("period_ns") != 0.943:
+        fail(f"{base_clock_path} was run at {base_clock_record.get('period_ns')} ns, not at the base clock's 0.943 ns")
+    ties["idle/base_clock/idle_power.json"] = ("records the same input hashes as idle/idle_power.json, and a core "
+                                               "period of 0.943 ns")
 for window in ["peak", "idle"]:
     power_path = os.path.join(args.idle, window, "power.json")
     try:
