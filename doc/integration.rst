@@ -24,7 +24,8 @@ base grade's place: the outline, the pins with their places, layers and
 order, the macro places, the grid and the bump map are release 1.4's, and
 every other figure of these notes that is not listed here holds for it. Its
 layout is its own on every layer, so it takes its own GDS, netlist, timing
-views (``views/fast/``) and hand-off package (``make fast-handoff``).
+views (``views/fast/``) and hand-off package (``make fast-handoff``, 53
+files in run release-1.5).
 
 Function and registers are release 1.4's, with one addition:
 
@@ -50,7 +51,7 @@ not fit it. The spare groups are release 1.3's plan on the new layout, 60
 groups with the same cell mix, every logic cell within 14.65 um of a spare
 of each type.
 
-.. list-table:: The fast grade against release 1.4 (runs release-1.4 and fast-record-1)
+.. list-table:: The fast grade against release 1.4 (runs release-1.4 and release-1.5)
    :header-rows: 1
 
    * - figure

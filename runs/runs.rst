@@ -816,3 +816,26 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - SIGNOFF PASS, 30 passed, goals 17 of 17; 76.81 mW, drop 1.93%;
        59,783 placed cells
      - Fast grade at 855 ps
+   * - release-1.5
+     - 7ccf430 (hand-off at 5e0f324)
+     - ``make signoff SIGNOFF_ARGS=--release`` and ``make fast-handoff``
+       from a clean clone, two sign-offs at a time
+     - +26.3 (1.5), +26.9 (1.1), +30.9 (1.2), +30.9 (1.3), +26.8 (1.4)
+     - 0
+     - +8.1, +8.8, +11.2, +11.2, +11.2
+     - 0
+     - DRC and LVS clean
+     - DEFs identical to release-1.4's and fast-flow-4's; SIGNOFF PASS in
+       all five configurations in 160 minutes; 53-file package
+     - Release 1.5
+   * - ci-22
+     - 15babf4
+     - ``bash .ci/run`` in a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - base 13 of 13, fast 6 of 6, mutants 2 of 2, in 1,294 s beside the
+       last sign-off of release-1.5
+     - Release 1.5
