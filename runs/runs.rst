@@ -839,3 +839,14 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - base 13 of 13, fast 6 of 6, mutants 2 of 2, in 1,294 s beside the
        last sign-off of release-1.5
      - Release 1.5
+   * - ci-23
+     - 6270459
+     - ``bash .ci/run`` in a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - base 13 of 13, fast 6 of 6, mutants 2 of 2, in 1,027 s on an
+       otherwise idle machine
+     - Release 1.5
