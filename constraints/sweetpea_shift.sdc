@@ -3,12 +3,12 @@
 set core_period 10000
 source constraints/sweetpea_clocks.sdc
 
-# Left free in the flow, as in the functional mode.
+# Left free in the flow, as in the functional mode. scan_en stays free at
+# sign-off too, so that its switch between the last shift edge and the capture
+# edge is timed here, at the tester's period with the test ports' budget.
 if {![info exists ::sweetpea_flow]} {
     # reset synchronizers bypassed, the tester drives reset
     set_case_analysis 1 [get_ports test_mode]
-    # chains shifting, every clock gate open
-    set_case_analysis 1 [get_ports scan_en]
     # self-test idle
     set_case_analysis 0 [get_ports mbist_en]
 }
