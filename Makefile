@@ -56,6 +56,9 @@ METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
 METAL_SYNTH := $(METAL_DIR)/synth/$(TOP).v
 METAL_PNR := $(METAL_DIR)/pnr
 
+# Release 1.6: the RTL repair, applied after the patches of either grade
+FIX_PATCHES := $(sort $(wildcard eco/fix/*.patch))
+
 # Stages rerun when the content of an input changes, not its date, and when the
 # set of its inputs changes. Each input stands behind a checksum file, which is
 # rewritten only when the sum differs. A new checksum file is dated 1970, so that
@@ -534,11 +537,10 @@ signoff-1.3:
 signoff-1.4:
 	$(call release_signoff,$(METAL_SIGNOFF),$(METAL_OWN_CHECKS),$(METAL_CHECK_VARS),1.4)
 
-# The base grade's layouts are built one after another, and the fast grade's
-# beside them. Each chain runs in a make of its own with one job, since the
-# views name no database as a prerequisite.
-BASE_LAYOUTS := $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views $(SPARE_PNR)/6_final.gds spares-views \
-	$(METAL_PNR)/6_final.gds $(METAL_PNR)/scan_chains_cts.tsv metal-views
+# The two grades' layouts are built side by side, each in a make of its own
+# with one job, since the views name no database as a prerequisite. The fast
+# grade's sign-off holds its pins and outline to the base grade's final DEF.
+BASE_LAYOUTS = $(BASE_SPARE_PNR)/6_final.gds base-views
 FAST_LAYOUTS = $(FAST_SPARE_PNR)/6_final.gds fast-views
 
 .PHONY: layouts-base layouts-fast
@@ -551,27 +553,25 @@ layouts-fast:
 
 signoff:
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target layouts-base layouts-fast || exit 1
-	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1.5 signoff-1.1 signoff-1.2 signoff-1.3 \
-	    signoff-1.4; \
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-base signoff-fast; \
 	status=$$?; \
-	echo "sign-off reports: build/signoff/$(TOP)/report.json, build/signoff/$(TOP)_eco/report.json," \
-	    "build/signoff/$(TOP)_spares/report.json, build/signoff/$(TOP)_metal/report.json," \
-	    "build/signoff/$(TOP)_fast/report.json"; \
-	echo "own checks: build/skew, build/vt, build/idle, build/power, build/sim-scan, build/sim-reset, and the same" \
-	    "under build/eco, build/spares, build/metal and build/fast"; \
-	echo "layouts: $(PNR_DIR)/6_final.gds, $(ECO_PNR)/6_final.gds, $(SPARE_PNR)/6_final.gds, $(METAL_PNR)/6_final.gds," \
-	    "$(FAST_SPARE_PNR)/6_final.gds"; \
+	echo "sign-off reports: build/signoff/$(TOP)_base/report.json, build/signoff/$(TOP)_fast/report.json"; \
+	echo "own checks: build/base and build/fast (skew, vt, idle, power, sim-scan, sim-reset, spares)"; \
+	echo "layouts: $(BASE_SPARE_PNR)/6_final.gds, $(FAST_SPARE_PNR)/6_final.gds"; \
 	exit $$status
 
-# Continuous integration in three lanes side by side. The base grade's: sources
-# and bench (release 1.1's and the two patched copies'), the flow through
-# placement, the placed netlist against the RTL, early sign-off and the
-# floorplan targets. The fast grade's: its bench and the grade field on
-# release 1.4's RTL, its flow through placement, the placed netlist against
-# its RTL, early sign-off and the floorplan check. The third runs the fast
-# grade's bench on the hand mutants of its RTL. A lane stops at its first
-# failure.
-CI_STEPS := bench eco-bench metal-bench metal-mutant-benches latency-faults synth place equiv-placed early check-floorplan scan-sim scan-capture reset-sim
+# Continuous integration in three lanes side by side. The base grade's: its
+# bench, release 1.4's hand mutants and the latency figures, its flow through
+# placement, the placed netlist against its RTL, early sign-off, the floorplan
+# targets and the scan and reset simulations. The fast grade's: its bench and
+# the grade field on the base grade's RTL, its flow through placement, the
+# placed netlist against its RTL, early sign-off and the floorplan check. The
+# third runs the fast grade's bench on the hand mutants of its RTL. A lane
+# stops at its first failure.
+CI_STEPS := base-bench metal-mutant-benches latency-faults base-place base-equiv-placed base-early \
+	base-check-floorplan scan-sim scan-capture reset-sim
+CI_BASE_VARS = NETLIST=$(BASE_PNR)/4_placed.v CHAINS=$(BASE_PNR)/scan_chains.tsv CHECK_DIR=$(BASE_DIR) \
+	RESET_RTL_DIR=$(BASE_SRC)/rtl METAL_MUTANT_SOURCE=$(BASE_SRC)
 CI_FAST_STEPS := fast-bench fast-grade-base fast-place fast-equiv-placed fast-early fast-check-floorplan
 CI_MUTANT_STEPS := ci-mutant-source fast-mutant-benches
 # the mutant lane's own copy of the fast grade's sources, so that the two fast
@@ -595,7 +595,7 @@ ci:
 	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-base ci-fast ci-mutants
 
 ci-base:
-	$(call ci_lane,base,$(CI_STEPS))
+	$(call ci_lane,base,$(CI_STEPS),$(CI_BASE_VARS))
 
 ci-fast:
 	$(call ci_lane,fast,$(CI_FAST_STEPS))
@@ -605,7 +605,7 @@ ci-mutants:
 		FAST_MUTANT_DIR=build/ci-mutants)
 
 ci-mutant-source:
-	python3 scripts/eco_source.py --out $(CI_MUTANT_SOURCE) $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES)
+	python3 scripts/eco_source.py --out $(CI_MUTANT_SOURCE) $(FAST_SOURCE_PATCHES)
 
 equiv-placed: $(PNR_DIR)/4_placed.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/4_placed.v
@@ -1091,17 +1091,19 @@ $(METAL_PNR)/routed_metal.png: $(call inputs,$(METAL_PNR)/routed_metal.png,$(MET
 # The release 1.4 bench on hand mutants of its register changes: each must
 # fail some run with the bench's own verdict
 METAL_MUTANT_DIR := build/metal-mutants
+METAL_MUTANT_SOURCE ?= $(METAL_SRC)
 METAL_MUTANTS := clear_wins no_reset clear_any_read clear_on_write read_after_edge stall_on_transfer old_id
 
 .PHONY: metal-mutant-benches
 
 metal-mutant-benches: SIM_MODELS := $(abspath $(SIM_MODELS))
-metal-mutant-benches: $(METAL_SRC)/design.json
+metal-mutant-benches: $(METAL_MUTANT_SOURCE)/design.json
 	@status=0; \
 	for mutant in $(METAL_MUTANTS); do \
 	    folder=$(METAL_MUTANT_DIR)/$$mutant/src; \
-	    python3 tests/cases/make_metal_mutants.py $$mutant $$folder > /dev/null || { status=1; continue; }; \
-	    cp $(METAL_SRC)/design.json $$folder/design.json; \
+	    python3 tests/cases/make_metal_mutants.py --source $(METAL_MUTANT_SOURCE) $$mutant $$folder > /dev/null \
+	        || { status=1; continue; }; \
+	    cp $(METAL_MUTANT_SOURCE)/design.json $$folder/design.json; \
 	    (cd $$folder && $(MUTANT_SIMULATE) --copy .) > $(METAL_MUTANT_DIR)/$$mutant/bench.log 2>&1; \
 	    failed=$$(sed -n "s/^FAIL  test=\([^ ]*\)  .*/\1/p" $(METAL_MUTANT_DIR)/$$mutant/bench.log | tr "\n" " "); \
 	    if grep -q "^BENCH FAIL" $$folder/sim/*/run.log 2>/dev/null; then \
@@ -1111,181 +1113,231 @@ metal-mutant-benches: $(METAL_SRC)/design.json
 	done; \
 	exit $$status
 
-# Fast grade (release 1.5): release 1.4's function at 1.17 GHz (855 ps), a new
-# full-layer layout under build/fast. Its sources are release 1.4's copy with
-# the patches of eco/fast applied after release 1.2's and release 1.4's. The
+# Release 1.6: both grades laid out afresh with the RTL repair of eco/fix,
+# which applies after release 1.4's patches in the base grade and after the
+# fast grade's in the fast grade. Each grade's stages come from one template,
+# with its sources, constraints and results folder: build/base at 943 ps and
+# build/fast at 855 ps.
+PIN_PLACES_TABLE := flow/pin_places.tsv
+
+# Stages of a grade, from the patched copy of the sources to its views: $(1)
+# is the grade's name in targets and folders, $(2) the prefix of its
+# variables (_DIR, _SOURCE_PATCHES, _SDC_FUNC, _SDC_INPUTS, _VIEWS_PREFIX). The
 # stage scripts are release 1.1's, with the sources, the constraints (and so
-# the period) and the results folder given as parameters. Release 1.3's spare
-# stages then place the spare groups in its final layout.
+# the period) and the results folder given as parameters, and the pins from
+# the committed table of release 1.4's places (make pin-places). Release
+# 1.3's spare stages then place the spare groups in the final layout.
+define grade_stages
+$(2)_SRC := $$($(2)_DIR)/src
+$(2)_SIGNOFF = signoff run signoff/$$(TOP)_$(1).toml $$(SIGNOFF_ARGS)
+$(2)_RTL := $$(patsubst rtl/%,$$($(2)_SRC)/rtl/%,$$(RTL))
+$(2)_SYNTH := $$($(2)_DIR)/synth/$$(TOP).v
+$(2)_PNR := $$($(2)_DIR)/pnr
+$(2)_SPARE_PNR := $$($(2)_DIR)/spares
+$(2)_COMMON := flow/settings.tcl $$($(2)_SDC_INPUTS)
+$(2)_ENV := RESULTS_DIR=$$($(2)_PNR) SYNTH_NETLIST=$$($(2)_SYNTH) SDC_FILE=$$($(2)_SDC_FUNC)
+$(2)_SPARE_COMMON := flow/spare_common.tcl flow/eco_common.tcl $$($(2)_COMMON)
+$(2)_SPARE_ENV := SPARE_RESULTS_DIR=$$($(2)_SPARE_PNR) SYNTH_NETLIST=$$($(2)_SYNTH) RELEASE_DIR=$$($(2)_PNR) \
+	SDC_FILE=$$($(2)_SDC_FUNC)
+
+.PHONY: $(1)-src $(1)-bench $(1)-synth $(1)-equiv $(1)-equiv-placed $(1)-floorplan $(1)-place $(1)-cts $(1)-grt \
+	$(1)-route $(1)-final $(1)-early $(1)-check-floorplan $(1)-spares $(1)-gds $(1)-views $(1)-views-commit
+
+$(1)-src: $$($(2)_SRC)/design.json
+
+$$($(2)_SRC)/design.json: $$(call inputs,$$($(2)_SRC)/design.json,$$($(2)_SOURCE_PATCHES) $$(RTL) design.json \
+		$$(wildcard tb/*.v tb/*.sv) model/sweetpea_model.sv scripts/eco_source.py)
+	python3 scripts/eco_source.py --out $$($(2)_SRC) $$($(2)_SOURCE_PATCHES)
+
+$(1)-bench: $$($(2)_SRC)/design.json
+	$$($(2)_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(1)-bench
+
+$(1)-synth: $$($(2)_SYNTH)
+
+$$($(2)_SYNTH): SYNTH_DIR = $$($(2)_DIR)/synth
+$$($(2)_SYNTH): RTL = $$($(2)_RTL)
+$$($(2)_SYNTH): SYNTH_SDC = $$($(2)_SDC_FUNC)
+$$($(2)_SYNTH): $$($(2)_SRC)/design.json $$(call inputs,$$($(2)_SYNTH),$$($(2)_SOURCE_PATCHES) $$(RTL) $$(SDC) \
+		$$($(2)_SDC_INPUTS) constraints/ungated_registers.txt tools/synth.tcl)
+	@mkdir -p $$(SYNTH_DIR)
+	$$(SYNTHESIZE)
+	@cat $$(SYNTH_DIR)/cells.txt
+
+$(1)-equiv: $$($(2)_SYNTH)
+	$$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$$($(2)_SYNTH) RTL="$$($(2)_RTL)" SYNTH_DIR=$$($(2)_DIR)/synth
+
+$(1)-equiv-placed: $$($(2)_PNR)/4_placed.v
+	$$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$$($(2)_PNR)/4_placed.v RTL="$$($(2)_RTL)" \
+		SYNTH_DIR=$$($(2)_DIR)/synth
+
+$(1)-floorplan: $$($(2)_PNR)/1_floorplan.odb
+$(1)-place: $$($(2)_PNR)/4_placed.odb
+$(1)-cts: $$($(2)_PNR)/5_cts.odb
+$(1)-grt: $$($(2)_PNR)/5_1_grt.odb
+$(1)-route: $$($(2)_PNR)/5_2_route.odb
+$(1)-final: $$($(2)_PNR)/6_final.odb
+
+$$($(2)_PNR)/1_floorplan.odb: $$(call inputs,$$($(2)_PNR)/1_floorplan.odb,$$($(2)_SYNTH) flow/floorplan.tcl \
+		flow/macros.tcl flow/pin_places.tcl $$(PIN_PLACES_TABLE) $$($(2)_COMMON))
+	@mkdir -p $$($(2)_PNR)
+	$$($(2)_ENV) PIN_PLACES=$$(PIN_PLACES_TABLE) $$(PNR) -log $$($(2)_PNR)/1_floorplan.log flow/floorplan.tcl
+
+$$($(2)_PNR)/2_pdn.odb: $$(call inputs,$$($(2)_PNR)/2_pdn.odb,$$($(2)_PNR)/1_floorplan.odb flow/pdn.tcl $$($(2)_COMMON))
+	$$($(2)_ENV) $$(PNR) -log $$($(2)_PNR)/2_pdn.log flow/pdn.tcl
+
+$$($(2)_PNR)/3_scan.odb: $$(call inputs,$$($(2)_PNR)/3_scan.odb,$$($(2)_PNR)/2_pdn.odb flow/scan.tcl $$($(2)_COMMON))
+	$$($(2)_ENV) $$(PNR) -log $$($(2)_PNR)/3_scan.log flow/scan.tcl
+
+$$($(2)_PNR)/4_1_global.odb: $$(call inputs,$$($(2)_PNR)/4_1_global.odb,$$($(2)_PNR)/3_scan.odb flow/place.tcl \
+		$$($(2)_COMMON))
+	$$($(2)_ENV) $$(PNR) -log $$($(2)_PNR)/4_1_global.log flow/place.tcl
+
+$$($(2)_PNR)/4_2_stitched.odb $$($(2)_PNR)/scan_chains.tsv &: $$(call inputs,$$($(2)_PNR)/4_2_stitched.odb, \
+		$$($(2)_PNR)/4_1_global.odb flow/stitch.tcl $$($(2)_COMMON))
+	$$($(2)_ENV) $$(PNR) -log $$($(2)_PNR)/4_2_stitched.log flow/stitch.tcl
+
+$$($(2)_PNR)/4_placed.odb $$($(2)_PNR)/4_placed.v &: $$(call inputs,$$($(2)_PNR)/4_placed.odb, \
+		$$($(2)_PNR)/4_2_stitched.odb flow/detail.tcl $$($(2)_COMMON))
+	$$($(2)_ENV) $$(PNR) -log $$($(2)_PNR)/4_placed.log flow/detail.tcl
+
+$$($(2)_PNR)/5_cts.odb $$($(2)_PNR)/scan_chains_cts.tsv &: $$(call inputs,$$($(2)_PNR)/5_cts.odb, \
+		$$($(2)_PNR)/4_placed.odb flow/cts.tcl flow/scan_links.tcl $$($(2)_COMMON))
+	$$($(2)_ENV) $$(PNR) -log $$($(2)_PNR)/5_cts.log flow/cts.tcl
+
+$$($(2)_PNR)/5_1_grt.odb: $$(call inputs,$$($(2)_PNR)/5_1_grt.odb,$$($(2)_PNR)/5_cts.odb flow/route.tcl $$($(2)_COMMON))
+	$$($(2)_ENV) $$(PNR) -log $$($(2)_PNR)/5_1_grt.log flow/route.tcl
+
+$$($(2)_PNR)/5_2_route.odb: $$(call inputs,$$($(2)_PNR)/5_2_route.odb,$$($(2)_PNR)/5_1_grt.odb \
+		flow/detail_route.tcl $$($(2)_COMMON))
+	$$($(2)_ENV) $$(PNR) -log $$($(2)_PNR)/5_2_route.log flow/detail_route.tcl
+
+$$($(2)_PNR)/5_3_eco.odb: $$(call inputs,$$($(2)_PNR)/5_3_eco.odb,$$($(2)_PNR)/5_2_route.odb flow/eco.tcl \
+		flow/scan_links.tcl $$($(2)_COMMON))
+	$$($(2)_ENV) $$(PNR) -log $$($(2)_PNR)/5_3_eco.log flow/eco.tcl
+
+$$($(2)_PNR)/5_4_recover.odb: $$(call inputs,$$($(2)_PNR)/5_4_recover.odb,$$($(2)_PNR)/5_3_eco.odb flow/recover.tcl \
+		$$($(2)_COMMON))
+	$$($(2)_ENV) $$(PNR) -log $$($(2)_PNR)/5_4_recover.log flow/recover.tcl
+
+$$($(2)_PNR)/6_final.odb $$($(2)_PNR)/6_final.def $$($(2)_PNR)/6_final.v &: $$(call inputs,$$($(2)_PNR)/6_final.odb, \
+		$$($(2)_PNR)/5_4_recover.odb flow/final.tcl $$($(2)_COMMON))
+	$$($(2)_ENV) $$(PNR) -log $$($(2)_PNR)/6_final.log flow/final.tcl
+
+$(1)-early: $$($(2)_PNR)/4_placed.odb
+	$$($(2)_SIGNOFF) --early $$($(2)_PNR)/4_placed.def
+
+$(1)-check-floorplan: $$($(2)_PNR)/4_placed.odb
+	python3 scripts/check_floorplan.py --placed $$($(2)_PNR)/4_placed.def --floorplan $$($(2)_PNR)/1_floorplan.def \
+		--chains $$($(2)_PNR)/scan_chains.tsv
+
+$(1)-spares: $$($(2)_SPARE_PNR)/6_final.odb
+$(1)-gds: $$($(2)_SPARE_PNR)/6_final.gds
+
+$$($(2)_SPARE_PNR)/spare_plan.tsv $$($(2)_SPARE_PNR)/spare_fillers.txt &: $$(call inputs, \
+		$$($(2)_SPARE_PNR)/spare_plan.tsv,$$($(2)_PNR)/6_final.def scripts/spare_plan.py)
+	@mkdir -p $$($(2)_SPARE_PNR)
+	python3 scripts/spare_plan.py --def $$($(2)_PNR)/6_final.def $$(addprefix --lef ,$$(CELL_LEFS)) \
+		--plan $$($(2)_SPARE_PNR)/spare_plan.tsv --fillers $$($(2)_SPARE_PNR)/spare_fillers.txt \
+		--report $$($(2)_SPARE_PNR)/spare_plan.json
+
+$$($(2)_SPARE_PNR)/spare_1_place.odb: $$(call inputs,$$($(2)_SPARE_PNR)/spare_1_place.odb, \
+		$$($(2)_SPARE_PNR)/spare_plan.tsv $$($(2)_SPARE_PNR)/spare_fillers.txt $$($(2)_PNR)/6_final.odb \
+		flow/spare_place.tcl $$($(2)_SPARE_COMMON))
+	$$($(2)_SPARE_ENV) $$(PNR) -log $$($(2)_SPARE_PNR)/spare_1_place.log flow/spare_place.tcl
+
+$$($(2)_SPARE_PNR)/spare_2_route.odb: $$(call inputs,$$($(2)_SPARE_PNR)/spare_2_route.odb, \
+		$$($(2)_SPARE_PNR)/spare_1_place.odb flow/spare_route.tcl $$($(2)_SPARE_COMMON))
+	$$($(2)_SPARE_ENV) $$(PNR) -log $$($(2)_SPARE_PNR)/spare_2_route.log flow/spare_route.tcl
+
+$$($(2)_SPARE_PNR)/6_final.odb $$($(2)_SPARE_PNR)/6_final.def $$($(2)_SPARE_PNR)/6_final.v \
+		$$($(2)_SPARE_PNR)/scan_chains_cts.tsv $$($(2)_SPARE_PNR)/spare_table.tsv &: \
+		$$(call inputs,$$($(2)_SPARE_PNR)/6_final.odb,$$($(2)_SPARE_PNR)/spare_2_route.odb flow/spare_final.tcl \
+		$$($(2)_PNR)/scan_chains_cts.tsv $$($(2)_SPARE_COMMON))
+	$$($(2)_SPARE_ENV) $$(PNR) -log $$($(2)_SPARE_PNR)/6_final.log flow/spare_final.tcl
+	@# the stage copies the chain table with its old date, which would make this rule run every time
+	@touch $$($(2)_SPARE_PNR)/scan_chains_cts.tsv
+
+$$($(2)_SPARE_PNR)/6_final.gds: $$(call inputs,$$($(2)_SPARE_PNR)/6_final.gds,$$($(2)_SPARE_PNR)/6_final.def flow/gds.py)
+	klayout -zz -r flow/gds.py -rd def_file=$$($(2)_SPARE_PNR)/6_final.def -rd out=$$@ \
+		-rd lyt=$$(ASAP7)/KLayout/asap7.lyt -rd lefs="$$(GDS_LEFS)" -rd gds="$$(GDS_CELLS)" -rd empty='fakeram_.*'
+
+# hand-off views, one corner a session
+$(1)-views:
+	@mkdir -p $$($(2)_DIR)/views
+	DB_FILE=$$($(2)_SPARE_PNR)/6_final.odb CORNER=SS PARASITICS=extract VIEWS_DIR=$$($(2)_DIR)/views \
+		SYNTH_NETLIST=$$($(2)_SYNTH) SDC_FILE=$$($(2)_SDC_FUNC) CONSTRAINTS_PREFIX=$$($(2)_VIEWS_PREFIX) \
+		$$(PNR) -log $$($(2)_DIR)/views/views_SS.log flow/views.tcl
+	DB_FILE=$$($(2)_SPARE_PNR)/6_final.odb CORNER=FF PARASITICS=extract VIEWS_DIR=$$($(2)_DIR)/views \
+		SYNTH_NETLIST=$$($(2)_SYNTH) SDC_FILE=$$($(2)_SDC_FUNC) CONSTRAINTS_PREFIX=$$($(2)_VIEWS_PREFIX) \
+		$$(PNR) -log $$($(2)_DIR)/views/views_FF.log flow/views.tcl
+
+$(1)-views-commit:
+	@mkdir -p views/$(1)
+	@for view in $$(COMMITTED_VIEWS); do \
+	    test -s $$($(2)_DIR)/views/$$$$view \
+	        || { echo "$(1)-views-commit: $$($(2)_DIR)/views/$$$$view is missing or empty"; exit 1; }; \
+	    head -1 $$($(2)_DIR)/views/$$$$view | grep -q "Generated by flow/views.tcl" \
+	        || { echo "$(1)-views-commit: $$($(2)_DIR)/views/$$$$view has no generated mark"; exit 1; }; \
+	done
+	cp $$(addprefix $$($(2)_DIR)/views/,$$(COMMITTED_VIEWS)) views/$(1)/
+
+# the routed layout without wires, its spare and tie cells drawn in red, and
+# the README's copy
+.PHONY: $(1)-picture
+$$($(2)_SPARE_PNR)/routed_$(1).png: $$(call inputs,$$($(2)_SPARE_PNR)/routed_$(1).png,$$($(2)_SPARE_PNR)/6_final.def \
+		$$($(2)_SPARE_PNR)/spare_table.tsv flow/spare_picture.tcl)
+	SPARE_RESULTS_DIR=$$($(2)_SPARE_PNR) SYNTH_NETLIST=$$($(2)_SYNTH) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/spare_picture.tcl
+	convert $$($(2)_SPARE_PNR)/routed.png -fill red -stroke red -strokewidth 3 \
+		-draw "$$$$(tr '\n' ' ' < $$($(2)_SPARE_PNR)/spare_boxes.txt)" $$@
+
+$(1)-picture: $$($(2)_SPARE_PNR)/routed_$(1).png
+	convert $$($(2)_SPARE_PNR)/routed_$(1).png -resize 800x -colors 64 doc/routed_$(1).png
+endef
+
+BASE_DIR := build/base
+BASE_SOURCE_PATCHES := $(ECO_PATCHES) $(METAL_PATCHES) $(FIX_PATCHES)
+BASE_SDC_FUNC := constraints/sweetpea_func.sdc
+BASE_SDC_INPUTS := $(SDC)
+BASE_VIEWS_PREFIX := sweetpea_
+$(eval $(call grade_stages,base,BASE))
+
+# own checks on the final layout, against release 1.1's power targets
+BASE_FLOORPLAN_ARGS = --mode final --layout $(BASE_SPARE_PNR)/6_final.def --chains $(BASE_SPARE_PNR)/scan_chains_cts.tsv
+BASE_CHECK_VARS = CHECK_DIR=$(BASE_DIR) FINAL_DB=$(BASE_SPARE_PNR)/6_final.odb FINAL_NETLIST=$(BASE_SPARE_PNR)/6_final.v \
+	NETLIST=$(BASE_SPARE_PNR)/6_final.v RESET_NETLIST=$(BASE_SPARE_PNR)/6_final.v \
+	CHAINS=$(BASE_SPARE_PNR)/scan_chains_cts.tsv POWER_REPORT=build/signoff/$(TOP)_base RESET_RTL_DIR=$(BASE_SRC)/rtl \
+	DESIGN=$(BASE_SRC)/design.json FLOORPLAN_ARGS="$(BASE_FLOORPLAN_ARGS)" \
+	SPARE_NETLIST=$(BASE_SPARE_PNR)/6_final.v SPARE_DEF=$(BASE_SPARE_PNR)/6_final.def \
+	SPARE_RELEASE_DEF=$(BASE_PNR)/6_final.def SPARE_TABLE=$(BASE_SPARE_PNR)/spare_table.tsv
+BASE_OWN_CHECKS := $(OWN_CHECKS) spare-check
+
+signoff-base:
+	$(call release_signoff,$(BASE_SIGNOFF),$(BASE_OWN_CHECKS),$(BASE_CHECK_VARS),1.6 base)
+
+BASE_HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_base
+
+base-handoff:
+	$(DRY_RUN) $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.6 HANDOFF_PNR=$(BASE_SPARE_PNR) \
+		HANDOFF_SIGNOFF=$(BASE_HANDOFF_SIGNOFF) HANDOFF_VIEWS=$(BASE_DIR)/views CHECK_DIR=$(BASE_DIR) \
+		HANDOFF_SYNTH=$(BASE_SYNTH) HANDOFF_OUT=$(BASE_DIR)/handoff
+
+# Fast grade: the base grade's function at 1.17 GHz (855 ps), with the
+# patches of eco/fast applied before the repair.
 FAST_DIR := build/fast
-FAST_SRC := $(FAST_DIR)/src
 FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
-FAST_SIGNOFF = signoff run signoff/$(TOP)_fast.toml $(SIGNOFF_ARGS)
-FAST_RTL := $(patsubst rtl/%,$(FAST_SRC)/rtl/%,$(RTL))
-FAST_SYNTH := $(FAST_DIR)/synth/$(TOP).v
-FAST_PNR := $(FAST_DIR)/pnr
-FAST_SPARE_PNR := $(FAST_DIR)/spares
+FAST_SOURCE_PATCHES := $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES) $(FIX_PATCHES)
 FAST_SDC_FUNC := constraints/sweetpea_fast_func.sdc
-FAST_COMMON := flow/settings.tcl $(FAST_SDC)
-FAST_ENV := RESULTS_DIR=$(FAST_PNR) SYNTH_NETLIST=$(FAST_SYNTH) SDC_FILE=$(FAST_SDC_FUNC)
-# release 1.4's pins, box for box, from the committed table (make pin-places)
-FAST_PIN_PLACES := flow/pin_places.tsv
-
-.PHONY: fast-src fast-bench fast-synth fast-equiv fast-equiv-placed fast-floorplan fast-place fast-cts fast-grt \
-	fast-route fast-final fast-gds fast-early fast-check-floorplan
-
-fast-src: $(FAST_SRC)/design.json
-
-$(FAST_SRC)/design.json: $(call inputs,$(FAST_SRC)/design.json,$(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES) $(RTL) \
-		design.json $(wildcard tb/*.v tb/*.sv) model/sweetpea_model.sv scripts/eco_source.py)
-	python3 scripts/eco_source.py --out $(FAST_SRC) $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES)
-
-fast-bench: $(FAST_SRC)/design.json
-	$(FAST_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/fast-bench
-
-# the fast grade's RTL, synthesized with the same script at 855 ps
-fast-synth: $(FAST_SYNTH)
-
-$(FAST_SYNTH): SYNTH_DIR = $(FAST_DIR)/synth
-$(FAST_SYNTH): RTL = $(FAST_RTL)
-$(FAST_SYNTH): SYNTH_SDC = $(FAST_SDC_FUNC)
-$(FAST_SYNTH): $(FAST_SRC)/design.json $(call inputs,$(FAST_SYNTH),$(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES) \
-		$(RTL) $(SDC) $(FAST_SDC) constraints/ungated_registers.txt tools/synth.tcl)
-	@mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE)
-	@cat $(SYNTH_DIR)/cells.txt
-
-fast-equiv: $(FAST_SYNTH)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FAST_SYNTH) RTL="$(FAST_RTL)" SYNTH_DIR=$(FAST_DIR)/synth
-
-fast-equiv-placed: $(FAST_PNR)/4_placed.v
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FAST_PNR)/4_placed.v RTL="$(FAST_RTL)" SYNTH_DIR=$(FAST_DIR)/synth
-
-# layout stages of release 1.1 at 855 ps, in build/fast/pnr
-fast-floorplan: $(FAST_PNR)/1_floorplan.odb
-fast-place: $(FAST_PNR)/4_placed.odb
-fast-cts: $(FAST_PNR)/5_cts.odb
-fast-grt: $(FAST_PNR)/5_1_grt.odb
-fast-route: $(FAST_PNR)/5_2_route.odb
-fast-final: $(FAST_PNR)/6_final.odb
-
-$(FAST_PNR)/1_floorplan.odb: $(call inputs,$(FAST_PNR)/1_floorplan.odb,$(FAST_SYNTH) flow/floorplan.tcl flow/macros.tcl \
-		flow/pin_places.tcl $(FAST_PIN_PLACES) $(FAST_COMMON))
-	@mkdir -p $(FAST_PNR)
-	$(FAST_ENV) PIN_PLACES=$(FAST_PIN_PLACES) $(PNR) -log $(FAST_PNR)/1_floorplan.log flow/floorplan.tcl
-
-$(FAST_PNR)/2_pdn.odb: $(call inputs,$(FAST_PNR)/2_pdn.odb,$(FAST_PNR)/1_floorplan.odb flow/pdn.tcl $(FAST_COMMON))
-	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/2_pdn.log flow/pdn.tcl
-
-$(FAST_PNR)/3_scan.odb: $(call inputs,$(FAST_PNR)/3_scan.odb,$(FAST_PNR)/2_pdn.odb flow/scan.tcl $(FAST_COMMON))
-	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/3_scan.log flow/scan.tcl
-
-$(FAST_PNR)/4_1_global.odb: $(call inputs,$(FAST_PNR)/4_1_global.odb,$(FAST_PNR)/3_scan.odb flow/place.tcl $(FAST_COMMON))
-	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/4_1_global.log flow/place.tcl
-
-$(FAST_PNR)/4_2_stitched.odb $(FAST_PNR)/scan_chains.tsv &: $(call inputs,$(FAST_PNR)/4_2_stitched.odb, \
-		$(FAST_PNR)/4_1_global.odb flow/stitch.tcl $(FAST_COMMON))
-	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/4_2_stitched.log flow/stitch.tcl
-
-$(FAST_PNR)/4_placed.odb $(FAST_PNR)/4_placed.v &: $(call inputs,$(FAST_PNR)/4_placed.odb,$(FAST_PNR)/4_2_stitched.odb \
-		flow/detail.tcl $(FAST_COMMON))
-	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/4_placed.log flow/detail.tcl
-
-$(FAST_PNR)/5_cts.odb $(FAST_PNR)/scan_chains_cts.tsv &: $(call inputs,$(FAST_PNR)/5_cts.odb,$(FAST_PNR)/4_placed.odb \
-		flow/cts.tcl flow/scan_links.tcl $(FAST_COMMON))
-	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/5_cts.log flow/cts.tcl
-
-$(FAST_PNR)/5_1_grt.odb: $(call inputs,$(FAST_PNR)/5_1_grt.odb,$(FAST_PNR)/5_cts.odb flow/route.tcl $(FAST_COMMON))
-	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/5_1_grt.log flow/route.tcl
-
-$(FAST_PNR)/5_2_route.odb: $(call inputs,$(FAST_PNR)/5_2_route.odb,$(FAST_PNR)/5_1_grt.odb flow/detail_route.tcl \
-		$(FAST_COMMON))
-	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/5_2_route.log flow/detail_route.tcl
-
-$(FAST_PNR)/5_3_eco.odb: $(call inputs,$(FAST_PNR)/5_3_eco.odb,$(FAST_PNR)/5_2_route.odb flow/eco.tcl flow/scan_links.tcl \
-		$(FAST_COMMON))
-	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/5_3_eco.log flow/eco.tcl
-
-$(FAST_PNR)/5_4_recover.odb: $(call inputs,$(FAST_PNR)/5_4_recover.odb,$(FAST_PNR)/5_3_eco.odb flow/recover.tcl \
-		$(FAST_COMMON))
-	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/5_4_recover.log flow/recover.tcl
-
-$(FAST_PNR)/6_final.odb $(FAST_PNR)/6_final.def $(FAST_PNR)/6_final.v &: $(call inputs,$(FAST_PNR)/6_final.odb, \
-		$(FAST_PNR)/5_4_recover.odb flow/final.tcl $(FAST_COMMON))
-	$(FAST_ENV) $(PNR) -log $(FAST_PNR)/6_final.log flow/final.tcl
+FAST_SDC_INPUTS := $(FAST_SDC)
+FAST_VIEWS_PREFIX := sweetpea_fast_
+$(eval $(call grade_stages,fast,FAST))
 
 # The table of release 1.4's pin places, written again from its final DEF.
 # Sign-off's frozen check holds the fast grade's pins to that DEF.
 .PHONY: pin-places
 pin-places: $(METAL_PNR)/6_final.def
-	python3 scripts/pin_places.py --def $(METAL_PNR)/6_final.def --out $(FAST_PIN_PLACES) \
+	python3 scripts/pin_places.py --def $(METAL_PNR)/6_final.def --out $(PIN_PLACES_TABLE) \
 		--source "release 1.4's final DEF ($(METAL_PNR)/6_final.def)"
-
-# sign-off's early checks on the fast grade's placed layout, and its floorplan
-# and chains held as release 1.1's are
-fast-early: $(FAST_PNR)/4_placed.odb
-	$(FAST_SIGNOFF) --early $(FAST_PNR)/4_placed.def
-
-fast-check-floorplan: $(FAST_PNR)/4_placed.odb
-	python3 scripts/check_floorplan.py --placed $(FAST_PNR)/4_placed.def --floorplan $(FAST_PNR)/1_floorplan.def \
-		--chains $(FAST_PNR)/scan_chains.tsv
-
-# Release 1.3's spare groups in the fast grade's final layout, under
-# build/fast/spares, placed by the same plan and stages
-FAST_SPARE_COMMON := flow/spare_common.tcl flow/eco_common.tcl $(FAST_COMMON)
-FAST_SPARE_ENV := SPARE_RESULTS_DIR=$(FAST_SPARE_PNR) SYNTH_NETLIST=$(FAST_SYNTH) RELEASE_DIR=$(FAST_PNR) \
-	SDC_FILE=$(FAST_SDC_FUNC)
-
-.PHONY: fast-spares fast-views fast-views-commit fast-handoff signoff-1.5
-
-fast-spares: $(FAST_SPARE_PNR)/6_final.odb
-fast-gds: $(FAST_SPARE_PNR)/6_final.gds
-
-$(FAST_SPARE_PNR)/spare_plan.tsv $(FAST_SPARE_PNR)/spare_fillers.txt &: $(call inputs,$(FAST_SPARE_PNR)/spare_plan.tsv, \
-		$(FAST_PNR)/6_final.def scripts/spare_plan.py)
-	@mkdir -p $(FAST_SPARE_PNR)
-	python3 scripts/spare_plan.py --def $(FAST_PNR)/6_final.def $(addprefix --lef ,$(CELL_LEFS)) \
-		--plan $(FAST_SPARE_PNR)/spare_plan.tsv --fillers $(FAST_SPARE_PNR)/spare_fillers.txt \
-		--report $(FAST_SPARE_PNR)/spare_plan.json
-
-$(FAST_SPARE_PNR)/spare_1_place.odb: $(call inputs,$(FAST_SPARE_PNR)/spare_1_place.odb,$(FAST_SPARE_PNR)/spare_plan.tsv \
-		$(FAST_SPARE_PNR)/spare_fillers.txt $(FAST_PNR)/6_final.odb flow/spare_place.tcl $(FAST_SPARE_COMMON))
-	$(FAST_SPARE_ENV) $(PNR) -log $(FAST_SPARE_PNR)/spare_1_place.log flow/spare_place.tcl
-
-$(FAST_SPARE_PNR)/spare_2_route.odb: $(call inputs,$(FAST_SPARE_PNR)/spare_2_route.odb,$(FAST_SPARE_PNR)/spare_1_place.odb \
-		flow/spare_route.tcl $(FAST_SPARE_COMMON))
-	$(FAST_SPARE_ENV) $(PNR) -log $(FAST_SPARE_PNR)/spare_2_route.log flow/spare_route.tcl
-
-$(FAST_SPARE_PNR)/6_final.odb $(FAST_SPARE_PNR)/6_final.def $(FAST_SPARE_PNR)/6_final.v \
-		$(FAST_SPARE_PNR)/scan_chains_cts.tsv $(FAST_SPARE_PNR)/spare_table.tsv &: \
-		$(call inputs,$(FAST_SPARE_PNR)/6_final.odb,$(FAST_SPARE_PNR)/spare_2_route.odb flow/spare_final.tcl \
-		$(FAST_PNR)/scan_chains_cts.tsv $(FAST_SPARE_COMMON))
-	$(FAST_SPARE_ENV) $(PNR) -log $(FAST_SPARE_PNR)/6_final.log flow/spare_final.tcl
-	@# the stage copies the chain table with its old date, which would make this rule run every time
-	@touch $(FAST_SPARE_PNR)/scan_chains_cts.tsv
-
-$(FAST_SPARE_PNR)/6_final.gds: $(call inputs,$(FAST_SPARE_PNR)/6_final.gds,$(FAST_SPARE_PNR)/6_final.def flow/gds.py)
-	klayout -zz -r flow/gds.py -rd def_file=$(FAST_SPARE_PNR)/6_final.def -rd out=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
-		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='fakeram_.*'
-
-# hand-off views of release 1.5 at 855 ps, one corner a session
-fast-views:
-	@mkdir -p $(FAST_DIR)/views
-	DB_FILE=$(FAST_SPARE_PNR)/6_final.odb CORNER=SS PARASITICS=extract VIEWS_DIR=$(FAST_DIR)/views \
-		SYNTH_NETLIST=$(FAST_SYNTH) SDC_FILE=$(FAST_SDC_FUNC) CONSTRAINTS_PREFIX=sweetpea_fast_ \
-		$(PNR) -log $(FAST_DIR)/views/views_SS.log flow/views.tcl
-	DB_FILE=$(FAST_SPARE_PNR)/6_final.odb CORNER=FF PARASITICS=extract VIEWS_DIR=$(FAST_DIR)/views \
-		SYNTH_NETLIST=$(FAST_SYNTH) SDC_FILE=$(FAST_SDC_FUNC) CONSTRAINTS_PREFIX=sweetpea_fast_ \
-		$(PNR) -log $(FAST_DIR)/views/views_FF.log flow/views.tcl
-
-fast-views-commit:
-	@mkdir -p views/fast
-	@for view in $(COMMITTED_VIEWS); do \
-	    test -s $(FAST_DIR)/views/$$view || { echo "fast-views-commit: $(FAST_DIR)/views/$$view is missing or empty"; exit 1; }; \
-	    head -1 $(FAST_DIR)/views/$$view | grep -q "Generated by flow/views.tcl" \
-	        || { echo "fast-views-commit: $(FAST_DIR)/views/$$view has no generated mark"; exit 1; }; \
-	done
-	cp $(addprefix $(FAST_DIR)/views/,$(COMMITTED_VIEWS)) views/fast/
 
 # Own checks on the fast grade's final layout. Idle power is measured at
 # 855 ps and again at 943 ps, since a preview may run the fast grade at the
@@ -1310,32 +1362,19 @@ idle-power-base-clock:
 	$(MAKE) --no-print-directory idle-power IDLE_OUT=$(CHECK_DIR)/idle-943 CHECK_SDC=constraints/sweetpea_func.sdc \
 		IDLE_ARGS="--period-ns 0.943 --idle-target-mw $(FAST_IDLE_TARGET_943_MW)"
 
-signoff-1.5:
-	$(call release_signoff,$(FAST_SIGNOFF),$(FAST_OWN_CHECKS),$(FAST_CHECK_VARS),1.5)
+signoff-fast:
+	$(call release_signoff,$(FAST_SIGNOFF),$(FAST_OWN_CHECKS),$(FAST_CHECK_VARS),1.6 fast)
 
 FAST_HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_fast
 
 fast-handoff:
-	$(DRY_RUN) $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.5 HANDOFF_PNR=$(FAST_SPARE_PNR) \
+	$(DRY_RUN) $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.6-fast HANDOFF_PNR=$(FAST_SPARE_PNR) \
 		HANDOFF_SIGNOFF=$(FAST_HANDOFF_SIGNOFF) HANDOFF_VIEWS=$(FAST_DIR)/views CHECK_DIR=$(FAST_DIR) \
 		HANDOFF_SYNTH=$(FAST_SYNTH) HANDOFF_OUT=$(FAST_DIR)/handoff \
 		HANDOFF_ARGS="--idle-base-clock $(FAST_DIR)/idle-943"
 
-# release 1.5's routed layout without wires, its spare and tie cells drawn in
-# red, and the README's copy
-.PHONY: fast-picture
-$(FAST_SPARE_PNR)/routed_fast.png: $(call inputs,$(FAST_SPARE_PNR)/routed_fast.png,$(FAST_SPARE_PNR)/6_final.def \
-		$(FAST_SPARE_PNR)/spare_table.tsv flow/spare_picture.tcl)
-	SPARE_RESULTS_DIR=$(FAST_SPARE_PNR) SYNTH_NETLIST=$(FAST_SYNTH) QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -exit flow/spare_picture.tcl
-	convert $(FAST_SPARE_PNR)/routed.png -fill red -stroke red -strokewidth 3 \
-		-draw "$$(tr '\n' ' ' < $(FAST_SPARE_PNR)/spare_boxes.txt)" $@
-
-fast-picture: $(FAST_SPARE_PNR)/routed_fast.png
-	convert $(FAST_SPARE_PNR)/routed_fast.png -resize 800x -colors 64 doc/routed_fast.png
-
-# The fast grade's bench case of GRADE on release 1.4's RTL: the bench and
-# model patches of eco/fast on release 1.2's and release 1.4's patches,
+# The fast grade's bench case of GRADE on the base grade's RTL: the bench and
+# model patches of eco/fast between release 1.4's patches and the repair,
 # without the fast grade's RTL and clock. The case's run expects grade 0
 # there, and it runs alone at the base grade's period.
 FAST_BASE_DIR ?= build/fast-base
@@ -1347,7 +1386,8 @@ FAST_GRADE_RUN := +then=grade +grade=1
 
 fast-grade-base: SIM_MODELS := $(abspath $(SIM_MODELS))
 fast-grade-base:
-	python3 scripts/eco_source.py --out $(FAST_BASE_SRC) $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_BENCH_PATCHES)
+	python3 scripts/eco_source.py --out $(FAST_BASE_SRC) $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_BENCH_PATCHES) \
+		$(FIX_PATCHES)
 	@grep -q -- '$(FAST_GRADE_RUN)"' $(FAST_BASE_SRC)/design.json \
 	    || { echo "fast-grade-base: no run with $(FAST_GRADE_RUN) in $(FAST_BASE_SRC)/design.json"; exit 1; }
 	@sed -i 's/$(FAST_GRADE_RUN)"/$(subst grade=1,grade=0,$(FAST_GRADE_RUN))"/' $(FAST_BASE_SRC)/design.json

@@ -25,7 +25,9 @@ RELEASES = {
             "chains": "make spares-final", "checks": " with SPARE_CHECK_VARS"},
     "1.4": {"final": "make metal-final", "gds": "make metal-gds", "views": "make metal-views",
             "chains": "make metal-final", "checks": " with METAL_CHECK_VARS"},
-    "1.5": {"final": "make fast-spares", "gds": "make fast-gds", "views": "make fast-views",
+    "1.6": {"final": "make base-spares", "gds": "make base-gds", "views": "make base-views",
+            "chains": "make base-spares", "checks": " with BASE_CHECK_VARS"},
+    "1.6-fast": {"final": "make fast-spares", "gds": "make fast-gds", "views": "make fast-views",
             "chains": "make fast-spares", "checks": " with FAST_CHECK_VARS"},
 }
 
@@ -163,11 +165,11 @@ deliverables += [
      made["chains"] if os.path.normpath(chain_path) == os.path.join(os.path.normpath(args.pnr), "scan_chains_cts.tsv")
      else "given with --chains"),
 ]
-if args.release in ("1.3", "1.5"):
+if args.release in ("1.3", "1.6", "1.6-fast"):
     deliverables.append(("spares/spare_table.tsv", "pnr", "spare_table.tsv", ["integration notes"], made["final"]))
-if args.release == "1.5":
+if args.release == "1.6-fast":
     if not args.idle_base_clock:
-        fail("release 1.5 needs --idle-base-clock")
+        fail(f"release {args.release} needs --idle-base-clock")
     deliverables.append(("idle/base_clock/idle_power.json", "idle-943", "idle_power.json", ["measured idle ratio"],
                          check_target("idle-power-base-clock")))
 if args.release == "1.4":
@@ -630,7 +632,7 @@ ties["test/scan_chains.tsv"] = (f"its {len(chained)} positions are the chains tr
                                 "their order, clocks and polarity, and every flop is an instance of the judged DEF")
 
 # The spare table names the judged DEF's spare and tie cells at their places
-if args.release in ("1.3", "1.5"):
+if args.release in ("1.3", "1.6", "1.6-fast"):
     table_path = os.path.join(args.pnr, "spare_table.tsv")
     rows = 0
     for line in lines_of(table_path):
@@ -752,7 +754,7 @@ ties["idle/idle_power.json"] = (f"records the hashes of its inputs: the netlist 
                                 f"the judged DEF, and {parasitics_tie}")
 
 # The fast grade's idle check at the base clock: the same inputs, at 943 ps
-if args.release == "1.5":
+if args.release == "1.6-fast":
     base_clock_path = os.path.join(args.idle_base_clock, "idle_power.json")
     try:
         with open(base_clock_path) as file:

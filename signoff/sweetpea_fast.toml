@@ -1,9 +1,9 @@
 include = ["signoff/sweetpea_fast.limits.toml", "signoff/bumps.toml"]
 name = "sweetpea_fast"
 
-# Release 1.5: the fast grade, release 1.4's function laid out afresh at
-# 855 ps in release 1.1's outline. The design description and the
-# synthesized netlist are those of the copy with the fast grade's patches.
+# The fast grade: the base grade's function laid out at 855 ps in the same
+# outline. The design description and the synthesized netlist are those of
+# the copy with the fast grade's patches and the repair.
 design = "build/fast/src/design.json"
 
 [files]
@@ -29,7 +29,7 @@ sdc = ["constraints/sweetpea_fast_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/sweetpea_fast_mbist.sdc"]
 
-# committed views of release 1.5 against the ones just built
+# committed views of the fast grade against the ones just built
 [[rebuilt]]
 committed = "views/fast/sweetpea.lef"
 built = "build/fast/views/sweetpea.lef"
@@ -82,8 +82,8 @@ reason = "ring reset, asserted asynchronously and released through its two-flop 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.meta_q", "u_reset_sync.sync_q", "u_ring_node.core_reset_meta_q"]
-reason = "core reset, released through its synchronizer; it also sets the first flop of the ring side's core-reset flag"
+to = ["u_reset_sync.meta_q", "u_reset_sync.sync_q", "u_ring_node.core_reset_meta_q", "tile_shut_q", "result_open_q"]
+reason = "core reset, released through its synchronizer; it also sets the first flop of the ring side's core-reset flag and shuts both stream handshakes until the logic has left reset"
 
 [[crossing]]
 scheme = "reset"
@@ -150,9 +150,10 @@ figure = "placed_cells"
 max = 62505
 
 [frozen]
-start = "build/metal/pnr/6_final.def"
+start = "build/base/spares/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = """The fast grade drops into the base grade's place in the SoC floorplan, \
-so its ports, pin places, pin order and outline are release 1.4's. Everything \
-inside the outline is a new layout: cells, clock tree and wiring are its own, \
-and the floorplan check holds the macro places, orientations and keep-outs."""
+so its ports, pin places, pin order and outline are the base grade's, both \
+taken from the same table of release 1.4's pins. Everything inside the \
+outline is a layout of its own: cells, clock tree and wiring, and the \
+floorplan check holds the macro places, orientations and keep-outs."""

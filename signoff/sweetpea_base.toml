@@ -1,0 +1,149 @@
+include = ["signoff/sweetpea.limits.toml", "signoff/bumps.toml"]
+name = "sweetpea_base"
+
+# The base grade at 943 ps: release 1.4's function with the repair, laid out
+# in release 1.1's outline with release 1.4's pins. The design description and
+# the synthesized netlist are those of the patched copy.
+design = "build/base/src/design.json"
+
+[files]
+synth = "build/base/synth/sweetpea.v"
+def = "build/base/spares/6_final.def"
+gds = "build/base/spares/6_final.gds"
+
+# Simulate the macro with our own model, because the kit's model ORs a write
+# into the old word and returns X while ce_in is low.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sweetpea_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sweetpea_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/sweetpea_mbist.sdc"]
+
+# committed views of the base grade against the ones just built
+[[rebuilt]]
+committed = "views/base/sweetpea.lef"
+built = "build/base/views/sweetpea.lef"
+
+[[rebuilt]]
+committed = "views/base/sweetpea_ss.lib"
+built = "build/base/views/sweetpea_ss.lib"
+
+[[rebuilt]]
+committed = "views/base/sweetpea_ff.lib"
+built = "build/base/views/sweetpea_ff.lib"
+
+[[rebuilt]]
+committed = "views/base/sweetpea_func.sdc"
+built = "build/base/views/sweetpea_func.sdc"
+
+[[rebuilt]]
+committed = "views/base/sweetpea_shift.sdc"
+built = "build/base/views/sweetpea_shift.sdc"
+
+[[rebuilt]]
+committed = "views/base/sweetpea_mbist.sdc"
+built = "build/base/views/sweetpea_mbist.sdc"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["tile_data[12]", "tile_data[13]", "tile_data[14]", "tile_data[15]", "tile_data[28]", "tile_data[29]", "tile_data[30]", "tile_data[31]", "tile_data[44]", "tile_data[45]", "tile_data[46]", "tile_data[47]", "tile_data[60]", "tile_data[61]", "tile_data[62]", "tile_data[63]", "tile_data[76]", "tile_data[77]", "tile_data[78]", "tile_data[79]", "tile_data[92]", "tile_data[93]", "tile_data[94]", "tile_data[95]", "tile_data[108]", "tile_data[109]", "tile_data[110]", "tile_data[111]", "tile_data[124]", "tile_data[125]", "tile_data[126]", "tile_data[127]"]
+reason = "the top four bits of each 16-bit tile slot carry no sample and are zero by the interface"
+
+# scan flops and their enable come in after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_q", "u_ring_node.req_q"]
+reason = "four-phase request and acknowledge between the ring node and the registers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_ring_reset_sync.meta_q", "u_ring_node.u_ring_reset_sync.sync_q"]
+reason = "ring reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta_q", "u_reset_sync.sync_q", "u_ring_node.core_reset_meta_q", "tile_shut_q", "result_open_q"]
+reason = "core reset, released through its synchronizer; it also sets the first flop of the ring side's core-reset flag and shuts both stream handshakes until the logic has left reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.core_reset_flag_q"]
+reason = "the ring side's core-reset flag, which the registers see through a two-flop synchronizer before they take a request after a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q"]
+to = ["u_ring_node.captured_q"]
+reason = "read data held by the core while its acknowledge is high; the ring node captures them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_address_q", "u_ring_node.req_wdata_q", "u_ring_node.req_write_q"]
+reason = "address, write data and direction held by the ring node while its request is high; the registers use them only after the synchronized request"
+
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
+# The team's release margins, and release 1.1's cell bound. Standard-cell and
+# idle power, skew, the VT mix and the spare coverage are held by the own checks.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_mbist_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_mbist_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_mbist_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "placed_cells"
+max = 62505
