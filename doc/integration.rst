@@ -466,18 +466,16 @@ Resets and their order
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
 released inside the block through two flops of their own clock. Either can
-be asserted alone at any time, and no order between them is needed. The
-clocks must run for the release to take effect.
+be asserted alone at any time, and no order between them is needed.
 
-At power-up we suggest holding both low until both clocks run, then
-releasing them in either order. Tile beats are taken from the first cycle
-after ``rst_n`` has reached the logic, two ``clk`` edges after it rises. A
-ring access to this block is answered ``ERROR`` until three ``ring_clk``
-edges after ``rst_n`` rises, so boot code should repeat an access that gets
-``ERROR``. The ring decoder leaves its own reset two ``ring_clk`` edges
-after ``ring_rst_n`` rises, so a packet must start at the third edge or
-later, and it decodes nothing until it has seen a cycle with
-``ring_in_valid`` low.
+At power-up, hold ``rst_n`` low until ``clk`` runs. The first tile beat is
+taken at the fourth ``clk`` edge after ``rst_n`` rises (interface
+description, section "Resets"). A ring access to this block is answered
+``ERROR`` until three ``ring_clk`` edges after ``rst_n`` rises, so boot code
+should repeat an access that gets ``ERROR``. The ring decoder leaves its own
+reset two ``ring_clk`` edges after ``ring_rst_n`` rises, so a packet must
+start at the third edge or later, and it decodes nothing until it has seen a
+cycle with ``ring_in_valid`` low.
 
 While ``rst_n`` is low, ``tile_ready`` and ``result_valid`` are low and no
 transfer happens. Note that both fall as soon as ``rst_n`` falls, without a
@@ -509,7 +507,7 @@ Over the ring the block offers its identifier (``ID`` at 0x00, which reads
 0x53500101 in release 1.4 and 0x53500100 before), the operation settings (``OP``, ``CLAMP``, ``UPSTEP`` and
 ``SLOT0`` to ``SLOT4``), the coefficient registers, ``STATUS``, the
 self-test result (``MBIST_FAIL``), the last best-candidate record
-(``BEST_COST``, ``BEST_POS``) and a count of finished tiles (``TILES``).
+(``BEST_COST``, ``BEST_POS``) and a count of tiles taken (``TILES``).
 The full map is in the interface description, section "Registers".
 
 Result stream
@@ -554,12 +552,12 @@ result beat.
    * - others
      - 0
 
-The best position is the one of least cost, the earlier one on a tie. As
-the record leaves, it is also copied to ``BEST_COST`` and ``BEST_POS``.
-Note that bit 127 of an ordinary beat is the sign of result 7, so a sink
-recognizes the record by ``result_last`` while ``OP.best`` is set, not by
-bit 127 alone. The details are in the interface description, section
-"Result stream".
+The best position is the one of least cost, the earlier one on a tie. The
+record is also copied to ``BEST_COST`` and ``BEST_POS`` as it enters the
+block's output queue, which can be before it leaves. Note that bit 127 of
+an ordinary beat is the sign of result 7, so a sink recognizes the record by
+``result_last`` while ``OP.best`` is set, not by bit 127 alone. The details
+are in the interface description, section "Result stream".
 
 Ties in functional use
 ----------------------

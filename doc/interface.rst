@@ -42,7 +42,8 @@ passes an AND with ``scan_en``.
      - in
      - 1
      -
-     - core clock, 943 ps
+     - core clock, 943 ps (855 ps or 943 ps on the fast grade), 10 ns in
+       scan; no other period is supported
    * - ``rst_n``
      - in
      - 1
@@ -188,12 +189,13 @@ Coefficient beats
 Coefficient beat c (c = 0 to 7, counted from the first ``tile_coef`` beat
 after the previous tile's last column) carries column c of the 8 x 8
 coefficient matrix. The low byte of slot r (bits 16r+7 to 16r) is
-coefficient ``coef[r][c]``. The eight beats go to the shadow copy. The
-eighth beat marks the shadow copy full, and the copies are swapped when the
-tile that follows the beats starts, so that tile and every later tile use
-the new coefficients until the next swap. While the shadow copy is full a
-coefficient beat waits at the input, and ``tile_ready`` falls once the input
-buffer is full. Beats are never reordered.
+coefficient ``coef[r][c]``, and bits 16r+15 to 16r+8 are ignored. The eight
+beats go to the shadow copy. The eighth beat marks the shadow copy full, and
+the copies are swapped when the tile that follows the beats starts, so that
+tile and every later tile use the new coefficients until the next swap.
+While the shadow copy is full a coefficient beat waits at the input, and
+``tile_ready`` falls once the input buffer is full. Beats are never
+reordered.
 
 Flow control and buffer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,7 +216,9 @@ Results are 16-bit signed values (the clamp of the specification's
 produces them: by window position, and within a position by segment, top
 segment first. Eight results form a beat, result k in bits 16k+15 to 16k.
 The last beat of a tile is padded with zero results, and carries
-``result_last`` unless a best-candidate record follows.
+``result_last`` unless a best-candidate record follows. While
+``result_valid`` is high and ``result_ready`` is low, ``result_valid``,
+``result_data`` and ``result_last`` hold.
 
 * Operations with 2-, 4- and 8-row segments fill the result banks (four
   results a word, 1,024 results a bank). A bank is drained to the stream
@@ -250,8 +254,9 @@ tile's results and carries ``result_last``:
      - 0
 
 The best candidate is the position with the smallest cost. On a tie the
-earlier position is kept. The record is also copied to ``BEST_COST`` and
-``BEST_POS``. Release 1.1 and earlier leave bits 88:64 at 0.
+earlier position is kept. The record is copied to ``BEST_COST`` and
+``BEST_POS`` as it enters the three-beat output queue, which can be before
+it leaves the port. Release 1.1 and earlier leave bits 88:64 at 0.
 
 The second-best cost is the least cost among the tile's positions other than
 the best position. When two positions tie at the least cost, the second-best
@@ -324,12 +329,13 @@ change are the five answer bytes of a ``POLL`` addressed to this node.
    * - ``POLL``
      - node, 0x03, then five bytes of any value
      - the node replaces the five bytes by status, data[7:0] to
-       data[31:24] of the last completed read (zero after a write or an
-       error)
+       data[31:24] of the last completed read (zero while ``BUSY`` and
+       after a write or an error)
 
 A packet is addressed to this node when byte 0 equals ``ring_node_id``.
 Bytes after the ones listed are forwarded unchanged and ignored. A packet
-that ends early starts nothing. A ``WRITE`` or ``READ`` arriving while an
+that ends early starts nothing. A packet with any other command is
+forwarded and ignored. A ``WRITE`` or ``READ`` arriving while an
 access is still ``BUSY`` is ignored and leaves the status as it is.
 
 .. list-table:: Status byte
@@ -362,7 +368,8 @@ Registers
 
 Registers are 32 bits wide and addressed by an 8-bit word address. Unused
 bits read 0. Writes to read-only or unused addresses are performed as no-ops
-and answer ``OK``. All registers are reset by the core reset.
+and answer ``OK``. ``COEF`` and ``COEF_COMMIT`` read 0. All registers are
+reset by the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -385,10 +392,11 @@ and answer ``OK``. All registers are reset by the core reset.
      - 0x01000000
      - [1:0] map operation (0 multiply, 1 absolute difference, 2
        subtract, 3 compare); [5:4] reduce operation (0 sum, 1 minimum, 2
-       AND, 3 reserved, read as sum); [9:8] segment (0: 1 row, 1: 2 rows, 2:
-       4 rows, 3: 8 rows); [13:12] kind (0 single, 1 pair, 2 steer, 3
-       reserved, read as single); [16] best; [23:20] shift; [28:24] span
-       (1 to 20; a written 0 is stored as 1, and values over 20 as 20)
+       AND, 3 reserved, stored as 0 (sum)); [9:8] segment (0: 1 row, 1: 2
+       rows, 2: 4 rows, 3: 8 rows); [13:12] kind (0 single, 1 pair, 2
+       steer, 3 reserved, stored as 0 (single)); [16] best; [23:20] shift;
+       [28:24] span (1 to 20; a written 0 is stored as 1, and values over
+       20 as 20)
    * - 0x02
      - ``CLAMP``
      - RW
@@ -447,7 +455,8 @@ and answer ``OK``. All registers are reset by the core reset.
      - ``TILES``
      - RO
      - 0
-     - [15:0] tiles completed since reset, wrapping
+     - [15:0] tiles taken since reset, a tile without results included,
+       counted when the engine takes the tile's last column; wrapping
    * - 0x26
      - ``GRADE``
      - RO
@@ -523,6 +532,9 @@ Where requests meet
        ``OK``; the beat is written
    * - coefficient beat while the shadow copy is full
      - the beat waits at the input
+   * - ``COEF_COMMIT`` while a tile is arriving
+     - that tile or the next takes the new set, and which one is free;
+       every later tile uses it
    * - line-bank read and write in the same cycle
      - the write is performed, the read is made in the next free cycle;
        no data are lost and the column order is kept
@@ -532,7 +544,8 @@ Where requests meet
    * - one-row tile after a tile that used the banks
      - waits until both banks are empty and sent
    * - ring access open, or arriving, while ``rst_n`` is low or within
-       three ``ring_clk`` cycles of it
+       three ``ring_clk`` cycles of it. An access arrives with its last
+       byte.
      - answered ``ERROR``, never performed, registers keep their reset
        values
    * - ``tile_valid`` or ``result_ready`` while ``rst_n`` is low
@@ -562,8 +575,11 @@ Resets
      - forwarding registers, all core state; the engine finishes its work
        with the registers it has
 
-``rst_n`` reaches the logic two ``clk`` edges after it rises. From the first
-cycle after that, ``tile_ready`` can rise and the block takes tile beats.
+``rst_n`` reaches the logic two ``clk`` edges after it rises. ``tile_ready``
+rises at the third ``clk`` edge after ``rst_n`` rises, so the first beat is
+taken at the fourth (with ``test_mode`` high, at the first and the second).
 The ring side sees the end of a core reset three ``ring_clk`` edges after
-``rst_n`` rises, and an access that starts after that is performed. Data in
-the SRAMs are not cleared, but no pointer refers to them.
+``rst_n`` rises, and an access whose last byte arrives after that is
+performed. ``clk`` must run when ``rst_n`` rises and for at least four
+``ring_clk`` cycles after it. Data in the SRAMs are not cleared, but no
+pointer refers to them.

@@ -262,11 +262,12 @@ Stage 8 compares each position's cost with the best so far and keeps the
 new one only if it is strictly smaller, so the earlier position wins a tie.
 The first position of a tile loads the best unconditionally. At the tile's
 end the record beat is queued behind the tile's last results, and it is
-copied to ``BEST_COST`` and ``BEST_POS`` when it leaves. The next tile's
-results may fill the free result bank meanwhile, but that bank is not
-drained, and the engine stalls at the next tile's end, until the record has
-gone. The record therefore always sits between the two tiles' results. Its
-fields are given in the interface description, section "Result stream".
+copied to ``BEST_COST`` and ``BEST_POS`` as it enters the output skid. The
+next tile's results may fill the free result bank meanwhile, but that bank
+is not drained, and the engine stalls at the next tile's end, until the
+record has gone. The record therefore always sits between the two tiles'
+results. Its fields are given in the interface description, section "Result
+stream".
 
 The record is taken from the best register at the first edge after the
 update of the last position has finished, so its distance from the tile's
