@@ -13,8 +13,11 @@ sections on releases 1.3 and 1.4, the spare cells and the metal-only ECO
 (rows P21 to P25). Before release 1.4 was built, its section was reviewed
 once more against release 1.3 as built (rows P26 to P29), and the plan's
 section on release 1.5, the speed grade at 1.17 GHz, was reviewed against
-the project as built through release 1.4 (rows P30 to P34). Every fix
-below is now part of the specification or the interface description. The
+the project as built through release 1.4 (rows P30 to P34). Simulation of
+both grades as built through release 1.5 showed four faults of the RTL and
+one timing exception whose reason claimed a check that sign-off did not
+make (rows P35 to P39). Every fix below is now part of the specification or
+the interface description. The
 last column names the run that must show the fault gone. The bench runs are
 ``test=NAME`` runs of the top-level testbench.
 
@@ -491,6 +494,54 @@ last column names the run that must show the fault gone. The bench runs are
      - the worst-path tables at placement, after the tree and at sign-off
        in the record *Fast grade at 855 ps*; ``make vt-share`` on the final
        netlist
+   * - P35
+     - A core reset pulse that no ``clk`` edge sees leaves ``tile_ready``
+       and ``result_valid`` high while the synchronizer still holds the
+       logic, so a column is taken and lost and a beat of the cut-off tile
+       leaves.
+     - high
+     - A flop beside each stream, cleared by ``rst_n`` and set at the first
+       edge after the release, gates each handshake (specification,
+       "Resets").
+     - bench case ``short_reset`` (on ``test=segments``) in both grades
+   * - P36
+     - Ring ``COEF`` writes and ``COEF_COMMIT`` before stream coefficient
+       beats hang the input: the first beat waits for a swap that only the
+       tile behind it can make.
+     - high
+     - A beat that finds a copy full from a commit, with no tile taken
+       before it left to swap, cancels the commit and is written
+       (specification, "Coefficient swap"; interface, "Where requests
+       meet").
+     - bench cases ``commit_beats`` (on ``test=second_best``) and
+       ``commit_tiles`` (on ``test=filter``) in both grades
+   * - P37
+     - ``OP`` changed from a bank segment height to one-row segments in
+       mid-tile hangs the engine: the tile's last result comes as a direct
+       beat while its earlier results sit in an open bank.
+     - medium
+     - The sequencer keeps each tile's segment height, kind, span and up
+       steps from its first column, and the segment height travels with
+       each slot (specification, "Sequencing").
+     - bench case ``op_in_tile`` (on ``test=demosaic``) in both grades
+   * - P38
+     - ``STATUS.busy`` reads 0 while the source pauses in mid-tile, so
+       software that follows the rule may change ``OP`` under a running
+       tile.
+     - medium
+     - Busy includes the input's count of tiles whose last column the engine
+       has not taken.
+     - bench case ``busy_pause`` (on ``test=filter``) in both grades
+   * - P39
+     - No sign-off mode times a path from ``scan_en``, while the fast
+       grade's constraints gave it 11 cycles in the flow on the ground of a
+       shift timing that sign-off did not make.
+     - low
+     - Sign-off's shift mode leaves ``scan_en`` free and times it at the
+       tester's 10 ns with the 40% budget; the fast grade's flow gives the
+       test inputs 7 cycles, within that figure (specification, "Clocks,
+       resets and modes" and "Timing at 855 ps").
+     - sign-off's shift mode in both grades of release 1.6
 
 The reviews also checked, and found sound, the 24-bit cost (a SAD of 64
 differences needs 18 bits), the line-bank read and write rates of an 8 x 4

@@ -7,13 +7,48 @@ SoC places two of them, one in each camera pipe. The die is 200.502 x
 150.390 um with a core of 196.182 x 146.070 um, 2.16 um in from every die
 edge, fixed at RTL freeze. What the ports mean and how the registers
 behave is in the interface description (*Sweetpea-SCE interface*). The
-current release of the base grade (943 ps) is 1.4, and the fast grade (855
-ps) is release 1.5, which has a section of its own. The sections of
-releases 1.4, 1.3 and 1.2 below
-give what changed against the release before and the figures that moved, and
-the other figures below are those of release 1.1 (run release-1.1), whose
-layout is byte for byte that of run signoff-5. Pin positions and macro
-places are the same as in release 1.0.
+current release of both grades, the base grade at 943 ps and the fast grade
+at 855 ps, is 1.6, which has a section of its own. The sections of releases
+1.5, 1.4, 1.3 and 1.2 below give what changed against the release before
+and the figures that moved, and the other figures below are those of
+release 1.1 (run release-1.1), whose layout is byte for byte that of run
+signoff-5. Pin positions and macro places are the same as in release 1.0.
+
+Release 1.6
+-----------
+
+Release 1.6 repairs four faults of the RTL in both grades, and each grade is
+laid out again from its sources in the same outline, with release 1.4's
+pins, macro places, grid and bump map. Every cell, wire, scan chain and
+spare group is new, so each grade takes its own GDS, netlist, timing views
+(``views/base/`` and ``views/fast/``) and hand-off package (``make
+base-handoff``, ``make fast-handoff``), and test patterns of earlier
+releases do not fit. Registers, cycle counts and the fast grade's ``GRADE``
+are as before. What changes at the ports:
+
+* After a core reset pulse, even one that no ``clk`` edge sees,
+  ``tile_ready`` and ``result_valid`` stay low until the logic has left
+  reset. ``tile_ready`` rises at the third ``clk`` edge after ``rst_n``
+  rises. Each handshake now comes from a flop of its own beside its
+  stream, with an asynchronous reset and off the scan chains.
+* A coefficient beat that finds the shadow copy full from ``COEF_COMMIT``
+  no longer waits for ever: it waits while a tile taken before it still has
+  columns for the engine, and otherwise cancels the commit (interface,
+  "Where requests meet"). Software that loads coefficients over the ring
+  and the stream at once should note which tile takes which set.
+* A write to ``OP`` or ``UPSTEP`` under a running tile no longer hangs the
+  engine. That tile's results are undefined, and the next tile uses the new
+  values.
+* ``STATUS.busy`` stays high while the source pauses inside a tile.
+
+Sign-off now also times ``scan_en`` in shift at the tester's 10 ns with the
+test ports' 40% input delay, which covers its switch from the last shift
+edge to the capture edge. The flops left off the scan chains are ten: the
+seven with an asynchronous set or reset (the two reset synchronizers, the
+first flop of the ring side's core-reset flag and the two handshake flops)
+and the first stages of the three bit synchronizers.
+
+
 
 Fast grade, release 1.5
 -----------------------
@@ -583,8 +618,8 @@ Ties in functional use
 Scan
 ----
 
-Every flop but eight sits on one of eight scan chains, which are stitched by
-location after placement. Chains 0 to 6 shift on ``clk`` and chain 7 on
+Every flop but eight (ten in release 1.6) sits on one of eight scan chains,
+which are stitched by location after placement. Chains 0 to 6 shift on ``clk`` and chain 7 on
 ``ring_clk``, and no chain crosses between the clocks. The tester drives
 both clock pins at 100 MHz in shift and in capture.
 

@@ -193,9 +193,10 @@ coefficient ``coef[r][c]``, and bits 16r+15 to 16r+8 are ignored. The eight
 beats go to the shadow copy. The eighth beat marks the shadow copy full, and
 the copies are swapped when the tile that follows the beats starts, so that
 tile and every later tile use the new coefficients until the next swap.
-While the shadow copy is full a coefficient beat waits at the input, and
-``tile_ready`` falls once the input buffer is full. Beats are never
-reordered.
+While eight beats keep the shadow copy full, a further coefficient beat
+waits at the input, and ``tile_ready`` falls once the input buffer is full.
+Beats are never reordered. A beat that finds the copy full from
+``COEF_COMMIT`` is handled as in "Where requests meet".
 
 Flow control and buffer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,13 +427,15 @@ reset by the core reset.
      - WO
      -
      - marks the shadow copy full; the copies swap at the start of the next
-       tile; ignored while it is already full
+       tile; ignored while it is already full; cancelled by a coefficient
+       beat as in "Where requests meet"
    * - 0x21
      - ``STATUS``
      - RO
      - 0
-     - [0] shadow full, [1] engine busy (a tile is buffered or in
-       flight), [2] ``mbist_done``, [3] ``mbist_fail``, [4] a ring
+     - [0] shadow full, [1] engine busy (from a tile's first column until
+       its last result beat has been sent, pauses in the tile included),
+       [2] ``mbist_done``, [3] ``mbist_fail``, [4] a ring
        coefficient write was ignored (cleared by reading ``STATUS``), [5]
        result stall since the last read (release 1.4; cleared by reading
        ``STATUS``, reads 0 in earlier releases)
@@ -467,8 +470,10 @@ reset by the core reset.
 
 ``OP``, ``CLAMP``, ``UPSTEP`` and the ``SLOT`` registers are read by the
 engine while a tile runs, and every tile in flight uses the same values. A
-write to them takes effect at once, and the results of a tile in flight
-during such a write are undefined. Software changes them only while
+tile keeps the segment height, kind and span of ``OP`` and the ``UPSTEP``
+settings that it finds at its first column. A write to the others takes
+effect at once, and the results of a tile in flight during any such write
+are undefined. Software changes them only while
 ``STATUS.busy`` is low. Note that ``STATUS.busy`` stays high until the last
 result beat has been sent. The ``OP`` register reads 0x01000000 after reset,
 because its span resets to 1.
@@ -525,13 +530,21 @@ Where requests meet
      - outcome
    * - ring write to ``OP``, ``CLAMP``, ``UPSTEP`` or ``SLOT`` while a tile
        runs
-     - performed at once; results of the running tile undefined
+     - performed at once; results of the running tile undefined; the tile
+       ends as usual and the next tile uses the new values
    * - ring ``COEF`` or ``COEF_COMMIT`` while the shadow copy is full, or
        ring ``COEF`` in the cycle a coefficient beat is written
      - the ring write is ignored, ``STATUS[4]`` is set, the answer is
        ``OK``; the beat is written
-   * - coefficient beat while the shadow copy is full
+   * - coefficient beat while eight beats keep the shadow copy full
      - the beat waits at the input
+   * - coefficient beat while the shadow copy is full from ``COEF_COMMIT``
+     - the beat waits while a tile taken before it has columns that the
+       engine has not yet taken, and the first such tile to start takes the
+       ring's set; with none left, the commit is cancelled, ``STATUS[0]``
+       falls and the beat is written as beat c of its set, so the tile after
+       the beats takes the copy as the beats and earlier ring writes left
+       it
    * - ``COEF_COMMIT`` while a tile is arriving
      - that tile or the next takes the new set, and which one is free;
        every later tile uses it
@@ -548,8 +561,10 @@ Where requests meet
        byte.
      - answered ``ERROR``, never performed, registers keep their reset
        values
-   * - ``tile_valid`` or ``result_ready`` while ``rst_n`` is low
-     - no transfer; ``tile_ready`` and ``result_valid`` are low
+   * - ``tile_valid`` or ``result_ready`` while ``rst_n`` is low, or
+       within two ``clk`` edges after it rises
+     - no transfer; ``tile_ready`` and ``result_valid`` are low, even after
+       a pulse that no ``clk`` edge sees
    * - ring traffic while ``ring_rst_n`` is low
      - every byte forwarded unchanged; no packet decoded
    * - ``mbist_en`` high

@@ -214,6 +214,13 @@ for each tile column t = 0 to W - 1:
 Each issued position gives 8/S results, segment 0 first, so a tile gives
 (W - span + 1) x 8/S results, or none when W < span.
 
+The sequencer keeps the segment height S, the kind, the span and the
+``UPSTEP`` settings that it finds at the tile's first column, and S travels
+with each slot to the tree and the result register. A write to ``OP`` in
+mid-tile therefore cannot split a tile between the result banks and direct
+beats, which would leave a bank that no last result closes, or change the
+tile's result count. The other fields are read as the tile runs.
+
 Every slot uses the window as it stands when the slot is issued. A single
 operation issues one position a cycle and a pair operation one every two
 cycles. A steer operation issues slot 4 only once the decision is known,
@@ -231,9 +238,9 @@ Coefficient swap
 ~~~~~~~~~~~~~~~~
 
 The shadow copy has a full flag. The eighth coefficient beat, or a write to
-``COEF_COMMIT``, sets it, and the swap clears it. While it is set, the next
-coefficient beat waits in the input skid and ``tile_ready`` falls once the
-skid is full. The beats belong to the tile that follows them: the tile
+``COEF_COMMIT``, sets it, and the swap clears it. While eight beats keep it
+set, the next coefficient beat waits in the input skid and ``tile_ready``
+falls once the skid is full. The beats belong to the tile that follows them: the tile
 writer sets the new-coefficients flag in that tile's queue entry, the flag
 travels to the sequencer with the tile's first column, and the swap is made
 when the sequencer takes that column. A tile that is already buffered
@@ -244,6 +251,18 @@ own eight beats, tile n + 1's beats fill the shadow copy while tile n runs.
 Tile n + 2's beats wait at the input until tile n + 1 starts. That wait
 costs no engine cycles, because tile n + 1 runs for about 120 cycles while
 tile n + 2 needs only 72 beats to arrive.
+
+A copy made full by ``COEF_COMMIT`` cannot be treated the same way, because
+the tile that would swap it may be queued behind the waiting beat. Such a
+beat waits only while the input's tile count shows a tile taken before it
+whose last column the engine has not yet taken. The first of those tiles to
+start swaps the copy, so it runs with the ring's set. With no such tile
+left, the beat cancels the commit, the full flag falls, and the beat is
+written as beat c of its set. The tile after the beats then takes the
+shadow copy as the beats and any earlier ring writes left it. For example,
+ring writes, ``COEF_COMMIT``, eight beats and a tile give that tile the
+beats' set, and ring writes, ``COEF_COMMIT``, tile A, eight beats and tile
+B give A the ring's set and B the beats'.
 
 Line-bank buffer
 ~~~~~~~~~~~~~~~~
@@ -494,7 +513,7 @@ Clocks, resets and modes
      - 10 ns
      - 10 ns
      - 1
-     - 1
+     - 1 (free at sign-off)
      - 0
      - own constraints
    * - capture
@@ -515,10 +534,15 @@ Clocks, resets and modes
 ``ring_clk`` is asynchronous to ``clk`` in every mode. In shift and capture
 the tester drives both clock pins at 100 MHz. Capture has no constraints of
 its own, and no capture-mode timing run was made. Sign-off times func,
-shift and mbist only. We expect those to cover capture. Its paths are the
-functional ones, clocked ten times slower through the same tree, so the
-func mode bounds their setup and hold, and the only paths that
-``test_mode`` opens (the reset synchronizers' bypass) are timed in shift.
+shift and mbist only. Capture's paths are the functional ones, clocked ten
+times slower through the same tree, so the func mode bounds their setup and
+hold, and the only paths that ``test_mode`` opens (the reset synchronizers'
+bypass) are timed in shift. Sign-off's shift mode leaves ``scan_en`` free,
+so the paths from it to the scan-enable pins, the clock gates and the scan
+outputs are timed at the tester's 10 ns with the test ports' 40% input
+delay (5,972 ps after the uncertainty). That covers the switch of
+``scan_en`` between the last shift edge and the capture edge. ``test_mode``
+is set before a test and held through it, so no mode times a change of it.
 
 Resets
 ~~~~~~
@@ -535,7 +559,16 @@ resets directly.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``tile_ready`` and ``result_valid`` are ANDed with ``rst_n`` after their
-flops, so they fall the moment ``rst_n`` falls, before any clock edge. A
+flops, so they fall the moment ``rst_n`` falls, before any clock edge. Each
+is also ANDed with a flop of its own that ``rst_n`` clears at once and the
+first edge after the synchronizer's release sets, because a pulse that no
+``clk`` edge sees leaves the handshake flops set while the logic is held for
+two more edges. The two flops sit beside their streams, so that neither
+port path crosses the block or the reset tree, and they are built with
+opposite polarity so that synthesis keeps both. ``tile_ready`` therefore
+rises at the third edge after ``rst_n`` rises, as it did after a pulse that
+an edge saw. Like the synchronizers, the two flops have an asynchronous
+reset and are on no scan chain. A
 register access during a core reset is answered ``ERROR`` and never
 performed. During a ring reset the decoder takes no packet, while the
 forwarding registers, which have no reset, keep passing bytes.
@@ -2118,24 +2151,26 @@ change rather than from upsizing. The fast grade's netlist has 7,849.2 um2
 of cells, which with the macros' 7,022.4 um2 fills the core's 28,656.3 um2
 to 51.90%.
 
-The flow times ``test_mode`` and ``scan_en`` as sign-off does. Sign-off holds
-both at 0 in the functional and self-test modes, which every functional use
-of the block keeps, and times them only in shift, where the tester's clocks
-run at 10 ns. Left free at the core period with the test ports' 40% input
-delay, which no mode times, their paths are the worst of the whole layout
-after the tree at 855 ps (+19.7 ps for ``scan_en`` and +21.1 ps for
-``test_mode``, where the same netlist and floorplan with the two held read
-+40.0 ps, record *Fast grade at 855 ps*), and repair and the threshold
-recovery would work for them. The fast grade's functional and self-test
-constraints therefore give the paths from the two inputs 11 core cycles in
-the flow (9.4 ns, within the shift period), with the hold check kept at the
-launch edge, and sign-off reads the same files with both held at 0. Holding
-them by case analysis in the flow as well was tried first, and a held net
-gets no design-rule repair: 76 scan-enable pins came out at 0.329 ns of slew
-at SS against the 0.32 ns limit. Cutting the paths instead leaves the
-scan-enable pins unconstrained, which the placement stage refuses. The hold
-checks at the scan inputs stay in place either way, and the flow's scan-link
-pass pads every SI pin under 8 ps at either corner as in the base grade.
+Sign-off holds ``test_mode`` and ``scan_en`` at 0 in the functional and
+self-test modes, which every functional use of the block keeps. It times
+``scan_en`` in shift, at the tester's 10 ns with the test ports' 40% input
+delay, which leaves 5,972 ps after the uncertainty, and it times no change
+of ``test_mode``, which is static within a test. Left free at the core
+period with the test ports' 40% input delay, which no mode times, the paths
+from the two inputs are the worst of the whole layout after the tree at
+855 ps (+19.7 ps for ``scan_en`` and +21.1 ps for ``test_mode``, where the
+same netlist and floorplan with the two held read +40.0 ps, record *Fast
+grade at 855 ps*), and repair and the threshold recovery would work for
+them. The fast grade's functional and self-test constraints therefore give
+those paths 7 core cycles in the flow: 7 x 855 - 342 - 28 = 5,615 ps, within
+sign-off's figure for ``scan_en``, with the hold check kept at the launch
+edge. Holding them by case analysis in the flow as
+well was tried first, and a held net gets no design-rule repair: 76
+scan-enable pins came out at 0.329 ns of slew at SS against the 0.32 ns
+limit. Cutting the paths instead leaves the scan-enable pins unconstrained,
+which the placement stage refuses. The hold checks at the scan inputs stay
+in place either way, and the flow's scan-link pass pads every SI pin under
+8 ps at either corner as in the base grade.
 ``mbist_en`` stays free in the flow, so that one scene covers both modes.
 
 Power and size
@@ -2203,6 +2238,48 @@ the outline is new.
    * - every limit of the fast grade's specification limits
      - as locked
      - sign-off
+
+Release 1.6 repair
+------------------
+
+Release 1.6 mends four faults of the RTL in both grades and lays each grade
+out afresh. The rules that the repair builds are given above: the two port
+flops in "Resets", the commit against stream coefficient beats in
+"Coefficient swap", the settings that a tile keeps in "Sequencing", and
+``STATUS.busy``, which now counts the input's tiles whose last column the
+engine has not taken, in the interface description, section "Registers".
+The repair stands as patches in ``eco/fix``. They apply after release 1.4's
+patches for the base grade and after the fast grade's patches for the fast
+grade, and the RTL patch touches only files that the fast grade's patches
+leave alone.
+
+The repair adds 38 registers: the two port flops, the segment height of
+each of the seven pipeline stages (14) and the settings of the tile in
+progress (22), with their selects. In metal alone that would take 38 of the
+60 spare flops, one from most groups across the die, leave too few for a
+later fix, and put the two port flops wherever a spare happens to be rather
+than at the stream edges, and the two port flops need an asynchronous
+reset, which no spare has. A functional ECO of the release 1.2 kind would be
+needed twice, once for each grade, with the new port paths fitted into
+layouts closed without them. Both grades are
+therefore laid out again from their sources with the flow of the fast
+grade: release 1.1's stage scripts with release 1.4's pins from the
+committed table, then release 1.3's spare groups in the final layout. The
+stages, patches and configurations of releases 1.2 to 1.4 stay in the
+repository but no longer build a delivered layout.
+
+Bounds and targets of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of release 1.4 holds for the base grade and every target of
+release 1.5 for the fast grade, with the same figures: +20 ps of setup at SS
+and +5 ps of hold at SS and FF in every mode, at most 62,505 placed cells,
+at most 53.02% starting utilization, at most 28% of the cells in SLVT, at
+most 80 ps of clock skew, every logic cell within 20 um of a spare of each
+type, and the standard-cell and idle power targets of sections "Power" and
+"Release 1.5 fast grade". The outline, pins, macro places, grid and bumps
+are release 1.4's in both grades, and sign-off holds the fast grade's ports,
+pins, pin order and outline to the base grade's final DEF.
 
 Names
 -----
