@@ -573,7 +573,7 @@ CI_STEPS := base-bench metal-mutant-benches latency-faults base-place base-equiv
 CI_BASE_VARS = NETLIST=$(BASE_PNR)/4_placed.v CHAINS=$(BASE_PNR)/scan_chains.tsv CHECK_DIR=$(BASE_DIR) \
 	RESET_RTL_DIR=$(BASE_SRC)/rtl METAL_MUTANT_SOURCE=$(BASE_SRC)
 CI_FAST_STEPS := fast-bench fast-grade-base fast-place fast-equiv-placed fast-early fast-check-floorplan
-CI_MUTANT_STEPS := ci-mutant-source fast-mutant-benches
+CI_MUTANT_STEPS := ci-mutant-source fast-mutant-benches fault-benches
 # the mutant lane's own copy of the fast grade's sources, so that the two fast
 # lanes never write the same folder
 CI_MUTANT_SOURCE := build/ci-mutants/src
@@ -1421,5 +1421,38 @@ fast-mutant-benches: $(FAST_MUTANT_SOURCE)/design.json
 	        echo "=== $$mutant killed by $$killed"; \
 	        grep -h -m 1 -E "^(ERROR|BENCH FAIL) " "$$folder/sim/$${killed%% *}/run.log"; \
 	    else echo "=== $$mutant survives the bench, or the bench did not run"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The repair's bench cases on each grade's copy without the RTL repair. Every
+# run that hosts a case (+also=) must fail with the bench's own verdict, and
+# every other run must pass; with the repair, base-bench and fast-bench run
+# them all.
+FAULT_DIR ?= build/fault-benches
+FAULT_GRADES := base fast
+# the patch left out of each copy; another name makes the check's bad input
+FAULT_LEFT_OUT ?= eco/fix/rtl.patch
+
+.PHONY: fault-benches
+
+fault-benches: SIM_MODELS := $(abspath $(SIM_MODELS))
+fault-benches:
+	@status=0; \
+	for grade in $(FAULT_GRADES); do \
+	    folder=$(abspath $(FAULT_DIR))/$$grade/src; \
+	    if test $$grade = base; then patches="$(filter-out $(FAULT_LEFT_OUT),$(BASE_SOURCE_PATCHES))"; \
+	    else patches="$(filter-out $(FAULT_LEFT_OUT),$(FAST_SOURCE_PATCHES))"; fi; \
+	    python3 scripts/eco_source.py --out $$folder $$patches > /dev/null || { status=1; continue; }; \
+	    (cd $$folder && $(MUTANT_SIMULATE) --copy .) > $(FAULT_DIR)/$$grade/bench.log 2>&1; \
+	    runs=$$(python3 -c 'import json; print(len(json.load(open("'$$folder'/design.json"))["bench"]["plusargs"]))'); \
+	    hosts=$$(grep -cE "^(pass|FAIL)  test=[^ ]*also=" $(FAULT_DIR)/$$grade/bench.log); \
+	    failed=$$(grep -cE "^FAIL  test=[^ ]*also=" $(FAULT_DIR)/$$grade/bench.log); \
+	    others=$$(grep -E "^pass  test=" $(FAULT_DIR)/$$grade/bench.log | grep -vc "also="); \
+	    verdicts=$$(grep -l "^BENCH FAIL" $$folder/sim/*also=*/run.log 2>/dev/null | wc -l); \
+	    echo "=== $$grade without $(FAULT_LEFT_OUT): $$failed of $$hosts runs with the cases failed" \
+	        "($$verdicts with the bench's verdict), $$others of $$((runs - hosts)) others passed"; \
+	    grep -h -m 1 "^BENCH FAIL" $$folder/sim/*also=*/run.log 2>/dev/null | sed "s/^/    /"; \
+	    if test "$$hosts" -eq 0 || test "$$failed" -ne "$$hosts" || test "$$verdicts" -ne "$$hosts" \
+	        || test "$$others" -ne "$$((runs - hosts))"; then status=1; echo "=== $$grade failed"; fi; \
 	done; \
 	exit $$status
