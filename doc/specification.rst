@@ -1446,8 +1446,12 @@ slack and the cell count. Two changes give the power:
   footprint wherever every path through them keeps 23 ps of setup at SS in
   the router's timer (the 20 ps target and 3 ps for the layout's own
   extraction), with the test inputs free, so that the functional, shift
-  and self-test paths count together. The clock network, SLVT cells and
-  macros stay as they are. A flop is swapped only if every D and SI pin it
+  and self-test paths count together. A second phase then swaps the SLVT
+  cells that still keep that slack to LVT, each of which saves about as
+  much leakage at SS as six LVT cells going to RVT. That phase came with
+  release 1.6, whose base grade measured 2.026 mW idle against the 2.02 mW
+  target without it (run record-1.6-1). The clock network and macros stay as
+  they are. A flop is swapped only if every D and SI pin it
   captures on keeps 8.5 ps of hold at both corners, which is the 5 ps
   target plus the largest gap measured between the router's timer and
   sign-off's near the check (3.3 ps). The RVT scan flop's SI hold at FF is
@@ -2143,9 +2147,9 @@ derate is 43 ps.
      - 279 ps
 
 LVT may be used everywhere and SLVT on at most 28% of the cells. The flow's
-repair may use both, and the threshold recovery of release 1.1 then swaps
-LVT cells back to RVT wherever every path keeps 23 ps of setup at SS, as in
-the base grade. Synthesis is held to the outline's starting utilization of
+repair may use both, and the threshold recovery then swaps LVT cells back
+to RVT, and SLVT cells to LVT, wherever every path keeps 23 ps of setup at
+SS, as in the base grade. Synthesis is held to the outline's starting utilization of
 53.02%, so that closure comes from thresholds, placement and the skid
 change rather than from upsizing. The fast grade's netlist has 7,849.2 um2
 of cells, which with the macros' 7,022.4 um2 fills the core's 28,656.3 um2

@@ -1,4 +1,4 @@
-# Leakage recovery after the routed ECO, where LVT cells with slack to spare go to RVT
+# Leakage recovery after the routed ECO: cells with slack to spare go from LVT to RVT, then from SLVT to LVT
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 load_design 5_3_eco {slow fast}
@@ -88,79 +88,6 @@ if {[corner_slack max slow] < $setup_floor} {
     error "recover: the ECO's layout misses the setup target before any swap ([timing_summary])"
 }
 
-# Candidates
-# Only LVT cells move. SLVT cells, macros, taps, cells kept by dont_touch and
-# the clock network stay. A cell is in the clock network when any of its pins
-# is on a clock net, except the clock pin of a register.
-set clock_nets [dict create]
-foreach net [sta::find_all_clk_nets] {
-    dict set clock_nets [$net getName] 1
-}
-
-set names {}
-foreach inst [$block getInsts] {
-    lappend names [$inst getName]
-}
-
-set lvt_master  [dict create]
-set rvt_master  [dict create]
-set cell_pins   [dict create]
-set flop_data   [dict create]
-set flop_clocks [dict create]
-set clock_flops [dict create]
-foreach name [lsort $names] {
-    set inst [$block findInst $name]
-    set master [$inst getMaster]
-    if {![regexp {^(.+)_ASAP7_75t_L$} [$master getName] -> base]} {
-        continue
-    }
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $base] || [$inst isDoNotTouch]} {
-        continue
-    }
-    set rvt [$db findMaster ${base}_ASAP7_75t_R]
-    if {$rvt eq "NULL" || [$rvt getWidth] != [$master getWidth] || [$rvt getHeight] != [$master getHeight]} {
-        continue
-    }
-
-    set cell [sta::db_to_sta_inst $inst]
-    set sequential [get_property $cell is_sequential]
-    set on_clock 0
-    set pins {}
-    set data {}
-    set clock_net ""
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        set pin [sta::db_to_sta_pin $iterm]
-        if {[dict exists $clock_nets [$net getName]]} {
-            if {$sequential && [get_property $pin is_register_clock]} {
-                set clock_net [$net getName]
-                continue
-            }
-            set on_clock 1
-            break
-        }
-        lappend pins $pin
-        if {$sequential && [[$iterm getMTerm] getName] in {D SI}} {
-            lappend data $pin
-        }
-    }
-    if {$on_clock} {
-        continue
-    }
-
-    dict set lvt_master $name $master
-    dict set rvt_master $name $rvt
-    dict set cell_pins $name $pins
-    if {$sequential} {
-        dict set flop_data $name $data
-        dict set flop_clocks $name $clock_net
-        dict lappend clock_flops $clock_net $name
-    }
-}
-puts "recover: [dict size $lvt_master] LVT cells can move, [dict size $flop_data] of them flops"
 
 # The timer names an instance without the escapes that the database has in
 # its names, so the cell of a pin is looked up by the database's name.
@@ -329,103 +256,187 @@ proc set_masters {names masters} {
     }
 }
 
-# Swap in batches
-# Each round takes the cells of most setup slack, a third of those left, swaps
-# them and times again. Cells that put a path under its target go back for
-# good, until no path misses. The next round starts from the new slacks.
-set swapped  [dict create]
-set rejected [dict create]
-
-# Misses that the ECO left, setup under the guard included
-set standing [dict create]
-foreach item [missed_paths] {
-    lassign $item side corner shortfall end
-    if {$side eq "max"} {
-        dict set standing "max [get_full_name [$end pin]]" [expr {$setup_target - $shortfall}]
-    } else {
-        dict set standing "$corner [get_full_name [$end pin]]" [expr {$hold_target - $shortfall}]
-    }
-}
-set round 0
-while 1 {
-    incr round
-    set ranked {}
-    dict for {name master} $lvt_master {
-        if {[dict exists $swapped $name] || [dict exists $rejected $name]} {
-            continue
-        }
-        set slack [cell_slack $name max]
-        if {$slack < $setup_target} {
-            continue
-        }
-        if {[dict exists $flop_data $name] && [cell_slack $name min] < $flop_hold_target} {
-            continue
-        }
-        lappend ranked [list $slack $name]
-    }
-    if {$ranked eq ""} {
-        break
-    }
-    set ranked [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]]
-    set size [expr {max(500, ([llength $ranked] + 2) / 3)}]
-    set batch [dict create]
-    foreach item [lrange $ranked 0 [expr {$size - 1}]] {
-        dict set batch [lindex $item 1] 1
-    }
-    set tried [dict size $batch]
-    set_masters [dict keys $batch] $rvt_master
-    foreach name [dict keys $batch] {
-        dict set swapped $name 1
+# Two phases: LVT cells to RVT, then the SLVT cells that still have slack to
+# LVT. One such swap saves about as much leakage at SS as six LVT cells going
+# to RVT, but SLVT cells sit on the late paths, and taking them first left the
+# second phase's batches missing by a fraction of a picosecond with no swapped
+# cell near, so that whole batches went back (run base-flow-3). Each phase
+# spends the setup slack above the target that the one before left.
+foreach {from to} {L R SL L} {
+    set phase "$from to $to"
+    # Candidates of the phase
+    # Cells of the phase's flavour move one step. Macros, taps, cells kept by
+    # dont_touch and the clock network stay. A cell is in the clock network
+    # when any of its pins is on a clock net, except the clock pin of a
+    # register.
+    set clock_nets [dict create]
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets [$net getName] 1
     }
 
-    set undone 0
-    set passes 0
+    set names {}
+    foreach inst [$block getInsts] {
+        lappend names [$inst getName]
+    }
+
+    set from_master [dict create]
+    set to_master   [dict create]
+    set cell_pins   [dict create]
+    set flop_data   [dict create]
+    set flop_clocks [dict create]
+    set clock_flops [dict create]
+    foreach name [lsort $names] {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        if {![regexp "^(.+)_ASAP7_75t_${from}\$" [$master getName] -> base]} {
+            continue
+        }
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $base] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set target [$db findMaster ${base}_ASAP7_75t_${to}]
+        if {$target eq "NULL" || [$target getWidth] != [$master getWidth] || [$target getHeight] != [$master getHeight]} {
+            continue
+        }
+
+        set cell [sta::db_to_sta_inst $inst]
+        set sequential [get_property $cell is_sequential]
+        set on_clock 0
+        set pins {}
+        set data {}
+        set clock_net ""
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set pin [sta::db_to_sta_pin $iterm]
+            if {[dict exists $clock_nets [$net getName]]} {
+                if {$sequential && [get_property $pin is_register_clock]} {
+                    set clock_net [$net getName]
+                    continue
+                }
+                set on_clock 1
+                break
+            }
+            lappend pins $pin
+            if {$sequential && [[$iterm getMTerm] getName] in {D SI}} {
+                lappend data $pin
+            }
+        }
+        if {$on_clock} {
+            continue
+        }
+
+        dict set from_master $name $master
+        dict set to_master $name $target
+        dict set cell_pins $name $pins
+        if {$sequential} {
+            dict set flop_data $name $data
+            dict set flop_clocks $name $clock_net
+            dict lappend clock_flops $clock_net $name
+        }
+    }
+    puts "recover $phase: [dict size $from_master] cells can move, [dict size $flop_data] of them flops"
+
+    # Swap in batches
+    # Each round takes the cells of most setup slack, a third of those left, swaps
+    # them and times again. Cells that put a path under its target go back for
+    # good, until no path misses. The next round starts from the new slacks.
+    set swapped  [dict create]
+    set rejected [dict create]
+
+    # Misses that the ECO left, setup under the guard included
+    set standing [dict create]
+    foreach item [missed_paths] {
+        lassign $item side corner shortfall end
+        if {$side eq "max"} {
+            dict set standing "max [get_full_name [$end pin]]" [expr {$setup_target - $shortfall}]
+        } else {
+            dict set standing "$corner [get_full_name [$end pin]]" [expr {$hold_target - $shortfall}]
+        }
+    }
+    set round 0
     while 1 {
-        set missed [missed_paths $standing]
-        if {$missed eq ""} {
+        incr round
+        set ranked {}
+        dict for {name master} $from_master {
+            if {[dict exists $swapped $name] || [dict exists $rejected $name]} {
+                continue
+            }
+            set slack [cell_slack $name max]
+            if {$slack < $setup_target} {
+                continue
+            }
+            if {[dict exists $flop_data $name] && [cell_slack $name min] < $flop_hold_target} {
+                continue
+            }
+            lappend ranked [list $slack $name]
+        }
+        if {$ranked eq ""} {
             break
         }
-        incr passes
-        set back [dict create]
-        set unexplained ""
-        foreach item $missed {
-            lassign $item side corner shortfall end
-            set chosen [undo_choice $side $shortfall $end $batch]
-            if {$chosen eq "" && $unexplained eq ""} {
-                set unexplained [format "%s at %s (%s) by %.2f ps" $side [get_full_name [$end pin]] $corner $shortfall]
-            }
-            foreach name $chosen {
-                dict set back $name 1
-            }
+        set ranked [lsort -real -decreasing -index 0 [lsort -index 1 $ranked]]
+        set size [expr {max(500, ([llength $ranked] + 2) / 3)}]
+        set batch [dict create]
+        foreach item [lrange $ranked 0 [expr {$size - 1}]] {
+            dict set batch [lindex $item 1] 1
         }
-        # A miss that no cell of the batch explains takes the whole batch back.
-        if {[dict size $back] == 0} {
-            puts "recover round $round: no swapped cell near the $unexplained, the batch goes back"
-            set back $batch
+        set tried [dict size $batch]
+        set_masters [dict keys $batch] $to_master
+        foreach name [dict keys $batch] {
+            dict set swapped $name 1
         }
-        if {[dict size $back] == 0} {
-            error "recover: [llength $missed] paths miss their targets in round $round with the batch taken back"
-        }
-        set_masters [dict keys $back] $lvt_master
-        foreach name [dict keys $back] {
-            dict unset batch $name
-            dict unset swapped $name
-            dict set rejected $name 1
-        }
-        incr undone [dict size $back]
-    }
-    puts [format "recover round %d: %d cells down to %.1f ps of slack, %d kept, %d taken back in %d passes" \
-        $round $tried [lindex $ranked [expr {$tried - 1}] 0] [dict size $batch] $undone $passes]
-}
 
-# Counts and targets on the ECO's wires
-set flops 0
-foreach name [dict keys $swapped] {
-    if {[dict exists $flop_data $name]} {
-        incr flops
+        set undone 0
+        set passes 0
+        while 1 {
+            set missed [missed_paths $standing]
+            if {$missed eq ""} {
+                break
+            }
+            incr passes
+            set back [dict create]
+            set unexplained ""
+            foreach item $missed {
+                lassign $item side corner shortfall end
+                set chosen [undo_choice $side $shortfall $end $batch]
+                if {$chosen eq "" && $unexplained eq ""} {
+                    set unexplained [format "%s at %s (%s) by %.2f ps" $side [get_full_name [$end pin]] $corner $shortfall]
+                }
+                foreach name $chosen {
+                    dict set back $name 1
+                }
+            }
+            # A miss that no cell of the batch explains takes the whole batch back.
+            if {[dict size $back] == 0} {
+                puts "recover $phase round $round: no swapped cell near the $unexplained, the batch goes back"
+                set back $batch
+            }
+            if {[dict size $back] == 0} {
+                error "recover: [llength $missed] paths miss their targets in round $round with the batch taken back"
+            }
+            set_masters [dict keys $back] $from_master
+            foreach name [dict keys $back] {
+                dict unset batch $name
+                dict unset swapped $name
+                dict set rejected $name 1
+            }
+            incr undone [dict size $back]
+        }
+        puts [format "recover %s round %d: %d cells down to %.1f ps of slack, %d kept, %d taken back in %d passes" \
+            $phase $round $tried [lindex $ranked [expr {$tried - 1}] 0] [dict size $batch] $undone $passes]
     }
+
+    # Counts and targets on the ECO's wires
+    set flops 0
+    foreach name [dict keys $swapped] {
+        if {[dict exists $flop_data $name]} {
+            incr flops
+        }
+    }
+    puts "recover $phase: [dict size $swapped] cells, $flops flops and [expr {[dict size $swapped] - $flops}] combinational"
 }
-puts "recover: [dict size $swapped] cells to RVT, $flops flops and [expr {[dict size $swapped] - $flops}] combinational"
 
 proc check_targets {} {
     set missed [missed_paths]

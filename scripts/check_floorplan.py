@@ -20,7 +20,9 @@ PINS_WEST = {"N", "FS"}
 FLOP_MASTER = re.compile(r"^(DFF|SDF)")
 SCAN_MASTER = re.compile(r"^SDF")
 ASYNC_MASTER = re.compile(r"^DFFASR")
-RESET_FLOP_NAMES = ["*reset_sync*", "*core_reset*"]
+# flops with an asynchronous reset, which no scan flop has: the reset synchronizers,
+# the ring side's core-reset flag and the two stream handshake flops
+RESET_FLOP_NAMES = ["*reset_sync*", "*core_reset*", "tile_shut_q*", "result_open_q*"]
 # first stages of the synchronizers, kept out of the chains
 SYNCHRONIZER_FIRST = "*meta_q*"
 # chains 0 to 6 shift on the core clock, chain 7 on the ring clock

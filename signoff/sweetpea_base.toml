@@ -82,8 +82,20 @@ reason = "ring reset, asserted asynchronously and released through its two-flop 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.meta_q", "u_reset_sync.sync_q", "u_ring_node.core_reset_meta_q", "tile_shut_q", "result_open_q"]
-reason = "core reset, released through its synchronizer; it also sets the first flop of the ring side's core-reset flag and shuts both stream handshakes until the logic has left reset"
+to = ["u_reset_sync.meta_q", "u_reset_sync.sync_q", "u_ring_node.core_reset_meta_q"]
+reason = "core reset, released through its synchronizer; it also sets the first flop of the ring side's core-reset flag"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["tile_shut_q", "result_open_q"]
+reason = "the core reset shuts both stream handshakes at once through two flops of their own; each is set again only from the synchronized reset, one edge after its release, so at the asynchronous release its input still equals its reset value and no unsettled level can reach a port"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in shift and capture test_mode bypasses both reset synchronizers, and the tester drives rst_n and ring_rst_n as levels held through the patterns, so both resets reach the registers' reset logic directly"
 
 [[crossing]]
 scheme = "reset"
