@@ -24,6 +24,31 @@ sweetpea,setup_slack_ns,0.026883
 sweetpea,synth_cells,52877
 sweetpea,timed_endpoints,69904
 sweetpea,wire_length_um,412883
+sweetpea_base,bench_best_update_cycles,1
+sweetpea_base,bench_idle_end_ns,16478.2
+sweetpea_base,bench_idle_start_ns,13788.2
+sweetpea_base,bench_kernel_cycles_per_output,1
+sweetpea_base,bench_kernel_tile_overhead_cycles,3
+sweetpea_base,bench_peak_end_ns,13078.9
+sweetpea_base,bench_peak_start_ns,900.094
+sweetpea_base,bench_row_cycles_per_step,1
+sweetpea_base,bench_sad_cycles_per_candidate,2
+sweetpea_base,bench_sad_tile_overhead_cycles,7
+sweetpea_base,bench_steer_latency_cycles,7
+sweetpea_base,bench_steer_position_cycles,12
+sweetpea_base,cell_area_um2,9444.54
+sweetpea_base,core_area_um2,20022.3
+sweetpea_base,die_area_um2,30153.5
+sweetpea_base,excepted_endpoints,11598
+sweetpea_base,exceptions,16
+sweetpea_base,hold_slack_ns,0.010466
+sweetpea_base,max_delays_ns,10.943
+sweetpea_base,period_ns,0.943
+sweetpea_base,power_mw,71.7425
+sweetpea_base,setup_slack_ns,0.027471
+sweetpea_base,synth_cells,52728
+sweetpea_base,timed_endpoints,82205
+sweetpea_base,wire_length_um,419564
 sweetpea_eco,bench_best_update_cycles,1
 sweetpea_eco,bench_idle_end_ns,16478.2
 sweetpea_eco,bench_idle_start_ns,13788.2
@@ -61,19 +86,19 @@ sweetpea_fast,bench_sad_cycles_per_candidate,2
 sweetpea_fast,bench_sad_tile_overhead_cycles,7
 sweetpea_fast,bench_steer_latency_cycles,7
 sweetpea_fast,bench_steer_position_cycles,12
-sweetpea_fast,cell_area_um2,9422.73
+sweetpea_fast,cell_area_um2,9422.95
 sweetpea_fast,core_area_um2,20022.3
 sweetpea_fast,die_area_um2,30153.5
-sweetpea_fast,excepted_endpoints,10548
-sweetpea_fast,exceptions,17
-sweetpea_fast,hold_slack_ns,0.008078
+sweetpea_fast,excepted_endpoints,11090
+sweetpea_fast,exceptions,16
+sweetpea_fast,hold_slack_ns,0.010321
 sweetpea_fast,max_delays_ns,10.855
 sweetpea_fast,period_ns,0.855
-sweetpea_fast,power_mw,76.8131
-sweetpea_fast,setup_slack_ns,0.026345
-sweetpea_fast,synth_cells,52187
-sweetpea_fast,timed_endpoints,70591
-sweetpea_fast,wire_length_um,427934
+sweetpea_fast,power_mw,76.551
+sweetpea_fast,setup_slack_ns,0.026321
+sweetpea_fast,synth_cells,52851
+sweetpea_fast,timed_endpoints,82293
+sweetpea_fast,wire_length_um,420532
 sweetpea_metal,bench_best_update_cycles,1
 sweetpea_metal,bench_idle_end_ns,16478.2
 sweetpea_metal,bench_idle_start_ns,13788.2
