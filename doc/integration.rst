@@ -7,8 +7,10 @@ SoC places two of them, one in each camera pipe. The die is 200.502 x
 150.390 um with a core of 196.182 x 146.070 um, 2.16 um in from every die
 edge, fixed at RTL freeze. What the ports mean and how the registers
 behave is in the interface description (*Sweetpea-SCE interface*). The
-current release of both grades, the base grade at 943 ps and the fast grade
-at 855 ps, is 1.6, which has a section of its own. The sections of releases
+current state of both grades, the base grade at 943 ps and the fast grade
+at 855 ps, is release 1.6, which has a section of its own; it passed
+sign-off on the development build (run record-1.6-2) but has not yet been
+built and signed off from a fresh clone. The sections of releases
 1.5, 1.4, 1.3 and 1.2 below give what changed against the release before
 and the figures that moved, and the other figures below are those of
 release 1.1 (run release-1.1), whose layout is byte for byte that of run
@@ -40,6 +42,14 @@ are as before. What changes at the ports:
   engine. That tile's results are undefined, and the next tile uses the new
   values.
 * ``STATUS.busy`` stays high while the source pauses inside a tile.
+
+The handshake outputs now come through the new flops. In the Liberty
+views at SS, ``tile_ready`` is valid at most 783.6 ps after the clock at
+the block's pin in the base grade (783.0 ps in release 1.4) and 740.9 ps in
+the fast grade (686.4 ps in release 1.5), and ``result_valid`` at most
+772.6 ps (848.8 ps) and 748.5 ps (693.4 ps). Both grades meet their port
+budgets at sign-off, but a SoC that timed the fast grade against release
+1.5's views should time it again with release 1.6's.
 
 Sign-off now also times ``scan_en`` in shift at the tester's 10 ns with the
 test ports' 40% input delay, which covers its switch from the last shift
@@ -851,17 +861,20 @@ SS in the functional mode (run release-1.1).
 Hand-off package
 ----------------
 
-``make handoff`` gathers the package in ``build/handoff/`` after ``make
-signoff``. It rebuilds nothing and only draws the drop map, from the pin
-voltages of the sign-off run that it packages. The layout and the views come
-from the final routed database (``build/pnr/6_final.odb``), and the reports
-from the last whole sign-off run and the project's own checks on the same
-layout. ``make eco-handoff``, ``make spares-handoff`` and ``make
-metal-handoff`` do the same for releases 1.2, 1.3 and 1.4, and the manifest
-names the targets of the package's own release (``make eco-final`` for the
-layout of release 1.2, for example). The package of release 1.3 also holds
-its spare table, and that of release 1.4 the edit table and the list of the
-masks that changed. The
+``make base-handoff`` and ``make fast-handoff`` gather a grade's package
+of release 1.6 in ``build/base/handoff/`` or ``build/fast/handoff/`` after
+``make signoff``. The target rebuilds nothing and only draws the drop map,
+from the pin voltages of the sign-off run that it packages. The layout and
+the views come from the grade's final routed database
+(``build/base/spares/6_final.odb``, for example), and the reports from the
+last whole sign-off run and the project's own checks on the same layout.
+The manifest names the targets of the package's own release and grade
+(``make base-spares`` for the base grade's layout, for example). Both
+packages hold their spare table, and the fast grade's also its idle report
+at 943 ps. ``make handoff``, ``make eco-handoff``, ``make spares-handoff``
+and ``make metal-handoff`` made the packages of releases 1.1 to 1.4; that
+of release 1.3 also holds its spare table, and that of release 1.4 the edit
+table and the list of the masks that changed. The
 target stops if sign-off did not pass, if the GDS or DEF differs from the
 one that sign-off judged, if the commit holds other sources than sign-off
 judged, or if a view or report was made from other content than that

@@ -1,0 +1,251 @@
+RTL repair of release 1.6
+=========================
+
+Simulation of both grades as built through release 1.5 showed four faults
+of the RTL (design review, rows P35 to P38) and a flow exception whose
+reason claimed a sign-off check that was never made (row P39). The repair
+is one RTL patch for both grades (``eco/fix/rtl.patch``), the bench cases
+that show each fault (``eco/fix/bench.patch``, with a one-line model patch),
+one change of the shift constraints and the fast grade's flow exception,
+and a new layout of each grade. The runs below were made on the
+development build with four threads for synthesis and the router.
+
+Faults and bench cases
+----------------------
+
+The cases were written from the interface description and the fault
+descriptions by an engineer who did not write the repair. They ride on four
+of the bench's 12 runs through the new plusarg ``+also=``. Run
+fault-benches-1 (``make fault-benches``) builds each grade's copy without
+the RTL patch, and every run that hosts a case fails there with the bench's
+own verdict while the other eight pass:
+
+.. code-block:: text
+
+   === base without eco/fix/rtl.patch: 4 of 4 runs with the cases failed (4 with the bench's verdict), 8 of 8 others passed
+       BENCH FAIL pair, 8-row segments to one-row: the tile running at the write has not ended 20000 cycles later (0 result beats since the write, 0 columns not taken, STATUS 00000002) (test op_in_tile, cycle 37146, 35028217)
+       BENCH FAIL COEF_COMMIT, 0 tiles, beats and tile B, a tile running at the commit: hung for 20000 cycles with 24 tile beats not taken, 0 result beats not sent and 1 loose tiles open (tile_ready 0, result_valid 0) (test commit_tiles, cycle 65068, 61359596)
+       BENCH FAIL COEF_COMMIT after 0 of 8 beats, beats after the commit: 6 tile beats still not taken after 20000 cycles (tile_ready 0) (test commit_beats, cycle 38991, 36768985)
+       BENCH FAIL 4 errors (test short_reset, cycle 114219, 107708217)
+   === fast without eco/fix/rtl.patch: 4 of 4 runs with the cases failed (4 with the bench's verdict), 8 of 8 others passed
+
+With nothing left out (fault-benches-bad-1) the check fails, as it must:
+``0 of 4 runs with the cases failed`` in each grade. With the repair, all 12
+runs of each grade pass (runs fix-bench-2 and record-1.6-2, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - case (run)
+     - without the repair
+     - with it
+   * - short core reset (P35)
+     - ``short_reset`` (``test=segments``)
+     - 4 errors: ``tile_ready`` high at edge 1, the first beat taken at
+       edge 1, 2 beats for the 3-column tile, a stale beat offered
+     - pass
+   * - commit before stream beats (P36)
+     - ``commit_beats`` (``test=second_best``), ``commit_tiles``
+       (``test=filter``)
+     - hang: 6 tile beats not taken after 20,000 cycles; ``commit_tiles``
+       passes its first two cases, which guard a legal order, and hangs
+       in the third
+     - pass
+   * - ``OP`` in mid-tile (P37)
+     - ``op_in_tile`` (``test=demosaic``)
+     - hang: the running tile has not ended 20,000 cycles after the
+       write; of the six cases, the two from bank segments to one-row hang
+       and the up-step case gives 2 wrong results
+     - pass
+   * - ``STATUS.busy`` in a pause (P38)
+     - ``busy_pause`` (``test=filter``)
+     - busy low in 21 of 21 and 20 of 20 reads
+     - pass
+
+The first form of the coefficient repair let a beat cancel any commit that
+it met. ``commit_tiles`` was written after it and fails on it: a commit
+meant for a tile already taken at the input, ahead of the next tile's
+beats, was cancelled, and that tile ran with the old set (``tile 1 after
+the commit (ring's set), 19 of 19 result beats differ from the model``).
+The repair now lets the beat cancel the commit only when no tile taken
+before it has columns left for the engine. That form is the one committed;
+the layouts below were started again on it.
+
+A new layout rather than an ECO
+-------------------------------
+
+The repair adds 38 registers in each grade: two handshake flops with an
+asynchronous reset at the stream edges, the segment height in seven
+pipeline stages and the settings of the tile in progress. Synthesis counts
+11,241 registers in the base grade against release 1.4's 11,203. A
+metal-only change would take 38 of the 60 spare flops, none of which has an
+asynchronous reset, and would put the handshake flops wherever a spare
+stands rather than beside the ports, whose budgets are the tightest paths of
+the fast grade. A functional ECO like release 1.2's would have to be made
+twice, once on each grade, and would fit the new port paths into layouts
+closed without them. Both grades were therefore laid out again from their
+patched sources with the fast grade's flow (release 1.1's stages, release
+1.4's pins from ``flow/pin_places.tsv``, release 1.3's spare groups).
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (943 ps)
+     - base grade 1.6 (943 ps)
+     - fast grade 1.6 (855 ps)
+   * - cells
+     - 52,789
+     - 52,728
+     - 52,851
+   * - registers
+     - 11,203
+     - 11,241
+     - 11,243
+   * - cell area (um2)
+     - 7,859.7
+     - 7,882.2
+     - 7,870.6
+   * - SLVT share
+     - 5.1%
+     - 4.8%
+     - 8.4%
+   * - synthesis's estimate
+     - not comparable
+     - met with 1 ps to spare
+     - missed by 24 ps, at ``result_open_q`` to ``result_valid``
+
+The fast grade's estimate knows no place for the port flop. Sign-off's slack
+check passed every port budget on the final layout (record-1.6-2).
+
+Layout
+------
+
+Runs base-flow-1 and fast-flow-5 were started on the first form of the
+coefficient repair and stopped in synthesis when ``commit_tiles`` showed its
+fault. Runs base-flow-2 and fast-flow-6 ran every stage on the committed
+repair, side by side. The bench patch changed while they ran, and the
+layouts were made again with the final one: synthesis gave the same
+netlists byte for byte, so no stage ran again, and only the views were
+written anew. Slack is the router's at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - base-flow-2
+     - fast-flow-6
+   * - placed
+     - -5.2 ps
+     - -48.2 ps
+   * - clock tree and repair
+     - +40.9 ps, hold +7.7 ps
+     - +43.6 ps, hold +5.9 ps
+   * - global route
+     - +37.2 ps, 1 track of overflow on 1 edge
+     - +35.6 ps, 1 track of overflow on 1 edge
+   * - detailed route and routed repair
+     - +40.6 ps, 0 violations
+     - +39.3 ps, 0 violations
+   * - threshold recovery, LVT to RVT only
+     - +23.0 ps, hold +7.4 ps; standard-cell leakage 0.299 mW
+     - +23.0 ps, hold +8.6 ps
+   * - final
+     - +23.0 ps, hold +10.7 ps
+     - +23.0 ps, hold +25.0 ps
+   * - spare groups
+     - 720 cells, 0 violations
+     - 720 cells, 0 violations
+
+Sign-off and the idle target
+----------------------------
+
+The first whole sign-off with ``--record`` (run record-1.6-1, on base-flow-2
+and fast-flow-6) failed in both configurations on crossings only, and three
+own checks failed:
+
+.. code-block:: text
+
+   fail unlisted/shift: 4548 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to u_ring_node.wdata_low_q[9] (ring_clk), rst_n (asynchronous) to u_tile_in.word_count[8] (clk)
+   fail reset/rst_n: in mode shift, rst_n to result_open_q: stage 1 of 2 (result_open_q) must feed one flip-flop of its own clock and nothing else
+   check_floorplan: FAIL: 2 flops are not scan flops, such as ['result_open_q$_DFF_PN0_ (DFFASRHQNx1_ASAP7_75t_R)', 'tile_shut_q$_DFF_PN1_ (DFFASRHQNx1_ASAP7_75t_R)']
+   idle standard-cell power: 2.026 mW (at most 2.02 mW): FAIL
+
+With ``scan_en`` free in shift, the functional paths behind the scan muxes
+are live there, and ``test_mode`` bypasses the reset synchronizers, so the
+resets reach the registers' reset logic directly; a shift-only entry of
+scheme ``other`` lists them. The two handshake flops are no synchronizer
+stage and got an entry of scheme ``other`` with their reason; sign-off
+prints both as listed and not verified. The floorplan check now allows the
+two flops, which have an asynchronous reset and so no scan twin. Runs
+xcheck-base-1 and xcheck-fast-1 passed the crossings check alone with the
+new entries.
+
+The idle miss was closed in the threshold recovery, which now takes the
+SLVT cells that still keep 23 ps of setup to LVT after the LVT-to-RVT
+phase. Taking them first (run base-flow-3, stopped after its recovery) sent
+a whole LVT batch back on a miss of 0.16 ps with no swapped cell near it,
+and ended at 0.319 mW of standard-cell leakage. LVT first (base-flow-4,
+fast-flow-8) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base-flow-2
+     - base-flow-4
+     - fast-flow-8
+   * - cells SLVT to LVT
+     - none
+     - 1,233
+     - 1,135
+   * - standard-cell leakage at SS (router)
+     - 0.299 mW
+     - 0.234 mW
+     - 0.256 mW
+   * - SLVT, LVT, RVT after recovery
+     - 2,174, 5,105, 52,514
+     - 941, 6,338, 52,514
+     - 1,003, 7,174, 51,152
+   * - idle check
+     - 2.026 mW
+     - 1.914 mW
+     - 2.091 mW at 855 ps, 1.930 mW at 943 ps
+
+Run record-1.6-2 (``make -k -j 2 signoff-base signoff-fast
+SIGNOFF_ARGS=--record`` on base-flow-4 and fast-flow-8, with their views
+committed in 15cf3cc) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS sweetpea_base: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS sweetpea_fast: 30 passed; not applicable: antenna, levels, faults, record
+
+and every own check passed in both grades. The figures are in the README's
+targets table and in ``signoff.csv``. Final DEFs: base ba47aee8..., fast
+78095c55....
+
+What was not done or not checked
+--------------------------------
+
+* No fresh clone of release 1.6 has run ``make signoff
+  SIGNOFF_ARGS=--release``. One was started on 15cf3cc (run release-1.6-1)
+  and stopped during its layouts, when the session's time ran short, so
+  release 1.6 is not released and no hand-off package was built.
+* ``make bad-inputs`` was not run. The new floorplan-check allowance and the
+  new recovery phase have no bad-input case of their own; the first was
+  seen failing on the real layouts of record-1.6-1 before the change.
+* The two crossing entries of scheme ``other`` are taken on their reasons;
+  sign-off does not verify them.
+* The fast grade's hand mutants (ci-24) and release 1.4's hand mutants on
+  the base grade's copy were killed; sign-off's drawn mutants passed in both
+  configurations. No hand mutant was written for the repair's RTL; its
+  cases are held by ``make fault-benches`` instead.
+* Each bench case's timing of a ring write against the engine is set by
+  ring latency, so where the engine is at the write is not controlled
+  (``op_in_tile``); ``busy_pause`` reads ``STATUS`` about every 250 cycles,
+  so a short drop of busy between reads would be missed.
