@@ -202,7 +202,7 @@ fast-flow-8) gave:
    * - cells SLVT to LVT
      - none
      - 1,233
-     - 1,135
+     - 493
    * - standard-cell leakage at SS (router)
      - 0.299 mW
      - 0.234 mW

@@ -850,3 +850,113 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - base 13 of 13, fast 6 of 6, mutants 2 of 2, in 1,027 s on an
        otherwise idle machine
      - Release 1.5
+   * - fix-bench-1
+     - 45117ba's parent, first form of the repair
+     - both grades' benches with the repair's cases, before and after
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4 host runs fail before, 12 of 12 pass after, in each grade
+     - RTL repair of release 1.6
+   * - fix-bench-2
+     - 748e047
+     - the same with ``commit_tiles`` on the committed repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4 host runs fail before, 12 of 12 pass after; ``commit_tiles`` fails on the first form
+     - RTL repair of release 1.6
+   * - base-flow-2
+     - 5cadbec
+     - base grade, every stage and spares
+     - -5.2 placed, +40.9 tree, +37.2 global, +23.0 final
+     - 0
+     - +10.7 final
+     - 1 track
+     - 0
+     - DEF later replaced by base-flow-4
+     - RTL repair of release 1.6
+   * - fast-flow-6
+     - 5cadbec
+     - fast grade, every stage and spares
+     - -48.2 placed, +43.6 tree, +35.6 global, +23.0 final
+     - 0
+     - +25.0 final
+     - 1 track
+     - 0
+     - DEF later replaced by fast-flow-8
+     - RTL repair of release 1.6
+   * - record-1.6-1
+     - 748e047, views uncommitted
+     - whole sign-off of both grades with ``--record`` and own checks
+     - +27.6 (base)
+     - 0
+     - +8.6 (base)
+     - n/a
+     - 0
+     - FAIL: crossings in both; floorplan check in both; base idle 2.026 mW
+     - RTL repair of release 1.6
+   * - xcheck-base-1, xcheck-fast-1
+     - 532e43a
+     - ``--only crossings`` with the new entries
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14 of 14 in each
+     - RTL repair of release 1.6
+   * - base-flow-3
+     - uncommitted
+     - recovery with SLVT first, stopped after it
+     - +23.0 recovery
+     - 0
+     - +9.1 FF
+     - n/a
+     - n/a
+     - standard-cell leakage 0.319 mW
+     - RTL repair of release 1.6
+   * - base-flow-4, fast-flow-8
+     - 532e43a
+     - recovery with LVT first, final, spares, views
+     - +23.0, +23.0
+     - 0
+     - +18.3, +29.5 final
+     - n/a
+     - 0
+     - DEFs ba47aee8..., 78095c55...
+     - RTL repair of release 1.6
+   * - record-1.6-2
+     - 15cf3cc
+     - whole sign-off of both grades with ``--record`` and own checks
+     - +27.5 (base), +26.3 (fast)
+     - 0
+     - +10.5, +10.3 FF
+     - n/a
+     - 0
+     - SIGNOFF PASS in both; every own check passed
+     - RTL repair of release 1.6
+   * - ci-24
+     - 532e43a
+     - ``bash .ci/run`` in a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - base 10 of 10, fast 6 of 6, mutants 3 of 3, in 1,913 s beside record-1.6-2
+     - RTL repair of release 1.6
+   * - release-1.6-1
+     - 15cf3cc
+     - fresh clone, ``make signoff SIGNOFF_ARGS=--release``; stopped in its layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not completed
+     - RTL repair of release 1.6
