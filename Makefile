@@ -182,12 +182,17 @@ $(PNR_DIR)/routed.png: $(call inputs,$(PNR_DIR)/routed.png,$(PNR_DIR)/6_final.de
 	DEF_FILE=$(PNR_DIR)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
+# ImageMagick writes the time of writing into a PNG (a tIME chunk and date
+# texts); the committed pictures leave them out, so that a picture made again
+# from the same layout is the same file byte for byte
+PNG_STABLE := -define png:exclude-chunks=date,time
+
 # the README's copies, scaled down (ImageMagick)
 doc/placed.png: $(call inputs,doc/placed.png,$(PNR_DIR)/placed.png)
-	convert $(PNR_DIR)/placed.png -resize 800x -colors 64 $@
+	convert $(PNR_DIR)/placed.png -resize 800x -colors 64 $(PNG_STABLE) $@
 
 doc/routed.png: $(call inputs,doc/routed.png,$(PNR_DIR)/routed.png)
-	convert $(PNR_DIR)/routed.png -resize 800x -colors 64 $@
+	convert $(PNR_DIR)/routed.png -resize 800x -colors 64 $(PNG_STABLE) $@
 
 
 # floorplan and scan targets held against the placed layout and the settings
@@ -736,10 +741,10 @@ $(ECO_PNR)/routed_eco.png: $(call inputs,$(ECO_PNR)/routed_eco.png,$(ECO_PNR)/6_
 # doc/routed_metal.png release 1.4's with the spares that its edits use
 .PHONY: pictures
 pictures: $(PNR_DIR)/placed.png $(ECO_PNR)/routed_eco.png $(SPARE_PNR)/routed_spares.png $(METAL_PNR)/routed_metal.png
-	convert $(PNR_DIR)/placed.png -resize 800x -colors 64 doc/placed.png
-	convert $(ECO_PNR)/routed_eco.png -resize 800x -colors 64 doc/routed.png
-	convert $(SPARE_PNR)/routed_spares.png -resize 800x -colors 64 doc/routed_spares.png
-	convert $(METAL_PNR)/routed_metal.png -resize 800x -colors 64 doc/routed_metal.png
+	convert $(PNR_DIR)/placed.png -resize 800x -colors 64 $(PNG_STABLE) doc/placed.png
+	convert $(ECO_PNR)/routed_eco.png -resize 800x -colors 64 $(PNG_STABLE) doc/routed.png
+	convert $(SPARE_PNR)/routed_spares.png -resize 800x -colors 64 $(PNG_STABLE) doc/routed_spares.png
+	convert $(METAL_PNR)/routed_metal.png -resize 800x -colors 64 $(PNG_STABLE) doc/routed_metal.png
 
 eco-equiv: $(ECO_SYNTH)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_SYNTH) RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth
@@ -1292,7 +1297,7 @@ $$($(2)_SPARE_PNR)/routed_$(1).png: $$(call inputs,$$($(2)_SPARE_PNR)/routed_$(1
 		-draw "$$$$(tr '\n' ' ' < $$($(2)_SPARE_PNR)/spare_boxes.txt)" $$@
 
 $(1)-picture: $$($(2)_SPARE_PNR)/routed_$(1).png
-	convert $$($(2)_SPARE_PNR)/routed_$(1).png -resize 800x -colors 64 doc/routed_$(1).png
+	convert $$($(2)_SPARE_PNR)/routed_$(1).png -resize 800x -colors 64 $(PNG_STABLE) doc/routed_$(1).png
 endef
 
 BASE_DIR := build/base

@@ -350,7 +350,7 @@ def draw(path, layout, bumps):
         commands += [f"circle {px(x, y)} {px(x + 0.4 * layout.units, y)}" for x, y in bump["points"]]
         commands.append(f"text {px(left + 0.5 * layout.units, top + 1.0 * layout.units)} '{bump['name']} {bump['net']}'")
     arguments = [program, "-size", f"{width}x{height}", "xc:white", "-font", "DejaVu-Sans", "-pointsize", "11",
-                 "-draw", " ".join(commands), "-colors", "16", path]
+                 "-draw", " ".join(commands), "-colors", "16", "-define", "png:exclude-chunks=date,time", path]
     result = subprocess.run(arguments, capture_output=True, text=True)
     if result.returncode != 0:
         raise DefError(f"convert failed: {result.stderr.strip()}")
