@@ -229,13 +229,44 @@ and every own check passed in both grades. The figures are in the README's
 targets table and in ``signoff.csv``. Final DEFs: base ba47aee8..., fast
 78095c55....
 
+Release run
+-----------
+
+A first fresh clone (run release-1.6-1, on 15cf3cc) was stopped during its
+layouts when the session's time ran short. Run release-1.6-2 cloned
+db3638d into an empty folder, with an empty build folder and an empty home
+folder, and ran the release commands with the Makefile's four threads:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--release      15:54:19 to 16:26:50 UTC, exit 0
+   SIGNOFF PASS sweetpea_base: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS sweetpea_fast: 31 passed; not applicable: antenna, levels, faults
+   make base-handoff RUN=release-1.6-2      52 files, 631.2 MB
+   make fast-handoff RUN=release-1.6-2      53 files, 631.4 MB
+
+Under the release bars the record check ran too, and passed 27 of 27 in
+each grade against ``signoff.csv``; the fast grade's frozen check passed 4
+of 4 against the clone's own base-grade DEF. Every own check passed in both
+grades, with the figures of record-1.6-2 to the last digit printed (idle
+1.914 mW base, 2.091 mW and 1.930 mW fast; skew 35.5/20.5 ps and
+29.8/18.6 ps; SLVT 1.56% and 1.67%; every logic cell within 20 um of a
+spare of each type). The final DEFs are base-flow-4's and fast-flow-8's
+byte for byte (sha256 ba47aee8... and 78095c55...), and the twelve views
+that the clone wrote equal the committed ``views/base`` and ``views/fast``.
+
+After the run the clone was moved to 9a51e16, which changes only how the
+pictures are written, and ``make base-picture fast-picture`` ran twice
+there: both runs gave the same files byte for byte, and each equals
+record-1.6-2's committed picture pixel for pixel (AE 0). Those are the
+committed pictures.
+
 What was not done or not checked
 --------------------------------
 
-* No fresh clone of release 1.6 has run ``make signoff
-  SIGNOFF_ARGS=--release``. One was started on 15cf3cc (run release-1.6-1)
-  and stopped during its layouts, when the session's time ran short, so
-  release 1.6 is not released and no hand-off package was built.
+* Releases 1.1 to 1.5 were not signed off again: ``make signoff`` now
+  builds only the two grades of release 1.6, and commit 7ccf430 holds the
+  rules that rebuild the older ones.
 * ``make bad-inputs`` was not run. The new floorplan-check allowance and the
   new recovery phase have no bad-input case of their own; the first was
   seen failing on the real layouts of record-1.6-1 before the change.

@@ -960,3 +960,13 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - n/a
      - not completed
      - RTL repair of release 1.6
+   * - release-1.6-2
+     - db3638d
+     - fresh clone, ``make signoff SIGNOFF_ARGS=--release``, both hand-offs
+     - +27.5 (base), +26.3 (fast)
+     - 0
+     - +10.5, +10.3 FF
+     - n/a
+     - 0
+     - SIGNOFF PASS in both with the release bars, record 27 of 27 each; every own check passed; DEFs of base-flow-4 and fast-flow-8 byte for byte; 33 minutes
+     - RTL repair of release 1.6
