@@ -571,14 +571,15 @@ signoff:
 # targets and the scan and reset simulations. The fast grade's: its bench and
 # the grade field on the base grade's RTL, its flow through placement, the
 # placed netlist against its RTL, early sign-off and the floorplan check. The
-# third runs the fast grade's bench on the hand mutants of its RTL. A lane
-# stops at its first failure.
+# third runs the fast grade's bench on the hand mutants of its RTL and of the
+# repair, and the repair's cases on both grades without it. A lane stops at
+# its first failure.
 CI_STEPS := base-bench metal-mutant-benches latency-faults base-place base-equiv-placed base-early \
 	base-check-floorplan scan-sim scan-capture reset-sim
 CI_BASE_VARS = NETLIST=$(BASE_PNR)/4_placed.v CHAINS=$(BASE_PNR)/scan_chains.tsv CHECK_DIR=$(BASE_DIR) \
 	RESET_RTL_DIR=$(BASE_SRC)/rtl METAL_MUTANT_SOURCE=$(BASE_SRC)
 CI_FAST_STEPS := fast-bench fast-grade-base fast-place fast-equiv-placed fast-early fast-check-floorplan
-CI_MUTANT_STEPS := ci-mutant-source fast-mutant-benches fault-benches
+CI_MUTANT_STEPS := ci-mutant-source fast-mutant-benches fault-benches fix-mutant-benches
 # the mutant lane's own copy of the fast grade's sources, so that the two fast
 # lanes never write the same folder
 CI_MUTANT_SOURCE := build/ci-mutants/src
@@ -607,7 +608,7 @@ ci-fast:
 
 ci-mutants:
 	$(call ci_lane,mutants,$(CI_MUTANT_STEPS),FAST_MUTANT_SOURCE=$(CI_MUTANT_SOURCE) \
-		FAST_MUTANT_DIR=build/ci-mutants)
+		FAST_MUTANT_DIR=build/ci-mutants FIX_MUTANT_SOURCE=$(CI_MUTANT_SOURCE) FIX_MUTANT_DIR=build/ci-fix-mutants)
 
 ci-mutant-source:
 	python3 scripts/eco_source.py --out $(CI_MUTANT_SOURCE) $(FAST_SOURCE_PATCHES)
@@ -899,7 +900,8 @@ bad-inputs:
 
 clean:
 	rm -rf build/stamps build/synth build/equiv build/sim build/pnr build/pnr-bad build/signoff build/ci build/latency build/views build/idle build/power build/skew build/vt build/sim-scan build/sim-reset build/trial-gates build/handoff build/drop build/cases build/eco build/spares build/timer-gap \
-		build/metal build/metal-mutants build/fast build/fast-base build/fast-mutants build/ci-mutants
+		build/metal build/metal-mutants build/fast build/fast-base build/fast-mutants build/ci-mutants \
+		build/base build/fault-benches build/fix-mutants build/ci-fix-mutants
 
 # Release 1.3: spare cell groups in release 1.2's final layout, under
 # build/spares. The plan takes filler gaps only; the stages place the groups,
@@ -1408,26 +1410,33 @@ FAST_MUTANTS := grade_zero grade_two grade_high_bits grade_address grade_alias g
 	id_revision head_takes_push write_always read_stuck push_ignores_head push_always count_no_pop valid_drops \
 	last_not_loaded last_from_push gate_no_valid
 
+# The bench of a patched copy on each of its hand mutants: $(1) the mutant
+# script, $(2) the patched copy, $(3) the results folder, $(4) the mutants.
+# Each must fail some run with the bench's own verdict, and each run must
+# report.
+define mutant_benches
+@status=0; \
+runs=$$(python3 -c 'import json; print(len(json.load(open("$(2)/design.json"))["bench"]["plusargs"]))'); \
+for mutant in $(4); do \
+    folder=$(3)/$$mutant/src; \
+    python3 $(1) --source $(2) $$mutant $$folder > /dev/null || { status=1; continue; }; \
+    cp $(2)/design.json $$folder/design.json; \
+    (cd $$folder && $(MUTANT_SIMULATE) --copy .) > $(3)/$$mutant/bench.log 2>&1; \
+    ran=$$(grep -cE "^(pass|FAIL)  " $(3)/$$mutant/bench.log); \
+    killed=$$(grep -l "^BENCH FAIL" $$folder/sim/*/run.log 2>/dev/null | sed "s|^$$folder/sim/||; s|/run.log$$||" \
+        | tr "\n" " " | sed "s/ $$//"); \
+    if test "$$ran" != "$$runs"; then echo "=== $$mutant: $$ran of $$runs runs reported"; status=1; \
+    elif test -n "$$killed"; then \
+        echo "=== $$mutant killed by $$killed"; \
+        grep -h -m 1 -E "^(ERROR|BENCH FAIL) " "$$folder/sim/$${killed%% *}/run.log"; \
+    else echo "=== $$mutant survives the bench, or the bench did not run"; status=1; fi; \
+done; \
+exit $$status
+endef
+
 fast-mutant-benches: SIM_MODELS := $(abspath $(SIM_MODELS))
 fast-mutant-benches: $(FAST_MUTANT_SOURCE)/design.json
-	@status=0; \
-	runs=$$(python3 -c 'import json; print(len(json.load(open("$(FAST_MUTANT_SOURCE)/design.json"))["bench"]["plusargs"]))'); \
-	for mutant in $(FAST_MUTANTS); do \
-	    folder=$(FAST_MUTANT_DIR)/$$mutant/src; \
-	    python3 tests/cases/make_fast_mutants.py --source $(FAST_MUTANT_SOURCE) $$mutant $$folder > /dev/null \
-	        || { status=1; continue; }; \
-	    cp $(FAST_MUTANT_SOURCE)/design.json $$folder/design.json; \
-	    (cd $$folder && $(MUTANT_SIMULATE) --copy .) > $(FAST_MUTANT_DIR)/$$mutant/bench.log 2>&1; \
-	    ran=$$(grep -cE "^(pass|FAIL)  " $(FAST_MUTANT_DIR)/$$mutant/bench.log); \
-	    killed=$$(grep -l "^BENCH FAIL" $$folder/sim/*/run.log 2>/dev/null | sed "s|^$$folder/sim/||; s|/run.log$$||" \
-	        | tr "\n" " " | sed "s/ $$//"); \
-	    if test "$$ran" != "$$runs"; then echo "=== $$mutant: $$ran of $$runs runs reported"; status=1; \
-	    elif test -n "$$killed"; then \
-	        echo "=== $$mutant killed by $$killed"; \
-	        grep -h -m 1 -E "^(ERROR|BENCH FAIL) " "$$folder/sim/$${killed%% *}/run.log"; \
-	    else echo "=== $$mutant survives the bench, or the bench did not run"; status=1; fi; \
-	done; \
-	exit $$status
+	$(call mutant_benches,tests/cases/make_fast_mutants.py,$(FAST_MUTANT_SOURCE),$(FAST_MUTANT_DIR),$(FAST_MUTANTS))
 
 # The repair's bench cases on each grade's copy without the RTL repair. Every
 # run that hosts a case (+also=) must fail with the bench's own verdict, and
@@ -1461,3 +1470,17 @@ fault-benches:
 	        || test "$$others" -ne "$$((runs - hosts))"; then status=1; echo "=== $$grade failed"; fi; \
 	done; \
 	exit $$status
+
+# The fast grade's bench on hand mutants of the RTL repair, each a copy of
+# the fast copy with one fault. Every mutant must fail some run with the
+# bench's own verdict. FIX_MUTANT_SOURCE names a patched copy made elsewhere.
+FIX_MUTANT_DIR ?= build/fix-mutants
+FIX_MUTANT_SOURCE ?= $(FAST_SRC)
+FIX_MUTANTS := tile_ready_raw result_open_set cancel_in_tile wait_forever wait_skips_one beat_keeps_full \
+	first_held_segment tag_chain_live count_live kind_live span_live up_count_live up_column_live busy_no_tiles
+
+.PHONY: fix-mutant-benches
+
+fix-mutant-benches: SIM_MODELS := $(abspath $(SIM_MODELS))
+fix-mutant-benches: $(FIX_MUTANT_SOURCE)/design.json
+	$(call mutant_benches,tests/cases/make_fix_mutants.py,$(FIX_MUTANT_SOURCE),$(FIX_MUTANT_DIR),$(FIX_MUTANTS))

@@ -229,6 +229,73 @@ and every own check passed in both grades. The figures are in the README's
 targets table and in ``signoff.csv``. Final DEFs: base ba47aee8..., fast
 78095c55....
 
+Hand mutants of the repair
+--------------------------
+
+``make fix-mutant-benches`` runs the fast grade's bench on 14 hand mutants
+of ``eco/fix/rtl.patch`` (``tests/cases/make_fix_mutants.py``), each a copy
+of the fast grade's sources with one slip in the repair. The repair's RTL
+patch is the same in both grades, so the base grade's copy was not
+mutated. Run fix-mutants-1 killed 10 and left four alive, each of which
+differs from the design at the ports under a legal input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - slip
+     - why the bench missed it
+   * - ``first_held_segment``
+     - the first column's bank check reads the last tile's segment height
+     - order and values are right, and only the one-row tile's start
+       moves: 1 cycle after the banked tile's last beat against 11
+   * - ``kind_live``
+     - pair or steer decoded from the live ``OP.kind``
+     - the running pair tile went to the single rate and still sent its
+       count of beats
+   * - ``span_live``
+     - the span read live
+     - the write landed after the column where the new span decides the
+       count
+   * - ``up_column_live``
+     - ``UPSTEP.column`` read live
+     - the case moved the column from 900 to 950, both still ahead, so the
+       steps were the same
+
+The case ``op_in_tile`` (``eco/fix/bench.patch``) was then strengthened from
+the rules of the specification's "Sequencing" and the interface's "Where
+requests meet". The source can now pause after a few columns, so that a
+ring write lands before the new span would decide the count. The running
+tile's beats must match the count from the segment height, kind and span at
+its first column. A pair tile must take at least two cycles for each
+position still to come after the write. A one-row tile queued behind a
+banked tile must send its first beat at least 10 cycles after the banked
+tile's last one, since its first column is taken at the earliest when the
+banks' last beat is in the output skid and then passes the window, stages 1
+to 8 and the skid. The ``UPSTEP`` case moves the column to one that the
+tile has passed. In run fix-mutants-2 every mutant was killed:
+
+.. code-block:: text
+
+   === first_held_segment killed by test=demosaic,seed=4,also=op_in_tile
+   ERROR single, 2-row segments to one-row: the one-row tile's first beat 1 cycles after the banked tile's last, expected 10 or more, since its first column waits for the banks to be sent
+   === kind_live killed by test=demosaic,seed=4,also=op_in_tile
+   ERROR pair with best to single in a pause after column 7: the pair tile ended 1261 cycles after the write with 992 positions still to come, under two cycles a position
+   === span_live killed by test=demosaic,seed=4,also=op_in_tile
+   ERROR span 2 to 20 in a pause after column 7: 247 result beats from the tile running at the write, expected 250 from the segment height, kind and span at its first column
+   === up_column_live killed by test=demosaic,seed=4,also=op_in_tile
+   ERROR result beat 2773: got 1b2214f0... expected 187f18fc...
+
+The other ten die in the runs that host ``short_reset`` (2), ``busy_pause``
+and ``commit_tiles`` (5) and ``op_in_tile`` (3). With the stronger case the
+whole bench still passes in both grades, and ``make fault-benches`` still
+gives 4 of 4 host runs failing and 8 of 8 others passing in each grade. A
+mutant list naming an unmutated copy made the target fail, as it must
+(``design survives the bench, or the bench did not run``). On seeds 1 to 10
+the design passed ``op_in_tile`` in both grades and each of the five
+mutants that it kills failed on every seed. The target runs in the CI
+mutant lane.
+
 Release run
 -----------
 
@@ -272,10 +339,16 @@ What was not done or not checked
   seen failing on the real layouts of record-1.6-1 before the change.
 * The two crossing entries of scheme ``other`` are taken on their reasons;
   sign-off does not verify them.
-* The fast grade's hand mutants (ci-24) and release 1.4's hand mutants on
-  the base grade's copy were killed; sign-off's drawn mutants passed in both
-  configurations. No hand mutant was written for the repair's RTL; its
-  cases are held by ``make fault-benches`` instead.
+* The repair's hand mutants ran on the fast grade's copy only. Without the
+  repair, ``op_in_tile`` hangs in its first case, so ``make fault-benches``
+  never reaches its later checks there.
+* The one-row start bound of ``op_in_tile`` follows the specification's
+  wording (the banks' last beat in the output skid) and leaves the design
+  one cycle of margin. The check fires only where a one-row tile is queued
+  right behind a banked one. The pair-rate bound is close only in the cases
+  that pause the source. No case bounds a steer tile's rate, and where a
+  write changes ``OP.best`` the count check takes the record either way.
+  ``span_live`` is caught by 3 beats out of 250.
 * Each bench case's timing of a ring write against the engine is set by
   ring latency, so where the engine is at the write is not controlled
   (``op_in_tile``); ``busy_pause`` reads ``STATUS`` about every 250 cycles,

@@ -970,3 +970,33 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - 0
      - SIGNOFF PASS in both with the release bars, record 27 of 27 each; every own check passed; DEFs of base-flow-4 and fast-flow-8 byte for byte; 33 minutes
      - RTL repair of release 1.6
+   * - ci-25
+     - 6eea607
+     - ``bash .ci/run`` in a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - base 10 of 10, fast 6 of 6, mutants 3 of 3, in 489 s
+     - RTL repair of release 1.6
+   * - fix-mutants-1
+     - 6eea607, mutants uncommitted
+     - the fast grade's bench on 14 hand mutants of the repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 killed, 4 survive (``first_held_segment``, ``kind_live``, ``span_live``, ``up_column_live``)
+     - RTL repair of release 1.6
+   * - fix-mutants-2
+     - 6eea607, bench and mutants uncommitted
+     - the same with the stronger ``op_in_tile``; both benches, ``fault-benches``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14 of 14 killed; 12 of 12 runs pass in each grade; fault-benches 4 of 4 and 8 of 8 in each
+     - RTL repair of release 1.6

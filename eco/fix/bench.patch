@@ -49,7 +49,7 @@
          report_error($sformatf("unexpected result beat %h last %0d", result_data, result_last));
        else begin
          beat_t expected;
-@@ -2265,6 +2271,622 @@
+@@ -2265,6 +2271,700 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -514,34 +514,74 @@
 +  // ------------------------------------------------------------------
 +  // settings written in mid-tile
 +  // ------------------------------------------------------------------
-+  // The register at `address` is written about 300 cycles into a tile. The
-+  // model runs that tile with the old value, for the window and the swap,
-+  // and its beats are taken as loose. The next tile is sent at once
-+  // (next_behind) or after STATUS.busy has fallen, and runs with the new
-+  // value.
-+  task automatic setting_in_tile(int address, int unsigned old_value, int unsigned new_value, int width,
++  // A one-row tile behind a banked tile takes its first column at the
++  // earliest in the cycle in which the banks' last beat is in the output
++  // skid. From the take the column passes the window, stages 1 to 8 and the
++  // skid, ten registers, so its first beat leaves 10 or more cycles after
++  // the banked tile's last.
++  localparam int ROW_START_CYCLES = 10;
++
++  // The register at `address` is written about 300 cycles into a tile, or
++  // with `sent` above 0 while the source pauses after that many columns
++  // (whole words, so that the engine can take them all). The model runs the
++  // tile with the old value, for the window and the swap, and its beats are
++  // taken as loose. The next tile is sent at once (next_behind) or after
++  // STATUS.busy has fallen, and runs with the new value.
++  task automatic setting_in_tile(int address, int unsigned old_value, int unsigned new_value, int width, int sent,
 +                                 bit next_behind, string what);
 +    columns_t columns = stim.random_tile(width);
++    int first_beat = beat_cycles.size();
++    int first_last = last_cycles.size();
++    int data_beats;
++    int span;
++    bit pair;
++    bit banked;
++    bit record_before;
++    bit record_after;
++    int positions_left;
++    int tile_beats;
++    string expected_beats;
 +    longint queued;
 +    longint written;
++    longint resumed;
 +    longint ended;
++    longint tile_end;
 +    longint received_before;
 +    int unsigned status;
 +
++    // what the tile keeps from its first column
 +    set_register(address, old_value);
-+    queued = cycle;
 +    model.run_tile(columns);
 +    model.produced.delete();
-+    queue_columns(columns, 0, width - 1);
++    data_beats = (model.results.size() + 7) / 8;
++    span = model.span();
++    pair = (model.kind() == KIND_PAIR);
++    banked = (model.segment_rows() > 1);
++    record_before = model.best_on();
++
++    // columns up to the write
++    queued = cycle;
 +    loose_tiles++;
-+    while (tile_queue.size() >= width && cycle < queued + HANG_CYCLES)
-+      @(posedge clk);
-+    if (tile_queue.size() >= width)
-+      finish_fail($sformatf("%s: the tile's first column not taken in %0d cycles", what, HANG_CYCLES));
-+    repeat (300) @(posedge clk);
++    if (sent > 0) begin
++      queue_columns(columns, 0, sent - 1);
++      taken_within(HANG_CYCLES, {what, ", columns before the pause"});
++      repeat (20) @(posedge clk);
++    end else begin
++      queue_columns(columns, 0, width - 1);
++      while (tile_queue.size() >= width && cycle < queued + HANG_CYCLES)
++        @(posedge clk);
++      if (tile_queue.size() >= width)
++        finish_fail($sformatf("%s: the tile's first column not taken in %0d cycles", what, HANG_CYCLES));
++      repeat (300) @(posedge clk);
++    end
 +    ring_write(address, new_value);
 +    written = cycle;
 +    received_before = beats_received;
++    record_after = model.best_on();
++    if (sent > 0)
++      queue_columns(columns, sent, width - 1);
++    resumed = cycle;
++    positions_left = (tile_queue.size() < width - span + 1) ? tile_queue.size() : width - span + 1;
 +    if (next_behind)
 +      push_tile(stim.random_tile(stim.range(30, 60)));
 +
@@ -563,8 +603,40 @@
 +    end
 +    drained_within(HANG_CYCLES, {what, ", tile after the write"});
 +    wait_idle();
-+    $display("op_in_tile: %s, tile ended %0d cycles after the write with %0d beats", what,
-+             ended - written, beats_received - received_before);
++
++    // Count of the running tile. OP.best is read as the tile runs, so a
++    // write that changes it may add or drop the record.
++    tile_end = last_cycles[first_last];
++    tile_beats = 0;
++    while (first_beat + tile_beats < beat_cycles.size() && beat_cycles[first_beat + tile_beats] <= tile_end)
++      tile_beats++;
++    if (record_before == record_after)
++      expected_beats = $sformatf("%0d", data_beats + record_before);
++    else
++      expected_beats = $sformatf("%0d or %0d", data_beats, data_beats + 1);
++    if (tile_beats - data_beats != record_before && tile_beats - data_beats != record_after)
++      report_error($sformatf({"%s: %0d result beats from the tile running at the write, expected %s from the ",
++                              "segment height, kind and span at its first column"}, what, tile_beats, expected_beats));
++
++    // pair rate to the tile's end
++    if (pair && tile_end - resumed < 2 * positions_left)
++      report_error($sformatf({"%s: the pair tile ended %0d cycles after the write with %0d positions still to ",
++                              "come, under two cycles a position"}, what, tile_end - resumed, positions_left));
++
++    // one-row tile behind a banked one
++    if (next_behind && banked && model.segment_rows() == 1) begin
++      if (first_beat + tile_beats >= beat_cycles.size())
++        report_error($sformatf("%s: no result beat from the one-row tile after the write", what));
++      else if (beat_cycles[first_beat + tile_beats] - tile_end < ROW_START_CYCLES)
++        report_error($sformatf({"%s: the one-row tile's first beat %0d cycles after the banked tile's last, ",
++                                "expected %0d or more, since its first column waits for the banks to be sent"},
++                               what, beat_cycles[first_beat + tile_beats] - tile_end, ROW_START_CYCLES));
++      else
++        $display("op_in_tile: %s, one-row tile's first beat %0d cycles after the banked tile's last", what,
++                 beat_cycles[first_beat + tile_beats] - tile_end);
++    end
++    $display("op_in_tile: %s, tile ended %0d cycles after the write with %0d beats of its own", what,
++             ended - written, tile_beats);
 +  endtask
 +
 +  task automatic test_op_in_tile();
@@ -581,26 +653,32 @@
 +
 +    // bank segments to one-row, in both kinds
 +    setting_in_tile(ADDRESS_OP, op_value(MAP_ABSDIFF, REDUCE_SUM, 3, KIND_PAIR, 0, 0, 2),
-+                    op_value(MAP_ABSDIFF, REDUCE_SUM, 0, KIND_PAIR, 0, 0, 2), 1000, 0,
++                    op_value(MAP_ABSDIFF, REDUCE_SUM, 0, KIND_PAIR, 0, 0, 2), 1000, 0, 0,
 +                    "pair, 8-row segments to one-row");
 +    setting_in_tile(ADDRESS_OP, op_value(MAP_ABSDIFF, REDUCE_SUM, 1, KIND_SINGLE, 0, 0, 2),
-+                    op_value(MAP_ABSDIFF, REDUCE_SUM, 0, KIND_SINGLE, 0, 0, 2), 1000, 1,
++                    op_value(MAP_ABSDIFF, REDUCE_SUM, 0, KIND_SINGLE, 0, 0, 2), 1000, 0, 1,
 +                    "single, 2-row segments to one-row");
 +
-+    // one-row segments to a bank, span, kind and best
++    // one-row segments to a bank
 +    setting_in_tile(ADDRESS_OP, op_value(MAP_ABSDIFF, REDUCE_SUM, 0, KIND_SINGLE, 0, 2, 3),
-+                    op_value(MAP_ABSDIFF, REDUCE_SUM, 3, KIND_SINGLE, 0, 2, 3), 1000, 1,
++                    op_value(MAP_ABSDIFF, REDUCE_SUM, 3, KIND_SINGLE, 0, 2, 3), 1000, 0, 1,
 +                    "one-row segments to 8-row");
-+    setting_in_tile(ADDRESS_OP, op_value(MAP_ABSDIFF, REDUCE_SUM, 2, KIND_SINGLE, 0, 2, 2),
-+                    op_value(MAP_ABSDIFF, REDUCE_SUM, 2, KIND_SINGLE, 0, 2, 12), 1000, 0, "span 2 to 12");
-+    setting_in_tile(ADDRESS_OP, op_value(MAP_ABSDIFF, REDUCE_SUM, 3, KIND_PAIR, 1, 0, 2),
-+                    op_value(MAP_ABSDIFF, REDUCE_SUM, 3, KIND_SINGLE, 0, 0, 2), 1000, 0,
-+                    "pair with best to single");
 +
-+    // Up steps moved ahead of the engine. The tile must keep its own, which
-+    // the next tile's first positions see in the window.
++    // Span, kind and best written while the source pauses after column 7,
++    // so that the new span would still decide the count and nearly every
++    // position of the pair tile is still to come.
++    setting_in_tile(ADDRESS_OP, op_value(MAP_ABSDIFF, REDUCE_SUM, 2, KIND_SINGLE, 0, 2, 2),
++                    op_value(MAP_ABSDIFF, REDUCE_SUM, 2, KIND_SINGLE, 0, 2, 20), 1000, 8, 0,
++                    "span 2 to 20 in a pause after column 7");
++    setting_in_tile(ADDRESS_OP, op_value(MAP_ABSDIFF, REDUCE_SUM, 3, KIND_PAIR, 1, 0, 2),
++                    op_value(MAP_ABSDIFF, REDUCE_SUM, 3, KIND_SINGLE, 0, 0, 2), 1000, 8, 0,
++                    "pair with best to single in a pause after column 7");
++
++    // Up steps moved to a column that the tile has passed, with a new count.
++    // The tile must make its own steps at column 900, which the next tile's
++    // first positions see in the window.
 +    set_register(ADDRESS_OP, op_value(MAP_ABSDIFF, REDUCE_SUM, 1, KIND_SINGLE, 0, 1, 4));
-+    setting_in_tile(ADDRESS_UPSTEP, 32'h0003_0384, 32'h0002_03B6, 1000, 1, "UPSTEP moved to a later column");
++    setting_in_tile(ADDRESS_UPSTEP, 32'h0003_0384, 32'h0002_0014, 1000, 0, 1, "UPSTEP moved to a passed column");
 +    set_register(ADDRESS_UPSTEP, 0);
 +    $display("op_in_tile: %0d cycles", cycle - start);
 +  endtask
@@ -672,7 +750,7 @@
    initial begin
      #0.1;
      start_up();
-@@ -2292,6 +2914,10 @@
+@@ -2292,6 +2992,10 @@
          default: finish_fail($sformatf("unknown test %s", test_name));
        endcase
      repeat (10) @(posedge clk);

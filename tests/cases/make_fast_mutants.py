@@ -1,16 +1,7 @@
 #!/usr/bin/env python3
 """Hand mutants of the fast grade's RTL changes, each a copy of the patched sources with one fault."""
 
-import argparse
-import sys
-
-from mutant_copy import write_mutant
-
-parser = argparse.ArgumentParser()
-parser.add_argument("mutant")
-parser.add_argument("out", help="folder for the copy, emptied first")
-parser.add_argument("--source", default="build/fast/src", help="the patched copy of make fast-src")
-args = parser.parse_args()
+from mutant_copy import run
 
 # Each edit is (file, pattern, replacement): the pattern is a regular
 # expression and must match exactly once.
@@ -78,7 +69,4 @@ EDITS = {
                        r"\.enable      \(res_valid \| ~banks_idle \| result_valid_q \| rst \| mbist_active\)",
                        ".enable      (res_valid | ~banks_idle | rst | mbist_active)")],
 }
-if args.mutant not in EDITS:
-    sys.exit(f"make_fast_mutants: no mutant {args.mutant}; the mutants are {', '.join(EDITS)}")
-
-write_mutant("make_fast_mutants", args.source, args.out, EDITS[args.mutant], "fast-src")
+run("make_fast_mutants", EDITS, "build/fast/src", "fast-src")

@@ -1,16 +1,7 @@
 #!/usr/bin/env python3
 """Hand mutants of release 1.4's register changes, each a copy of the twice-patched sources with one fault."""
 
-import argparse
-import sys
-
-from mutant_copy import write_mutant
-
-parser = argparse.ArgumentParser()
-parser.add_argument("mutant")
-parser.add_argument("out", help="folder for the copy, emptied first")
-parser.add_argument("--source", default="build/metal/src", help="the patched copy of make metal-src")
-args = parser.parse_args()
+from mutant_copy import run
 
 # Each edit is (file, pattern, replacement): the pattern is a regular
 # expression and must match exactly once.
@@ -39,7 +30,4 @@ EDITS = {
     # the base releases' identifier
     "old_id": [("sweetpea_regs.v", r"32'h53500101", "32'h53500100")],
 }
-if args.mutant not in EDITS:
-    sys.exit(f"make_metal_mutants: no mutant {args.mutant}; the mutants are {', '.join(EDITS)}")
-
-write_mutant("make_metal_mutants", args.source, args.out, EDITS[args.mutant], "metal-src")
+run("make_metal_mutants", EDITS, "build/metal/src", "metal-src")

@@ -1,5 +1,6 @@
 """A flat copy of a patched source folder with one hand mutant's edits."""
 
+import argparse
 import glob
 import os
 import re
@@ -32,3 +33,15 @@ def write_mutant(tool, source, out, edits, make_target):
         with open(target, "w") as file:
             file.write(text)
     print(out)
+
+
+def run(tool, edits, default_source, make_target):
+    """Writes the copy of the mutant named on the command line."""
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mutant")
+    parser.add_argument("out", help="folder for the copy, emptied first")
+    parser.add_argument("--source", default=default_source, help=f"the patched copy of make {make_target}")
+    args = parser.parse_args()
+    if args.mutant not in edits:
+        sys.exit(f"{tool}: no mutant {args.mutant}; the mutants are {', '.join(edits)}")
+    write_mutant(tool, args.source, args.out, edits[args.mutant], make_target)
