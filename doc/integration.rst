@@ -8,7 +8,7 @@ SoC places two of them, one in each camera pipe. The die is 200.502 x
 edge, fixed at RTL freeze. What the ports mean and how the registers
 behave is in the interface description (*Sweetpea-SCE interface*). The
 current state of both grades, the base grade at 943 ps and the fast grade
-at 855 ps, is release 1.6 (run release-1.6-2), which has a section of its
+at 855 ps, is release 1.6 (run release-1.6-3), which has a section of its
 own. The sections of releases
 1.5, 1.4, 1.3 and 1.2 below give what changed against the release before
 and the figures that moved, and the other figures below are those of

@@ -296,8 +296,8 @@ the design passed ``op_in_tile`` in both grades and each of the five
 mutants that it kills failed on every seed. The target runs in the CI
 mutant lane.
 
-Release run
------------
+Release runs
+------------
 
 A first fresh clone (run release-1.6-1, on 15cf3cc) was stopped during its
 layouts when the session's time ran short. Run release-1.6-2 cloned
@@ -327,6 +327,14 @@ pictures are written, and ``make base-picture fast-picture`` ran twice
 there: both runs gave the same files byte for byte, and each equals
 record-1.6-2's committed picture pixel for pixel (AE 0). Those are the
 committed pictures.
+
+The stronger ``op_in_tile`` and the repair's hand mutants came after
+release-1.6-2, so the release was made again. Run release-1.6-3 cloned
+36034b1 the same way (17:35:01 to 18:07:43 UTC, exit 0, beside CI run
+ci-26) and gave the same two SIGNOFF PASS lines, bench 16 of 16 and record
+27 of 27 in each grade, every own check with the same figures, the same
+two DEFs byte for byte, views equal to the committed ones, and hand-off
+packages of 52 and 53 files. Release 1.6 is 36034b1.
 
 What was not done or not checked
 --------------------------------

@@ -1000,3 +1000,23 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - n/a
      - 14 of 14 killed; 12 of 12 runs pass in each grade; fault-benches 4 of 4 and 8 of 8 in each
      - RTL repair of release 1.6
+   * - ci-26
+     - 36034b1
+     - ``bash .ci/run`` in a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - base 10 of 10, fast 6 of 6, mutants 4 of 4, in 659 s beside release-1.6-3
+     - RTL repair of release 1.6
+   * - release-1.6-3
+     - 36034b1
+     - fresh clone, ``make signoff SIGNOFF_ARGS=--release``, both hand-offs
+     - +27.5 (base), +26.3 (fast)
+     - 0
+     - +10.5, +10.3 FF
+     - n/a
+     - 0
+     - SIGNOFF PASS in both with the release bars, bench 16 of 16 and record 27 of 27 each; every own check passed; DEFs of release-1.6-2 byte for byte; 33 minutes
+     - RTL repair of release 1.6
