@@ -1020,3 +1020,13 @@ of a sign-off run are sign-off's, the others the flow's own reports.
      - 0
      - SIGNOFF PASS in both with the release bars, bench 16 of 16 and record 27 of 27 each; every own check passed; DEFs of release-1.6-2 byte for byte; 33 minutes
      - RTL repair of release 1.6
+   * - ci-27
+     - de3578e
+     - ``bash .ci/run`` in a clean clone with an empty home folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - base 10 of 10, fast 6 of 6, mutants 4 of 4, in 496 s
+     - RTL repair of release 1.6
